@@ -180,7 +180,7 @@ The framer builds codewords of *N* bytes: two overhead octets, *P* data bytes an
    * - *P* + 2 to *N* − 1
      - check bytes
 
-When the framer starts a codeword, *c* is the smaller of *P* and the number of bytes in the ingress FIFO at that cycle, and idle bytes fill the rest, so a quiet or slow host never stalls the line. Bytes that arrive later wait for the next codeword. The tag starts at 0 after reset and toggles at each framing change. The codeword count starts at 0 after reset.
+When the framer starts a codeword, *c* is the smaller of *P* and the number of bytes in the ingress FIFO at that cycle, and idle bytes fill the rest, so a quiet or slow host never stalls the line. Bytes that arrive later wait for the next codeword. The tag starts at 0 after reset and toggles at each framing change. The codeword count starts at 0 after reset and runs on across framing changes, idle codewords included.
 
 Reed-Solomon code
 ~~~~~~~~~~~~~~~~~
@@ -228,7 +228,7 @@ SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, a
    * - 0x03
      - REQUEST
      - kind: 1 bit-swap, 2 SRA, 3 SOS
-     - locks the shadow table and starts the table check
+     - locks the shadow table and starts the table check; another kind is refused and sets ``request_refused``
    * - 0x04
      - CANCEL
      -
@@ -246,7 +246,7 @@ SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, a
      - address, one dummy byte, then one byte per register
      - returns registers *address*, *address* + 1, … on ``spi_miso``
 
-``spi_miso`` is 0 during the opcode, address and dummy bytes of a READ and during every byte of the other commands. Bytes beyond a command's arguments are ignored, except for further entries of WRITE_SHADOW and further registers of READ. An unknown opcode ignores the rest of the transfer. A transfer that ends early drops a partly received entry or command; entries already written stay.
+The upper four bits of a tone[11:8] byte are ignored. ``spi_miso`` is 0 during the opcode, address and dummy bytes of a READ and during every byte of the other commands. Bytes beyond a command's arguments are ignored, except for further entries of WRITE_SHADOW and further registers of READ. An unknown opcode ignores the rest of the transfer. A transfer that ends early drops a partly received entry or command; entries already written stay.
 
 Registers
 ~~~~~~~~~
@@ -296,7 +296,7 @@ Rate adaptation
 Table check and derivation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-REQUEST is accepted only in the idle state with no fill and no framing transition in progress; otherwise it sets ``request_refused``. It locks the shadow table and checks it. Then the controller derives the new set. Bit-swap keeps the active framing. SRA keeps the active *R* and *D*. SOS takes *R* and *D* from SHADOW_R and SHADOW_D.
+REQUEST is accepted only in the idle state with no fill and no framing transition in progress; otherwise it sets ``request_refused``. It locks the shadow table and checks it. Then the controller derives the new set. Bit-swap keeps the active framing. SRA keeps the active *R* and *D*. SOS takes *R* and *D* from SHADOW_R and SHADOW_D as they stand when the check starts. Before the first swap the active set has *L* = 0 and *M* = 0 beside the epoch 0 defaults, so a bit-swap is rejected then.
 
 1. Each entry has load 0 or 2 to 15 (reason 1), and an entry with a load has a gain other than 0 (reason 2). The first failing tone in tone order gives the reason.
 2. *L*, the sum of the loads, is a multiple of 8 (reason 3).
