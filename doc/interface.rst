@@ -121,7 +121,7 @@ Inputs of slot *k* (``dsp_strobe``, ``dsp_sync``, ``host_data``, ``host_valid``)
 Host port
 ---------
 
-A byte is sent by driving ``host_data`` with ``host_valid`` high for one slot. ``host_ready`` of slot *k* permits one byte in slot *k* + 1. A byte in a slot whose previous slot had ``host_ready`` low is dropped and sets ``host_overflow``. ``host_ready`` is low during reset and in the first slot after it, and falls when the ingress FIFO cannot take two more bytes. The FIFO holds 4,096 bytes in two banks that are used as one circular store.
+A byte is sent by driving ``host_data`` with ``host_valid`` high for one slot. ``host_ready`` of slot *k* permits one byte in slot *k* + 1. A byte in a slot whose previous slot had ``host_ready`` low is dropped and sets ``host_overflow``. ``host_ready`` is low during reset and in the first two slots after it, and falls when the ingress FIFO could not take one more byte beside those already permitted. Inputs sampled at the first boundary after reset belong to no slot and are ignored. The FIFO holds 4,096 bytes in two banks that are used as one circular store.
 
 At 105.984 MHz the port carries up to 35.328 Mbyte/s (282.6 Mb/s), which covers the 245.76 Mb/s of a fully loaded symbol stream. At full load ``host_ready`` falls for a few slots in each symbol, so the host keeps a small buffer of its own.
 

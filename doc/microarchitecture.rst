@@ -95,8 +95,8 @@ Unit connections
      - ``tone_mapper``, ``ra_ctrl``
      - ``strobe_pulse``, ``sync_pulse``, ``sync_misplaced`` (one cycle, in the cycle after the capture edge)
    * - ``ra_ctrl``
-     - ``framer``, ``rs_encoder``, ``interleaver``, ``tone_mapper``
-     - ``trigger_framer``, ``trigger_encoder``, ``trigger_interleaver``, ``trigger_mapper`` (four registers of equal depth, high in one and the same cycle); the checked set ``pending_n[7:0]``, ``pending_p[7:0]``, ``pending_r[4:0]``, ``pending_d[7:0]``, ``pending_dinv[7:0]``, ``pending_bytes[12:0]`` (*B*), ``pending_framing_change``, ``pending_interleaver_change``, stable from the end of the check until the copy-back ends
+     - ``framer``, ``interleaver``, ``tone_mapper``
+     - ``trigger_framer``, ``trigger_interleaver``, ``trigger_mapper`` (registers of equal depth, high in one and the same cycle; the encoder needs none, since *R* and the tag travel with each codeword); the checked set ``pending_n[7:0]``, ``pending_p[7:0]``, ``pending_r[4:0]``, ``pending_d[7:0]``, ``pending_dinv[7:0]``, ``pending_bytes[12:0]`` (*B*), ``pending_framing_change``, ``pending_interleaver_change``, stable from the end of the check until the copy-back ends
    * - ``ra_ctrl``
      - ``tone_mapper``
      - ``swap_next`` (the next strobe triggers a swap); table port ``table_req``, ``table_we``, ``table_bank``, ``table_addr[9:0]``, ``table_wdata[63:0]``, ``table_byte_en[7:0]``; back ``table_grant``, ``table_rdata[63:0]``, ``table_rdata_valid``

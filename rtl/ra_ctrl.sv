@@ -11,7 +11,6 @@ module ra_ctrl (
   input  logic        sync_pulse,
   input  logic        sync_misplaced,
   output logic        trigger_framer,
-  output logic        trigger_encoder,
   output logic        trigger_interleaver,
   output logic        trigger_mapper,
   output logic        swap_next,
@@ -407,12 +406,10 @@ module ra_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trigger_framer      <= 1'b0;
-      trigger_encoder     <= 1'b0;
       trigger_interleaver <= 1'b0;
       trigger_mapper      <= 1'b0;
     end else begin
       trigger_framer      <= trigger_stage;
-      trigger_encoder     <= trigger_stage;
       trigger_interleaver <= trigger_stage;
       trigger_mapper      <= trigger_stage;
     end

@@ -1,0 +1,154 @@
+Rourkela-OLR implementation plan
+================================
+
+Rourkela-OLR is a single-line VDSL2 transmit framer with seamless rate adaptation, built as one flat chip ``olr_chip`` on IHP SG13G2 at 105.984 MHz. It pairs with a line DSP in industrial Ethernet extenders over copper. The pins and registers are specified in the interface specification, and the unit boundaries in the microarchitecture document. This plan gives the clocking, the memories, the test structures, the floorplan, the power grid and the budgets, with the sizes and margins derived from the statement of work.
+
+Data flow and rates
+-------------------
+
+Payload bytes enter on the host port, wait in the ingress FIFO, and are framed into codewords of *N* bytes with two overhead octets and *R* Reed-Solomon check bytes. The encoder stages codewords in ping-pong buffers, the convolutional interleaver spreads them over a 32 KB store, and the tone mapper takes *b* bits per tone and sends one word per tone to the DSP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - core clock
+     - 105.984 MHz, 9.435 ns
+     - three times the 35.328 MHz sample rate of profile 17a
+   * - symbol
+     - 26,496 cycles, 8,832 slots
+     - 4,000 symbols a second
+   * - tone burst
+     - 12,288 cycles
+     - 4,096 tones, one word per three-cycle slot
+   * - full line rate
+     - 245.76 Mb/s
+     - 4,096 tones x 15 bits x 4,000 symbols a second
+   * - host port rate
+     - 282.6 Mb/s
+     - one byte a slot, 35.328 Mbyte/s
+   * - mapper demand
+     - 5 bits a cycle, 0.625 byte a cycle
+     - 15 bits a slot during the burst
+   * - full-load framing at R = 0
+     - *B* 7,680, *M* 31, *N* 247, *P* 245
+     - derivation in the interface specification
+   * - FIFO content needed at the strobe
+     - about 3,520 bytes of 4,096
+     - 7,618 payload bytes in the burst, less 4,096 that the host adds during it
+   * - interleaver store
+     - 32,768 bytes
+     - two epochs of at most 16,256 bytes of delay each, plus 64 bytes of run-ahead
+   * - cut horizon
+     - 1,024 line slots
+     - the framer runs at most 829 slots ahead of the line: 64 in the interleaver, two staged codewords of 255 and one in the framer
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the east side and drives the whole core. ``spi_sck`` drives only the SPI shift register, and ``jtag_tck`` only the TAP. The three clocks are asynchronous in every mode but shift, where the tester drives ``clk`` and ``spi_sck`` on the same edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``spi_sck``
+     - ``jtag_tck``
+     - case analysis
+   * - func
+     - 9.435 ns
+     - 100 ns
+     - 50 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - shift
+     - 40 ns
+     - 40 ns, edges of ``clk``
+     - 50 ns
+     - ``test_mode`` 1, ``scan_en`` free and timed as a tester input
+   * - capture
+     - 9.435 ns
+     - 100 ns
+     - 50 ns
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - mbist
+     - 9.435 ns
+     - 100 ns
+     - 50 ns
+     - ``test_mode`` 0, ``scan_en`` 0, macro BIST select 1
+   * - jtag
+     - 9.435 ns
+     - 100 ns
+     - 50 ns
+     - ``test_mode`` 0, ``scan_en`` 0, macro BIST select 0
+
+Every crossing passes a ``sync_2ff`` or a register that a synchronized toggle qualifies. The constraints bound each crossing to one ``clk`` period with ``set_max_delay -ignore_clock_latency`` and drop its hold check. ``rst_n`` resets the core through ``reset_sync``, which ``test_mode`` bypasses. The SPI reset hold and ``spi_cs_n`` reset the SPI shift register, and ``jtag_trst_n`` resets the TAP alone.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``. Each opens on its functional enable, on ``scan_en`` and on the MBIST run. The swap trigger, the bank selects, the active parameter registers, the memory wrappers and the port registers run on the ungated clock.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - memory
+     - kit macro
+     - clock to A_DOUT, slow corner
+   * - 0, 1
+     - ingress FIFO banks
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 6.4 ns
+   * - 2, 3
+     - RS ping-pong buffers
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 5.1 ns
+   * - 4 to 7
+     - interleaver banks
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 7.5 ns
+   * - 8, 9
+     - tone table banks
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 7.5 ns
+
+Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``, ``sram_1024x64``) with input registers, an output register that takes A_DOUT with no logic before it, the BIST input registers, the compare and the sticky fail bit. A_DLY is tied to 1, and A_CLK and A_BIST_CLK share one leaf net, because the Liberty times A_DOUT from A_CLK alone. A read requested in cycle *c* returns data in cycle *c* + 3. The 1024 x 64 read leaves 9.435 − 0.3 − 7.5 = 1.6 ns for the pin register's setup and the skew between the macro and that register, so the two are balanced in the clock tree. Bit masks are tied high where whole words are written, byte masks come from one register per lane, and BIST data inputs take one pattern bit per macro, which keeps the number of macro inputs that need hold delay near 650.
+
+Test
+----
+
+Every flop outside the TAP is on one of eight scan chains of equal length within one flop. Chain *i* runs from ``host_data[i]`` to the register that drives ``dsp_data[i]``, so no test multiplexer sits in a functional path. Chains are stitched in placement order after global placement, with an ``sg13g2_dllrq_1`` lockup latch where a chain passes between ``clk`` and ``spi_sck``, and no chain ends on a synchronizer's first stage. ``scan_en`` reaches the scan enables through a buffer tree.
+
+The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. ``MBIST_ENGINES`` March C- engines, 2 to 5, run at once, each over its group of macros one after the other. With three engines the groups take 25,600 cycles each.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - DSP and host outputs
+     - valid 12 ns after the ``clk`` pad edge into 10 pF: output delay 3 x 9.435 − 12 = 16.305 ns against the third edge, multicycle 3 for setup and 2 for hold
+   * - slot outputs
+     - between 1.5 ns and 9.0 ns after the pad edge: output delays −1.5 ns and 3 x 9.435 − 9.0 = 19.305 ns, same multicycle
+   * - DSP and host inputs
+     - 14 ns input delay and 2 ns hold, captured at the third edge, multicycle 3 and 2
+   * - SPI and JTAG
+     - 40% of the period outside the chip, 10 pF on outputs; ``spi_miso`` has half a period less 40%, 9.7 ns after uncertainty; ``jtag_tdo`` is held to the next falling edge, and to 12 ns after the falling edge for rising-edge sampling
+   * - output path estimate
+     - input pad 0.9, tree 2.6, flop 0.4, route 0.3, output pad into 10 pF 4.2: 8.4 ns of 12 ns, and of the 9.0 ns slot bound
+   * - clock insertion
+     - at most 3.5 ns from the ``clk`` pad to every register and macro clock pin, skew within 0.8 ns
+   * - input hold
+     - about 1.8 ns of delay on each DSP and host input at the slow corner, since the insertion exceeds the 2 ns hold
+   * - hold buffers
+     - under 10% of standard-cell area; about 3% is planned for the macro inputs
+   * - static drop
+     - 2% of 1.2 V per core rail at 1.25 times the larger workload power, which is 1.6% at that power itself
+
+Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns on every clock. A 5% derate, early and late, applies to cells and nets at every corner.
