@@ -1,0 +1,126 @@
+set flow_build $env(FLOW_BUILD)
+set_thread_count $thread_count
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# fail on a constraint whose object list matches nothing
+proc read_constraints {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set ::sdc_misses {}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::loose_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::sdc_misses "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  try {
+    read_sdc $sdc
+  } finally {
+    foreach query $queries {
+      rename ::$query {}
+      rename ::loose_$query ::$query
+    }
+  }
+  if {[llength $::sdc_misses] > 0} {
+    foreach miss $::sdc_misses {
+      puts "constraint matches nothing: $miss"
+    }
+    error "[llength $::sdc_misses] queries in $sdc match nothing"
+  }
+}
+
+proc load_stage {stage {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
+  read_libraries
+  read_db $::flow_build/$stage.odb
+  read_constraints $sdc
+}
+
+proc save_stage {stage} {
+  write_db $::flow_build/$stage.odb
+  write_def $::flow_build/$stage.def
+}
+
+# every supply pin on a net
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        if {$open < 20} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+}
+
+# macros inside the core, on the grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  set faults 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      puts "macro $name is not placed"
+      incr faults
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      puts "macro $name is in [$inst getOrient], not R0 or MX"
+      incr faults
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "macros [$first getName] and [$second getName] overlap"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "$faults illegal macro placements"
+  }
+}

@@ -1,0 +1,179 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage scan_swap
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core: ring joined to the supply pads, top metal mesh, rails
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_ring -grid core_grid -layers $ring_layers -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $ring_core_offset -connect_to_pads
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $mesh_width -pitch $mesh_pitch \
+  -offset $mesh_offset -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $mesh_width -pitch $mesh_pitch \
+  -offset $mesh_offset -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# srams: Metal5 straps across their Metal4 supply pins, up to the mesh
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE
+add_pdn_stripe -grid sram_grid -layer $sram_strap_layer -width $sram_strap_width \
+  -pitch $sram_strap_pitch -offset $sram_strap_offset
+add_pdn_connect -grid sram_grid -layers [list Metal4 $sram_strap_layer]
+add_pdn_connect -grid sram_grid -layers [list $sram_strap_layer TopMetal1]
+
+pdngen
+
+# the ring joins the pads on the east and west sides only, so the north and
+# south supply pads get straps of their own: on TopMetal2 where the net's ring
+# is the outer one, else on TopMetal1 with a via onto the inner ring
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set join_width [expr {round($pad_join_width * [$block getDbUnitsPerMicron])}]
+set top1 [$tech findLayer TopMetal1]
+set top2 [$tech findLayer TopMetal2]
+set ring_via NULL
+foreach via [$block getVias] {
+  if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+    set box [$via getBBox]
+    if {[$box dx] == round($ring_width * [$block getDbUnitsPerMicron]) && [$box dy] == [$box dx]} {
+      set ring_via $via
+    }
+  }
+}
+
+proc ring_segment {net side} {
+  set best NULL
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getWireShapeType] ne "RING" || [[$sbox getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      if {$best eq "NULL" || ($side eq "north" && [$sbox yMax] > [$best yMax]) || ($side eq "south" && [$sbox yMin] < [$best yMin])} {
+        set best $sbox
+      }
+    }
+  }
+  return $best
+}
+
+# pin rectangles of a pad on one layer, in the layout
+proc pad_pin_boxes {inst pin layer} {
+  set boxes {}
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {[$inst getOrient] eq "MX"} {
+        lappend boxes [list [expr {$x + [$shape xMin]}] [expr {$y + $height - [$shape yMax]}] \
+          [expr {$x + [$shape xMax]}] [expr {$y + $height - [$shape yMin]}]]
+      } else {
+        lappend boxes [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+          [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# nearest pin box to the core
+proc core_side_box {boxes side} {
+  set sorted [lsort -integer -index [expr {$side eq "north" ? 1 : 3}] $boxes]
+  return [expr {$side eq "north" ? [lindex $sorted 0] : [lindex $sorted end]}]
+}
+
+# no wire of another supply net on the layer under the strap
+proc clear_of_others {net layer x0 y0 x1 y1} {
+  foreach other [[ord::get_db_block] getNets] {
+    if {$other eq $net || ![$other isSpecial]} {
+      continue
+    }
+    foreach swire [$other getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $layer && [$sbox xMin] < $x1 && $x0 < [$sbox xMax] && [$sbox yMin] < $y1 && $y0 < [$sbox yMax]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+set joins 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_IOPadVdd"} {
+    set net [$block findNet VDD]
+    set pin vdd
+  } elseif {$master eq "sg13g2_IOPadVss"} {
+    set net [$block findNet VSS]
+    set pin vss
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] >= [$core yMax]} {
+    set side north
+  } elseif {[$box yMax] <= [$core yMin]} {
+    set side south
+  } else {
+    continue
+  }
+  set ring [ring_segment $net $side]
+  set other_ring [ring_segment [$block findNet [expr {$pin eq "vdd" ? "VSS" : "VDD"}]] $side]
+  set outer [expr {$side eq "north" ? [$ring yMax] > [$other_ring yMax] : [$ring yMin] < [$other_ring yMin]}]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set top2_pins [pad_pin_boxes $inst $pin TopMetal2]
+  set inner_top2 {}
+  foreach pin_box $top2_pins {
+    if {[lindex $pin_box 1] > [$box yMin] + 100000 || [lindex $pin_box 3] < [$box yMax] - 100000} {
+      lappend inner_top2 $pin_box
+    }
+  }
+  if {$outer && [llength $inner_top2] > 0} {
+    lassign [core_side_box $inner_top2 $side] px0 py0 px1 py1
+    set x0 [expr {($px0 + $px1 - $join_width) / 2}]
+    if {$side eq "north"} {
+      odb::dbSBox_create $swire $top2 $x0 [$ring yMin] [expr {$x0 + $join_width}] $py1 STRIPE
+    } else {
+      odb::dbSBox_create $swire $top2 $x0 $py0 [expr {$x0 + $join_width}] [$ring yMax] STRIPE
+    }
+  } else {
+    lassign [core_side_box [pad_pin_boxes $inst $pin TopMetal1] $side] px0 py0 px1 py1
+    set width [$ring dy]
+    set placed 0
+    for {set x0 [expr {$px0 + 5000}]} {$x0 + $width <= $px1 - 5000} {incr x0 1000} {
+      if {$side eq "north"} {
+        set y0 [$ring yMin]
+        set y1 $py1
+      } else {
+        set y0 $py0
+        set y1 [$ring yMax]
+      }
+      if {[clear_of_others $net $top1 [expr {$x0 - 3000}] $y0 [expr {$x0 + $width + 3000}] $y1]} {
+        odb::dbSBox_create $swire $top1 $x0 $y0 [expr {$x0 + $width}] $y1 STRIPE
+        odb::dbSBox_create $swire $ring_via [expr {$x0 + $width / 2}] [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "no clear place for a strap from [$inst getName] to its ring"
+    }
+  }
+  incr joins
+}
+puts "supply pads joined to the ring by straps of their own: $joins"
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -dont_require_terminals
+}
+check_supply_pins
+
+save_stage pdn

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage floorplan
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# core side of the scan_en pad
+set scan_en_net NULL
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "pad"} {
+    set scan_en_net [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+if {$scan_en_net eq "NULL"} {
+  error "scan_en reaches no input pad"
+}
+
+# each flop outside the TAP becomes its scan twin, same name and nets
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_flop_twins $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match $scan_exclude_pattern $name]} {
+    incr kept
+    continue
+  }
+  set twin [$db findMaster [dict get $scan_flop_twins $master_name]]
+  set scan_inst [odb::dbInst_create $block $twin "${name}__scan"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      [$scan_inst findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  [$scan_inst findITerm SCE] connect $scan_en_net
+  odb::dbInst_destroy $inst
+  $scan_inst rename $name
+  incr swapped
+}
+puts "scan flops: $swapped swapped, $kept left in the TAP"
+
+global_connect
+check_supply_pins
+
+save_stage scan_swap

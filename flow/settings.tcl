@@ -1,0 +1,139 @@
+# kit views
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set sram_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_1024x64_c2_bm_bist
+}
+set lef_files [list \
+  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_io/lef/sg13g2_io.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+  lappend lef_files $kit/sg13g2_sram/lef/$master.lef
+  lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set thread_count 8
+
+# core size
+set target_utilization 0.53
+set growth_after_scan 0.20
+if {![info exists core_side]} {
+  if {[info exists env(FLOW_CORE_SIZE)]} {
+    source $env(FLOW_CORE_SIZE)
+  } else {
+    source [file join [file dirname [info script]] core_size.tcl]
+  }
+}
+
+# floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set ring_gap 60.0
+set pad_height 180.0
+set pad_width 80.0
+# bond pads (70 um) and the seal ring clearance (70 um) lie outside the pads
+set pad_outer_margin 140.0
+set io_fillers {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+# tracks on the cell grid, not the LEF pitch
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# pad ring, west to east on north and south, south to north on east and west;
+# signal pads by port, supply pads by instance
+set pads_east {
+  u_pad_iovdd_e0 dsp_data[0] dsp_data[1] u_pad_vdd_e0 dsp_data[2] dsp_data[3]
+  u_pad_iovss_e0 dsp_data[4] dsp_data[5] u_pad_iovdd_e1 dsp_data[6] dsp_strobe
+  u_pad_vss_e0 dsp_sync clk dsp_valid u_pad_iovss_e1 dsp_slot
+  dsp_data[7] u_pad_iovdd_e2 dsp_data[8] dsp_data[9] u_pad_vdd_e1 dsp_data[10]
+  dsp_data[11] u_pad_iovss_e2 dsp_data[12] dsp_data[13]
+}
+set pads_north {
+  u_pad_iovdd_n0 dsp_data[31] dsp_data[30] u_pad_vss_n0 dsp_data[29] dsp_data[28]
+  u_pad_iovss_n0 dsp_data[27] dsp_data[26] u_pad_iovdd_n1 dsp_data[25] dsp_data[24]
+  u_pad_vdd_n0 dsp_data[23] dsp_data[22] u_pad_iovss_n1 dsp_data[21] dsp_data[20]
+  u_pad_iovdd_n2 dsp_data[19] dsp_data[18] u_pad_vss_n1 dsp_data[17] dsp_data[16]
+  u_pad_iovss_n2 dsp_data[15] dsp_data[14]
+}
+set pads_west {
+  u_pad_iovdd_w0 u_pad_vdd_w0 u_pad_iovss_w0 host_slot host_ready u_pad_iovdd_w1
+  host_valid host_data[0] host_data[1] u_pad_vss_w0 host_data[2] host_data[3]
+  u_pad_iovss_w1 host_data[4] host_data[5] u_pad_vdd_w1 host_data[6] host_data[7]
+  u_pad_iovdd_w2 u_pad_iovss_w2
+}
+set pads_south {
+  u_pad_iovdd_s0 test_mode scan_en u_pad_vss_s0 rst_n u_pad_iovss_s0
+  spi_sck spi_cs_n u_pad_iovdd_s1 spi_mosi spi_miso u_pad_vdd_s0
+  jtag_tck u_pad_iovss_s1 jtag_tms jtag_tdi u_pad_iovdd_s2 jtag_trst_n
+  jtag_tdo u_pad_vss_s1 u_pad_iovss_s2
+}
+
+# macros, found by master and by the wrapper path in their instance names
+set macro_halo 40.0
+set big_sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+set fifo_sram RM_IHPSG13_1P_512x32_c2_bm_bist
+set rs_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set tone_table_pattern {*u_table_bank*}
+set interleaver_pattern {*u_interleaver_bank*}
+# macro edge to core edge
+set macro_edge_margin $macro_halo
+# macro edge to macro edge across the channels that hold their logic
+set tone_channel [expr {2 * $macro_halo + 160.0}]
+set interleaver_channel [expr {2 * $macro_halo + 200.0}]
+set fifo_channel [expr {2 * $macro_halo + 80.0}]
+set rs_channel [expr {2 * $macro_halo + 80.0}]
+set west_pair_gap [expr {2 * $macro_halo + 200.0}]
+set macro_column_gap $macro_halo
+
+# scan swap
+set scan_exclude_pattern {*u_jtag_tap*}
+set scan_flop_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# power grid
+set ring_layers {TopMetal1 TopMetal2}
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_core_offset 5.0
+set pad_join_width 20.0
+set mesh_width 4.0
+set mesh_pitch 60.0
+set mesh_offset 20.0
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+set rail_width 0.44
+
+# placement
+set min_routing_layer Metal1
+set max_routing_layer TopMetal2
+set signal_wire_layer Metal3
+set clock_wire_layer Metal5
+set place_density 0.60
+set place_seed 1
+
+# scan stitch
+set scan_chain_count 8
+set lockup_latch sg13g2_dllrq_1
+set tie_high sg13g2_tiehi
+set scan_clock_ports {clk spi_sck}
+set scan_strip_width 100.0
+set scan_enable_buffer sg13g2_buf_4
+set buffer_pattern sg13g2_buf_*
+set inverter_pattern sg13g2_inv_*
+set scan_enable_fanout 8
+
+# floorplan check
+set utilization_range {50.0 60.0}
