@@ -1,5 +1,5 @@
 module mbist_ctrl #(
-  parameter int MBIST_ENGINES = 3
+  parameter int MBIST_ENGINES = 5
 ) (
   input  logic            clk,
   input  logic            rst_n,

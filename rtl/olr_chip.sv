@@ -1,5 +1,5 @@
 module olr_chip #(
-  parameter int MBIST_ENGINES = 3
+  parameter int MBIST_ENGINES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
