@@ -14,8 +14,8 @@ module reset_sync (
     .q     (release_q)
   );
 
-  // rst_n gates the output directly, so the reset asserts without waiting on the flops
-  // and a change of test_mode cannot glitch it while rst_n is low.
-  assign rst_n_sync = rst_n & (test_mode | release_q);
+  // release_q clears at once when rst_n falls, so assertion needs no clock; in
+  // mission modes only the synchronized release reaches the registers
+  assign rst_n_sync = test_mode ? rst_n : release_q;
 
 endmodule
