@@ -45,7 +45,16 @@ add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-# pad ring
+# pad ring; the platform's pad views name no corner site, so one is made
+set corner_site_found 0
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite sg13g2_cornerSite] ne "NULL"} {
+    set corner_site_found 1
+  }
+}
+if {!$corner_site_found} {
+  make_fake_io_site -name sg13g2_cornerSite -width $pad_height -height $pad_height
+}
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
   -corner_site sg13g2_cornerSite -offset $pad_outer_margin
 

@@ -1,19 +1,26 @@
 # kit views
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+# the sign-off reads the flow platform's LEF views where it has them, so the
+# layout uses the same ones: its technology LEF names other via rules
+set platform_lef $env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
 set sram_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
   RM_IHPSG13_1P_1024x64_c2_bm_bist
 }
 set lef_files [list \
-  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $kit/sg13g2_io/lef/sg13g2_io.lef]
+  $platform_lef/sg13g2_stdcell.lef \
+  $platform_lef/sg13g2_io.lef]
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 foreach master $sram_masters {
-  lappend lef_files $kit/sg13g2_sram/lef/$master.lef
+  if {[file exists $platform_lef/$master.lef]} {
+    lappend lef_files $platform_lef/$master.lef
+  } else {
+    lappend lef_files $kit/sg13g2_sram/lef/$master.lef
+  }
   lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 set thread_count 8
