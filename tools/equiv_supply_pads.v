@@ -1,0 +1,13 @@
+// supply pads carry no logic; the reference drops them, and the job ignores
+// them in the layout netlist
+module sg13g2_IOPadVdd ();
+endmodule
+
+module sg13g2_IOPadVss ();
+endmodule
+
+module sg13g2_IOPadIOVdd ();
+endmodule
+
+module sg13g2_IOPadIOVss ();
+endmodule
