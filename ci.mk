@@ -1,0 +1,21 @@
+# the test command: model and check tests, the bench through the sign-off,
+# the flow through placement with its checks, equivalence of the placed
+# netlist, and the early sign-off of the placed design
+
+SIGNOFF_CI_DIR := $(BUILD_DIR)/signoff_ci
+SIGNOFF_EARLY_DIR := $(BUILD_DIR)/signoff_early
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: test unit_tests signoff_bench signoff_early
+
+test: unit_tests signoff_bench place equiv signoff_early
+
+unit_tests:
+	python3 -m pytest -q tests
+	bash tests/test_check_floorplan.sh
+
+signoff_bench:
+	signoff run signoff/olr_chip.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_DIR)
+
+signoff_early: $(FLOW_DIR)/detail_place.def
+	signoff run signoff/olr_chip.toml --early $(FLOW_DIR)/detail_place.def --out $(SIGNOFF_EARLY_DIR)
