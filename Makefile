@@ -65,3 +65,6 @@ check_floorplan: $(FLOW_DIR)/detail_place.odb
 	  --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt
 
 place: report image check_floorplan
+
+include tools/equiv.mk
+include ci.mk
