@@ -1,0 +1,44 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at the slow corner in mode ``func`` unless a record says otherwise; "ideal" means before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - `r001 <r001_first_synthesis.rst>`_
+     - ca6fdbf
+     - synthesis, MBIST_ENGINES 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,449 cells with pads and macros
+   * - `r002 <r002_first_placement.rst>`_
+     - c0fffe0
+     - detailed placement
+     - −32.085 (ideal)
+     - −57.146
+     - not run
+     - not run
+     - not run
+     - utilization 47.1%
+   * - `r003 <r003_placement.rst>`_
+     - 072cbc6
+     - detailed placement, MBIST_ENGINES 5
+     - +0.923 (ideal)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 17,716 cells, utilization 47.4%
