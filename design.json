@@ -65,10 +65,19 @@
       "tb/olr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/vectors"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload +parity=16 +board=slow +window=narrow",
+      "+test=bitswap +board=slow",
+      "+test=sos +window=narrow",
+      "+test=errors +window=narrow",
+      "+test=host +board=slow +window=narrow",
+      "+test=reset",
+      "+test=mbist +board=slow"
     ]
   },
   "spec": "doc/interface.rst",
