@@ -21,7 +21,7 @@ export SYNTH_NETLIST := $(NETLIST)
 export FUNC_SDC FLOW_SDC
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
-STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place
+STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts global_route detail_route final
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .PHONY: synth core_size $(STAGES) report image check_floorplan place
@@ -44,6 +44,10 @@ $(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(FLOW_DIR)/scan_swap.odb $(FLOW_COMMON)
 $(FLOW_DIR)/global_place.odb: flow/global_place.tcl $(FLOW_DIR)/pdn.odb $(FLOW_COMMON)
 $(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/global_place.odb $(FLOW_COMMON)
 $(FLOW_DIR)/detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/scan_stitch.odb $(FLOW_COMMON)
+$(FLOW_DIR)/cts.odb: flow/cts.tcl $(FLOW_DIR)/detail_place.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/global_route.odb: flow/global_route.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/global_route.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/detail_route.odb $(SDC_FILES) $(FLOW_COMMON)
 
 $(FLOW_DIR)/%.odb:
 	mkdir -p $(FLOW_DIR)

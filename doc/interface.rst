@@ -386,7 +386,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
 
 Registers shift least significant bit first.
 
-A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. With three engines a full test takes about 25,600 cycles. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
+A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. The chip has five engines, which take the macros in the groups {4, 0}, {5, 1}, {6, 2, 3}, {7, 8} and {9}. A full test takes 20,480 cycles of March C- plus fewer than 16 cycles of start and finish, so done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,19 @@
 set flow_build $env(FLOW_BUILD)
 set_thread_count $thread_count
 
-proc read_libraries {} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# one corner up to placement, slow and fast from the clock tree on
+proc read_libraries {{corners slow}} {
+  if {[llength $corners] == 1} {
+    foreach lib [set ::${corners}_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -37,11 +47,11 @@ proc read_constraints {sdc} {
   }
 }
 
-proc load_stage {stage {sdc ""}} {
+proc load_stage {stage {sdc ""} {corners slow}} {
   if {$sdc eq ""} {
     set sdc $::env(FLOW_SDC)
   }
-  read_libraries
+  read_libraries $corners
   read_db $::flow_build/$stage.odb
   read_constraints $sdc
 }

@@ -73,7 +73,7 @@ proc port_pad {port_name} {
     error "pad list names $port_name, which is no port"
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
       return [[$iterm getInst] getName]
     }
   }
@@ -111,17 +111,32 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$io_fillers
 }
 connect_by_abutment
+
+# bond pads beyond each pad's outer edge; they take the pad's net and carry the port pins
+set bond_pad_offset [list $bond_pad_inset [expr {-$bond_pad_size}]]
+place_bondpad -bond $bond_pad -offset $bond_pad_offset {*}$pads
 remove_io_rows
 
-# each port pin sits on its pad's pad pin, where the bond pad joins
-set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+set bond_master [[ord::get_db] findMaster $bond_pad]
+set bond_pads 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $bond_master} {
+    if {[[$inst findITerm pad] getNet] eq "NULL"} {
+      error "bond pad [$inst getName] is on no net"
+    }
+    incr bond_pads
+  }
+}
+if {$bond_pads != [llength $pads]} {
+  error "$bond_pads bond pads for [llength $pads] pads"
+}
 foreach bterm [$block getBTerms] {
-  set pad [$block findInst [port_pad [$bterm getName]]]
-  set box [[$pad findITerm pad] getBBox]
-  set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  $pin setPlacementStatus FIRM
-  [$bterm getNet] setDoNotTouch 1
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin on a bond pad"
+  }
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
 }
 
 # macros
@@ -179,9 +194,9 @@ foreach inst [$block getInsts] {
 
 # east three quarters: tone tables on top facing south, interleaver rows facing each other
 lassign [master_size $big_sram] big_width big_height
-set east_column [expr {$core_x1 - $macro_edge_margin - $big_width}]
+set east_column [expr {$core_x1 - $macro_side_margin - $big_width}]
 set west_column [expr {$east_column - $macro_column_gap - $big_width}]
-set tone_row [expr {$core_y1 - $macro_edge_margin - $big_height}]
+set tone_row [expr {$core_y1 - $macro_north_margin - $big_height}]
 set middle_row [expr {$tone_row - $tone_channel - $big_height}]
 set south_row [expr {$middle_row - $interleaver_channel - $big_height}]
 foreach name $tone_tables x [list $west_column $east_column] {
@@ -195,8 +210,8 @@ foreach name $interleaver_banks x [list $west_column $east_column $west_column $
 # west column: fifo pair and rs pair, pin edge to pin edge
 lassign [master_size $fifo_sram] fifo_width fifo_height
 lassign [master_size $rs_sram] rs_width rs_height
-set column_x [expr {$core_x0 + $macro_edge_margin}]
-set fifo_top [expr {$core_y1 - $macro_edge_margin - $fifo_height}]
+set column_x [expr {$core_x0 + $macro_side_margin}]
+set fifo_top [expr {$core_y1 - $macro_north_margin - $fifo_height}]
 set fifo_bottom [expr {$fifo_top - $fifo_channel - $fifo_height}]
 set rs_top [expr {$fifo_bottom - $west_pair_gap - $rs_height}]
 set rs_bottom [expr {$rs_top - $rs_channel - $rs_height}]

@@ -105,6 +105,18 @@ proc clear_of_others {net layer x0 y0 x1 y1} {
   return 1
 }
 
+# no via of the net itself where the strap meets the ring, or the cuts collide
+proc clear_of_vias {net x0 y0 x1 y1} {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox xMin] < $x1 && $x0 < [$sbox xMax] && [$sbox yMin] < $y1 && $y0 < [$sbox yMax]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set joins 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -156,7 +168,8 @@ foreach inst [$block getInsts] {
         set y0 $py0
         set y1 [$ring yMax]
       }
-      if {[clear_of_others $net $top1 [expr {$x0 - 3000}] $y0 [expr {$x0 + $width + 3000}] $y1]} {
+      if {[clear_of_others $net $top1 [expr {$x0 - 3000}] $y0 [expr {$x0 + $width + 3000}] $y1]
+          && [clear_of_vias $net [expr {$x0 - 3000}] [$ring yMin] [expr {$x0 + $width + 3000}] [$ring yMax]]} {
         odb::dbSBox_create $swire $top1 $x0 $y0 [expr {$x0 + $width}] $y1 STRIPE
         odb::dbSBox_create $swire $ring_via [expr {$x0 + $width / 2}] [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
         set placed 1

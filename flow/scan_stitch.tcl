@@ -13,7 +13,7 @@ proc pad_core_net {port_name} {
     error "no port $port_name"
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
       set pad [$iterm getInst]
       foreach pin {p2c c2p} {
         set core_pin [$pad findITerm $pin]

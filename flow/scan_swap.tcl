@@ -8,7 +8,7 @@ set db [ord::get_db]
 # core side of the scan_en pad
 set scan_en_net NULL
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "pad"} {
+  if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
     set scan_en_net [[[$iterm getInst] findITerm p2c] getNet]
   }
 }

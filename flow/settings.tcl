@@ -15,6 +15,9 @@ set lef_files [list \
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
   if {[file exists $platform_lef/$master.lef]} {
     lappend lef_files $platform_lef/$master.lef
@@ -22,7 +25,13 @@ foreach master $sram_masters {
     lappend lef_files $kit/sg13g2_sram/lef/$master.lef
   }
   lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
+
+# the kit has no bond pad view, the flow platform has one
+set bond_pad bondpad_70x70
+lappend lef_files $platform_lef/$bond_pad.lef
+
 set thread_count 8
 
 # core size
@@ -45,6 +54,8 @@ set pad_height 180.0
 set pad_width 80.0
 # bond pads (70 um) and the seal ring clearance (70 um) lie outside the pads
 set pad_outer_margin 140.0
+set bond_pad_size 70.0
+set bond_pad_inset 5.0
 set io_fillers {
   sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
   sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
@@ -89,8 +100,10 @@ set fifo_sram RM_IHPSG13_1P_512x32_c2_bm_bist
 set rs_sram RM_IHPSG13_1P_256x32_c2_bm_bist
 set tone_table_pattern {*u_table_bank*}
 set interleaver_pattern {*u_interleaver_bank*}
-# macro edge to core edge
-set macro_edge_margin $macro_halo
+# no pin faces the core's east and west edges, so the macros stand flush
+# with them; the north edge keeps a halo as a routing channel to the pads
+set macro_side_margin 0.0
+set macro_north_margin $macro_halo
 # macro edge to macro edge across the channels that hold their logic
 set tone_channel [expr {2 * $macro_halo + 160.0}]
 set interleaver_channel [expr {2 * $macro_halo + 200.0}]
@@ -141,6 +154,30 @@ set scan_enable_buffer sg13g2_buf_4
 set buffer_pattern sg13g2_buf_*
 set inverter_pattern sg13g2_inv_*
 set scan_enable_fanout 8
+
+# clock tree and repair
+set clock_ports {clk spi_sck jtag_tck}
+set macro_clock_pin A_CLK
+set macro_bist_clock_pin A_BIST_CLK
+# Liberty's fanout limit of 8 binds the leaves
+set cts_cluster_size 8
+set cts_max_skew 0.4
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set setup_margin 0.0
+# the srams' hold checks need the margin
+set hold_margin 0.1
+
+# routing: Metal2 carries the pin access, so it keeps the most room
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal2 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_pattern sg13g2_fill_*
+
+# final timing
+set rcx_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set hold_buffer_pattern hold*
 
 # floorplan check
 set utilization_range {50.0 60.0}

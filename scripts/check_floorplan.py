@@ -113,6 +113,8 @@ class Def:
     def _special(self, section):
         for statement in self._statements(section):
             name = statement.split()[0]
+            # bond pads make their ports' nets special
+            self.nets.setdefault(name, re.findall(r"\( (\S+) (\S+) \)", statement.split("+", 1)[0]))
             rects = []
             for layer, width, body in re.findall(
                     r"(?:ROUTED|NEW) (\S+) (\d+)[^(]*((?:\( [-\d*]+ [-\d*]+(?: [-\d]+)? \) ?)+)", statement):
@@ -277,7 +279,7 @@ class Checker:
     def pad_of_port(self, port):
         net = self.design.pins.get(port)
         for instance, pin in self.design.nets.get(net, []):
-            if pin == "pad":
+            if pin == "pad" and self.design.components.get(instance, {}).get("master", "").startswith("sg13g2_IOPad"):
                 return instance
         return None
 

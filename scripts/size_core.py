@@ -96,8 +96,8 @@ def main():
     # the macro field and the widest pad side also bound the core
     big_width, big_height = sizes[settings["big_sram"]]
     small_width = max(sizes[settings["fifo_sram"]][0], sizes[settings["rs_sram"]][0])
-    macro_side = (flow_settings.number(settings, "macro_edge_margin") + 2 * big_width
-                  + flow_settings.number(settings, "macro_column_gap") + 3 * halo + small_width)
+    macro_side = (2 * flow_settings.number(settings, "macro_side_margin") + 2 * big_width
+                  + flow_settings.number(settings, "macro_column_gap") + 2 * halo + small_width)
     pad_count = max(len(flow_settings.words(settings, f"pads_{side}"))
                     for side in ("east", "north", "west", "south"))
     pad_side = pad_count * flow_settings.number(settings, "pad_width") \
