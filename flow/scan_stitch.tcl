@@ -251,7 +251,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       # lockup latch on the launching clock, open while it is low
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
       set tie [odb::dbInst_create $block $tie_high_master "scan_lockup_tie_$lockups"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_high_$lockups"]
       set latch_net [odb::dbNet_create $block "scan_lockup_q_$lockups"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net

@@ -58,3 +58,24 @@ reason = "board load of 10 pF from the specification; the pads' tables reach it"
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis and share the functional ports"
+
+# scan lockup latches, one where a chain passes between clk and spi_sck
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold a chain's bit for half a period where it passes between clk and spi_sck in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "u_core.u_jtag_tap.mbist_abort_toggle", "u_core.u_jtag_tap.mbist_start_toggle", "u_core.u_jtag_tap.tap_reset", "u_core.u_mbist_ctrl.mbist_status", "u_core.u_spi_slave.rx_toggle", "u_core.u_spi_slave.tx_toggle"]
+reason = "an outside pin into the SPI reset hold; request toggles and the TAP reset level into clk; quasi-static self-test status into jtag_tck; the SPI byte handshake toggles; each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.rx_byte", "u_core.u_spi_slave.rx_opcode", "u_core.u_spi_slave.tx_byte"]
+reason = "held SPI bytes, taken only when the synchronized handshake toggle changes; each is stable for seven spi_sck periods after its toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_reset_sync.u_sync.stage2_q", "u_core.u_spi_slave.spi_hold"]
+reason = "resets of the spi_sck registers: they assert at any time and are released only while spi_cs_n is high, when spi_sck does not run, and in test mode rst_n is the tester's"
