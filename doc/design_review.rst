@@ -21,12 +21,12 @@ The plan was reviewed against the statement of work before design work started, 
      - Two bit-swaps in a row: the second writes into the bank that still holds the table from before the first swap, so the first swap's changes are lost at the second flip.
      - high
      - After each flip the controller copies the new active bank into the new shadow bank before it accepts a request. The specification states the swap spacing.
-     - ``+test=swaps`` (two bit-swaps in a row, decoded by the receiver model)
+     - ``+test=bitswap`` (two bit-swaps in a row, decoded by the receiver model)
    * - R3
      - A fully loaded symbol at R = 0 takes about 7,650 payload bytes in the 12,288-cycle burst. With the FIFO as two halves written and read in turn, the line runs dry near cycle 10,400.
      - high
      - The two FIFO banks form one circular 4 KB store, and the writer may follow the reader into the same bank.
-     - ``+test=workload`` and ``+test=workload_r16``, and the goal on ``bench_line_kbps``
+     - ``+test=workload`` (R = 0) and ``+test=workload +parity=16``, and the goal on ``bench_line_kbps``
    * - R4
      - Clocking the macro pins 0.5 ns early leaves 0.3 ns of the 0.8 ns skew budget, and macro inputs still miss hold by about 0.25 ns.
      - high
@@ -36,7 +36,7 @@ The plan was reviewed against the statement of work before design work started, 
      - ``rst_n`` pulses during a shadow-table write with ``spi_cs_n`` low; the SPI slave keeps shifting and the freshly reset parser reads a table byte as an opcode.
      - high
      - The SPI reset is asserted by ``rst_n`` and released only once ``rst_n`` and ``spi_cs_n`` are high, so the cut transfer is dropped whole.
-     - ``+test=resets`` (``rst_n`` in mid-transfer, then a full transfer)
+     - ``+test=reset`` (``rst_n`` in mid-transfer, then a full transfer)
    * - R6
      - Counted from the DSP's launch edge, the first tone word left nine cycles after the strobe.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed against the statement of work before design work started, 
      - With a light table the chain's clock gates are closed when the swap trigger arrives, so only the tables swap; in MBIST no strobes arrive and gated wrapper registers never load.
      - medium
      - Trigger, bank selects and active parameter registers run on the ungated clock. Gates open on their enable, on ``scan_en`` and on the MBIST run, and the wrappers are not gated.
-     - ``+test=swaps`` (swap at light load), ``+test=mbist`` (DSP idle), final-netlist MBIST simulation
+     - ``+test=bitswap`` (swaps with a light table), ``+test=mbist`` (DSP idle), final-netlist MBIST simulation
    * - R8
      - ``jtag_trst_n`` in mid-MBIST dropped BIST select asynchronously in mid-access; a core reset after MBIST left BIST select set.
      - medium
@@ -56,7 +56,7 @@ The plan was reviewed against the statement of work before design work started, 
      - ``dsp_sync`` captured two slots before a strobe with a count of 1 left the first table word prefetched from the old bank.
      - medium
      - ``dsp_sync`` is valid only in the strobe slot, so arming leads the trigger by at least a symbol.
-     - ``+test=swaps`` (count 1), ``+test=errors`` (flag outside the strobe slot)
+     - ``+test=bitswap`` (count 1), ``+test=errors`` (flag outside the strobe slot)
    * - R10
      - Outputs with multicycle 3 for setup only moved the hold check to the wrong edge, failing hold by 10 to 15 ns on all 36 outputs.
      - medium
@@ -76,27 +76,27 @@ The plan was reviewed against the statement of work before design work started, 
      - An interleaver depth change from D = 5 to 3 at I = 4 sends two bytes in one slot and leaves another slot stale, whichever byte the change starts at.
      - high
      - Each set of interleaver parameters has its own epoch. The new epoch's bytes are sent after every byte of the old one, offset by (*D* − 1)(*I* − 1), and slots that no byte maps to carry 0x00. The receiver finds the cut from the swap symbol.
-     - model test of the depth change, ``+test=depth``
+     - model test of the depth change, ``+test=sos`` (SOS changing *D* and *N*)
    * - R14
      - All units loaded the new set in one cycle while old codewords were still in the buffers, so the encoder finished a codeword under a new generator and the receiver could not find the cut.
      - high
      - Each codeword carries its set's tag. The cut is the first codeword that starts at least 1,024 line slots after the swap symbol's first slot, which lies beyond anything built before the trigger.
-     - model round trip across swaps, ``+test=swaps``, ``+test=depth``
+     - model round trip across swaps, ``+test=sos``, ``+test=bitswap``
    * - R15
      - Nothing defined what is sent when the host supplies less than the line rate; padding could not be told from payload.
      - high
      - Each codeword carries its payload count in its second overhead octet, and idle bytes fill the rest.
-     - ``+test=idle``, ``+test=errors`` (FIFO empty)
+     - ``+test=host`` (idle and partly loaded codewords, FIFO full and empty)
    * - R16
      - ``host_slot`` and ``dsp_slot`` had the 12 ns data budget, more than a clock period, so a receiver could not tell the slot phase on both fast and slow chips.
      - medium
      - The slot outputs change between 1.5 ns and 9.0 ns after the clock pad edge, constrained by their own output delays. The specification states the edge at which the toggle is first seen.
-     - sign-off output slack on the slot outputs, ``+test=workload`` (board delays in the bench)
+     - sign-off output slack on the slot outputs; the bench finds the slot phase from the pins with fast and slow board delays (``+board=slow``)
    * - R17
      - SPI could change the shadow table after its check and before the swap, so the active table was not the one checked; writes during the copy-back were lost without notice.
      - medium
      - The shadow table is locked from the request until the copy-back ends or the swap is cancelled. Writes while locked are refused and reported in ERRORS.
-     - ``+test=errors`` (write after a passed check)
+     - ``+test=errors`` (writes refused during a fill, check, ready, armed and copy)
    * - R18
      - Test equipment that samples ``jtag_tdo`` on the rising edge, as IEEE 1149.1 intends, gets 25 ns after the falling edge, while the full-period budget allowed up to 29.7 ns.
      - medium
