@@ -72,3 +72,4 @@ place: report image check_floorplan
 
 include tools/equiv.mk
 include ci.mk
+include checks.mk

@@ -1,0 +1,133 @@
+# the project's own checks on the layout and its netlist: simulations of MBIST,
+# scan shift and unknown outputs after reset, and the targets that the sign-off
+# does not measure
+
+# the top Makefile includes this file; the settings below let it also run alone
+ifndef SIM
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+include tools/tools.mk
+endif
+BUILD_DIR ?= build
+FLOW_DIR ?= $(BUILD_DIR)/flow
+FUNC_SDC ?= constraints/func.sdc
+RTL_LIST ?= rtl/files.f
+RTL_FILES ?= $(shell cat $(RTL_LIST))
+
+CHECK_DIR ?= $(BUILD_DIR)/checks
+CHECK_STAGE ?= final
+CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE).def
+CHECK_SPEF ?= $(FLOW_DIR)/$(CHECK_STAGE).spef
+CHECK_SDC ?= $(FUNC_SDC)
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+ifeq ($(CHECK_STAGE),final)
+SIM_NETLIST ?= $(FLOW_DIR)/final.v
+else
+SIM_NETLIST ?= $(CHECK_DIR)/netlist/$(CHECK_STAGE).v
+endif
+SIM_SEED ?= 1
+
+KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := sim/functional.vh sim/bondpad.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach size,512x32 256x32 1024x64,$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+MBIST_FAULTS ?= tests/cases/mbist_fault/stuck_read_bit.txt
+SHIFT_FAULTS ?= tests/cases/scan_fault/swapped_inputs.txt tests/cases/scan_fault/cut_input.txt
+XCHECK_FAULT ?= tests/cases/xcheck/unreset_register.sv
+
+.PHONY: own_checks own_check_faults sim_mbist sim_shift sim_xcheck sim_mbist_fault sim_shift_fault \
+  sim_xcheck_fault check_utilization check_hold_buffers check_clock_tree check_tdo
+
+own_checks: sim_mbist sim_shift sim_xcheck check_utilization check_hold_buffers check_clock_tree check_tdo
+
+own_check_faults: sim_mbist_fault sim_shift_fault sim_xcheck_fault
+
+# netlist of a layout stage, for the simulations
+$(CHECK_DIR)/netlist/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
+	mkdir -p $(dir $@)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(call layout,flow/write_netlist.tcl) > $@.log 2>&1
+
+# $(call file_list,LIST,FILES)
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# $(call expect_failure,LOG,CASE): the run failed, with every message that the case expects in
+# its comment lines "# expect MESSAGE" or "// expect MESSAGE"
+expect_failure = if [ $$status -eq 0 ]; then echo "the faulty copy passed: $(2) was not found"; exit 1; fi; \
+  expected=$$(sed -n 's@^\(\#\|//\) expect @@p' $(2)); \
+  [ -n "$$expected" ] || { echo "$(2) expects no message"; exit 1; }; \
+  missing=$$(echo "$$expected" | while read -r message; do grep -qF -- "$$message" $(1) || echo "$$message"; done); \
+  [ -z "$$missing" ] || { echo "missing from $(1): $$missing"; exit 1; }; \
+  echo "failed as expected: $(2)"
+
+sim_mbist: $(SIM_NETLIST)
+	$(call file_list,$(CHECK_DIR)/sim_mbist/files.f,$(SIM_MODELS) $(SIM_NETLIST) sim/mbist_tb.sv)
+	$(call simulate,$(CHECK_DIR)/sim_mbist/files.f,mbist_tb,$(SIM_SEED)) 2>&1 | tee $(CHECK_DIR)/sim_mbist.log
+
+sim_mbist_fault: $(SIM_NETLIST)
+	$(call file_list,$(CHECK_DIR)/sim_mbist_fault/files.f,$(SIM_MODELS) $(CHECK_DIR)/sim_mbist_fault/netlist.v sim/mbist_tb.sv)
+	python3 sim/netlist_fault.py --netlist $(SIM_NETLIST) --faults $(MBIST_FAULTS) \
+	  --output $(CHECK_DIR)/sim_mbist_fault/netlist.v
+	$(call simulate,$(CHECK_DIR)/sim_mbist_fault/files.f,mbist_tb,$(SIM_SEED)) \
+	  > $(CHECK_DIR)/sim_mbist_fault.log 2>&1; status=$$?; grep -E 'MBIST_STATUS|macro [0-9]+:|mbist_tb:' $(CHECK_DIR)/sim_mbist_fault.log; \
+	  $(call expect_failure,$(CHECK_DIR)/sim_mbist_fault.log,$(MBIST_FAULTS))
+
+$(CHECK_DIR)/sim_shift/scan_plan.sv: $(SCAN_CHAINS) sim/chain_plan.py
+	mkdir -p $(dir $@)
+	python3 sim/chain_plan.py --chains $< --output $@
+
+sim_shift: $(SIM_NETLIST) $(CHECK_DIR)/sim_shift/scan_plan.sv
+	$(call file_list,$(CHECK_DIR)/sim_shift/files.f,$(SIM_MODELS) $(SIM_NETLIST) $(CHECK_DIR)/sim_shift/scan_plan.sv sim/shift_tb.sv)
+	$(call simulate,$(CHECK_DIR)/sim_shift/files.f,shift_tb,$(SIM_SEED)) 2>&1 | tee $(CHECK_DIR)/sim_shift.log
+
+sim_shift_fault: $(SIM_NETLIST) $(CHECK_DIR)/sim_shift/scan_plan.sv
+	for faults in $(SHIFT_FAULTS); do \
+	  name=$$(basename $$faults .txt); \
+	  folder=$(CHECK_DIR)/sim_shift_fault/$$name; \
+	  $(call file_list,$$folder/files.f,$(SIM_MODELS) $$folder/netlist.v $(CHECK_DIR)/sim_shift/scan_plan.sv sim/shift_tb.sv); \
+	  python3 sim/netlist_fault.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS) --faults $$faults \
+	    --output $$folder/netlist.v || exit 1; \
+	  $(call simulate,$$folder/files.f,shift_tb,$(SIM_SEED)) > $$folder.log 2>&1; status=$$?; \
+	  grep -E 'chain [0-9]+: dsp_data|shift_tb:' $$folder.log; \
+	  ( $(call expect_failure,$$folder.log,$$faults) ) || exit 1; \
+	done
+
+sim_xcheck: $(SIM_NETLIST)
+	$(call file_list,$(CHECK_DIR)/sim_xcheck/rtl.f,$(SIM_MODELS) $(RTL_FILES) sim/xcheck_tb.sv)
+	$(call file_list,$(CHECK_DIR)/sim_xcheck/netlist.f,$(SIM_MODELS) $(SIM_NETLIST) sim/xcheck_tb.sv)
+	$(call simulate,$(CHECK_DIR)/sim_xcheck/rtl.f,xcheck_tb,$(SIM_SEED)) 2>&1 | tee $(CHECK_DIR)/sim_xcheck_rtl.log
+	$(call simulate,$(CHECK_DIR)/sim_xcheck/netlist.f,xcheck_tb,$(SIM_SEED)) 2>&1 | tee $(CHECK_DIR)/sim_xcheck_netlist.log
+
+sim_xcheck_fault:
+	$(call file_list,$(CHECK_DIR)/sim_xcheck_fault/files.f,$(XCHECK_FAULT) sim/xcheck_tb.sv)
+	$(call simulate,$(CHECK_DIR)/sim_xcheck_fault/files.f,xcheck_tb,$(SIM_SEED)) \
+	  > $(CHECK_DIR)/sim_xcheck_fault.log 2>&1; status=$$?; grep -E 'unknown in|xcheck_tb:' $(CHECK_DIR)/sim_xcheck_fault.log; \
+	  $(call expect_failure,$(CHECK_DIR)/sim_xcheck_fault.log,$(XCHECK_FAULT))
+
+check_utilization:
+	python3 scripts/check_utilization.py --def $(CHECK_DEF) --report $(CHECK_DIR)/utilization.rpt
+
+check_hold_buffers:
+	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF) --report $(CHECK_DIR)/hold_buffers.rpt
+
+# both corners run, and either fails the check
+check_clock_tree:
+	mkdir -p $(CHECK_DIR)
+	status=0; for corner in slow fast; do \
+	  rm -f $(CHECK_DIR)/clock_tree_$$corner.rpt; \
+	  CHECK_DESIGN=$(CHECK_DEF) CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+	    CHECK_REPORT=$(CHECK_DIR)/clock_tree_$$corner.rpt \
+	    $(call layout,scripts/check_clock_tree.tcl) > $(CHECK_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  cat $(CHECK_DIR)/clock_tree_$$corner.rpt 2>/dev/null || { tail -3 $(CHECK_DIR)/clock_tree_$$corner.log; status=1; }; \
+	done; exit $$status
+
+check_tdo:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/tdo.rpt
+	CHECK_DESIGN=$(CHECK_DEF) CHECK_CORNER=slow CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_REPORT=$(CHECK_DIR)/tdo.rpt \
+	  $(call layout,scripts/check_tdo.tcl) > $(CHECK_DIR)/tdo.log 2>&1; status=$$?; \
+	  cat $(CHECK_DIR)/tdo.rpt 2>/dev/null || tail -3 $(CHECK_DIR)/tdo.log; exit $$status

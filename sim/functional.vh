@@ -1,0 +1,2 @@
+// the SRAM models take their untimed view, as the netlist runs without timing
+`define FUNCTIONAL
