@@ -72,6 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=workload +parity=16 +board=slow +window=narrow",
+      "+test=parity +board=slow",
       "+test=bitswap +board=slow",
       "+test=sos +window=narrow",
       "+test=errors +window=narrow",

@@ -14,18 +14,23 @@ module jtag_master (
     SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
   } tap_state_t;
 
-  typedef enum int {OP_CYCLE, OP_IDLE, OP_SHIFT_IR, OP_SHIFT_DR} operation_t;
+  typedef enum int {OP_CYCLE, OP_IDLE, OP_SHIFT_IR, OP_SHIFT_DR, OP_WALK} operation_t;
 
   real half_period = 25.0;
   real board_delay = 12.0;
-  logic tdo_board;
+  logic tdo_board = 1'b0;
   tap_state_t state = TEST_LOGIC_RESET;
   int tdo_faults = 0;
+
+  // rising edges that leave Capture-DR and enter Update-DR, last seen
+  realtime capture_dr_time;
+  realtime update_dr_time;
 
   // operations run in the process below, one at a time
   operation_t  request_operation;
   int          request_length;
   logic [63:0] request_data;
+  logic [63:0] request_tms_bits;
   bit          request_tms;
   logic [63:0] reply_data;
   int          requested = 0;
@@ -86,6 +91,11 @@ module jtag_master (
       end
       OP_IDLE:
         bit_total = request_length;
+      OP_WALK: begin
+        tms_bits = request_tms_bits;
+        tdi_bits = request_data;
+        bit_total = request_length;
+      end
       default: begin
         // from run-test/idle (or test-logic-reset) to the shift state
         if (state == TEST_LOGIC_RESET)
@@ -112,8 +122,12 @@ module jtag_master (
       if (jtag_trst_n && ($isunknown(tdo_board) || (state != SHIFT_DR && state != SHIFT_IR && tdo_board !== 1'b0)))
         tdo_faults++;
       jtag_tck = 1;
+      if (jtag_trst_n && state == CAPTURE_DR)
+        capture_dr_time = $realtime;
       if (jtag_trst_n)
         state = next_state(state, tms_now);
+      if (jtag_trst_n && state == UPDATE_DR)
+        update_dr_time = $realtime;
       #(half_period);
       jtag_tck = 0;
     end
@@ -155,6 +169,13 @@ module jtag_master (
 
   task automatic shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     run(OP_SHIFT_DR, length, data_in, 0, data_out);
+  endtask
+
+  // any tms and tdi sequence, with reply bit i taken ahead of rising edge i
+  task automatic walk(input int length, input logic [63:0] tms_sequence, input logic [63:0] tdi_sequence,
+                      output logic [63:0] tdo_sequence);
+    request_tms_bits = tms_sequence;
+    run(OP_WALK, length, tdi_sequence, 0, tdo_sequence);
   endtask
 
   task automatic trst_pulse(input real low_ns);

@@ -86,11 +86,11 @@ module olr_tb;
   end
 
   // board copies of the port outputs
-  logic [31:0] dsp_data_board;
-  logic        dsp_valid_board;
-  logic        dsp_slot_board;
-  logic        host_ready_board;
-  logic        host_slot_board;
+  logic [31:0] dsp_data_board = '0;
+  logic        dsp_valid_board = 1'b0;
+  logic        dsp_slot_board = 1'b0;
+  logic        host_ready_board = 1'b0;
+  logic        host_slot_board = 1'b0;
 
   always @(dsp_data)
     dsp_data_board <= #(data_delay) dsp_data;
@@ -402,8 +402,13 @@ module olr_tb;
 
   // receiver: outputs of slot k are taken at boundary k + 1, as is the chip's capture of slot k
 
+  // a strobe in the slot 8,834 after the accepted one is already missing
   task automatic sample_slot(input longint slot);
     receive_word(slot, dsp_valid_board, dsp_data_board);
+    if (last_accepted_slot >= 0 && slot - last_accepted_slot > STROBE_GAP_SLOTS && !missing_noted) begin
+      missing_noted = 1;
+      expected_errors[ERR_STROBE_MISSING] = 1;
+    end
     capture(slot);
     ready_sampled = host_ready_board;
     ready_sampled_slot = slot;
@@ -411,10 +416,6 @@ module olr_tb;
       error("host_ready high in the first slot after reset");
     if (ready_sampled === 1'b0 && slot > 0)
       ready_low_slots++;
-    if (last_accepted_slot >= 0 && slot - last_accepted_slot > 8840 && !missing_noted) begin
-      missing_noted = 1;
-      expected_errors[ERR_STROBE_MISSING] = 1;
-    end
   endtask
 
   task automatic capture(input longint slot);
@@ -944,6 +945,7 @@ module olr_tb;
       if (reject !== 8'h00)
         error($sformatf("REJECT %h after a passed check", reject));
       exec_check_set(REG_CHECKED_SET, derived, 1, "checked set");
+      exec_check_set(REG_ACTIVE_SET, active_set, 1, "active set while ready");
       pending_table = shadow_table;
       pending_set = derived;
       ctrl_state = STATE_READY;
@@ -1551,6 +1553,45 @@ module olr_tb;
     finish_run(1);
   endtask
 
+  task automatic run_parity();
+    logic bank;
+    start_chip(4110);
+    host_mode = HOST_RANDOM;
+    host_rate = 25;
+
+    // 3 bits a tone give N 219 and M 7, and R steps through 6, 10, 12 and 14
+    base_table(3, 12'h0E1);
+    scatter_gains(1500, 32, 3);
+    write_param(0, 6);
+    swap(KIND_SOS);
+    after_swap_checks(-1, "R 6");
+
+    wait_quiet();
+    write_param(0, 10);
+    active_bank(bank);
+    swap(KIND_SOS);
+    after_swap_checks(bank, "R 10");
+
+    wait_quiet();
+    write_param(0, 12);
+    write_param(1, 2);
+    active_bank(bank);
+    swap(KIND_SOS, 2);
+    after_swap_checks(bank, "R 12 and D 2");
+
+    // strobes one slot later than the earliest that is accepted, so bursts follow each other closely
+    strobe_period = FIRST_TONE_SLOTS + BURST_SLOTS;
+    wait_quiet();
+    write_param(0, 14);
+    active_bank(bank);
+    swap(KIND_SOS);
+    after_swap_checks(bank, "R 14");
+
+    wait_bursts(2);
+    drain(12);
+    finish_run(1);
+  endtask
+
   task automatic run_host();
     int delivered;
     int low_before;
@@ -1734,16 +1775,23 @@ module olr_tb;
       @(slot_event);
     after_swap_checks(bank, "SOS after a misplaced sync");
 
-    // early and missing strobes
+    // early strobe, then strobes 8,833 and 8,834 slots after the previous one
     early_request = 1;
     while (early_request)
       @(slot_event);
     wait_bursts(1);
+    missing_gap = STROBE_GAP_SLOTS;
     missing_request = 1;
     while (missing_request)
       @(slot_event);
-    wait_bursts(3);
-    check_errors("after strobe faults");
+    wait_bursts(2);
+    check_errors("strobe 8,833 slots after the previous one");
+    missing_gap = STROBE_GAP_SLOTS + 1;
+    missing_request = 1;
+    while (missing_request)
+      @(slot_event);
+    wait_bursts(2);
+    check_errors("strobe 8,834 slots after the previous one");
 
     // unknown opcode, extra bytes, unused addresses
     spi_send({8'h55, OP_WRITE_PARAM, 8'h00, 8'h0C});
@@ -1848,6 +1896,15 @@ module olr_tb;
       error($sformatf("a transfer cut by rst_n left parameters %h %h %h", regs[0], regs[1], regs[2]));
     wait_locked();
 
+    // test_mode bypasses the reset synchronizer, so the first boundary is the third edge after the release
+    test_mode = 1;
+    core_reset(500.0);
+    wait_locked();
+    note($sformatf("first boundary at edge %0d after the release in test mode", boundary0 - release_edge + 1));
+    if (boundary0 - release_edge + 1 != 3)
+      error($sformatf("first boundary at edge %0d after the release in test mode", boundary0 - release_edge + 1));
+    test_mode = 0;
+
     // traffic again
     base_table(2, 12'h0C4);
     scatter_gains(3000, 16, 2);
@@ -1874,12 +1931,124 @@ module olr_tb;
     u_jtag.shift_dr(2, {62'b0, value}, data);
   endtask
 
+  // the instruction must already be MBIST_STATUS, and Capture-DR is the read's third rising edge
+  task automatic mbist_status_at(input realtime capture_time, output logic [21:0] status);
+    logic [63:0] data;
+    realtime lead;
+    lead = 5.0 * u_jtag.half_period;
+    if ($realtime > capture_time - lead)
+      error($sformatf("status read for %0.1f ns starts late", capture_time));
+    else
+      #(capture_time - lead - $realtime);
+    u_jtag.shift_dr(22, '0, data);
+    if (u_jtag.capture_dr_time < capture_time - 1.0 || u_jtag.capture_dr_time > capture_time + 1.0)
+      error($sformatf("status captured at %0.1f ns, planned for %0.1f ns", u_jtag.capture_dr_time, capture_time));
+    status = data[21:0];
+  endtask
+
+  // tap walks start in run-test/idle and record which bits are shifted
+  logic [63:0] walk_tms;
+  logic [63:0] walk_tdi;
+  int          walk_length;
+  int          walk_shifted[$];
+
+  function automatic void walk_clear();
+    walk_tms = '0;
+    walk_tdi = '0;
+    walk_length = 0;
+    walk_shifted = {};
+  endfunction
+
+  function automatic void walk_move(input string tms_text);
+    foreach (tms_text[i]) begin
+      walk_tms[walk_length] = tms_text[i] == "1";
+      walk_length++;
+    end
+  endfunction
+
+  function automatic void walk_shift(input int count, input logic [31:0] data, input bit leave);
+    for (int i = 0; i < count; i++) begin
+      walk_tms[walk_length] = leave && i == count - 1;
+      walk_tdi[walk_length] = data[i];
+      walk_shifted.push_back(walk_length);
+      walk_length++;
+    end
+  endfunction
+
+  task automatic walk_run(output logic [31:0] shifted_out);
+    logic [63:0] tdo;
+    u_jtag.walk(walk_length, walk_tms, walk_tdi, tdo);
+    shifted_out = '0;
+    foreach (walk_shifted[i])
+      shifted_out[i] = tdo[walk_shifted[i]];
+    if (u_jtag.state != u_jtag.RUN_TEST_IDLE)
+      error("tap walk does not end in run-test/idle");
+  endtask
+
+  // pause and exit2 in both paths, and updates straight from capture
+  task automatic tap_pause_walks();
+    logic [31:0] out;
+
+    // IR to BYPASS in two parts, back through Exit2-IR to Shift-IR
+    walk_clear();
+    walk_move("1100");
+    walk_shift(2, 32'b11, 1);
+    walk_move("0010");
+    walk_shift(2, 32'b11, 1);
+    walk_move("10");
+    walk_run(out);
+    if (out[3:0] !== 4'b0001)
+      error($sformatf("instruction register captured %b in a paused shift", out[3:0]));
+
+    // BYPASS with a pause inside the shift
+    walk_clear();
+    walk_move("100");
+    walk_shift(4, 32'h5, 1);
+    walk_move("0000010");
+    walk_shift(4, 32'hA, 1);
+    walk_move("10");
+    walk_run(out);
+    if (out[7:0] !== 8'h4A)
+      error($sformatf("BYPASS across a pause gave %h for a5", out[7:0]));
+
+    // Capture-DR straight to Update-DR, then Capture-IR straight to Update-IR, which loads 0001
+    walk_clear();
+    walk_move("10110110110");
+    walk_run(out);
+
+    // IDCODE in two halves around a pause
+    walk_clear();
+    walk_move("100");
+    walk_shift(16, 32'h0, 1);
+    walk_move("00010");
+    walk_shift(16, 32'h0, 1);
+    walk_move("10");
+    walk_run(out);
+    if (out !== IDCODE)
+      error($sformatf("IDCODE %h after an update from Capture-IR and a paused shift", out));
+
+    // code 0101 through Exit2-IR to Update-IR, then a DR shift that ends through Exit2-DR
+    walk_clear();
+    walk_move("1100");
+    walk_shift(4, 32'b0101, 1);
+    walk_move("00110");
+    walk_run(out);
+    if (out[3:0] !== 4'b0001)
+      error($sformatf("instruction register captured %b", out[3:0]));
+    walk_clear();
+    walk_move("100");
+    walk_shift(8, 32'h3C, 1);
+    walk_move("00110");
+    walk_run(out);
+    if (out[7:0] !== 8'h78)
+      error($sformatf("code 0101 set through Exit2-IR gave %h for 3c", out[7:0]));
+  endtask
+
   task automatic run_mbist();
     logic [63:0] data;
     logic [3:0] captured;
     logic [21:0] status;
     realtime start;
-    int cycles;
     start_chip(0);
 
     // identification and bypass
@@ -1894,6 +2063,7 @@ module olr_tb;
     u_jtag.shift_dr(8, 64'h3C, data);
     if (data[7:0] !== 8'h78)
       error($sformatf("unused code 0101 gave %h for 3c", data[7:0]));
+    tap_pause_walks();
     u_jtag.shift_ir(4'b0001, captured);
     u_jtag.shift_dr(32, '0, data);
     if (data[31:0] !== IDCODE)
@@ -1921,20 +2091,30 @@ module olr_tb;
     if (status[1:0] !== 2'b00)
       error($sformatf("MBIST status %h after an abort by MBIST_CTRL", status));
 
-    // full test
+    // full test, status captured one cycle before the earliest done
     mbist_control(2'b01);
-    start = $realtime;
+    start = u_jtag.update_dr_time;
+    u_jtag.shift_ir(4'b1001, captured);
+    mbist_status_at(start + (MARCH_CYCLES - 1) * period_ns, status);
+    if (status[1:0] !== 2'b01)
+      error($sformatf("MBIST status %h %0d cycles after the start, expected running", status, MARCH_CYCLES - 1));
     do begin
-      u_jtag.idle(400);
+      u_jtag.idle(20);
       mbist_status(status);
-      if ($realtime - start > 80000 * period_ns) begin
-        error("MBIST does not finish");
-        break;
-      end
-    end while (!status[1]);
-    cycles = int'(($realtime - start) / period_ns);
-    note($sformatf("MBIST done within %0d cycles, status %h", cycles, status));
-    if (status[0] !== 1'b0 || status[11:2] !== 10'h3FF || status[21:12] !== 10'h000)
+    end while (!status[1] && $realtime - start < 2 * MARCH_CYCLES * period_ns);
+    if (status[0] !== 1'b0 || status[1] !== 1'b1 || status[11:2] !== 10'h3FF || status[21:12] !== 10'h000)
+      error($sformatf("MBIST status %h, expected a pass for all ten macros", status));
+
+    // full test, status captured after the latest done. The start may act as late as the edge that
+    // leaves Update-DR, and each synchronizer on the way costs up to 4 clk or 2 jtag_tck cycles.
+    mbist_control(2'b01);
+    start = u_jtag.update_dr_time;
+    u_jtag.shift_ir(4'b1001, captured);
+    mbist_status_at(start + (MARCH_CYCLES + MBIST_OVERHEAD_CYCLES + 4) * period_ns + 6.0 * u_jtag.half_period,
+                    status);
+    note($sformatf("MBIST status %h %0d cycles after the start", status,
+                   int'((u_jtag.capture_dr_time - start) / period_ns)));
+    if (status[0] !== 1'b0 || status[1] !== 1'b1 || status[11:2] !== 10'h3FF || status[21:12] !== 10'h000)
       error($sformatf("MBIST status %h, expected a pass for all ten macros", status));
 
     // rst_n, then traffic
@@ -1979,6 +2159,7 @@ module olr_tb;
       "bitswap":  run_bitswap();
       "sos":      run_sos();
       "host":     run_host();
+      "parity":   run_parity();
       "errors":   run_errors();
       "reset":    run_reset();
       "mbist":    run_mbist();

@@ -7,6 +7,9 @@ package olr_tb_pkg;
   localparam int CUT_SLOTS = 1024;
   localparam int DEPTH_LIMIT = 16256;
   localparam int FIRST_TONE_SLOTS = 2;
+  localparam int STROBE_GAP_SLOTS = 8833;
+  localparam int MARCH_CYCLES = 20480;
+  localparam int MBIST_OVERHEAD_CYCLES = 20;
   localparam logic [31:0] IDCODE = 32'h10D50001;
 
   localparam int KIND_BITSWAP = 1;

@@ -11,7 +11,7 @@ module spi_master (
 
   real half_period = 50.0;
   real board_delay = 20.0;
-  logic miso_board;
+  logic miso_board = 1'b0;
 
   // transfers queue up and run in order in the process below
   byte_queue_t request_bytes[$];
