@@ -124,6 +124,75 @@ Every flop outside the TAP is on one of eight scan chains of equal length within
 
 The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. ``MBIST_ENGINES`` March C- engines, 2 to 5, run at once, each over its group of macros one after the other. With three engines the groups take 25,600 cycles each.
 
+Floorplan
+---------
+
+The first synthesis counted 17,610 standard cells, about half the estimate, so the core is sized by the pad ring rather than by utilization. ``scripts/size_core.py`` derives the side from the synthesized netlist and writes it with its derivation into ``flow/core_size.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - standard cells after scan, tree and repair
+     - 0.473 mm2 expected, 0.449 mm2 placed
+     - 0.332 mm2 synthesized, 0.061 mm2 for the scan twins, 20% for the tree and repair
+   * - macros
+     - 1.842 mm2
+     - ten SRAMs
+   * - side for 53% utilization
+     - 2,090 um
+     - (0.473 + 1.842) / 0.53, square
+   * - side for the macro field
+     - 2,106 um
+     - west column 416.64 um, two 1024 x 64 columns of 784.48 um, two 40 um halos between them, flush with the core's east and west edges
+   * - side for the pad ring
+     - 2,120 um
+     - 28 pads of 80 um on the east side, less the 60 um ring gap at each end
+   * - core
+     - 2,120.16 x 2,120.58 um
+     - the pad ring's side, on the row and site grid; 51% utilization
+   * - die
+     - 2,880.48 x 2,884.14 um
+     - core, 60 um ring gap, 180 um pads, 70 um bond pads and 70 um seal-ring clearance on each side
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - signal pads
+     - core supply
+     - I/O supply
+   * - east
+     - 19: ``clk`` near the middle, ``dsp_data[13:0]``, ``dsp_valid``, ``dsp_slot``, ``dsp_strobe``, ``dsp_sync``
+     - 3
+     - 6
+   * - north
+     - 18: ``dsp_data[31:14]``
+     - 3
+     - 6
+   * - west
+     - 11: the host port
+     - 3
+     - 6
+   * - south
+     - 12: ``rst_n``, SPI, JTAG, ``test_mode``, ``scan_en``
+     - 3
+     - 6
+
+An I/O filler separates abutting supply pads. Data flows from west to east. The six 1024 x 64 macros fill the east three quarters in three rows of two, flush with the core's east edge. The tone tables form the north row with their pins facing south onto the tone mapper, and the interleaver banks form the middle (R0) and south (MX) rows with their pins facing the channel between them, where the interleaver logic sits. The ingress FIFO and RS buffers stand in the west column beside the host pads, each pair pin edge to pin edge around a channel that holds its wrappers. Halos of 40 um surround every pin edge and the north edge. The band south of the macro rows holds the controller, SPI slave, TAP and MBIST control near their pads.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the east pad and reaches every register and every macro's A_CLK and A_BIST_CLK, which share one leaf net. The budget from the pad is 3.5 ns of insertion (input pad 0.9 ns, tree 2.6 ns) and 0.8 ns of skew, so that the chip's port registers match the DSP's own tree on the shared board clock. Macro clock pins are balanced with the registers at their pins, since the 1024 x 64 read leaves 1.6 ns for setup and skew. The kit's fanout limit of 8 binds the leaves. ``spi_sck`` and ``jtag_tck`` have small trees of their own. After the tree the constraints switch to propagated clocks, and setup and hold are repaired at the slow and fast corners, with a hold margin of 0.1 ns for the SRAM inputs.
+
+Power grid
+----------
+
+The core ring runs on TopMetal1 and TopMetal2, 10 um wide, and every core supply pad joins it. A mesh of 4 um straps at a 60 um pitch on TopMetal1 and TopMetal2 covers the core, Metal5 straps cross each SRAM's Metal4 supply pins, and the cell rails run on Metal1. Routing uses Metal1 to TopMetal2. The static drop limit is 2% of 1.2 V per rail at 1.25 times the larger workload power, which is 1.6% at that power itself. Both workloads run on the final netlist, and the larger sets the sign-off's power workload.
+
 Budgets
 -------
 
