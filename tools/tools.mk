@@ -15,3 +15,6 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
 # $(call prove,JOB)
 prove = $(EQCHECK) --config $(1)
+
+# options of the router's own, read by flow/cts.tcl
+export CTS_HOOK := $(abspath tools/cts_hook.tcl)
