@@ -8,6 +8,7 @@ BUILD_DIR ?= build
 RTL_LIST ?= rtl/files.f
 FUNC_SDC ?= constraints/func.sdc
 FLOW_SDC ?= constraints/flow.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 CORE_SIZE ?= flow/core_size.tcl
 
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -18,10 +19,10 @@ RTL_FILES := $(wildcard $(shell cat $(RTL_LIST) 2>/dev/null) $(addprefix $(dir $
 
 export FLOW_BUILD := $(FLOW_DIR)
 export SYNTH_NETLIST := $(NETLIST)
-export FUNC_SDC FLOW_SDC
+export FUNC_SDC FLOW_SDC SHIFT_SDC
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
-STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts global_route detail_route final
+STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold global_route detail_route final
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .PHONY: synth core_size $(STAGES) report image check_floorplan place
@@ -45,7 +46,8 @@ $(FLOW_DIR)/global_place.odb: flow/global_place.tcl $(FLOW_DIR)/pdn.odb $(FLOW_C
 $(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/global_place.odb $(FLOW_COMMON)
 $(FLOW_DIR)/detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/scan_stitch.odb $(FLOW_COMMON)
 $(FLOW_DIR)/cts.odb: flow/cts.tcl $(FLOW_DIR)/detail_place.odb $(SDC_FILES) $(FLOW_COMMON)
-$(FLOW_DIR)/global_route.odb: flow/global_route.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/shift_hold.odb: flow/shift_hold.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/global_route.odb: flow/global_route.tcl $(FLOW_DIR)/shift_hold.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/global_route.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/detail_route.odb $(SDC_FILES) $(FLOW_COMMON)
 
@@ -69,6 +71,48 @@ check_floorplan: $(FLOW_DIR)/detail_place.odb
 	  --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt
 
 place: report image check_floorplan
+
+# gds: the routed design with its cells' layouts, fill by layer, then the seal ring
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Activ
+FILL_GDS := $(foreach layer,$(FILL_LAYERS),$(FLOW_DIR)/fill/$(layer).gds)
+
+.PHONY: gds layout layout_image check_macro_clocks
+
+$(FLOW_DIR)/streamed.gds: scripts/merge_gds.py $(FLOW_DIR)/final.odb flow/settings.tcl
+	klayout -zz -r scripts/merge_gds.py -rd design_def=$(FLOW_DIR)/final.def \
+	  -rd settings=flow/settings.tcl -rd output=$@ 2>&1 | tee $(FLOW_DIR)/streamed.log
+
+$(FLOW_DIR)/fill/%.gds: scripts/metal_fill.py $(FLOW_DIR)/streamed.gds
+	mkdir -p $(dir $@)
+	klayout -zz -r scripts/metal_fill.py -rd input=$(FLOW_DIR)/streamed.gds -rd output=$@ \
+	  -rd design_def=$(FLOW_DIR)/final.def -rd settings=flow/settings.tcl \
+	  -rd layers=$* > $(FLOW_DIR)/fill/$*.log 2>&1
+
+$(FLOW_DIR)/filled.gds: scripts/join_gds.py $(FLOW_DIR)/streamed.gds $(FILL_GDS)
+	klayout -zz -r scripts/join_gds.py -rd base=$(FLOW_DIR)/streamed.gds \
+	  -rd extra="$(FILL_GDS)" -rd output=$@
+
+# the seal ring's cell takes its width along y and its height along x, so the
+# die's sides are passed crosswise
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/filled.gds
+	die_x=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FLOW_DIR)/final.def); \
+	die_y=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(FLOW_DIR)/final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
+	  -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$die_y -rd height=$$die_x \
+	  -rd input=$< -rd output=$@ 2>&1 | grep -v 'already destroyed' | tee $(FLOW_DIR)/sealring.log
+
+gds: $(FLOW_DIR)/final.gds
+
+layout_image: $(FLOW_DIR)/final.png
+$(FLOW_DIR)/final.png: flow/image.tcl $(FLOW_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def \
+	  openroad -exit flow/image.tcl 2>&1 | tee $(FLOW_DIR)/final_image.log
+
+check_macro_clocks: $(FLOW_DIR)/final.odb
+	python3 scripts/check_macro_clocks.py --def $(FLOW_DIR)/final.def
+
+layout: gds layout_image check_macro_clocks
 
 include tools/equiv.mk
 include ci.mk

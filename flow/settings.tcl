@@ -32,6 +32,21 @@ foreach master $sram_masters {
 set bond_pad bondpad_70x70
 lappend lef_files $platform_lef/$bond_pad.lef
 
+# layouts for the GDS, from the same place as the LEF views
+set platform_gds $env(FLOW_HOME)/platforms/ihp-sg13g2/gds
+set gds_files [list \
+  $platform_gds/sg13g2_stdcell.gds \
+  $platform_gds/sg13g2_io.gds \
+  $platform_gds/$bond_pad.gds]
+foreach master $sram_masters {
+  if {[file exists $platform_gds/$master.gds]} {
+    lappend gds_files $platform_gds/$master.gds
+  } else {
+    lappend gds_files $kit/sg13g2_sram/gds/$master.gds
+  }
+}
+set gds_layer_map $env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
 set thread_count 8
 
 # core size
@@ -168,16 +183,20 @@ set setup_margin 0.0
 # the srams' hold checks need the margin
 set hold_margin 0.1
 
-# routing: Metal2 carries the pin access, so it keeps the most room
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal2 0.15}
+# routing: global routes leave most of Metal2 to the pin access
+set routing_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal2 0.15}
+# margins for the wires that extraction adds over the global routes
+set route_cap_margin 35
+set route_slew_margin 20
+set route_setup_margin 0.3
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set fill_pattern sg13g2_fill_*
+set fill_cell_reach 10.0
 
 # final timing
 set rcx_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set hold_buffer_pattern hold*
 
 # floorplan check
 set utilization_range {50.0 60.0}

@@ -1,0 +1,144 @@
+# Fill shapes for the density rules, on the fill datatype. The output holds the
+# top cell with the fill alone, for the layers named, so that layers can run apart.
+# Run as: klayout -zz -r scripts/metal_fill.py -rd input=FILE -rd output=FILE
+#   -rd design_def=FILE -rd settings=flow/settings.tcl -rd layers="Metal1 Activ"
+
+import re
+import sys
+import time
+from pathlib import Path
+
+import pya
+
+sys.path.insert(0, str(Path(settings).resolve().parent.parent / "scripts"))  # noqa: F821
+import flow_settings  # noqa: E402
+
+FILL_DATATYPE = 22
+
+# layer, GDS number, fill width and height, pitch in x and y, space to drawn shapes (um);
+# fill is at most 5 um wide on Metal1 to Metal5 and 10 um on the top metals, and
+# keeps 0.42 um (3 um on the top metals) from drawn metal
+LAYERS = {
+    "Metal2": (10, 5.0, 5.0, 6.0, 6.0, 0.5),
+    "Metal3": (30, 5.0, 2.0, 6.2, 3.2, 1.0),
+    "Metal4": (50, 5.0, 2.0, 6.2, 3.2, 1.0),
+    "Metal5": (67, 5.0, 2.0, 6.2, 3.2, 1.0),
+    "TopMetal1": (126, 5.0, 10.0, 8.0, 13.0, 3.0),
+    "TopMetal2": (134, 5.0, 10.0, 8.0, 13.0, 3.0),
+}
+# Metal1 fill runs in strips between the rails of the rows, one strip a row
+METAL1 = 8
+METAL1_STRIP = (5.0, 2.4, 6.0)
+METAL1_SPACE = 0.45
+RAIL_HALF_WIDTH = 0.22
+# the SRAMs draw Metal1 to Metal4 inside their outlines
+MACRO_METALS = {"Metal1", "Metal2", "Metal3", "Metal4"}
+# Activ and GatPoly fill are each held apart from drawn Activ and GatPoly and
+# from the cells' wells, not from each other's fill
+ACTIV, GATPOLY = 1, 5
+ACTIV_FILL = (4.0, 4.0, 5.2, 5.2)
+GATPOLY_FILL = (5.0, 2.0, 6.0, 3.0)
+FRONT_END_SPACE = 1.1
+
+chosen = layers.split()  # noqa: F821
+known = ["Metal1", *LAYERS, "Activ"]
+if not chosen or any(name not in known for name in chosen):
+    sys.exit(f"metal_fill: layers must be among {' '.join(known)}")
+started = time.time()
+
+values = flow_settings.load(settings, core_side=0)  # noqa: F821
+# the fill stays inside the pad ring: bond pads, seal ring clearance and pads
+ring = flow_settings.number(values, "pad_outer_margin") + flow_settings.number(values, "pad_height")
+rows = re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", Path(design_def).read_text(), re.M)  # noqa: F821
+if len(rows) < 2:
+    sys.exit(f"metal_fill: {design_def} holds fewer than two rows")  # noqa: F821
+row_origin = int(rows[0]) / 1000.0
+row_pitch = (int(rows[1]) - int(rows[0])) / 1000.0
+
+layout = pya.Layout()
+layout.read(input)  # noqa: F821
+tops = layout.top_cells()
+if len(tops) != 1:
+    sys.exit(f"metal_fill: {len(tops)} top cells, not one")
+top = tops[0]
+
+result = pya.Layout()
+result.dbu = layout.dbu
+result_top = result.create_cell(top.name)
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+area = pya.Region(top.bbox().enlarged(-um(ring), -um(ring)))
+
+outlines = pya.Region()
+macros = pya.Region()
+for instance in top.each_inst():
+    box = instance.bbox()
+    outlines.insert(box)
+    if layout.cell(instance.cell_index).name.startswith("RM_IHPSG13"):
+        macros.insert(box)
+outlines.merge()
+macros.merge()
+
+
+def drawn(number, inside_macros=True):
+    shapes = pya.Region()
+    for datatype in (0, 2):
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            shapes_below = top.begin_shapes_rec(index)
+            if not inside_macros:
+                shapes_below.unselect_cells("RM_IHPSG13*")
+            shapes.insert(shapes_below)
+    return shapes.merged()
+
+
+def top_level(number):
+    shapes = pya.Region()
+    for datatype in (0, 2):
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            shapes.insert(top.shapes(index))
+    return shapes
+
+
+def fill(name, number, free, width, height, pitch_x, pitch_y, origin=None):
+    cell = result.create_cell(f"fill_{name}")
+    shape = pya.Box(0, 0, um(width), um(height))
+    cell.shapes(result.layer(number, FILL_DATATYPE)).insert(shape)
+    result_top.fill_region(free, cell.cell_index(), shape, pya.Vector(um(pitch_x), 0),
+                           pya.Vector(0, um(pitch_y)), origin, None, pya.Vector(), None, pya.Box())
+    count = sum(instance.cell_inst.size() for instance in result_top.each_inst()
+                if instance.cell_index == cell.cell_index())
+    print(f"metal_fill: {name} {count} shapes after {time.time() - started:.0f} s")
+
+
+if "Metal1" in chosen:
+    # no strip fits between the rails beside a cell, so the cell outlines stand
+    # for the cells' own Metal1, which is far quicker than their shapes
+    blocked = (outlines + top_level(METAL1)).sized(um(METAL1_SPACE)) + macros.sized(um(METAL1_SPACE))
+    width, height, pitch_x = METAL1_STRIP
+    row_bottom = row_origin + RAIL_HALF_WIDTH + METAL1_SPACE
+    origin = pya.Point(area.bbox().left, um(row_bottom))
+    fill("Metal1", METAL1, area - blocked, width, height, pitch_x, row_pitch, origin)
+
+for name, (number, width, height, pitch_x, pitch_y, distance) in LAYERS.items():
+    if name not in chosen:
+        continue
+    if name in MACRO_METALS:
+        # the macro outlines cover the metal drawn inside them
+        blocked = drawn(number, inside_macros=False).sized(um(distance)) + macros.sized(um(distance))
+    else:
+        blocked = drawn(number).sized(um(distance))
+    fill(name, number, area - blocked, width, height, pitch_x, pitch_y)
+
+if "Activ" in chosen:
+    # front end fill only where no cell stands
+    free = area - outlines.sized(um(FRONT_END_SPACE))
+    fill("Activ", ACTIV, free, *ACTIV_FILL)
+    fill("GatPoly", GATPOLY, free, *GATPOLY_FILL)
+
+result.write(output)  # noqa: F821
