@@ -117,3 +117,4 @@ layout: gds layout_image check_macro_clocks
 include tools/equiv.mk
 include ci.mk
 include checks.mk
+include signoff.mk

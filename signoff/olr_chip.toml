@@ -29,6 +29,33 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# pads and their bond pads; the pads come first, since the bond pad's LEF
+# names their site, and the pads' Liberty is named for each corner so that
+# no other supply voltage's view is taken
+[[macro]]
+name = "sg13g2_io"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+
+[[macro]]
+name = "bondpad_70x70"
+lib = { slow = "flow/views/bondpad_70x70.lib", typical = "flow/views/bondpad_70x70.lib", fast = "flow/views/bondpad_70x70.lib" }
+model = ["sim/bondpad.v"]
+
+# the power workload is the larger of the two: the all-engine self-test in
+# mode mbist; the full-load functional run is measured with
+# -D workload=test=workload -D power_mode=func
+[vars]
+workload = "test=mbist,board=slow"
+power_mode = "mbist"
+
+[power]
+workload = "$workload"
+mode = "$power_mode"
+
+# the extra rules are left out, as at a release of over 10,000 cells
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,19 @@
+# the whole sign-off: the layout to GDS, the own checks and the command on the
+# routed design, then the functional workload's power beside the self-test's;
+# every step runs, and the target fails if any of them failed
+
+SIGNOFF_FLAGS ?=
+SIGNOFF_POWER_FUNC_DIR := $(BUILD_DIR)/signoff/power_func
+
+.PHONY: signoff signoff_power_func
+
+signoff: layout
+	status=0; \
+	$(MAKE) own_checks own_check_faults check_macro_clocks || status=1; \
+	signoff run signoff/olr_chip.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff_power_func || status=1; \
+	exit $$status
+
+signoff_power_func:
+	signoff run signoff/olr_chip.toml --only power -D workload=test=workload -D power_mode=func \
+	  --out $(SIGNOFF_POWER_FUNC_DIR)
