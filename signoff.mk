@@ -16,4 +16,5 @@ signoff: layout
 
 signoff_power_func:
 	signoff run signoff/olr_chip.toml --only power -D workload=test=workload -D power_mode=func \
+	  -D power_from=load_from_ns -D power_to=load_to_ns \
 	  --out $(SIGNOFF_POWER_FUNC_DIR)

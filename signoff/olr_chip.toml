@@ -42,15 +42,20 @@ lib = { slow = "flow/views/bondpad_70x70.lib", typical = "flow/views/bondpad_70x
 model = ["sim/bondpad.v"]
 
 # the power workload is the larger of the two: the all-engine self-test in
-# mode mbist; the full-load functional run is measured with
-# -D workload=test=workload -D power_mode=func
+# mode mbist, over one full test; the full-load functional run is measured
+# over its three full symbols with -D workload=test=workload -D power_mode=func
+# -D power_from=load_from_ns -D power_to=load_to_ns
 [vars]
 workload = "test=mbist,board=slow"
 power_mode = "mbist"
+power_from = "mbist_from_ns"
+power_to = "mbist_to_ns"
 
 [power]
 workload = "$workload"
 mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # the extra rules are left out, as at a release of over 10,000 cells
 [decks]

@@ -1449,7 +1449,9 @@ module olr_tb;
     while (swaps_done < 1)
       @(slot_event);
     measure_line = 1;
+    $display("FIGURE load_from_ns %0d", int'($realtime));
     wait_bursts(3);
+    $display("FIGURE load_to_ns %0d", int'($realtime));
     measure_line = 0;
     count_delivered(payload);
     note($sformatf("%0d symbols of %0d bits", measured_symbols, min_symbol_bits));
@@ -2091,9 +2093,12 @@ module olr_tb;
     if (status[1:0] !== 2'b00)
       error($sformatf("MBIST status %h after an abort by MBIST_CTRL", status));
 
-    // full test, status captured one cycle before the earliest done
+    // full test, status captured one cycle before the earliest done; its
+    // span is the window of the self-test's power
     mbist_control(2'b01);
     start = u_jtag.update_dr_time;
+    $display("FIGURE mbist_from_ns %0d", int'(start) + 100);
+    $display("FIGURE mbist_to_ns %0d", int'(start + (MARCH_CYCLES - 100) * period_ns));
     u_jtag.shift_ir(4'b1001, captured);
     mbist_status_at(start + (MARCH_CYCLES - 1) * period_ns, status);
     if (status[1:0] !== 2'b01)
