@@ -42,3 +42,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - not run
      - not run
      - 17,716 cells, utilization 47.4%
+   * - `r004 <r004_whole_signoff.rst>`_
+     - 39ee99f
+     - whole sign-off on the routed, filled and sealed GDS
+     - −3.847 (shift, spi_miso); +0.646 in the mission modes
+     - −3.847
+     - +0.061
+     - 0
+     - 0
+     - core 4.496 mm2, die 8.308 mm2, utilization 50.95%
