@@ -4,7 +4,7 @@
 
 SIGNOFF_CI_DIR := $(BUILD_DIR)/signoff_ci
 SIGNOFF_EARLY_DIR := $(BUILD_DIR)/signoff_early
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test unit_tests signoff_bench signoff_early
 
