@@ -15,7 +15,11 @@ equiv: $(EQUIV_DIR)/verdict.txt
 $(EQUIV_DIR)/verdict.txt: $(EQUIV_DB) $(RTL_LIST) $(RTL_FILES) tools/equiv.mk tools/equiv_pads.v tools/equiv_supply_pads.v flow/write_netlist.tcl
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
-	NETLIST_DB=$(EQUIV_DB) NETLIST_OUT=$(EQUIV_DIR)/in/layout.v $(PNR) -exit flow/write_netlist.tcl > $(EQUIV_DIR)/out/netlist.log 2>&1
+	NETLIST_DB=$(EQUIV_DB) NETLIST_OUT=$(EQUIV_DIR)/out/layout_full.v $(PNR) -exit flow/write_netlist.tcl > $(EQUIV_DIR)/out/netlist.log 2>&1
+	# the bond pads are metal on the pads' pins and have no logic: a copy of
+	# the netlist leaves them out, one instance a line as the writer puts them
+	grep -v '^ *bondpad_70x70 ' $(EQUIV_DIR)/out/layout_full.v > $(EQUIV_DIR)/in/layout.v
+	! grep -q 'bondpad_70x70' $(EQUIV_DIR)/in/layout.v
 	$(SYNTH) ref --top olr_chip $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
 	  --findings $(EQUIV_DIR)/out/findings.txt $$(cat $(RTL_LIST)) tools/equiv_pads.v tools/equiv_supply_pads.v > $(EQUIV_DIR)/out/ref.log 2>&1
 	cp tools/equiv_pads.v $(EQUIV_DIR)/in/pads.v

@@ -7,3 +7,4 @@ endmodule
 module sg13g2_IOPadOut30mA (input c2p, output pad);
   assign pad = c2p;
 endmodule
+
