@@ -118,3 +118,4 @@ include tools/equiv.mk
 include ci.mk
 include checks.mk
 include signoff.mk
+include handoff.mk

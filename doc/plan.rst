@@ -221,3 +221,10 @@ Budgets
      - 2% of 1.2 V per core rail at 1.25 times the larger workload power, which is 1.6% at that power itself
 
 Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns on every clock. A 5% derate, early and late, applies to cells and nets at every corner.
+
+Hand-off
+--------
+
+``make handoff`` collects the hand-off views into ``build/handoff``: the filled and sealed GDS, the final netlist and its SPEF, an abstract LEF of the die with the signal pins on the bond pads, one Liberty timing model for each of the slow, typical and fast corners, the five mode SDCs with the files they source, the scan chain description written by the stitching step, an MBIST description generated from the RTL and checked against the netlist, and a manifest with the SHA-256 and commit of each file.
+
+The timing models are each written in a session with only that corner's Liberty loaded. They share one SPEF, extracted with the kit's nominal rules, and the port nets carry no parasitics. The model writer drops exceptions that name ``-to`` or ``-through`` pins, so the output multicycles and the crossing bounds are not in the models, and their voltage map gives IOVDD the core supply. The models serve a first integration check, and the mode SDCs remain the reference for the ports.
