@@ -132,7 +132,7 @@ A symbol is started by ``dsp_strobe`` high for one slot. The nominal strobe peri
 
 If a tone table is active, the chip sends the symbol's 4,096 tone words in 4,096 consecutive slots with ``dsp_valid`` high. Tone 0 is launched at *E* + 6, six cycles after the capture edge, and tone *k* at *E* + 6 + 3\ *k*. The burst ends 12,288 cycles after the first word. ``dsp_data`` is 0 in slots with ``dsp_valid`` low. Until the first swap activates a table, strobes produce no tone words.
 
-A strobe that arrives before the last tone word of the current burst is launched is ignored and sets ``strobe_early``. If no strobe follows within 8,833 slots of the previous one, ``strobe_missing`` is set; the chip waits for the next strobe, and nothing else changes.
+A strobe captured before the boundary that launches the last tone word of the current burst is ignored and sets ``strobe_early``; one captured at that boundary or later starts the next symbol. If no strobe, accepted or ignored, follows within 8,833 slots of the previous one, ``strobe_missing`` is set once; the chip waits for the next strobe, and nothing else changes.
 
 Tone word
 ~~~~~~~~~
@@ -224,7 +224,7 @@ SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, a
    * - 0x02
      - WRITE_PARAM
      - register, value
-     - 0x00 *R*, 0x01 *D*, 0x02 swap count
+     - 0x00 *R*, 0x01 *D*, 0x02 swap count; other registers are ignored; never refused, since the check judges the values
    * - 0x03
      - REQUEST
      - kind: 1 bit-swap, 2 SRA, 3 SOS
@@ -376,7 +376,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
      - 32 bits, 0x10D50001 (version 1, part 0x0D50, manufacturer field 0 until assigned)
    * - MBIST_CTRL
      - 1000
-     - 2 bits: bit 0 start, bit 1 abort, acted on at Update-DR
+     - 2 bits: bit 0 start, bit 1 abort, acted on at Update-DR; both set together do nothing
    * - MBIST_STATUS
      - 1001
      - 22 bits: bit 0 running, bit 1 done, bits 11:2 pass per macro, bits 21:12 fail per macro
