@@ -55,7 +55,7 @@ The bench catches 26 of 30 mutants over all modules and 19 of 20 in control logi
 
 Uncovered branches: the memories' mismatch branches (a faulty memory), four unused state defaults, a shadow write refused while the mapper reads the shadow bank, a copy-back read meeting a mapper read, ``spi_cs_n`` high for less than 200 ns, encoder back-pressure in mid-codeword, and the tone mapper's underrun fill.
 
-Open points of the specification that the bench does not test: WRITE_PARAM to an address above 0x02, MBIST_CTRL with start and abort together, a strobe at the very boundary where the last tone word launches, and whether an ignored early strobe restarts the missing-strobe window.
+Rules of the specification that the bench does not test yet: WRITE_PARAM to an address above 0x02, MBIST_CTRL with start and abort together, a strobe at the very boundary where the last tone word launches, and an ignored early strobe restarting the missing-strobe window.
 
 Own checks
 ----------
