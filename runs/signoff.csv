@@ -2,6 +2,10 @@ name,figure,value
 olr_chip,bench_cycles,134276
 olr_chip,bench_first_tone_cycles,6
 olr_chip,bench_line_kbps,245760
+olr_chip,bench_load_from_ns,349854
+olr_chip,bench_load_to_ns,965893
+olr_chip,bench_mbist_from_ns,165256
+olr_chip,bench_mbist_to_ns,357441
 olr_chip,bench_tone_burst_cycles,12288
 olr_chip,cell_area_um2,448808
 olr_chip,core_area_um2,4.49597e+06
