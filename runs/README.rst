@@ -51,3 +51,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0
      - core 4.496 mm2, die 8.308 mm2, utilization 50.95%
+   * - `r005 <r005_second_signoff.rst>`_
+     - cbe8de2
+     - whole sign-off from an empty build, power over active windows
+     - −3.847 (shift, spi_miso, pending); +0.646 in the mission modes
+     - −3.847
+     - +0.061
+     - 0
+     - 0
+     - as r004; 52.8 mW in MBIST, drop 0.21%
