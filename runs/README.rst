@@ -60,3 +60,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0
      - as r004; 52.8 mW in MBIST, drop 0.21%
+   * - `r006 <r006_signoff_open.rst>`_
+     - fe51c2e
+     - whole sign-off, SIGNOFF OPEN
+     - −3.847 (shift, spi_miso, pending); +0.646 in the mission modes
+     - −3.847
+     - +0.061
+     - 0
+     - 0
+     - as r004

@@ -4,7 +4,7 @@
 
 <img src="runs/images/r004_routed.png" width="320" alt="routed olr_chip">
 
-The chip is **not signed off**. The whole sign-off run on the routed, filled and sealed GDS passes 28 checks, DRC and LVS included, and fails one: the SPI output budget that the limits apply to `spi_miso` in scan shift (run [r004](runs/r004_whole_signoff.rst)). That limit asks for more than the statement of work does, and the two items stand in `signoff/pending` with their figures.
+The chip is **not signed off**. The whole sign-off run on the routed, filled and sealed GDS ends SIGNOFF OPEN: 29 checks pass, DRC and LVS included, and `slack` fails only on the two items in `signoff/pending`, the SPI output budget that the limits apply to `spi_miso` in scan shift (run [r006](runs/r006_signoff_open.rst), diagnosis in [r004](runs/r004_whole_signoff.rst)). That limit asks for more than the statement of work does.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ The chip is **not signed off**. The whole sign-off run on the routed, filled and
 | scan chains | 8, lengths within one flop | 8 chains of 517 to 518 flops | [r004](runs/r004_whole_signoff.rst) |
 | DRC, LVS | clean | clean | [r004](runs/r004_whole_signoff.rst) |
 
-The layout figures come from commit 39ee99f, the power figures from commit 711ab9a. The records in [runs/](runs/README.rst) give the reports behind each figure, and [doc/verification.rst](doc/verification.rst) the bench, mutants and coverage.
+The layout figures come from commit 39ee99f and were rebuilt to the same values from an empty build on commit cbe8de2 (r005); the power figures come from commit 711ab9a and the last whole run from commit fe51c2e (r006). The records in [runs/](runs/README.rst) give the reports behind each figure, and [doc/verification.rst](doc/verification.rst) the bench, mutants and coverage.
 
 The chip is one flat level, so the sign-off's levels check and a flat timing run across a hierarchy do not apply.
 
