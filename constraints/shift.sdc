@@ -18,5 +18,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # input, so that the shift paths get hold repair
 set_case_analysis 1 [get_ports test_mode]
 
+# the dsp and host ports are the chain heads and tails here and move every
+# shift cycle, and spi_miso is masked by the tester (Test mode section of the
+# specification)
+set port_cycles 1
+set spi_miso_max 0.0
+
 source constraints/interfaces.sdc
 source constraints/crossings_jtag.sdc

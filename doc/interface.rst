@@ -408,3 +408,15 @@ Test mode
 ---------
 
 With ``test_mode`` high the reset synchronizer is bypassed, so ``rst_n`` acts directly. With ``scan_en`` high every clock gate is open and the eight scan chains shift from ``host_data[7:0]`` to ``dsp_data[7:0]``. ``clk`` and ``spi_sck`` are driven together in shift, at up to 25 MHz.
+
+Shift timing
+~~~~~~~~~~~~
+
+In shift, ``clk`` and ``spi_sck`` are the tester's scan clocks, with a period of 40 ns. ``host_data[7:0]`` and ``dsp_data[7:0]`` are the chain heads and tails and change every shift cycle, so their budgets hold within one cycle: a scan input is driven between 2 ns and 14 ns after the ``clk`` edge at the pin, and a scan output is valid 16.305 ns before the next ``clk`` edge at the pin. The other DSP and host ports keep the same budgets within one cycle.
+
+``spi_miso`` is no scan output, and the tester masks it in shift. It changes on the falling edge of ``spi_sck`` and only has to settle within the shift cycle in which it changes, that is before the next rising edge of ``spi_sck`` at the pin. The SPI's own budget of 40% of its 100 ns period applies in every other mode.
+
+Capture procedure
+~~~~~~~~~~~~~~~~~
+
+After the last shift cycle the tester drops ``scan_en``, gives the launch and capture pulses on ``clk`` at the mission period of 9.435 ns, and raises ``scan_en`` again before the next shift cycle. The tester holds every input at its last shifted value from the last shift edge until the first shift edge after the capture pulses, and it reads the outputs only at the end of shift cycles, 40 ns or more after the last capture pulse. The DSP and host port paths therefore have at least three ``clk`` cycles in capture, as in functional operation, even though the slot timer holds whatever was shifted into it.

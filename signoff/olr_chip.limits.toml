@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 32,000 cells
-cells = 64000
+# twice the 17,700 cells that the first synthesis counted with five
+# MBIST engines, which replaced the planned 32,000 as the estimate
+cells = 36000
 
 # 2% of the core supply at 1.25 times the larger of full-load functional
 # and all-engine MBIST power, restated at the larger workload's own power
@@ -70,6 +71,15 @@ driver = "sg13g2_buf_4"
 load_ff = 10000
 against = "pin"
 
+# in shift spi_sck is the tester's 40 ns scan clock, not the SPI's own;
+# spi_miso is no scan output and is masked by the tester there, so it only
+# has to settle within the shift cycle in which it changes
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+against = "pin"
+
 [[timing.port]]
 name = ["spi_*", "jtag_*"]
 modes = ["func", "shift", "capture", "mbist", "jtag"]
@@ -101,3 +111,12 @@ max = 8
 [[goal]]
 figure = "bench_max_tone_burst_cycles"
 max = 12288
+
+# outline of a square core at 53% utilization: the 2.29 mm2 of cells and
+# macros placed at RTL freeze need a core of 2,079 um, and 53% still holds
+# at 0.47 mm2 of cells with a core of 2,090 um; with the 380 um ring of pad
+# gap, pads, bond pads and seal-ring clearance on each side and row
+# snapping, that is a die of 2,850 x 2,854 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 8135000
