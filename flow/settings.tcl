@@ -50,8 +50,8 @@ set gds_layer_map $env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 set thread_count 8
 
 # core size
-set target_utilization 0.53
-set growth_after_scan 0.20
+set target_utilization 0.533
+set growth_after_scan 0.14
 if {![info exists core_side]} {
   if {[info exists env(FLOW_CORE_SIZE)]} {
     source $env(FLOW_CORE_SIZE)
@@ -85,7 +85,7 @@ set pads_east {
   u_pad_iovdd_e0 dsp_data[0] dsp_data[1] u_pad_vdd_e0 dsp_data[2] dsp_data[3]
   u_pad_iovss_e0 dsp_data[4] dsp_data[5] u_pad_iovdd_e1 dsp_data[6] dsp_strobe
   u_pad_vss_e0 dsp_sync clk dsp_valid u_pad_iovss_e1 dsp_slot
-  dsp_data[7] u_pad_iovdd_e2 dsp_data[8] dsp_data[9] u_pad_vdd_e1 dsp_data[10]
+  dsp_data[7] u_pad_iovdd_e2 dsp_data[8] dsp_data[9] dsp_data[10]
   dsp_data[11] u_pad_iovss_e2 dsp_data[12] dsp_data[13]
 }
 set pads_north {
@@ -104,8 +104,8 @@ set pads_west {
 set pads_south {
   u_pad_iovdd_s0 test_mode scan_en u_pad_vss_s0 rst_n u_pad_iovss_s0
   spi_sck spi_cs_n u_pad_iovdd_s1 spi_mosi spi_miso u_pad_vdd_s0
-  jtag_tck u_pad_iovss_s1 jtag_tms jtag_tdi u_pad_iovdd_s2 jtag_trst_n
-  jtag_tdo u_pad_vss_s1 u_pad_iovss_s2
+  jtag_tck u_pad_iovss_s1 jtag_tms jtag_tdi u_pad_vdd_e1 u_pad_iovdd_s2
+  jtag_trst_n jtag_tdo u_pad_vss_s1 u_pad_iovss_s2
 }
 
 # macros, found by master and by the wrapper path in their instance names
@@ -119,13 +119,16 @@ set interleaver_pattern {*u_interleaver_bank*}
 # with them; the north edge keeps a halo as a routing channel to the pads
 set macro_side_margin 0.0
 set macro_north_margin $macro_halo
-# macro edge to macro edge across the channels that hold their logic
-set tone_channel [expr {2 * $macro_halo + 160.0}]
-set interleaver_channel [expr {2 * $macro_halo + 200.0}]
+# macro edge to macro edge across the channels that hold their logic; the
+# two east channels take most of the height, which leaves about 110 um south
+# of the macro rows as a channel to the south pads
+set tone_channel [expr {2 * $macro_halo + 310.0}]
+set interleaver_channel [expr {2 * $macro_halo + 400.0}]
 set fifo_channel [expr {2 * $macro_halo + 80.0}]
 set rs_channel [expr {2 * $macro_halo + 80.0}]
 set west_pair_gap [expr {2 * $macro_halo + 200.0}]
-set macro_column_gap $macro_halo
+# the 1024 x 64 columns have no pins on their facing edges
+set macro_column_gap 5.0
 
 # scan swap
 set scan_exclude_pattern {*u_jtag_tap*}
@@ -199,4 +202,4 @@ set fill_cell_reach 10.0
 set rcx_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # floorplan check
-set utilization_range {50.0 60.0}
+set utilization_range {52.5 53.5}

@@ -202,7 +202,7 @@ class Checker:
         low, high = (float(v) for v in self.words("utilization_range"))
         self.notes.append(f"utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2)")
         if not low <= utilization <= high:
-            self.fault(f"utilization {utilization:.1f}% lies outside {low:.0f} to {high:.0f}%")
+            self.fault(f"utilization {utilization:.1f}% lies outside {low:.1f} to {high:.1f}%")
 
     def check_halos(self):
         halo = self.number("macro_halo")

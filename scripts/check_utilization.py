@@ -42,19 +42,21 @@ def areas(design, lef):
     return cells, macros, missing
 
 
-def core_box(def_path, row_height):
+def core_box(def_path):
+    """The core stands centred in the die, and rows are cut wherever a macro's halo covers them,
+    so the core runs from the lowest row origin to the same distance from the die's far edges."""
     text = Path(def_path).read_text()
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-    boxes = []
-    for x, y, count, step in re.findall(
-            r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
-        x0 = int(x) / units
-        y0 = int(y) / units
-        boxes.append((x0, y0, x0 + int(count) * int(step) / units, y0 + row_height))
-    if not boxes:
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if die is None:
+        raise ValueError(f"{def_path} has no die area")
+    die_x0, die_y0, die_x1, die_y1 = (int(value) / units for value in die.groups())
+    origins = [(int(x) / units, int(y) / units) for x, y in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.M)]
+    if not origins:
         raise ValueError(f"{def_path} has no rows")
-    return (min(b[0] for b in boxes), min(b[1] for b in boxes),
-            max(b[2] for b in boxes), max(b[3] for b in boxes))
+    x0 = min(x for x, _ in origins)
+    y0 = min(y for _, y in origins)
+    return (x0, y0, die_x1 - (x0 - die_x0), die_y1 - (y0 - die_y0))
 
 
 def main():
@@ -69,7 +71,7 @@ def main():
         row_height = flow_settings.number(settings, "row_height")
         site_width = flow_settings.number(settings, "site_width")
         low, high = (float(v) for v in flow_settings.words(settings, "utilization_range"))
-        core = core_box(args.def_file, row_height)
+        core = core_box(args.def_file)
     except (OSError, RuntimeError, ValueError, KeyError, AttributeError) as error:
         sys.exit(f"check_utilization: {error}")
 
@@ -81,13 +83,13 @@ def main():
         f"design {args.def_file}",
         f"core {width:.2f} x {height:.2f} um, {width * height:.0f} um2",
         f"cells {cells:.0f} um2, macros {macros:.0f} um2",
-        f"utilization {utilization:.1f}% (target {TARGET:.0f}%, allowed {low:.0f} to {high:.0f}%)",
+        f"utilization {utilization:.1f}% (target {TARGET:.0f}%, allowed {low:.1f} to {high:.1f}%)",
     ]
     faults = []
     if missing:
         faults.append(f"masters in no LEF view: {' '.join(sorted(missing))}")
     if not low <= utilization <= high:
-        faults.append(f"utilization {utilization:.1f}% lies outside {low:.0f} to {high:.0f}%")
+        faults.append(f"utilization {utilization:.1f}% lies outside {low:.1f} to {high:.1f}%")
     # the sides differ by less than a row or a site on a square core
     if abs(width - height) >= max(row_height, site_width):
         faults.append(f"core is {width:.2f} x {height:.2f} um, not square")

@@ -28,7 +28,7 @@ def check(target, tmp_path, **variables):
 
 @pytest.mark.parametrize("case, message", [
     ("utilization_good", None),
-    ("utilization_low", "utilization 20.0% lies outside 50 to 60%"),
+    ("utilization_low", "utilization 20.0% lies outside 52.5 to 53.5%"),
     ("utilization_oblong", "not square"),
 ])
 def test_utilization(tmp_path, case, message):
