@@ -15,6 +15,23 @@ foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# The pad edge leaves a single TopMetal2 track to the clock pads' core pins,
+# too narrow for the tree's double width and spacing, so the nets from the
+# clock pads to their root buffers take the default rule.
+set block [ord::get_db_block]
+foreach clock_port $clock_ports {
+  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      set root_net [[$inst findITerm p2c] getNet]
+      if {[$root_net getNonDefaultRule] ne "NULL"} {
+        puts "default rule on [$root_net getName] from $clock_port"
+        $root_net setNonDefaultRule NULL
+      }
+    }
+  }
+}
+
 global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100 -verbose
 
 # repair on the global routes' parasitics, then route again
