@@ -78,7 +78,8 @@
       "+test=errors +window=narrow",
       "+test=host +board=slow +window=narrow",
       "+test=reset",
-      "+test=mbist +board=slow"
+      "+test=mbist +board=slow",
+      "+test=mbist_faults"
     ]
   },
   "spec": "doc/interface.rst",

@@ -20,14 +20,19 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the SRAM models wrap the kit's behavioural core with a stuck cell that the
+# bench plants through olr_tb_pkg, so that MBIST can be seen to fail a macro
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv", "tb/models/sram_stuck_cell.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv", "tb/models/sram_stuck_cell.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/models/sram_stuck_cell.sv"]
 
 # pads and their bond pads; the pads come first, since the bond pad's LEF
 # names their site, and the pads' Liberty is named for each corner so that

@@ -144,6 +144,7 @@ module olr_tb;
   tone_table_t shadow_table;
   tone_table_t pending_table;
   tone_table_t active_table;
+  tone_table_t burst_table;
   bit          shadow_known;
   int          shadow_r;
   int          shadow_d;
@@ -187,12 +188,14 @@ module olr_tb;
   bit     misplaced_request = 0;
   int     misplaced_lead = 2;
   bit     early_request = 0;
+  int     early_gap = 0;
   bit     missing_request = 0;
   int     missing_gap = 9000;
   longint drive_slot_index = -1;
   bit     drive_strobe;
   bit     drive_sync;
   longint last_accepted_slot = -1;
+  longint last_strobe_slot = -1;
   longint burst_launch_end = -1;
   bit     missing_noted;
   int     sync_captures = 0;
@@ -210,6 +213,8 @@ module olr_tb;
   // receiver
   bit     burst_pending = 0;
   bit     burst_started = 0;
+  bit     burst_queued = 0;
+  longint queued_strobe_slot;
   longint burst_strobe_slot;
   longint burst_first_slot;
   longint burst_start_slot;
@@ -348,6 +353,9 @@ module olr_tb;
     end else if (early_request && burst_started && slot > burst_start_slot + 200 && slot < burst_start_slot + 3000) begin
       strobe = 1;
       early_request = 0;
+      if (early_gap > 0)
+        next_strobe_slot = slot + early_gap;
+      early_gap = 0;
     end else if (misplaced_request && slot == next_strobe_slot - misplaced_lead) begin
       sync = 1;
       misplaced_request = 0;
@@ -402,10 +410,10 @@ module olr_tb;
 
   // receiver: outputs of slot k are taken at boundary k + 1, as is the chip's capture of slot k
 
-  // a strobe in the slot 8,834 after the accepted one is already missing
+  // a strobe in the slot 8,834 after the last one, accepted or ignored, is already missing
   task automatic sample_slot(input longint slot);
     receive_word(slot, dsp_valid_board, dsp_data_board);
-    if (last_accepted_slot >= 0 && slot - last_accepted_slot > STROBE_GAP_SLOTS && !missing_noted) begin
+    if (last_strobe_slot >= 0 && slot - last_strobe_slot > STROBE_GAP_SLOTS && !missing_noted) begin
       missing_noted = 1;
       expected_errors[ERR_STROBE_MISSING] = 1;
     end
@@ -428,13 +436,14 @@ module olr_tb;
     end
     if (!drive_strobe)
       return;
+    last_strobe_slot = slot;
+    missing_noted = 0;
     if (slot + 1 < burst_launch_end) begin
       expected_errors[ERR_STROBE_EARLY] = 1;
       return;
     end
 
     last_accepted_slot = slot;
-    missing_noted = 0;
     accepted_strobes++;
     was_armed = ctrl_state == STATE_ARMED;
     if (drive_sync) begin
@@ -449,18 +458,29 @@ module olr_tb;
       apply_swap();
 
     if (table_active) begin
-      if (burst_pending || burst_started)
-        error("strobe accepted while the last burst is still expected");
-      burst_pending = 1;
-      burst_started = 0;
-      burst_strobe_slot = slot;
-      burst_first_slot = slot + 1 + FIRST_TONE_SLOTS;
-      burst_launch_end = burst_first_slot + BURST_SLOTS - 1;
-      burst_tone = 0;
-      burst_bits = 0;
-      burst_gaps = 0;
+      // a strobe captured where the last tone word launches starts its burst after that word
+      if (burst_started && burst_tone == TONES - 1 && !burst_queued) begin
+        burst_queued = 1;
+        queued_strobe_slot = slot;
+      end else begin
+        if (burst_pending || burst_started)
+          error("strobe accepted while the last burst is still expected");
+        start_burst(slot);
+      end
+      burst_launch_end = slot + 1 + FIRST_TONE_SLOTS + BURST_SLOTS - 1;
       line_planned += active_set.L / 8;
     end
+  endtask
+
+  task automatic start_burst(input longint strobe_slot);
+    burst_pending = 1;
+    burst_started = 0;
+    burst_strobe_slot = strobe_slot;
+    burst_first_slot = strobe_slot + 1 + FIRST_TONE_SLOTS;
+    burst_tone = 0;
+    burst_bits = 0;
+    burst_gaps = 0;
+    burst_table = active_table;
   endtask
 
   task automatic apply_swap();
@@ -539,6 +559,10 @@ module olr_tb;
         measured_symbols++;
         min_symbol_bits = measured_symbols == 1 ? burst_bits : min(min_symbol_bits, burst_bits);
       end
+      if (burst_queued) begin
+        burst_queued = 0;
+        start_burst(queued_strobe_slot);
+      end
     end
   endtask
 
@@ -553,7 +577,7 @@ module olr_tb;
   task automatic check_word(input int tone, input logic [31:0] word);
     logic [15:0] expected;
     int load;
-    expected = active_table[tone];
+    expected = burst_table[tone];
     load = expected[15:12];
     if (word[31] !== (tone == 0))
       error($sformatf("tone %0d: first-tone flag %b", tone, word[31]));
@@ -712,13 +736,16 @@ module olr_tb;
     swaps_done = 0;
     line_planned = 0;
     last_accepted_slot = -1;
+    last_strobe_slot = -1;
     burst_launch_end = -1;
     burst_pending = 0;
     burst_started = 0;
+    burst_queued = 0;
     bit_count = 0;
     sync_request = 0;
     misplaced_request = 0;
     early_request = 0;
+    early_gap = 0;
     missing_request = 0;
     host_force = 0;
     ready_sampled_slot = -1;
@@ -1407,6 +1434,7 @@ module olr_tb;
         swap_index++;
       end
       if (symbol >= first_symbol && table_active) begin
+        burst_table = active_table;
         for (int t = 0; t < TONES; t++)
           check_word(t, vector_memory['h10000 + 'h1000 * (symbol - first_symbol) + t]);
         line_planned += active_set.L / 8;
@@ -1462,6 +1490,15 @@ module olr_tb;
     payload = (active_set.P) * active_set.M;
     $display("FIGURE line_kbps %0d", min_symbol_bits * 4);
     note($sformatf("payload %0d bytes a symbol, %0d kb/s", payload, payload * 32));
+
+    // fastest line: full load with strobes at the boundary that launches each burst's last tone word, where the
+    // tone mapper would have to fill tones with zero bits if the line fell behind, which sets underrun
+    if (parity > 0) begin
+      strobe_period = FIRST_TONE_SLOTS + BURST_SLOTS - 1;
+      wait_bursts(3);
+      strobe_period = 8832;
+      check_errors("full load at the shortest strobe period");
+    end
     finish_run(0);
   endtask
 
@@ -1527,9 +1564,12 @@ module olr_tb;
     swap(KIND_SOS);
     after_swap_checks(-1, "activation");
 
-    // depth and N change: 4 bits a tone gives N 227, and D 7
+    // depth and N change: 4 bits a tone gives N 227, and D 7. The copy-back of this table runs while the
+    // mapper reads the same bank for the swap symbol, and the R-alone swap below sends the copy, so a word
+    // that the copy missed or took from another address shows in the tone words.
     wait_quiet();
     base_table(4, 12'h0F1);
+    scatter_gains(3000, 64, 4);
     write_param(1, 7);
     active_bank(bank);
     swap(KIND_SOS);
@@ -1589,6 +1629,18 @@ module olr_tb;
     swap(KIND_SOS);
     after_swap_checks(bank, "R 14");
 
+    // strobes captured at the boundary that launches the last tone word start the next symbol
+    strobe_period = FIRST_TONE_SLOTS + BURST_SLOTS - 1;
+    wait_bursts(3);
+
+    // one slot earlier a strobe is ignored
+    strobe_period = FIRST_TONE_SLOTS + BURST_SLOTS - 2;
+    while (!expected_errors[ERR_STROBE_EARLY])
+      @(slot_event);
+    strobe_period = FIRST_TONE_SLOTS + BURST_SLOTS;
+    wait_bursts(2);
+    check_errors("strobes at the last tone word's boundary and one slot before it");
+
     wait_bursts(2);
     drain(12);
     finish_run(1);
@@ -1625,6 +1677,15 @@ module olr_tb;
     wait_bursts(1);
     check_errors("after a byte against host_ready");
 
+    // the line stops for longer than the missing-strobe window with the store full, so the interleaver and
+    // the encoder hold the framer back; no byte may be lost or reordered
+    missing_gap = STROBE_GAP_SLOTS + 300;
+    missing_request = 1;
+    while (missing_request)
+      @(slot_event);
+    wait_bursts(2);
+    check_errors("after the line stopped with the store full");
+
     // stalls
     host_mode = HOST_RANDOM;
     host_rate = 30;
@@ -1638,6 +1699,9 @@ module olr_tb;
     logic bank;
     logic [7:0] value;
     logic [7:0] regs[$];
+    logic [7:0] previous[$];
+    longint shadow_slot;
+    logic [7:0] ignored_registers[$] = '{8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h10, 8'h7F, 8'h80, 8'hFF};
     start_chip(4110);
     host_mode = HOST_RANDOM;
     host_rate = 10;
@@ -1773,9 +1837,19 @@ module olr_tb;
     expect_state(STATE_READY, 1, "after a misplaced sync");
     active_bank(bank);
     arm();
+
+    // armed with a count of 1, the mapper fetches word 0 of the shadow bank once the burst has read its last
+    // table word, at the launch of tone 4,092. A shadow write is started so that its entry reaches the
+    // controller in that cycle, give or take one, since the last spi_sck edge needs about four cycles to arrive.
+    shadow_slot = burst_first_slot + TONES - 4;
+    while (current_slot < shadow_slot - 150)
+      @(slot_event);
+    #((shadow_slot - current_slot) * 3.0 * period_ns - 3950.0 - 4.0 * period_ns);
+    write_entry(43, 9, 12'h999, 1);
     while (swaps_done < 2)
       @(slot_event);
     after_swap_checks(bank, "SOS after a misplaced sync");
+    check_errors("shadow write against the mapper's read of the shadow bank");
 
     // early strobe, then strobes 8,833 and 8,834 slots after the previous one
     early_request = 1;
@@ -1795,6 +1869,22 @@ module olr_tb;
     wait_bursts(2);
     check_errors("strobe 8,834 slots after the previous one");
 
+    // an ignored strobe restarts the window, so a strobe 8,833 slots after it is not missing although it comes
+    // later than that after the accepted one, and one 8,834 slots after it is
+    clear_errors();
+    early_gap = STROBE_GAP_SLOTS;
+    early_request = 1;
+    while (early_request)
+      @(slot_event);
+    wait_bursts(2);
+    check_errors("strobe 8,833 slots after an ignored one");
+    early_gap = STROBE_GAP_SLOTS + 1;
+    early_request = 1;
+    while (early_request)
+      @(slot_event);
+    wait_bursts(2);
+    check_errors("strobe 8,834 slots after an ignored one");
+
     // unknown opcode, extra bytes, unused addresses
     spi_send({8'h55, OP_WRITE_PARAM, 8'h00, 8'h0C});
     spi_send({OP_WRITE_PARAM, 8'h01, 8'h0B, OP_WRITE_PARAM, 8'h00, 8'h0E});
@@ -1806,6 +1896,17 @@ module olr_tb;
     read_reg(8'h7F, value);
     if (value !== 8'h00)
       error("unused register 7f is not 0");
+
+    // WRITE_PARAM to a register above 0x02 changes nothing and is never refused; SYMBOLS alone moves
+    read_regs(REG_STATE, 24, previous);
+    foreach (ignored_registers[i])
+      spi_send({OP_WRITE_PARAM, ignored_registers[i], 8'(8'h31 + i)});
+    read_regs(REG_STATE, 24, regs);
+    foreach (regs[i])
+      if (i != REG_SYMBOLS && regs[i] !== previous[i])
+        error($sformatf("register %h reads %h after WRITE_PARAM to other registers, %h before", i, regs[i],
+                        previous[i]));
+    check_errors("after WRITE_PARAM to other registers");
 
     drain(10);
     finish_run(1);
@@ -1857,6 +1958,20 @@ module olr_tb;
     read_regs(REG_SWAP_COUNT, 3, regs);
     if (regs[0] !== 8'h01 || regs[1] !== 8'h00 || regs[2] !== 8'h01)
       error("aborted transfers changed the shadow parameters");
+
+    // spi_cs_n high for less than 200 ns between transfers costs nothing outside an SPI reset, for commands
+    // and for READ, whose first reply byte must not be taken for the previous transfer's
+    spi_send({OP_WRITE_PARAM, 8'h02, 8'h03}, -1, 10.0);
+    spi_send({OP_WRITE_PARAM, 8'h01, 8'h07}, -1, 10.0);
+    swap_count = 3;
+    shadow_d = 7;
+    repeat (2) begin
+      u_spi.transfer({OP_READ, 8'(REG_SWAP_COUNT), 8'h00, 8'h00, 8'h00, 8'h00}, regs, -1, 10.0);
+      if (regs[3] !== 8'h03 || regs[4] !== 8'h00 || regs[5] !== 8'h07)
+        error($sformatf("READ after a short spi_cs_n gap gave %h %h %h, expected 03 00 07", regs[3], regs[4],
+                        regs[5]));
+    end
+    write_param(1, 1);
     active_bank(bank);
     swap(KIND_BITSWAP);
     after_swap_checks(bank, "bit-swap after aborted transfers");
@@ -1896,6 +2011,25 @@ module olr_tb;
     read_regs(REG_SWAP_COUNT, 3, regs);
     if (regs[0] !== 8'h01 || regs[1] !== 8'h00 || regs[2] !== 8'h01)
       error($sformatf("a transfer cut by rst_n left parameters %h %h %h", regs[0], regs[1], regs[2]));
+    wait_locked();
+
+    // the same, then spi_cs_n high for less than 11 ns and a transfer whose first spi_sck edge follows 5 ns
+    // after it falls, before the SPI reset can end: that transfer is ignored in full
+    fork
+      begin
+        spi_send(pattern, -1, 1.0);
+        u_spi.lead = 5.0;
+        spi_send({OP_WRITE_PARAM, 8'h01, 8'h21});
+        u_spi.lead = 50.0;
+      end
+      begin
+        #(1700.0);
+        core_reset(1000.0);
+      end
+    join
+    read_regs(REG_SWAP_COUNT, 3, regs);
+    if (regs[0] !== 8'h01 || regs[1] !== 8'h00 || regs[2] !== 8'h01)
+      error($sformatf("a transfer inside the SPI reset left parameters %h %h %h", regs[0], regs[1], regs[2]));
     wait_locked();
 
     // test_mode bypasses the reset synchronizer, so the first boundary is the third edge after the release
@@ -2136,6 +2270,94 @@ module olr_tb;
     finish_run(1);
   endtask
 
+  // macro sizes in macro order
+  localparam int MACRO_WORDS [MACRO_COUNT] = '{512, 512, 256, 256, 1024, 1024, 1024, 1024, 1024, 1024};
+  localparam int MACRO_WIDTHS [MACRO_COUNT] = '{32, 32, 32, 32, 64, 64, 64, 64, 64, 64};
+
+  // one of each engine's macros, in the engine order {4, 0}, {5, 1}, {6, 2, 3}, {7, 8}, {9}
+  localparam int FIRST_WORD_MACROS [5] = '{0, 5, 3, 8, 9};
+
+  // full test through the tap, status read after the latest done
+  task automatic mbist_full_test(output logic [21:0] status);
+    logic [3:0] captured;
+    realtime start;
+    mbist_control(2'b01);
+    start = u_jtag.update_dr_time;
+    u_jtag.shift_ir(4'b1001, captured);
+    mbist_status_at(start + (MARCH_CYCLES + MBIST_OVERHEAD_CYCLES + 4) * period_ns + 6.0 * u_jtag.half_period,
+                    status);
+  endtask
+
+  task automatic mbist_fault_test(input int macro, input int word, input int bit_index, input bit value);
+    logic [21:0] status;
+    logic [MACRO_COUNT-1:0] failing;
+    fault_macro = macro;
+    fault_word = word;
+    fault_bit = bit_index;
+    fault_value = value;
+    mbist_full_test(status);
+    failing = MACRO_COUNT'(1) << macro;
+    note($sformatf("macro %0d word %0d bit %0d stuck at %0d: MBIST status %h", macro, word, bit_index, value, status));
+    if (status !== {failing, ~failing, 2'b10})
+      error($sformatf("macro %0d word %0d bit %0d stuck at %0d: MBIST status %h, expected a fail for macro %0d alone",
+                      macro, word, bit_index, value, status, macro));
+    fault_macro = -1;
+  endtask
+
+  task automatic mbist_trst_at_start();
+    logic [63:0] data;
+    realtime update;
+    update = u_jtag.update_dr_time;
+    fork
+      mbist_control(2'b01);
+      begin
+        wait (u_jtag.update_dr_time != update);
+        #(2.0 * u_jtag.half_period);
+        repeat (2)
+          @(posedge clk);
+        #(1.0);
+        u_jtag.trst_pulse(100.0);
+      end
+    join
+    u_jtag.shift_dr(32, '0, data);
+    if (data[31:0] !== IDCODE)
+      error($sformatf("IDCODE %h after jtag_trst_n", data[31:0]));
+  endtask
+
+  task automatic run_mbist_faults();
+    logic [21:0] status;
+    logic [21:0] previous;
+    logic [63:0] data;
+    start_chip(0);
+
+    // jtag_trst_n two clk cycles after a start toggle has left the tap stops the engines as they start
+    mbist_trst_at_start();
+    mbist_status(status);
+    if (status !== '0)
+      error($sformatf("MBIST status %h after jtag_trst_n at the start, expected 0", status));
+    mbist_full_test(status);
+    if (status !== {10'h000, 10'h3FF, 2'b10})
+      error($sformatf("MBIST status %h after an aborted start, expected a pass for all ten macros", status));
+
+    // a stuck cell in the last word of every macro, then in the first word of one macro of each engine
+    for (int macro = 0; macro < MACRO_COUNT; macro++)
+      mbist_fault_test(macro, MACRO_WORDS[macro] - 1, (7 * macro + 5) % MACRO_WIDTHS[macro], macro % 2);
+    foreach (FIRST_WORD_MACROS[i])
+      mbist_fault_test(FIRST_WORD_MACROS[i], 0, (11 * i + 2) % MACRO_WIDTHS[FIRST_WORD_MACROS[i]], i % 2 == 0);
+
+    // start and abort together while idle keep the last result
+    mbist_status(previous);
+    mbist_control(2'b11);
+    mbist_status(status);
+    wait_cycles(200);
+    mbist_status(data[21:0]);
+    if (status !== previous || data[21:0] !== previous)
+      error($sformatf("MBIST status %h and %h after start and abort together while idle, expected %h", status,
+                      data[21:0], previous));
+
+    finish_run(1);
+  endtask
+
   initial begin
     string board;
     string window;
@@ -2168,6 +2390,7 @@ module olr_tb;
       "errors":   run_errors();
       "reset":    run_reset();
       "mbist":    run_mbist();
+      "mbist_faults": run_mbist_faults();
       default:    error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -50,6 +50,31 @@ package olr_tb_pkg;
   localparam int REG_ACTIVE_SET = 8'h08;
   localparam int REG_CHECKED_SET = 8'h10;
 
+  // stuck cell for the MBIST fault runs, planted by the SRAM models; macro -1 plants none
+  localparam int MACRO_COUNT = 10;
+  localparam string MACRO_INSTANCES [MACRO_COUNT] = '{
+    "u_fifo_bank0", "u_fifo_bank1", "u_rs_buffer0", "u_rs_buffer1",
+    "u_interleaver_bank0", "u_interleaver_bank1", "u_interleaver_bank2", "u_interleaver_bank3",
+    "u_table_bank0", "u_table_bank1"
+  };
+
+  int fault_macro = -1;
+  int fault_word = 0;
+  int fault_bit = 0;
+  bit fault_value = 0;
+
+  // macro number of a model instance, found from its hierarchical name
+  function automatic int macro_of(input string path);
+    string name;
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      name = MACRO_INSTANCES[macro];
+      for (int i = 0; i + name.len() <= path.len(); i++)
+        if (path.substr(i, i + name.len() - 1) == name)
+          return macro;
+    end
+    return -1;
+  endfunction
+
   typedef logic [15:0] tone_table_t [TONES];
 
   typedef struct packed {

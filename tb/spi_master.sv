@@ -10,6 +10,7 @@ module spi_master (
   typedef logic [7:0] byte_queue_t[$];
 
   real half_period = 50.0;
+  real lead = 50.0;
   real board_delay = 20.0;
   logic miso_board = 1'b0;
 
@@ -56,7 +57,7 @@ module spi_master (
           break;
         end
         spi_mosi = tx[i][b];
-        #(half_period);
+        #(bit_count == 0 ? lead : half_period);
         shift = {shift[6:0], miso_board};
         spi_sck = 1;
         #(half_period);
