@@ -205,10 +205,12 @@ Bits to tones
 
 Symbol *S* takes *B* = *L*/8 bytes from the line, where *L* is the sum of its table's bit loads. If *T*\ :sub:`S` line slots were sent before symbol *S*, its bits are those of slots *T*\ :sub:`S` to *T*\ :sub:`S` + *B* − 1, least significant bit of each byte first. Tone *k* takes the next *b*\ :sub:`k` bits, the first of them as the least significant bit of its value. Tones with load 0 take no bits and still get a word.
 
+``underrun`` would mark a tone launched before its bits had arrived from the line. The line keeps up with a fully loaded table at the shortest strobe period, so ``underrun`` stays 0 at every permitted load and strobe period.
+
 SPI
 ---
 
-SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and ``spi_miso`` changes on the falling edge. Bytes are sent most significant bit first. A transfer starts when ``spi_cs_n`` falls and ends when it rises. ``spi_cs_n`` stays high at least 200 ns between transfers. The first byte of a transfer is the opcode.
+SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and ``spi_miso`` changes on the falling edge. Bytes are sent most significant bit first. A transfer starts when ``spi_cs_n`` falls and ends when it rises. ``spi_cs_n`` stays high at least 200 ns between transfers. A shorter gap, down to 10 ns, does no harm while the SPI logic is out of reset, and the next transfer is taken in full. After ``rst_n``, however, the SPI reset ends up to 4 ``clk`` cycles after ``spi_cs_n`` rises, and a transfer whose first ``spi_sck`` edge comes before that is ignored in full. The first byte of a transfer is the opcode.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +344,8 @@ Shared resources
      - refused, sets ``request_refused``
    * - SPI shadow write or FILL while a fill runs
      - refused, sets ``write_refused``
+   * - tone mapper read of the shadow bank and an SPI shadow write or FILL
+     - they do not meet, because the mapper reads the shadow bank only while a swap is armed (the first word of the new table), and the table is locked then
 
 Resets
 ------

@@ -3,6 +3,8 @@ Rourkela-OLR verification
 
 The top-level testbench ``olr_tb`` drives only the pins, as the DSP, the host, an SPI master and a JTAG master would, and decodes every tone word back to the host's byte stream through a receiver model of its own. It was written from the interface specification, and its receiver agrees with the Python reference model's vectors. The sign-off command builds it in Verilator and runs it on the RTL, on the synthesized netlist and on the final netlist.
 
+The SRAMs are simulated by the models in ``tb/models``, which wrap the kit's behavioural core. A run can plant a stuck cell in one macro through ``olr_tb_pkg`` (macro number, word, bit and value), and every write to that word then stores the stuck value in that bit, on the functional and the BIST port alike. With no cell planted (macro -1) the models behave as the kit's own.
+
 Runs
 ----
 
@@ -14,28 +16,32 @@ Runs
    * - ``+test=workload``
      - full table (4,096 tones of 15 bits), R = 0, host at every permitted slot, three symbols; prints the line rate, first-tone latency and burst length
    * - ``+test=workload +parity=16 +board=slow +window=narrow``
-     - the same at R = 16, D = 8, reached by SOS, with slow board delays and inputs valid only in the last 2.5 ns before sampling
+     - the same at R = 16, D = 8, reached by SOS, with slow board delays and inputs valid only in the last 2.5 ns before sampling, then three symbols with strobes at the boundary that launches the last tone word, where ``underrun`` must stay 0
    * - ``+test=parity +board=slow``
-     - SOS swaps to R = 6, 10 (R alone), 12 and 14 at the shortest strobe period; every codeword's syndromes
+     - SOS swaps to R = 6, 10 (R alone), 12 and 14 at the shortest strobe period; every codeword's syndromes; strobes captured at the boundary that launches the last tone word, which start the next symbol, and one slot earlier, which are ignored
    * - ``+test=bitswap +board=slow``
      - light table, two bit-swaps back to back with counts 1 and 3, a count of 0 taken as 1
    * - ``+test=sos +window=narrow``
-     - the reference vectors, then SOS changing D and N, SOS changing R alone, SRA changing N
+     - the reference vectors, then SOS changing D and N, SOS changing R alone, SRA changing N; the R-alone swap sends the copy-back of a table with scattered gains, written while the mapper read the same bank
    * - ``+test=errors +window=narrow``
-     - each reject reason, refusals during fill, check, ready, armed and copy, CANCEL, sync and strobe flags with the exact missing-strobe boundary, CLEAR
+     - each reject reason, refusals during fill, check, ready, armed and copy, a shadow write timed against the mapper's read of the shadow bank, CANCEL, sync and strobe flags with the exact missing-strobe boundary after an accepted and after an ignored strobe, CLEAR, WRITE_PARAM to nine registers above 0x02
    * - ``+test=host +board=slow +window=narrow``
-     - idle and partly loaded codewords, FIFO full, a byte against ``host_ready``, stalls
+     - idle and partly loaded codewords, FIFO full, a byte against ``host_ready``, the line stopped past the missing-strobe window with the FIFO full, stalls
    * - ``+test=reset``
-     - ``jtag_trst_n``, ``spi_cs_n`` cut in mid-transfer, ``rst_n`` in mid-burst and during an SPI transfer, each followed by an access at once; the first boundary after reset in test mode
+     - ``jtag_trst_n``, ``spi_cs_n`` cut in mid-transfer, ``spi_cs_n`` high for 10 to 20 ns between transfers, ``rst_n`` in mid-burst and during an SPI transfer, each followed by an access at once, a transfer started within the SPI reset after ``rst_n``; the first boundary after reset in test mode
    * - ``+test=mbist +board=slow``
      - IDCODE, BYPASS, TAP pause states, abort by ``jtag_trst_n`` and by MBIST_CTRL, two full tests timed against the specified duration, pass for all ten macros, then ``rst_n`` and traffic
+   * - ``+test=mbist_faults``
+     - ``jtag_trst_n`` two ``clk`` cycles into a start; a stuck cell in the last word of each macro in turn and in the first word of macros 0, 5, 3, 8 and 9 (one of each engine), each test run through the TAP and read after the latest done, with a fail for that macro and a pass for the other nine; MBIST_CTRL with start and abort together while idle
 
 Every run checks that the port outputs move only at slot boundaries, that inputs are ignored outside their sampling windows (they carry garbage there, X in four-state simulation), that tone 0 leaves at *E* + 6 with 4,096 words in consecutive slots, and that ``jtag_tdo`` is sampled on the rising edge. These assertions are the proof of the multicycle paths in the constraints.
+
+The runs take 23 s of processor time together.
 
 Mutants and coverage
 --------------------
 
-The bench catches 26 of 30 mutants over all modules and 19 of 20 in control logic (sign-off mutants run after the bench was strengthened). Lines are 98.4% covered and branches 97.9%. These survivors are listed, not removed, because no test on the pins can reach them:
+The figures are those of the bench sign-off run on commit 441c764. The bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic. Lines are 99.1% covered (1,689 of 1,705) and branches 98.7% (759 of 769). The run ``mbist_faults`` catches the two survivors that no test could reach before (fail bit of macro 0 stuck at 0, and engine 2 ending macro 6 after one word). These survivors remain, because they change no output:
 
 .. list-table::
    :header-rows: 1
@@ -44,18 +50,28 @@ The bench catches 26 of 30 mutants over all modules and 19 of 20 in control logi
      - reason
    * - ``ingress_fifo.sv:165``, ``slot_word`` without reset
      - a read into a slot is issued before anything is delivered from it, and the returned word overwrites every lane not written since, so the reset value is never used
-   * - ``mbist_ctrl.sv:312``, fail bit of macro 0 stuck at 0
-     - only a faulty memory sets a fail bit, and the bench cannot insert one
-   * - ``mbist_engine.sv:44``, engine 2 ends macro 6 after one word
-     - engine 3 sets the duration, and the untested words are never read, since idle line slots are generated
    * - ``tone_mapper.sv:413``, bit 3 of the missing-strobe counter inverted
-     - the comparison is made in a slot's first cycle, where the count is exact after an odd number of slots, and 8,833 is odd
+     - the comparison is made in a slot's first cycle, where the count is exact after an odd number of slots, and 8,833 is odd; the missing-strobe boundary tests in ``errors`` (8,833 and 8,834 slots after an accepted and after an ignored strobe) pass with it
    * - ``framer.sv:155``, load of ``active_r`` inverted
      - ``active_r`` is read only through ``start_r``, which differs from it only after the cut is known, and the cut lies at least four cycles after that
 
-Uncovered branches: the memories' mismatch branches (a faulty memory), four unused state defaults, a shadow write refused while the mapper reads the shadow bank, a copy-back read meeting a mapper read, ``spi_cs_n`` high for less than 200 ns, encoder back-pressure in mid-codeword, and the tone mapper's underrun fill.
+Ten branches are not reached. Three are unused state defaults (``mbist_ctrl.sv:263``, ``ra_ctrl.sv:398``, ``ra_table.sv:176``). The others cannot be reached from the pins:
 
-Rules of the specification that the bench does not test yet: WRITE_PARAM to an address above 0x02, MBIST_CTRL with start and abort together, a strobe at the very boundary where the last tone word launches, and an ignored early strobe restarting the missing-strobe window.
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - why it is not reached
+   * - ``framer.sv:227``, encoder back-pressure in mid-codeword
+     - the framer starts a codeword only into an empty output register while the encoder has a free buffer, and the encoder drops its ready only in the check phase, after the last data byte
+   * - ``ra_table.sv:115``, shadow write waiting for the mapper
+     - the mapper reads the shadow bank only while a swap is armed, and the table is locked then, so the shadow write is refused before it reaches the table port
+   * - ``ra_table.sv:162``, copy-back write waiting for the mapper
+     - the copy-back writes the shadow bank after the bank select has flipped, and the mapper reads only the active bank until the next swap is armed; the copy-back read does wait for the mapper
+   * - ``tone_mapper.sv:313`` (both arms), ``tone_mapper.sv:377`` and ``tone_mapper.sv:387``, the underrun fill
+     - the line delivers a symbol's last byte before the last tone is launched even at full load, R = 16 and strobes at the last tone word's boundary, so no tone is short of bits and the next symbol never begins before the last byte of the one before it has been taken
+
+Every rule of the specification that the bench did not test before has a directed test. The MBIST wrapper compare branches are now reached by the planted faults, the ``spi_slave.sv:95`` branch by the transfer started within the SPI reset, and the ``mbist_ctrl.sv:230`` branch by ``jtag_trst_n`` two cycles into a start.
 
 Own checks
 ----------
