@@ -79,7 +79,8 @@
       "+test=host +board=slow +window=narrow",
       "+test=reset",
       "+test=mbist +board=slow",
-      "+test=mbist_faults"
+      "+test=mbist_faults",
+      "+test=mbist_abort"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2358,6 +2358,37 @@ module olr_tb;
     finish_run(1);
   endtask
 
+  task automatic run_mbist_abort();
+    logic [3:0] captured;
+    logic [21:0] status;
+    realtime start;
+    start_chip(0);
+
+    // a start clears every fail bit, also when jtag_trst_n stops it in its first cycles
+    mbist_fault_test(2, 0, 9, 1);
+    mbist_trst_at_start();
+    mbist_status(status);
+    if (status !== '0)
+      error($sformatf("MBIST status %h after jtag_trst_n at a start that followed a failed test, expected 0",
+                      status));
+
+    // start and abort set together in mid-test do nothing, so the test ends with a pass for all ten macros
+    mbist_control(2'b01);
+    start = u_jtag.update_dr_time;
+    wait_cycles(5000);
+    mbist_control(2'b11);
+    mbist_status(status);
+    if (status[1:0] !== 2'b01)
+      error($sformatf("MBIST status %h after start and abort together in mid-test, expected running", status));
+    u_jtag.shift_ir(4'b1001, captured);
+    mbist_status_at(start + (MARCH_CYCLES + MBIST_OVERHEAD_CYCLES + 4) * period_ns + 6.0 * u_jtag.half_period,
+                    status);
+    if (status !== {10'h000, 10'h3FF, 2'b10})
+      error($sformatf("MBIST status %h at the end of a test that saw start and abort together, expected a pass for all ten macros",
+                      status));
+    finish_run(1);
+  endtask
+
   initial begin
     string board;
     string window;
@@ -2391,6 +2422,7 @@ module olr_tb;
       "reset":    run_reset();
       "mbist":    run_mbist();
       "mbist_faults": run_mbist_faults();
+      "mbist_abort": run_mbist_abort();
       default:    error($sformatf("unknown test %s", test_name));
     endcase
 
