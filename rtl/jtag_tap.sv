@@ -121,14 +121,15 @@ module jtag_tap (
     end
   end
 
-  // mbist requests
+  // mbist requests; both bits set toggle neither, since the two toggles can
+  // resolve a cycle apart in the clk domain
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       mbist_start_toggle <= 1'b0;
       mbist_abort_toggle <= 1'b0;
     end else if (state == UPDATE_DR && instruction == MBIST_CTRL) begin
-      mbist_start_toggle <= mbist_start_toggle ^ data_shift[0];
-      mbist_abort_toggle <= mbist_abort_toggle ^ data_shift[1];
+      mbist_start_toggle <= mbist_start_toggle ^ (data_shift[0] && !data_shift[1]);
+      mbist_abort_toggle <= mbist_abort_toggle ^ (data_shift[1] && !data_shift[0]);
     end
   end
 

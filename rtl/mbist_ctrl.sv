@@ -220,10 +220,11 @@ module mbist_ctrl #(
       case (state)
         IDLE: begin
           if (start_request && !abort_request) begin
-            state     <= SETUP;
-            bist_sel  <= 1'b1;
-            mbist_run <= 1'b1;
-            done      <= 1'b0;
+            state      <= SETUP;
+            bist_sel   <= 1'b1;
+            mbist_run  <= 1'b1;
+            bist_clear <= 1'b1;
+            done       <= 1'b0;
           end
         end
         SETUP: begin
@@ -231,8 +232,7 @@ module mbist_ctrl #(
             state <= STOP;
             drain <= STOP_CYCLES;
           end else begin
-            state      <= RUN;
-            bist_clear <= 1'b1;
+            state <= RUN;
           end
         end
         RUN: begin
