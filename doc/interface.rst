@@ -380,7 +380,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
      - 32 bits, 0x10D50001 (version 1, part 0x0D50, manufacturer field 0 until assigned)
    * - MBIST_CTRL
      - 1000
-     - 2 bits: bit 0 start, bit 1 abort, acted on at Update-DR; both set together do nothing
+     - 2 bits: bit 0 start, bit 1 abort, acted on at Update-DR. A write with both bits set, or with neither, does nothing.
    * - MBIST_STATUS
      - 1001
      - 22 bits: bit 0 running, bit 1 done, bits 11:2 pass per macro, bits 21:12 fail per macro

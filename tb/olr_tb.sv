@@ -2361,6 +2361,7 @@ module olr_tb;
   task automatic run_mbist_abort();
     logic [3:0] captured;
     logic [21:0] status;
+    logic [63:0] data;
     realtime start;
     start_chip(0);
 
@@ -2372,7 +2373,7 @@ module olr_tb;
       error($sformatf("MBIST status %h after jtag_trst_n at a start that followed a failed test, expected 0",
                       status));
 
-    // start and abort set together in mid-test do nothing, so the test ends with a pass for all ten macros
+    // MBIST_CTRL 11 and then 00 in mid-test do nothing, so the test ends with a pass for all ten macros
     mbist_control(2'b01);
     start = u_jtag.update_dr_time;
     wait_cycles(5000);
@@ -2380,12 +2381,26 @@ module olr_tb;
     mbist_status(status);
     if (status[1:0] !== 2'b01)
       error($sformatf("MBIST status %h after start and abort together in mid-test, expected running", status));
+    wait_cycles(5000);
+    mbist_control(2'b00);
+    mbist_status(status);
+    if (status[1:0] !== 2'b01)
+      error($sformatf("MBIST status %h after MBIST_CTRL 00 in mid-test, expected running", status));
     u_jtag.shift_ir(4'b1001, captured);
     mbist_status_at(start + (MARCH_CYCLES + MBIST_OVERHEAD_CYCLES + 4) * period_ns + 6.0 * u_jtag.half_period,
                     status);
     if (status !== {10'h000, 10'h3FF, 2'b10})
-      error($sformatf("MBIST status %h at the end of a test that saw start and abort together, expected a pass for all ten macros",
+      error($sformatf("MBIST status %h at the end of a test that saw MBIST_CTRL 11 and 00, expected a pass for all ten macros",
                       status));
+
+    // MBIST_CTRL 00 while idle keeps the pass
+    mbist_control(2'b00);
+    mbist_status(status);
+    wait_cycles(200);
+    mbist_status(data[21:0]);
+    if (status !== {10'h000, 10'h3FF, 2'b10} || data[21:0] !== {10'h000, 10'h3FF, 2'b10})
+      error($sformatf("MBIST status %h and %h after MBIST_CTRL 00 while idle, expected a pass for all ten macros",
+                      status, data[21:0]));
     finish_run(1);
   endtask
 
