@@ -34,16 +34,16 @@ Runs
    * - ``+test=mbist_faults``
      - ``jtag_trst_n`` two ``clk`` cycles into a start; a stuck cell in the last word of each macro in turn and in the first word of macros 0, 5, 3, 8 and 9 (one of each engine), each test run through the TAP and read after the latest done, with a fail for that macro and a pass for the other nine; MBIST_CTRL with start and abort together while idle
    * - ``+test=mbist_abort``
-     - a failed test on macro 2, then ``jtag_trst_n`` two ``clk`` cycles into the next start, after which every status bit must be 0; MBIST_CTRL with start and abort together 5,000 cycles into a test, which must run on to a pass for all ten macros. This run fails on the RTL (see Misses).
+     - a failed test on macro 2, then ``jtag_trst_n`` two ``clk`` cycles into the next start, after which every status bit must be 0; MBIST_CTRL written with both bits set 5,000 cycles into a test and with neither bit set 5,000 cycles later, after which the test must run on to a pass for all ten macros; MBIST_CTRL with neither bit set while idle, which must keep the pass
 
 Every run checks that the port outputs move only at slot boundaries, that inputs are ignored outside their sampling windows (they carry garbage there, X in four-state simulation), that tone 0 leaves at *E* + 6 with 4,096 words in consecutive slots, and that ``jtag_tdo`` is sampled on the rising edge. These assertions are the proof of the multicycle paths in the constraints.
 
-The passing runs take 23 s of processor time together.
+The runs take 20 s of processor time together.
 
 Mutants and coverage
 --------------------
 
-The figures are those of the bench sign-off run on commit 441c764, before ``mbist_abort`` was added. Mutants and coverage need every run to pass, so they cannot run again until the RTL passes ``mbist_abort``. The bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic. Lines are 99.1% covered (1,689 of 1,705) and branches 98.7% (759 of 769). The run ``mbist_faults`` catches the two survivors that no test could reach before (fail bit of macro 0 stuck at 0, and engine 2 ending macro 6 after one word). These survivors remain, because they change no output:
+The figures are those of the bench sign-off run on commit b699097. The bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic. Lines are 99.1% covered (1,689 of 1,705) and branches 98.7% (759 of 769). The run ``mbist_faults`` catches a fail bit stuck at 0 and an engine that ends a macro after one word, and ``mbist_abort`` catches a TAP that takes every MBIST_CTRL write with bit 0 clear as an abort (``jtag_tap.sv:132``). These survivors remain, because they change no output:
 
 .. list-table::
    :header-rows: 1
@@ -73,25 +73,7 @@ Ten branches are not reached. Three are unused state defaults (``mbist_ctrl.sv:2
    * - ``tone_mapper.sv:313`` (both arms), ``tone_mapper.sv:377`` and ``tone_mapper.sv:387``, the underrun fill
      - the line delivers a symbol's last byte before the last tone is launched even at full load, R = 16 and strobes at the last tone word's boundary, so no tone is short of bits and the next symbol never begins before the last byte of the one before it has been taken
 
-Every rule of the specification that the bench did not test before has a directed test, and all pass except the two in ``mbist_abort``. The MBIST wrapper compare branches are now reached by the planted faults, the ``spi_slave.sv:95`` branch by the transfer started within the SPI reset, and the ``mbist_ctrl.sv:230`` branch by ``jtag_trst_n`` two cycles into a start.
-
-Misses
-------
-
-``+test=mbist_abort`` fails on the RTL with three errors. Both cases are listed in ``signoff/pending``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - expected
-     - seen
-   * - ``jtag_trst_n`` two ``clk`` cycles after the start toggle leaves the TAP, following a test that failed macro 2 (200,747 ns)
-     - status 0, because a start clears every fail bit
-     - status 0x004000, the fail bit of macro 2 kept; the controller is stopped in its set-up cycle, before it clears the fail bits
-   * - MBIST_CTRL with start and abort set together, 5,000 cycles into a test (251,475 ns and 396,353 ns)
-     - the test runs on and ends with done and a pass for all ten macros, because both set together do nothing
-     - status 0 at once and at the end, since the controller takes the abort toggle alone while running
+Every rule of the specification that the bench did not test before has a directed test, and all pass. The MBIST wrapper compare branches are now reached by the planted faults, the ``spi_slave.sv:95`` branch by the transfer started within the SPI reset, and the ``mbist_ctrl.sv:231`` branch by ``jtag_trst_n`` two cycles into a start.
 
 Own checks
 ----------
