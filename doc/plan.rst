@@ -127,7 +127,7 @@ The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. ``MBIST_ENGINES`` Ma
 Floorplan
 ---------
 
-The first synthesis counted 17,610 standard cells, about half the estimate, so the core is sized by the pad ring rather than by utilization. ``scripts/size_core.py`` derives the side from the synthesized netlist and writes it with its derivation into ``flow/core_size.tcl``.
+The core is square and sized for 53% utilization from the synthesized netlist. ``scripts/size_core.py`` derives the side and writes it with its derivation into ``flow/core_size.tcl``. The growth from the netlist with its scan twins to the routed design, 14%, is the one measured on the first routed layout (0.394 to 0.449 mm2). The floorplan check holds the utilization of the placed design, and the utilization check that of the routed design, within 52.5% to 53.5%.
 
 .. list-table::
    :header-rows: 1
@@ -136,25 +136,25 @@ The first synthesis counted 17,610 standard cells, about half the estimate, so t
      - value
      - derivation
    * - standard cells after scan, tree and repair
-     - 0.473 mm2 expected, 0.449 mm2 placed
-     - 0.332 mm2 synthesized, 0.061 mm2 for the scan twins, 20% for the tree and repair
+     - 0.449 mm2 expected
+     - 0.332 mm2 synthesized, 0.061 mm2 for the scan twins, 14% for the tree and repair
    * - macros
      - 1.842 mm2
      - ten SRAMs
-   * - side for 53% utilization
-     - 2,090 um
-     - (0.473 + 1.842) / 0.53, square
+   * - side for 53.3% utilization
+     - 2,073 um
+     - (0.449 + 1.842) / 0.533, square, so that both the placed and the routed design fall within 52.5% to 53.5%
    * - side for the macro field
-     - 2,106 um
-     - west column 416.64 um, two 1024 x 64 columns of 784.48 um, two 40 um halos between them, flush with the core's east and west edges
+     - 2,071 um
+     - west column 416.64 um, two 40 um halos, two 1024 x 64 columns of 784.48 um 5 um apart, flush with the core's east and west edges
    * - side for the pad ring
-     - 2,120 um
-     - 28 pads of 80 um on the east side, less the 60 um ring gap at each end
+     - 2,040 um
+     - 27 pads of 80 um on the east side, less the 60 um ring gap at each end
    * - core
-     - 2,120.16 x 2,120.58 um
-     - the pad ring's side, on the row and site grid; 51% utilization
+     - 2,073.12 x 2,071.44 um
+     - the utilization side, on the row and site grid
    * - die
-     - 2,880.48 x 2,884.14 um
+     - 2,833.44 x 2,835.00 um
      - core, 60 um ring gap, 180 um pads, 70 um bond pads and 70 um seal-ring clearance on each side
 
 .. list-table::
@@ -166,7 +166,7 @@ The first synthesis counted 17,610 standard cells, about half the estimate, so t
      - I/O supply
    * - east
      - 19: ``clk`` near the middle, ``dsp_data[13:0]``, ``dsp_valid``, ``dsp_slot``, ``dsp_strobe``, ``dsp_sync``
-     - 3
+     - 2
      - 6
    * - north
      - 18: ``dsp_data[31:14]``
@@ -178,10 +178,14 @@ The first synthesis counted 17,610 standard cells, about half the estimate, so t
      - 6
    * - south
      - 12: ``rst_n``, SPI, JTAG, ``test_mode``, ``scan_en``
-     - 3
+     - 4
      - 6
 
-An I/O filler separates abutting supply pads. Data flows from west to east. The six 1024 x 64 macros fill the east three quarters in three rows of two, flush with the core's east edge. The tone tables form the north row with their pins facing south onto the tone mapper, and the interleaver banks form the middle (R0) and south (MX) rows with their pins facing the channel between them, where the interleaver logic sits. The ingress FIFO and RS buffers stand in the west column beside the host pads, each pair pin edge to pin edge around a channel that holds its wrappers. Halos of 40 um surround every pin edge and the north edge. The band south of the macro rows holds the controller, SPI slave, TAP and MBIST control near their pads.
+The east side sets the die: with 28 pads it needed a core of 2,120 um, and a ring within the 2,850 um die of a 53% core holds at most 27 pads of 80 um on a side. One core supply pad (``u_pad_vdd_e1``) therefore moves from the east side to the south side. The I/O supply pads stay where they were, because they serve the output drivers of their own side, and the east side keeps six of them for its 16 outputs. Core supply is the one that can move, because the core ring joins all its pads and the static drop is far below its limit. The south side has the fewest outputs and had one core VDD pad against two VSS pads, so the moved pad evens it out.
+
+An I/O filler separates abutting supply pads. Data flows from west to east. The six 1024 x 64 macros fill the east three quarters in three rows of two, flush with the core's east edge and 5 um apart, since they have no pins on their facing edges. The tone tables form the north row with their pins facing south onto the tone mapper, and the interleaver banks form the middle (R0) and south (MX) rows with their pins facing the channel between them, where the interleaver logic sits. The ingress FIFO and RS buffers stand in the west column beside the host pads, each pair pin edge to pin edge around a channel that holds its wrappers. Halos of 40 um surround every pin edge and the north edge.
+
+The two east channels are 390 um (tone) and 480 um (interleaver) from macro edge to macro edge, which leaves about 110 um south of the macro rows as a channel to the south pads. On the first routed layout (2,120 um core, channels of 240 and 280 um) the logic sat in the west column and in the two channels, while the band south of the macro rows, about a quarter of the core, held almost nothing. The placer puts the SPI slave in the tone channel beside the controller that it writes, and the TAP beside the MBIST control in the interleaver channel, because each has four or five pad nets against many core nets. The smaller core was therefore given to the channels rather than to that band. Three arrangements of the new outline were placed and routed globally, and the one with the widest channels gave the shortest wire and the best setup slack of the three (run r007). A region that forces the control group into the south band was not tried, because it would lengthen its many core nets to save a few pad nets.
 
 Clock tree
 ----------

@@ -3,6 +3,7 @@
 # Run as: klayout -zz -r scripts/metal_fill.py -rd input=FILE -rd output=FILE
 #   -rd design_def=FILE -rd settings=flow/settings.tcl -rd layers="Metal1 Activ"
 
+import fnmatch
 import re
 import sys
 import time
@@ -19,13 +20,16 @@ FILL_DATATYPE = 22
 # fill is at most 5 um wide on Metal1 to Metal5 and 10 um on the top metals, and
 # keeps 0.42 um (3 um on the top metals) from drawn metal
 LAYERS = {
-    "Metal2": (10, 5.0, 5.0, 6.0, 6.0, 0.5),
+    "Metal2": (10, 5.0, 5.0, 5.5, 5.5, 0.5),
     "Metal3": (30, 5.0, 2.0, 6.2, 3.2, 1.0),
     "Metal4": (50, 5.0, 2.0, 6.2, 3.2, 1.0),
     "Metal5": (67, 5.0, 2.0, 6.2, 3.2, 1.0),
     "TopMetal1": (126, 5.0, 10.0, 8.0, 13.0, 3.0),
     "TopMetal2": (134, 5.0, 10.0, 8.0, 13.0, 3.0),
 }
+# Metal2 carries most of the cells' own routes, so a second pass of small
+# squares fills the gaps that the large ones leave between them
+SMALL_FILL = {"Metal2": (2.0, 2.0, 2.5, 2.5)}
 # Metal1 fill runs in strips between the rails of the rows, one strip a row
 METAL1 = 8
 METAL1_STRIP = (5.0, 2.4, 6.0)
@@ -36,7 +40,7 @@ MACRO_METALS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 # Activ and GatPoly fill are each held apart from drawn Activ and GatPoly and
 # from the cells' wells, not from each other's fill
 ACTIV, GATPOLY = 1, 5
-ACTIV_FILL = (4.0, 4.0, 5.2, 5.2)
+ACTIV_FILL = (5.0, 5.0, 5.5, 5.5)
 GATPOLY_FILL = (5.0, 2.0, 6.0, 3.0)
 FRONT_END_SPACE = 1.1
 
@@ -73,14 +77,20 @@ def um(value):
 
 area = pya.Region(top.bbox().enlarged(-um(ring), -um(ring)))
 
+filler_pattern = flow_settings.words(values, "fill_pattern")[0]
 outlines = pya.Region()
+cell_outlines = pya.Region()
 macros = pya.Region()
 for instance in top.each_inst():
     box = instance.bbox()
+    name = layout.cell(instance.cell_index).name
     outlines.insert(box)
-    if layout.cell(instance.cell_index).name.startswith("RM_IHPSG13"):
+    if not fnmatch.fnmatch(name, filler_pattern):
+        cell_outlines.insert(box)
+    if name.startswith("RM_IHPSG13"):
         macros.insert(box)
 outlines.merge()
+cell_outlines.merge()
 macros.merge()
 
 
@@ -118,8 +128,9 @@ def fill(name, number, free, width, height, pitch_x, pitch_y, origin=None):
 
 if "Metal1" in chosen:
     # no strip fits between the rails beside a cell, so the cell outlines stand
-    # for the cells' own Metal1, which is far quicker than their shapes
-    blocked = (outlines + top_level(METAL1)).sized(um(METAL1_SPACE)) + macros.sized(um(METAL1_SPACE))
+    # for the cells' own Metal1, which is far quicker than their shapes; the
+    # filler cells draw only the rails there, so the strips run over them
+    blocked = (cell_outlines + top_level(METAL1)).sized(um(METAL1_SPACE)) + macros.sized(um(METAL1_SPACE))
     width, height, pitch_x = METAL1_STRIP
     row_bottom = row_origin + RAIL_HALF_WIDTH + METAL1_SPACE
     origin = pya.Point(area.bbox().left, um(row_bottom))
@@ -134,6 +145,10 @@ for name, (number, width, height, pitch_x, pitch_y, distance) in LAYERS.items():
     else:
         blocked = drawn(number).sized(um(distance))
     fill(name, number, area - blocked, width, height, pitch_x, pitch_y)
+    if name in SMALL_FILL:
+        placed = pya.Region(result_top.begin_shapes_rec(result.layer(number, FILL_DATATYPE)))
+        free = area - blocked - placed.sized(um(distance))
+        fill(f"{name}_small", number, free, *SMALL_FILL[name])
 
 if "Activ" in chosen:
     # front end fill only where no cell stands
