@@ -19,7 +19,9 @@ CHECK_STAGE ?= final
 CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE).def
 CHECK_SPEF ?= $(FLOW_DIR)/$(CHECK_STAGE).spef
 CHECK_SDC ?= $(FUNC_SDC)
-SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+# the simulations read the hand-off's chain and self-test descriptions
+SCAN_CHAINS ?= $(BUILD_DIR)/handoff/olr_chip_scan_chains.txt
+MBIST_DESCRIPTION ?= $(BUILD_DIR)/handoff/olr_chip_mbist.txt
 ifeq ($(CHECK_STAGE),final)
 SIM_NETLIST ?= $(FLOW_DIR)/final.v
 else
@@ -38,13 +40,17 @@ SIM_MODELS := sim/functional.vh sim/bondpad.v \
 MBIST_FAULTS ?= tests/cases/mbist_fault/stuck_read_bit.txt
 SHIFT_FAULTS ?= tests/cases/scan_fault/swapped_inputs.txt tests/cases/scan_fault/cut_input.txt
 XCHECK_FAULT ?= tests/cases/xcheck/unreset_register.sv
+MBIST_DESCRIPTION_FAULT ?= tests/cases/mbist_fault/three_engine_duration.txt
+SHIFT_DESCRIPTION_FAULT ?= tests/cases/scan_fault/swapped_outputs_described.txt
 
 .PHONY: own_checks own_check_faults sim_mbist sim_shift sim_xcheck sim_mbist_fault sim_shift_fault \
-  sim_xcheck_fault check_utilization check_hold_buffers check_clock_tree check_tdo
+  sim_mbist_description_fault sim_shift_description_fault sim_xcheck_fault check_utilization \
+  check_hold_buffers check_clock_tree check_tdo
 
 own_checks: sim_mbist sim_shift sim_xcheck check_utilization check_hold_buffers check_clock_tree check_tdo
 
-own_check_faults: sim_mbist_fault sim_shift_fault sim_xcheck_fault
+own_check_faults: sim_mbist_fault sim_shift_fault sim_mbist_description_fault sim_shift_description_fault \
+  sim_xcheck_fault
 
 # netlist of a layout stage, for the simulations
 $(CHECK_DIR)/netlist/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
@@ -63,17 +69,36 @@ expect_failure = if [ $$status -eq 0 ]; then echo "the faulty copy passed: $(2) 
   [ -z "$$missing" ] || { echo "missing from $(1): $$missing"; exit 1; }; \
   echo "failed as expected: $(2)"
 
-sim_mbist: $(SIM_NETLIST)
-	$(call file_list,$(CHECK_DIR)/sim_mbist/files.f,$(SIM_MODELS) $(SIM_NETLIST) sim/mbist_tb.sv)
+$(CHECK_DIR)/sim_mbist/mbist_plan.sv: $(MBIST_DESCRIPTION) sim/mbist_plan.py
+	mkdir -p $(dir $@)
+	python3 sim/mbist_plan.py --description $< --output $@
+
+sim_mbist: $(SIM_NETLIST) $(CHECK_DIR)/sim_mbist/mbist_plan.sv
+	$(call file_list,$(CHECK_DIR)/sim_mbist/files.f,$(SIM_MODELS) $(SIM_NETLIST) $(CHECK_DIR)/sim_mbist/mbist_plan.sv sim/mbist_tb.sv)
 	$(call simulate,$(CHECK_DIR)/sim_mbist/files.f,mbist_tb,$(SIM_SEED)) 2>&1 | tee $(CHECK_DIR)/sim_mbist.log
 
-sim_mbist_fault: $(SIM_NETLIST)
-	$(call file_list,$(CHECK_DIR)/sim_mbist_fault/files.f,$(SIM_MODELS) $(CHECK_DIR)/sim_mbist_fault/netlist.v sim/mbist_tb.sv)
+sim_mbist_fault: $(SIM_NETLIST) $(CHECK_DIR)/sim_mbist/mbist_plan.sv
+	$(call file_list,$(CHECK_DIR)/sim_mbist_fault/files.f,$(SIM_MODELS) $(CHECK_DIR)/sim_mbist_fault/netlist.v \
+	  $(CHECK_DIR)/sim_mbist/mbist_plan.sv sim/mbist_tb.sv)
 	python3 sim/netlist_fault.py --netlist $(SIM_NETLIST) --faults $(MBIST_FAULTS) \
 	  --output $(CHECK_DIR)/sim_mbist_fault/netlist.v
 	$(call simulate,$(CHECK_DIR)/sim_mbist_fault/files.f,mbist_tb,$(SIM_SEED)) \
 	  > $(CHECK_DIR)/sim_mbist_fault.log 2>&1; status=$$?; grep -E 'MBIST_STATUS|macro [0-9]+:|mbist_tb:' $(CHECK_DIR)/sim_mbist_fault.log; \
 	  $(call expect_failure,$(CHECK_DIR)/sim_mbist_fault.log,$(MBIST_FAULTS))
+
+# the good netlist with a wrong description
+sim_mbist_description_fault: $(SIM_NETLIST) $(MBIST_DESCRIPTION)
+	mkdir -p $(CHECK_DIR)/sim_mbist_description_fault
+	python3 sim/description_fault.py --description $(MBIST_DESCRIPTION) --faults $(MBIST_DESCRIPTION_FAULT) \
+	  --output $(CHECK_DIR)/sim_mbist_description_fault/description.txt
+	python3 sim/mbist_plan.py --description $(CHECK_DIR)/sim_mbist_description_fault/description.txt \
+	  --output $(CHECK_DIR)/sim_mbist_description_fault/mbist_plan.sv
+	$(call file_list,$(CHECK_DIR)/sim_mbist_description_fault/files.f,$(SIM_MODELS) $(SIM_NETLIST) \
+	  $(CHECK_DIR)/sim_mbist_description_fault/mbist_plan.sv sim/mbist_tb.sv)
+	$(call simulate,$(CHECK_DIR)/sim_mbist_description_fault/files.f,mbist_tb,$(SIM_SEED)) \
+	  > $(CHECK_DIR)/sim_mbist_description_fault.log 2>&1; status=$$?; \
+	  grep -E 'MBIST_STATUS|MBIST reads|mbist_tb:' $(CHECK_DIR)/sim_mbist_description_fault.log; \
+	  $(call expect_failure,$(CHECK_DIR)/sim_mbist_description_fault.log,$(MBIST_DESCRIPTION_FAULT))
 
 $(CHECK_DIR)/sim_shift/scan_plan.sv: $(SCAN_CHAINS) sim/chain_plan.py
 	mkdir -p $(dir $@)
@@ -94,6 +119,19 @@ sim_shift_fault: $(SIM_NETLIST) $(CHECK_DIR)/sim_shift/scan_plan.sv
 	  grep -E 'chain [0-9]+: dsp_data|shift_tb:' $$folder.log; \
 	  ( $(call expect_failure,$$folder.log,$$faults) ) || exit 1; \
 	done
+
+sim_shift_description_fault: $(SIM_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(CHECK_DIR)/sim_shift_description_fault
+	python3 sim/description_fault.py --description $(SCAN_CHAINS) --faults $(SHIFT_DESCRIPTION_FAULT) \
+	  --output $(CHECK_DIR)/sim_shift_description_fault/description.txt
+	python3 sim/chain_plan.py --chains $(CHECK_DIR)/sim_shift_description_fault/description.txt \
+	  --output $(CHECK_DIR)/sim_shift_description_fault/scan_plan.sv
+	$(call file_list,$(CHECK_DIR)/sim_shift_description_fault/files.f,$(SIM_MODELS) $(SIM_NETLIST) \
+	  $(CHECK_DIR)/sim_shift_description_fault/scan_plan.sv sim/shift_tb.sv)
+	$(call simulate,$(CHECK_DIR)/sim_shift_description_fault/files.f,shift_tb,$(SIM_SEED)) \
+	  > $(CHECK_DIR)/sim_shift_description_fault.log 2>&1; status=$$?; \
+	  grep -E 'chain [0-9]+: dsp_data|shift_tb:' $(CHECK_DIR)/sim_shift_description_fault.log; \
+	  $(call expect_failure,$(CHECK_DIR)/sim_shift_description_fault.log,$(SHIFT_DESCRIPTION_FAULT))
 
 sim_xcheck: $(SIM_NETLIST)
 	$(call file_list,$(CHECK_DIR)/sim_xcheck/rtl.f,$(SIM_MODELS) $(RTL_FILES) sim/xcheck_tb.sv)

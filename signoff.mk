@@ -1,6 +1,7 @@
 # the whole sign-off: the layout to GDS, the own checks and the command on the
-# routed design, then the functional workload's power beside the self-test's;
-# every step runs, and the target fails if any of them failed
+# routed design, the functional workload's power beside the self-test's, then
+# the hand-off views of that design; every step runs, and the target fails if
+# any of them failed
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_POWER_FUNC_DIR := $(BUILD_DIR)/signoff/power_func
@@ -12,6 +13,7 @@ signoff: layout
 	$(MAKE) own_checks own_check_faults check_macro_clocks || status=1; \
 	signoff run signoff/olr_chip.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff_power_func || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 signoff_power_func:

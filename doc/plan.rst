@@ -225,6 +225,40 @@ Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns on every clock. A 5% de
 Hand-off
 --------
 
-``make handoff`` collects the hand-off views into ``build/handoff``: the filled and sealed GDS, the final netlist and its SPEF, an abstract LEF of the die with the signal pins on the bond pads, one Liberty timing model for each of the slow, typical and fast corners, the five mode SDCs with the files they source, the scan chain description written by the stitching step, an MBIST description generated from the RTL and checked against the netlist, and a manifest with the SHA-256 and commit of each file.
+``make handoff`` builds the views that chip integration receives in ``build/handoff``, from the routed database, and ``make signoff`` runs it after the sign-off run. Nothing that it builds is committed.
 
-The timing models are each written in a session with only that corner's Liberty loaded. They share one SPEF, extracted with the kit's nominal rules, and the port nets carry no parasitics. The model writer drops exceptions that name ``-to`` or ``-through`` pins, so the output multicycles and the crossing bounds are not in the models, and their voltage map gives IOVDD the core supply. The models serve a first integration check, and the mode SDCs remain the reference for the ports.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``olr_chip.gds``
+     - the layout with metal fill and seal ring
+   * - ``olr_chip.v``
+     - the final netlist
+   * - ``olr_chip_slow.spef``, ``_typical``, ``_fast``
+     - parasitics of each corner
+   * - ``olr_chip.lef``
+     - abstract of the die, with the signal and supply pins on their bond pads
+   * - ``olr_chip_slow.lib``, ``_typical``, ``_fast``
+     - timing model of each corner, mode ``func``
+   * - ``constraints/``
+     - the five mode SDCs and the files they source
+   * - ``olr_chip_scan_chains.txt``
+     - each chain's scan input and output, length, clock domains in order, lockup latches and cells, and the shift procedure
+   * - ``olr_chip_mbist.txt``
+     - TAP instructions and codes, IDCODE, data registers and their bits, the engines' macros in test order, the duration and how a pass or fail of each macro is read
+   * - ``manifest.txt``
+     - SHA-256 and commit of each file, the database and the sign-off run that judged it, and the result of the view checks
+
+The chain description is traced on the routed database from the scan inputs through the scan data pins, with each flop's clock traced back to its pad, and its shift procedure comes from the shift constraints. The MBIST description is read from the RTL of the TAP, the controller and the engines, and the netlist must hold the registers and macros that it names. The final-netlist simulations of shift and MBIST take their ports, lengths, codes, bit positions, timing and duration from these two files, so a wrong description fails them.
+
+Parasitics follow the sign-off. The layout is extracted with the flow's nominal rules (``IHP_rcx_patterns.rules``), and also with the kit's three corner sets (``ihp-sg13g2.min``, ``.nom`` and ``.max.magic.rules``). The slow file scales the capacitance of the nominal extraction by the max-to-nom ratio of the kit's sets on this layout, and the fast file by the min-to-nom ratio (1.115 and 0.877). Resistance stays as extracted, as in the sign-off. Only the ratio of the kit's sets is used, because their absolute capacitance is about 2.5 times that of the flow's rules. The port nets end on the bond pads as special nets and carry no parasitics.
+
+Each timing model is written in a session that loads only its corner's libraries and parasitics, from the ``func`` constraints without the board's driving cell, which the integrator's own driver replaces. The model writer gives every supply the core voltage, so the pads' supply is set afterwards from the corner's I/O library: IOVDD is 3.0 V slow, 3.3 V typical and 3.6 V fast. The models keep the 5% derate of the constraints in their input checks but not in their output arcs, because a timer derates a model's arcs as cell delays and leaves its checks alone, so the integrator must apply the same derates. The models cannot express the following port timing, which stays in the mode SDCs:
+
+- The DSP and host ports transfer once every third ``clk`` cycle. The multicycles of 3 for setup and 2 for hold, on inputs and outputs, are not in the models, whose arcs are single-cycle figures.
+- ``spi_cs_n`` reaches the ``clk`` domain within 49.435 ns, and ``host_data`` reaches the ``spi_sck`` scan flops within 23.435 ns. The models show these crossings as plain setup and hold arcs against an asynchronous clock.
+- The models time mode ``func`` alone. Shift, capture, MBIST and JTAG timing, with their case values on ``test_mode``, ``scan_en`` and the macros' BIST select, is only in the mode SDCs.
+
+Every view is opened once after it is built (``make check_handoff``), and the results are written to ``build/handoff/check``. The router reads the LEF, whose outline, pin shapes and pin names are compared with the GDS and the netlist's ports, and each signal pin must lie on a bond pad. The timer reads each model in a wrapper and times it, with the derates of the constraints, against the full chip at the same corner from the netlist and that corner's parasitics: the latest and earliest arrival from ``clk`` to ``dsp_data[0]`` and the setup and hold times of ``host_data[0]`` must agree within 50 ps, and the VDD and IOVDD of the model must be those of the corner's libraries.

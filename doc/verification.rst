@@ -60,4 +60,4 @@ Rules of the specification that the bench does not test yet: WRITE_PARAM to an a
 Own checks
 ----------
 
-The sign-off command does not trace scan chains or measure the clock from the pad, so the project has its own checks (``checks.mk``): a final-netlist MBIST simulation through the TAP, a shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and scripts for utilization, hold-buffer share, clock insertion and skew at the slow and fast corners, and the TDO delay for rising-edge sampling. Each was seen to fail on a bad case kept in ``tests/cases``.
+The sign-off command does not trace scan chains or measure the clock from the pad, so the project has its own checks (``checks.mk``): a final-netlist MBIST simulation through the TAP, a shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and scripts for utilization, hold-buffer share, clock insertion and skew at the slow and fast corners, and the TDO delay for rising-edge sampling. Each was seen to fail on a bad case kept in ``tests/cases``. The MBIST and shift simulations take their instruction codes, register lengths, bit positions, duration, chain ports, lengths and shift timing from the hand-off's MBIST and chain descriptions, which are generated from the design. The MBIST run reads the status shortly before the described duration, when every engine must still run, and shortly after it, when all must be done. Each simulation also fails on a copy of its description with one fault (a three-engine duration, two chains' scan outputs exchanged).

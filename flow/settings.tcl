@@ -18,6 +18,9 @@ set slow_libs [list \
 set fast_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+set typical_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 foreach master $sram_masters {
   if {[file exists $platform_lef/$master.lef]} {
     lappend lef_files $platform_lef/$master.lef
@@ -26,6 +29,7 @@ foreach master $sram_masters {
   }
   lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
   lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 
 # the kit has no bond pad view, the flow platform has one
@@ -200,6 +204,15 @@ set fill_cell_reach 10.0
 
 # final timing
 set rcx_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# hand-off: the kit's rule sets for its own corners, whose spread about
+# their nominal set scales the capacitance of the slow and fast parasitics
+set rcx_kit_folder $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+set rcx_kit_rules [dict create \
+  min $rcx_kit_folder/ihp-sg13g2.min.magic.rules \
+  nom $rcx_kit_folder/ihp-sg13g2.nom.magic.rules \
+  max $rcx_kit_folder/ihp-sg13g2.max.magic.rules]
+set handoff_rc {slow max typical nom fast min}
 
 # floorplan check
 set utilization_range {52.5 53.5}

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -30,10 +31,38 @@ def source_commit(source, head, tree_changed):
     return head + ("+modified" if tree_changed else "")
 
 
+def signoff_run(path, rows, database):
+    """The sign-off run's verdict, and whether it judged the database and files that the hand-off holds."""
+    report = Path(path)
+    lines = [f"Database: {database}, sha256 {sha256(database)}"]
+    if not report.is_file():
+        return lines + [f"Sign-off run: none, {path} does not exist"], []
+    data = json.loads(report.read_text())
+    lines.append(f"Sign-off run: {path}, verdict {data.get('verdict')}, release {data.get('release')}, "
+                 f"sha256 {sha256(report)}")
+    judged = data.get("inputs", {})
+    faults = []
+    if database in judged:
+        if judged[database] == sha256(database):
+            lines.append(f"  {database}: the run judged this database")
+        else:
+            faults.append(f"{database} differs from the database that the sign-off run judged")
+    for digest, _, name, source, _ in rows:
+        if source in judged:
+            if judged[source] == digest:
+                lines.append(f"  {name}: the run judged this file ({source})")
+            else:
+                faults.append(f"{name} differs from the {source} that the sign-off run judged")
+    return lines, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the hand-off manifest")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run")
+    parser.add_argument("--check-report", required=True, help="summary of the views' checks")
+    parser.add_argument("--database", required=True, help="the routed design as the sign-off reads it")
     parser.add_argument("entries", nargs="+", help="FILE=SOURCE, FILE relative to the folder")
     args = parser.parse_args()
 
@@ -53,10 +82,27 @@ def main():
             return 1
         rows.append((sha256(path), path.stat().st_size, name, source, source_commit(source, head, tree_changed)))
 
+    check = Path(args.check_report)
+    verdicts = [line for line in check.read_text().splitlines() if line.startswith("check_handoff_")] \
+        if check.is_file() else []
+    if not verdicts or any(not line.endswith(": pass") for line in verdicts):
+        print(f"handoff_manifest: the views' checks did not all pass ({args.check_report})", file=sys.stderr)
+        return 1
+    if not Path(args.database).is_file():
+        print(f"handoff_manifest: {args.database} does not exist", file=sys.stderr)
+        return 1
+    run_lines, faults = signoff_run(args.signoff_report, rows, args.database)
+    if faults:
+        for fault in faults:
+            print(f"handoff_manifest: {fault}", file=sys.stderr)
+        return 1
+
     width = max(len(row[2]) for row in rows)
     lines = [
         "Hand-off of olr_chip",
         f"Checkout: {head}" + (" with uncommitted changes" if tree_changed else ""),
+        *run_lines,
+        f"View checks: {args.check_report}, {len(verdicts)} passed",
         "Commit: the last commit that changed a copied source, or the checkout for a built file.",
         "",
     ]

@@ -113,14 +113,81 @@ def netlist_macros(netlist_text):
     return macros, len(engines)
 
 
+def tap_facts(tap_text):
+    """Instruction register, codes, data register lengths and the IDCODE value of the TAP."""
+    width = int(find(r"logic\s*\[(\d+):0\]\s*instruction\s*;", tap_text, "the instruction register").group(1)) + 1
+    codes = {name: format(sv_number(value), f"0{width}b")
+             for name, value in re.findall(rf"localparam\s+logic\s*\[{width - 1}:0\]\s+(\w+)\s*=\s*([\d']+\w+);", tap_text)}
+    idcode = sv_number(find(r"localparam\s+logic\s*\[31:0\]\s+IDCODE_VALUE\s*=\s*([\d']+\w+);", tap_text,
+                            "IDCODE_VALUE").group(1))
+    capture = format(sv_number(find(r"CAPTURE_IR:\s*instruction_shift\s*<=\s*([\d']+\w+);", tap_text,
+                                    "the instruction capture").group(1)), f"0{width}b")
+    reset = find(r"TEST_LOGIC_RESET:\s*instruction\s*<=\s*(\w+);", tap_text, "the reset instruction").group(1)
+    shift = find(r"state == SHIFT_DR\) begin(.*?)endcase", tap_text, "the data register shift").group(1)
+    lengths = {}
+    for name, _, top in re.findall(r"(\w+):\s*data_shift(\[\d+:0\])?\s*<=\s*\{jtag_tdi,\s*data_shift\[(\d+)(?::1)?\]\};", shift):
+        lengths[name] = int(top) + 1
+    if not re.search(r"default:\s*data_shift\[0\]\s*<=\s*jtag_tdi;", shift):
+        raise DescriptionError("other codes do not select a one-bit bypass")
+    for name, bit in re.findall(r"(\w+):\s*data_shift\[(\d+)\]\s*<=\s*jtag_tdi;", shift):
+        lengths[name] = int(bit) + 1
+    lengths.pop("default", None)
+    missing = sorted(set(lengths) - set(codes))
+    if missing:
+        raise DescriptionError(f"data registers {missing} have no instruction code")
+    bypass = "1" * width
+    if bypass in (codes[name] for name in lengths):
+        raise DescriptionError(f"code {bypass} is taken, so the TAP has no bypass")
+    ctrl_bits = {request: int(bit) for request, bit in
+                 re.findall(r"mbist_(start|abort)_toggle\s*<=\s*mbist_\1_toggle\s*\^\s*data_shift\[(\d+)\];", tap_text)}
+    if sorted(ctrl_bits) != ["abort", "start"]:
+        raise DescriptionError("cannot find the start and abort bits of MBIST_CTRL")
+    return {"width": width, "codes": codes, "idcode": idcode, "capture": capture, "reset": reset,
+            "lengths": lengths, "bypass": bypass, "ctrl_bits": ctrl_bits}
+
+
+def status_fields(ctrl_text):
+    """MBIST_STATUS from its least significant bit: name, first bit, width."""
+    macros = int(find(r"localparam\s+int\s+MACRO_COUNT\s*=\s*(\d+);", ctrl_text, "MACRO_COUNT").group(1))
+    fail_width = int(find(r"input\s+logic\s*\[(\d+):0\]\s*bist_fail", ctrl_text, "bist_fail").group(1)) + 1
+    terms = find(r"mbist_status\s*<=\s*\{(.*)\};", ctrl_text, "the status word").group(1)
+    known = {
+        "bist_fail": ("fail", fail_width),
+        "{MACRO_COUNT{done}} & ~bist_fail": ("pass", macros),
+        "done": ("done", 1),
+        "bist_sel": ("running", 1),
+    }
+    parts = [part.strip() for part in re.split(r",(?![^{]*\})", terms)]
+    fields = []
+    position = 0
+    for part in reversed(parts):
+        if part not in known:
+            raise DescriptionError(f"the status word holds {part!r}, which this description does not know")
+        name, width = known[part]
+        fields.append((name, position, width))
+        position += width
+    return macros, fields, position
+
+
+def netlist_registers(netlist_text, prefix):
+    """Register bits of an instance path in the netlist, by register name."""
+    found = {}
+    for name, bit in re.findall(rf"\\{re.escape(prefix)}\.(\w+)(?:\[(\d+)\])?\$_\w+\s", netlist_text):
+        found.setdefault(name, set()).add(int(bit) if bit else 0)
+    return {name: len(bits) for name, bits in found.items()}
+
+
 def describe(args):
     rtl = Path(args.rtl)
     top_text = (rtl / "olr_chip.sv").read_text()
     core_text = (rtl / "olr_core.sv").read_text()
+    tap_text = (rtl / "jtag_tap.sv").read_text()
     ctrl_text = (rtl / "mbist_ctrl.sv").read_text()
     engine_text = (rtl / "mbist_engine.sv").read_text()
     netlist_text = Path(args.netlist).read_text()
 
+    tap = tap_facts(tap_text)
+    macro_count, fields, status_width = status_fields(ctrl_text)
     engines = engine_count(top_text)
     groups = engine_groups(ctrl_text, engines)
     width = address_widths(ctrl_text)
@@ -129,10 +196,24 @@ def describe(args):
     wrappers = wrapper_instances(core_text)
     masters, netlist_engines = netlist_macros(netlist_text)
 
+    # the netlist must hold what the RTL describes
+    tap_registers = netlist_registers(netlist_text, "u_core.u_jtag_tap")
+    ctrl_registers = netlist_registers(netlist_text, "u_core.u_mbist_ctrl")
+    expected = [
+        ("instruction register", tap_registers.get("instruction"), tap["width"]),
+        ("data shift register", tap_registers.get("data_shift"), max(tap["lengths"].values())),
+        ("status register", ctrl_registers.get("mbist_status"), status_width),
+    ]
+    for what, seen, wanted in expected:
+        if seen != wanted:
+            raise DescriptionError(f"the netlist's {what} has {seen} bits, the RTL {wanted}")
+    status_name = next(name for name, code in tap["codes"].items() if name.endswith("STATUS"))
+    if tap["lengths"].get(status_name) != status_width:
+        raise DescriptionError(f"{status_name} shifts {tap['lengths'].get(status_name)} bits of a {status_width}-bit word")
     if netlist_engines != engines:
         raise DescriptionError(f"the RTL has {engines} engines and the netlist {netlist_engines}")
     tested = sorted(macro for group in groups for macro in group)
-    if tested != sorted(wrappers):
+    if tested != sorted(wrappers) or len(tested) != macro_count:
         raise DescriptionError(f"the engines test macros {tested}, the core has {sorted(wrappers)}")
 
     operations = sum(len(ops) for _, ops in elements)
@@ -152,28 +233,53 @@ def describe(args):
                                        f"{2 ** bits} and the wrapper takes {wrapper_bits} address bits")
             cycles = operations * words
             total += cycles
-            rows.append((engine, order, macro, f"u_core.{name}.u_macro", master, words, cycles))
+            rows.append((macro, engine, order, f"u_core.{name}.u_macro", master, words, cycles))
         totals.append(total + drain)
 
+    codes = tap["codes"]
+    lengths = tap["lengths"]
+    field = {name: (first, size) for name, first, size in fields}
+    ctrl_name = next(name for name in codes if name.endswith("CTRL"))
     march = " ".join(f"{direction}({','.join(ops)})" for direction, ops in elements)
+    instructions = [(name, codes[name], lengths[name]) for name in sorted(lengths, key=lambda name: codes[name])]
+    instructions.append(("BYPASS", tap["bypass"], 1))
+
+    def bits(name):
+        first, size = field[name]
+        return f"bit {first}" if size == 1 else f"bits {first + size - 1}:{first}"
+
     lines = [
-        "MBIST of olr_chip",
-        f"Generated by scripts/mbist_description.py from {rtl}/ and {args.netlist}.",
-        "",
-        f"Algorithm: March C-, {len(elements)} elements, {operations} operations a word, one operation a clk cycle.",
-        f"Elements: {march}",
-        f"Engines: {engines}, started together by the TAP. Each tests its macros in the order below.",
-        "Macro: the index of its pass and fail bits in MBIST_STATUS.",
-        "",
-        f"{'engine':<7}{'order':<7}{'macro':<7}{'instance':<38}{'master':<34}{'words':>7}{'cycles':>9}",
+        f"# MBIST of olr_chip, generated by scripts/mbist_description.py from {rtl}/ and {args.netlist}.",
+        "# The TAP follows IEEE 1149.1 and has no boundary-scan register. Registers shift least significant bit first.",
+        "# jtag_tdo changes on the falling edge of jtag_tck.",
+        f"# Start: load {ctrl_name} and shift in a 1 at bit {tap['ctrl_bits']['start']}, which is acted on at Update-DR. "
+        "A start clears every fail bit and starts all engines at once.",
+        f"# Abort: a 1 at bit {tap['ctrl_bits']['abort']} of {ctrl_name}, or a TAP reset, stops the engines.",
+        f"# Read: load {status_name} and shift out {status_width} bits. Running is {bits('running')} and done is "
+        f"{bits('done')}.",
+        f"# Macro i has passed when done is set, bit {field['pass'][0]}+i is 1 and bit {field['fail'][0]}+i is 0. "
+        f"It has failed when bit {field['fail'][0]}+i is 1.",
+        f"# Duration: clk cycles from the engines' start until the last engine is done, {drain} drain cycles included.",
+        f"ir_length {tap['width']}",
+        f"ir_capture {tap['capture']}",
+        f"ir_reset {tap['reset']}",
     ]
-    for engine, order, macro, instance, master, words, cycles in rows:
-        lines.append(f"{engine:<7}{order:<7}{macro:<7}{instance:<38}{master:<34}{words:>7}{cycles:>9}")
-    lines.append("")
-    lines.append(f"Engine cycles, with {drain} drain cycles after the last operation:")
-    for engine, total in enumerate(totals):
-        lines.append(f"  engine {engine}: {total}")
-    lines.append(f"Full test: {max(totals)} cycles from the engines' start to the last done.")
+    lines += [f"instruction {name} {code} {length}" for name, code, length in instructions]
+    lines.append(f"idcode 0x{tap['idcode']:08X}")
+    lines += [f"ctrl {request} {bit}" for request, bit in sorted(tap["ctrl_bits"].items(), key=lambda item: item[1])]
+    lines += [f"status {name} {first} {size}" for name, first, size in fields]
+    lines += [
+        f"algorithm March C-, {len(elements)} elements, {operations} operations a word, one operation a clk cycle",
+        f"elements {march}",
+        f"engines {engines}",
+        f"macros {macro_count}",
+        "# macro, engine, order within the engine, instance, master, words, clk cycles",
+    ]
+    for macro, engine, order, instance, master, words, cycles in sorted(rows):
+        lines.append(f"macro {macro} engine {engine} order {order} instance {instance} master {master} "
+                     f"words {words} cycles {cycles}")
+    lines += [f"engine {engine} cycles {total}" for engine, total in enumerate(totals)]
+    lines.append(f"duration {max(totals)}")
     Path(args.output).write_text("\n".join(lines) + "\n")
 
 

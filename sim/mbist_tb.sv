@@ -2,13 +2,13 @@
 
 module mbist_tb;
 
+  import mbist_plan::*;
+
   localparam real CLK_HALF = 9.435 / 2.0;
   localparam real TCK_HALF = 25.0;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10D50001;
-  localparam logic [3:0] MBIST_CTRL = 4'b1000;
-  localparam logic [3:0] MBIST_STATUS = 4'b1001;
-  localparam int MACRO_COUNT = 10;
-  localparam int POLL_LIMIT = 400;
+  // a status read takes about 150 clk cycles and the crossings a few more, so
+  // the test is read well inside and well after its described duration
+  localparam int MARGIN = 100;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -60,6 +60,9 @@ module mbist_tb;
 
   always #(CLK_HALF) clk = ~clk;
 
+  int cycle = 0;
+  always @(posedge clk) cycle++;
+
   // tms and tdi change after the falling edge of tck, tdo is taken before the rising edge
   task automatic tck_cycle(input logic tms, input logic tdi, output logic tdo);
     jtag_tms = tms;
@@ -97,9 +100,9 @@ module mbist_tb;
     tms_walk(8'b01, 2);
   endtask
 
-  task automatic load_instruction(input logic [3:0] code);
+  task automatic load_instruction(input logic [IR_LENGTH-1:0] code);
     logic [31:0] ignored;
-    shift_register(1'b1, {28'd0, code}, 4, ignored);
+    shift_register(1'b1, 32'(code), IR_LENGTH, ignored);
   endtask
 
   task automatic read_data(input int length, output logic [31:0] value);
@@ -114,7 +117,8 @@ module mbist_tb;
     logic [31:0] ignored;
     logic [MACRO_COUNT-1:0] pass;
     logic [MACRO_COUNT-1:0] fail;
-    int polls;
+    int start_cycle;
+    int read_cycle;
 
     // both resets, then the tap from test-logic-reset into run-test/idle
     repeat (20) @(negedge clk);
@@ -124,7 +128,8 @@ module mbist_tb;
     tms_walk(8'b011111, 6);
 
     // identification
-    read_data(32, idcode);
+    load_instruction(IDCODE);
+    read_data(IDCODE_LENGTH, idcode);
     $display("IDCODE 0x%08h", idcode);
     if (idcode !== IDCODE_VALUE) begin
       $error("IDCODE reads 0x%08h, expected 0x%08h", idcode, IDCODE_VALUE);
@@ -133,25 +138,35 @@ module mbist_tb;
 
     // start every engine
     load_instruction(MBIST_CTRL);
-    shift_register(1'b0, 32'd1, 2, ignored);
+    shift_register(1'b0, 32'd1 << START_BIT, CTRL_LENGTH, ignored);
+    start_cycle = cycle;
     load_instruction(MBIST_STATUS);
 
-    polls = 0;
-    do begin
-      repeat (200) @(negedge clk);
-      read_data(22, status);
-      polls++;
-    end while (status[1] !== 1'b1 && polls < POLL_LIMIT);
-
-    pass = status[11:2];
-    fail = status[21:12];
-    $display("MBIST_STATUS 0x%06h after %0d polls at %0t: running %b done %b pass %b fail %b",
-             status[21:0], polls, $realtime, status[0], status[1], pass, fail);
-    if (status[1] !== 1'b1) begin
-      $error("MBIST did not finish within %0d polls", POLL_LIMIT);
+    // still running before the described duration
+    wait (cycle >= start_cycle + DURATION - MARGIN);
+    read_cycle = cycle;
+    read_data(STATUS_LENGTH, status);
+    $display("MBIST_STATUS 0x%06h read from %0d cycles after the start: running %b done %b", status,
+             read_cycle - start_cycle, status[RUNNING_BIT], status[DONE_BIT]);
+    if (status[RUNNING_BIT] !== 1'b1 || status[DONE_BIT] !== 1'b0) begin
+      $error("MBIST reads running %b done %b %0d cycles before the described duration of %0d cycles",
+             status[RUNNING_BIT], status[DONE_BIT], MARGIN, DURATION);
       faults++;
     end
-    if (status[0] !== 1'b0) begin
+
+    // done after it
+    wait (cycle >= start_cycle + DURATION + MARGIN);
+    read_cycle = cycle;
+    read_data(STATUS_LENGTH, status);
+    pass = status[PASS_BIT +: MACRO_COUNT];
+    fail = status[FAIL_BIT +: MACRO_COUNT];
+    $display("MBIST_STATUS 0x%06h read from %0d cycles after the start: running %b done %b pass %b fail %b", status,
+             read_cycle - start_cycle, status[RUNNING_BIT], status[DONE_BIT], pass, fail);
+    if (status[DONE_BIT] !== 1'b1) begin
+      $error("MBIST is not done %0d cycles after the described duration of %0d cycles", MARGIN, DURATION);
+      faults++;
+    end
+    if (status[RUNNING_BIT] !== 1'b0) begin
       $error("MBIST still reads running");
       faults++;
     end

@@ -4,15 +4,12 @@ module shift_tb;
 
   import scan_plan::*;
 
-  localparam real PERIOD = 40.0;
-  localparam real INPUT_DELAY = 5.0;
-  localparam real STROBE_TIME = 35.0;
   localparam int WINDOW = 128;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        test_mode = 1'b1;
-  logic        scan_en = 1'b1;
+  logic        rst_n = RESET_N;
+  logic        test_mode = TEST_MODE;
+  logic        scan_en = SCAN_EN;
   logic        dsp_strobe = 1'b0;
   logic        dsp_sync = 1'b0;
   logic [7:0]  host_data = '0;
@@ -57,10 +54,10 @@ module shift_tb;
     .jtag_tdo    (jtag_tdo)
   );
 
-  // the tester drives clk and spi_sck on the same edges
+  // the tester drives the described shift clocks on the same edges
   always begin
-    clk = 1'b1;
-    spi_sck = 1'b1;
+    clk = CLK_SHIFTS;
+    spi_sck = SPI_SCK_SHIFTS;
     #(PERIOD / 2.0);
     clk = 1'b0;
     spi_sck = 1'b0;
@@ -106,15 +103,15 @@ module shift_tb;
     end
 
     for (int n = 0; n < CYCLES; n++) begin
-      #(INPUT_DELAY);
+      #(INPUT_TIME);
       for (int chain = 0; chain < CHAINS; chain++) begin
         lfsr[chain] = {lfsr[chain][14:0], lfsr[chain][15] ^ lfsr[chain][13] ^ lfsr[chain][12] ^ lfsr[chain][10]};
         sent[chain][n] = lfsr[chain][0];
-        host_data[chain] = lfsr[chain][0];
+        host_data[SCAN_IN[chain]] = lfsr[chain][0];
       end
-      #(STROBE_TIME - INPUT_DELAY);
+      #(STROBE_TIME - INPUT_TIME);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        seen[chain][n] = dsp_data[chain];
+        seen[chain][n] = dsp_data[SCAN_OUT[chain]];
       end
       #(PERIOD - STROBE_TIME);
     end
@@ -137,14 +134,14 @@ module shift_tb;
         for (int delay = 0; delay <= CYCLES - WINDOW && !found; delay++) begin
           if (follows(chain, source, delay)) begin
             $error("chain %0d: dsp_data[%0d] carries the pattern of host_data[%0d] after %0d cycles, described %0d cycles from host_data[%0d]",
-                   chain, chain, source, delay, LATENCY[chain], chain);
+                   chain, SCAN_OUT[chain], SCAN_IN[source], delay, LATENCY[chain], SCAN_IN[chain]);
             found = 1'b1;
           end
         end
       end
       if (!found) begin
         $error("chain %0d: dsp_data[%0d] carries no scan input pattern (%0d unknown samples), described %0d cycles from host_data[%0d]",
-               chain, chain, unknown, LATENCY[chain], chain);
+               chain, SCAN_OUT[chain], unknown, LATENCY[chain], SCAN_IN[chain]);
       end
     end
 

@@ -106,7 +106,8 @@ NETLIST = """module olr_chip(a, b);
 endmodule
 """
 
-CHAINS = """chain 0 scan_in host_data[0] scan_out dsp_data[0] length 2
+CHAINS = """chains 1
+chain 0 scan_in host_data[0] scan_out dsp_data[0] length 2 lockups 0 domains clk:rise=2
   u_core.first\\[0\\]$_DFF_ clk:rise
   u_core.second$_DFF_ clk:rise
 """

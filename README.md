@@ -49,4 +49,5 @@ The project needs the `signoff` command, the four tools named in `tools/README.r
 
 - Test command: `make test` (run by `.ci/run`): model and check tests, the bench, mutants and coverage through `signoff`, synthesis and the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design.
 - `make place`: synthesis through detailed placement; `make layout`: through the routed, filled and sealed GDS.
-- `make signoff`: the layout from a clean build, the own checks, the whole `signoff run` and the second workload's power (about 30 minutes).
+- `make signoff`: the layout from a clean build, the own checks, the whole `signoff run`, the second workload's power and the hand-off views (about 30 minutes).
+- `make handoff`: the hand-off views in `build/handoff` (GDS, netlist, LEF, SPEF and Liberty for each corner, mode SDCs, chain and MBIST descriptions, manifest), each opened once and compared with the full chip; see the plan's Hand-off section.
