@@ -69,3 +69,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0
      - as r004
+   * - `r007 <r007_handoff.rst>`_
+     - 0403b77
+     - hand-off views and their checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
