@@ -69,7 +69,16 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0
      - as r004
-   * - `r007 <r007_handoff.rst>`_
+   * - `r007 <r007_outline.rst>`_
+     - c87c59d
+     - global route of four outlines and arrangements
+     - +0.865 (C1, global route, slow and fast)
+     - 0.000
+     - +0.019
+     - 0 after the clock pad fix
+     - not run
+     - core 4.294 mm2, die 8.033 mm2, utilization 52.6% placed
+   * - `r008 <r008_handoff.rst>`_
      - 0403b77
      - hand-off views and their checks
      - not run

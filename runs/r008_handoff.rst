@@ -1,4 +1,4 @@
-r007: hand-off views and their checks
+r008: hand-off views and their checks
 =====================================
 
 ``make handoff`` on commit 0403b77, on the routed database that ``make layout`` rebuilt with that commit's settings, took 40 seconds. All four view checks passed and the manifest was written. No whole sign-off run was made, so the manifest names none. The manifest's link to a run was tried on a run of ``--only parasitics`` alone, which had judged the same ``final.def``.
