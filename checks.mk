@@ -28,6 +28,9 @@ else
 SIM_NETLIST ?= $(CHECK_DIR)/netlist/$(CHECK_STAGE).v
 endif
 SIM_SEED ?= 1
+CHECK_GDS ?= $(FLOW_DIR)/final.gds
+DENSITY_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+DENSITY_MARGIN ?= 1.0
 
 KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := sim/functional.vh sim/bondpad.v \
@@ -45,9 +48,10 @@ SHIFT_DESCRIPTION_FAULT ?= tests/cases/scan_fault/swapped_outputs_described.txt
 
 .PHONY: own_checks own_check_faults sim_mbist sim_shift sim_xcheck sim_mbist_fault sim_shift_fault \
   sim_mbist_description_fault sim_shift_description_fault sim_xcheck_fault check_utilization \
-  check_hold_buffers check_clock_tree check_tdo
+  check_hold_buffers check_clock_tree check_tdo check_density
 
-own_checks: sim_mbist sim_shift sim_xcheck check_utilization check_hold_buffers check_clock_tree check_tdo
+own_checks: sim_mbist sim_shift sim_xcheck check_utilization check_hold_buffers check_clock_tree check_tdo \
+  check_density
 
 own_check_faults: sim_mbist_fault sim_shift_fault sim_mbist_description_fault sim_shift_description_fault \
   sim_xcheck_fault
@@ -147,6 +151,12 @@ sim_xcheck_fault:
 
 check_utilization:
 	python3 scripts/check_utilization.py --def $(CHECK_DEF) --report $(CHECK_DIR)/utilization.rpt
+
+# every density rule of the kit keeps a margin of a point
+check_density:
+	mkdir -p $(CHECK_DIR)
+	klayout -zz -r scripts/measure_density.py -rd input=$(CHECK_GDS) -rd report=$(CHECK_DIR)/density.rpt \
+	  -rd rules=$(DENSITY_RULES) -rd margin=$(DENSITY_MARGIN) -rd threads=8
 
 check_hold_buffers:
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF) --report $(CHECK_DIR)/hold_buffers.rpt

@@ -38,6 +38,21 @@ def test_utilization(tmp_path, case, message):
     assert "utilization" in (tmp_path / "utilization.rpt").read_text()
 
 
+@pytest.mark.parametrize("metal2, message", [
+    (45.0, None),
+    (35.5, "Metal2: a margin of 0.50 points, under 1.0"),
+])
+def test_density(tmp_path, metal2, message):
+    layout = tmp_path / "density.gds"
+    status, output = run(["klayout", "-zz", "-r", str(CASES / "density" / "make_case.py"),
+                          "-rd", f"output={layout}", "-rd", f"metal2={metal2}"])
+    assert status == 0, output
+    status, output = check("check_density", tmp_path, CHECK_GDS=layout)
+    assert (status == 0) == (message is None), output
+    assert message is None or message in output, output
+    assert "Metal2" in (tmp_path / "density.rpt").read_text()
+
+
 @pytest.mark.parametrize("case, message", [
     ("hold_light", None),
     ("hold_heavy", "not under 10%"),
