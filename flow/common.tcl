@@ -134,3 +134,50 @@ proc check_macros {} {
     error "$faults illegal macro placements"
   }
 }
+
+# fill cells in every row, then out again far from any logic, so that Activ
+# and GatPoly fill can cover the wide empty parts of the core
+proc fill_rows {} {
+  global fill_cells fill_pattern fill_cell_reach
+  filler_placement $fill_cells
+
+  set block [ord::get_db_block]
+  set bin [expr {round($fill_cell_reach * [$block getDbUnitsPerMicron])}]
+  set occupied {}
+  set fillers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]]} {
+      continue
+    }
+    if {[string match $fill_pattern [$master getName]]} {
+      lappend fillers $inst
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict set occupied $x,$y 1
+      }
+    }
+  }
+  set removed 0
+  foreach inst $fillers {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $occupied [expr {$x + $dx}],[expr {$y + $dy}]]} {
+          set near 1
+        }
+      }
+    }
+    if {!$near} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "fill cells: [expr {[llength $fillers] - $removed}] kept, $removed far from logic removed"
+}

@@ -202,6 +202,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set fill_pattern sg13g2_fill_*
 set fill_cell_reach 10.0
 
+# routed loads, checked at the sign-off's slow-corner capacitance (11% over
+# the nominal extraction) and a few percent more
+set eco_cap_scale 1.15
+
 # final timing
 set rcx_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
