@@ -7,17 +7,17 @@ olr_chip,bench_load_to_ns,965893
 olr_chip,bench_mbist_from_ns,165256
 olr_chip,bench_mbist_to_ns,357441
 olr_chip,bench_tone_burst_cycles,12288
-olr_chip,cell_area_um2,448808
-olr_chip,core_area_um2,4.49597e+06
-olr_chip,die_area_um2,8.30771e+06
-olr_chip,excepted_endpoints,1380
+olr_chip,cell_area_um2,450291
+olr_chip,core_area_um2,3.72229e+06
+olr_chip,die_area_um2,8.0328e+06
+olr_chip,excepted_endpoints,1250
 olr_chip,exceptions,25
-olr_chip,hold_slack_ns,0.060503
+olr_chip,hold_slack_ns,0.065469
 olr_chip,max_delays_ns,122.305
 olr_chip,multicycles,5
 olr_chip,period_ns,9.435
-olr_chip,power_mw,52.8158
-olr_chip,setup_slack_ns,-3.84677
-olr_chip,synth_cells,17670
-olr_chip,timed_endpoints,76062
-olr_chip,wire_length_um,1.79847e+06
+olr_chip,power_mw,52.3326
+olr_chip,setup_slack_ns,0.295202
+olr_chip,synth_cells,17683
+olr_chip,timed_endpoints,76057
+olr_chip,wire_length_um,1.70206e+06
