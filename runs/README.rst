@@ -87,3 +87,21 @@ Each run that decided something has a record beside this table. Slack is at the 
      - not run
      - not run
      - not run
+   * - `r009 <r009_signoff.rst>`_
+     - 97ad04e
+     - whole sign-off from an empty build, SIGNOFF FAIL (electrical, record)
+     - +0.295 in the mission modes, +0.597 in shift
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - core 4.294 mm2, die 8.033 mm2, utilization 53.4%; 52.3 mW in MBIST, drop 0.20%
+   * - `r010 <r010_eco.rst>`_
+     - 3c9b0ff
+     - ECO of the routed loads; electrical, slack, clocks, antenna and a partial run with --record
+     - +0.295
+     - 0.000
+     - +0.065
+     - 0
+     - not run
+     - as r009, one flop upsized
