@@ -213,6 +213,10 @@ Budgets
      - 14 ns input delay and 2 ns hold, captured at the third edge, multicycle 3 and 2
    * - SPI and JTAG
      - 40% of the period outside the chip, 10 pF on outputs; ``spi_miso`` has half a period less 40%, 9.7 ns after uncertainty; ``jtag_tdo`` is held to the next falling edge, and to 12 ns after the falling edge for rising-edge sampling
+   * - scan shift at 40 ns
+     - the DSP and host ports with the same delays in one cycle, since the chain heads and tails move every cycle; ``spi_miso``, masked by the tester, settles before the next rising edge of ``spi_sck`` (output delay 0)
+   * - capture
+     - the DSP and host multicycles stand, because the tester holds the inputs and reads the outputs only in shift
    * - output path estimate
      - input pad 0.9, tree 2.6, flop 0.4, route 0.3, output pad into 10 pF 4.2: 8.4 ns of 12 ns, and of the 9.0 ns slot bound
    * - clock insertion
