@@ -114,3 +114,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0
      - core 4.294 mm2, die 8.033 mm2, utilization 53.4%; 52.3 mW in MBIST, drop 0.20%
+   * - `r012 <r012_release_bars.rst>`_
+     - 682fa18
+     - release 1.0 again with --release, SIGNOFF PASS, manifest with release True
+     - +0.295 in the mission modes, +0.597 in shift
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - identical database to r011

@@ -4,7 +4,7 @@
 
 <img src="runs/images/r011_routed.png" width="320" alt="routed olr_chip, release 1.0">
 
-**Release 1.0 is commit 682fa18.** `make signoff` on a clean checkout of that commit ended **SIGNOFF PASS** (run [r011](runs/r011_release.rst)), every own check passed, `signoff/pending` is empty, and the hand-off views were built from the signed-off database. Later commits change only documents and run records.
+**Release 1.0 is commit 682fa18** (tag `release-1.0`). `make signoff` on a clean checkout of that commit ended **SIGNOFF PASS** (run [r011](runs/r011_release.rst)), and again with the sign-off's release bars (`SIGNOFF_FLAGS=--release`, run [r012](runs/r012_release_bars.rst)) on a byte-identical database. Every own check passed, `signoff/pending` is empty, and the hand-off views were built from the signed-off database with a manifest that names the commit and the run. Later commits change only documents and run records.
 
 ## Targets and results
 
