@@ -8,6 +8,14 @@ file mkdir $report_dir
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# Guides are routed again on the loaded database: on one layout the guides
+# saved by the global route stage left 125,634 violations after the first
+# pass, and fresh ones 9,045.
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 100
+
 # fill cells go in before routing; decap cells would break M1.b
 fill_rows
 global_connect
