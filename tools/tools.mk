@@ -18,3 +18,13 @@ prove = $(EQCHECK) --config $(1)
 
 # options of the router's own, read by flow/cts.tcl
 export CTS_HOOK := $(abspath tools/cts_hook.tcl)
+
+# the simulator builds no coverage counters, so the line and branch coverage
+# build is Verilator's, with the same options
+COVERAGE_SIM := verilator
+
+# $(call coverage_build,FILE_LIST,TOP,HARNESS,OUT_DIR)
+coverage_build = $(COVERAGE_SIM) --cc --exe --build -j 4 --flatten --timing --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  -DFUNCTIONAL -DUNIT_DELAY= --coverage-line --Mdir $(4) --prefix Vbench --top-module $(2) \
+  -o bench -Itb -Irtl -f $(1) $(3) -MAKEFLAGS OPT_FAST=-O1
