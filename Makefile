@@ -120,3 +120,4 @@ include ci.mk
 include checks.mk
 include signoff.mk
 include handoff.mk
+include power.mk
