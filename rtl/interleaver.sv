@@ -2,6 +2,7 @@ module interleaver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clock_gate_test,
+  input  logic        scan_en,
 
   input  logic [7:0]  coded_data,
   input  logic        coded_valid,
@@ -75,6 +76,8 @@ module interleaver (
   logic [19:0] switch_slot;
   logic        start_transition;
   logic        cut_seen;
+  logic        transition_clk;
+  logic        cut_clk;
 
   // next set
   logic [7:0]  next_length;
@@ -86,6 +89,7 @@ module interleaver (
   logic [15:0] length_shifted;
   logic [15:0] dinv_product;
   logic [15:0] length_product;
+  logic        next_set_clk;
 
   // active schedule
   logic [7:0]  length;
@@ -95,6 +99,8 @@ module interleaver (
   logic [13:0] span;
   logic [19:0] epoch_start;
   logic [13:0] startup_count;
+  logic        schedule_clk;
+  logic        reset_active;
 
   // address generator
   logic [19:0] slot_count;
@@ -171,6 +177,16 @@ module interleaver (
   logic [19:0] line_count;
   logic [19:0] symbol_start;
 
+  // high through the core reset, so that the gated registers are clocked
+  // while it is asserted and take their reset values in simulation as well
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_active <= 1'b1;
+    end else begin
+      reset_active <= 1'b0;
+    end
+  end
+
   // trigger and cut
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,41 +202,67 @@ module interleaver (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cut_position <= '0;
       cut_valid <= 1'b0;
     end else begin
       cut_valid <= start_transition;
-      if (start_transition) begin
-        cut_position <= symbol_start + CUT_LEAD - offset;
-      end
+    end
+  end
+
+  // transition registers, clocked only as a transition starts
+  clock_gate u_transition_gate (
+    .clk         (clk),
+    .enable      (start_transition | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (transition_clk)
+  );
+
+  always_ff @(posedge transition_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_position <= '0;
+      interleaver_change <= 1'b0;
+      next_offset <= '0;
+    end else if (start_transition) begin
+      cut_position <= symbol_start + CUT_LEAD - offset;
+      interleaver_change <= pending_interleaver_change;
+      next_offset <= pending_interleaver_change ? offset + 20'(span) : offset;
+    end
+  end
+
+  // epoch registers, clocked only while the cut is awaited
+  clock_gate u_cut_gate (
+    .clk         (clk),
+    .enable      ((phase == PHASE_WAIT_CUT) | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag <= 1'b0;
+      offset <= '0;
+      cut_start <= '0;
+      switch_slot <= '0;
+    end else if (cut_seen) begin
+      tag <= ~tag;
+      offset <= next_offset;
+      cut_start <= input_count;
+      switch_slot <= input_count + next_offset;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
-      tag <= 1'b0;
-      interleaver_change <= 1'b0;
-      offset <= '0;
-      next_offset <= '0;
-      cut_start <= '0;
-      switch_slot <= '0;
     end else begin
       case (phase)
         PHASE_IDLE: begin
           if (start_transition) begin
             phase <= PHASE_WAIT_CUT;
-            interleaver_change <= pending_interleaver_change;
-            next_offset <= pending_interleaver_change ? offset + 20'(span) : offset;
           end
         end
         PHASE_WAIT_CUT: begin
           if (cut_seen) begin
             phase <= interleaver_change ? PHASE_SWITCH : PHASE_DRAIN;
-            tag <= ~tag;
-            offset <= next_offset;
-            cut_start <= input_count;
-            switch_slot <= input_count + next_offset;
           end
         end
         PHASE_SWITCH: begin
@@ -239,8 +281,15 @@ module interleaver (
 
   assign interleaver_transition_busy = phase != PHASE_IDLE;
 
-  // next set and its products
-  always_ff @(posedge clk or negedge rst_n) begin
+  // next set and its products, clocked only while they change
+  clock_gate u_next_set_gate (
+    .clk         (clk),
+    .enable      (start_transition | (multiply_count != 4'd0) | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (next_set_clk)
+  );
+
+  always_ff @(posedge next_set_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_length <= 8'd255;
       next_dinv <= 8'd1;
@@ -297,7 +346,15 @@ module interleaver (
   assign flush_request = !at_switch && !idle_slot && !byte_stored && position_from_input[19];
   assign read_bank = byte_position[4:3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // schedule of the epoch, clocked only in the switch phase
+  clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      ((phase == PHASE_SWITCH) | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= 8'd255;
       dinv <= 8'd1;
@@ -305,10 +362,6 @@ module interleaver (
       step_wrap <= 20'd1;
       span <= '0;
       epoch_start <= '0;
-      startup_count <= '0;
-      slot_count <= '0;
-      branch <= '0;
-      byte_position <= '0;
     end else if (switch_now) begin
       length <= next_length;
       dinv <= next_dinv;
@@ -316,6 +369,16 @@ module interleaver (
       step_wrap <= 20'd1 - 20'(dinv_product) + 20'(length_product);
       span <= 14'(length_product - 16'(next_depth_less_one));
       epoch_start <= cut_start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      startup_count <= '0;
+      slot_count <= '0;
+      branch <= '0;
+      byte_position <= '0;
+    end else if (switch_now) begin
       // the gap check runs for 16,383 slots, past the largest start-up span of 16,256, and then stops so that
       // the position difference of a long epoch never wraps
       startup_count <= '1;

@@ -3,6 +3,7 @@ module mbist_ctrl #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            mbist_start_toggle,
   input  logic            mbist_abort_toggle,
   input  logic            tap_reset,
@@ -163,6 +164,8 @@ module mbist_ctrl #(
   logic       engine_abort;
   logic       engines_done;
 
+  logic                               engine_clk;
+  logic                               reset_active;
   logic [MBIST_ENGINES-1:0]           engine_done;
   logic [MBIST_ENGINES-1:0][SLOTS-1:0] engine_active;
   logic [MBIST_ENGINES-1:0]           engine_men;
@@ -267,7 +270,24 @@ module mbist_ctrl #(
     end
   end
 
-  // engines
+  // high through the core reset, so that the gated registers are clocked
+  // while it is asserted and take their reset values in simulation as well
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_active <= 1'b1;
+    end else begin
+      reset_active <= 1'b0;
+    end
+  end
+
+  // engines, clocked only during a run
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (mbist_run | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
   for (genvar e = 0; e < MBIST_ENGINES; e++) begin : g_engine
     localparam int MACROS = macro_count(MBIST_ENGINES, e);
 
@@ -275,7 +295,7 @@ module mbist_ctrl #(
       .MACROS         (MACROS),
       .ADDRESS_WIDTHS (engine_widths(MBIST_ENGINES, e))
     ) u_engine (
-      .clk     (clk),
+      .clk     (engine_clk),
       .rst_n   (rst_n),
       .start   (engine_start),
       .abort   (engine_abort),

@@ -295,6 +295,7 @@ module olr_core #(
     .clk                          (clk),
     .rst_n                        (core_rst_n),
     .clock_gate_test              (clock_gate_test),
+    .scan_en                      (scan_en),
     .coded_data                   (coded_data),
     .coded_valid                  (coded_valid),
     .coded_ready                  (coded_ready),
@@ -387,6 +388,7 @@ module olr_core #(
     .clk                          (clk),
     .rst_n                        (core_rst_n),
     .clock_gate_test              (clock_gate_test),
+    .scan_en                      (scan_en),
     .rx_data                      (rx_data),
     .rx_valid                     (rx_valid),
     .rx_first                     (rx_first),
@@ -459,6 +461,7 @@ module olr_core #(
   ) u_mbist_ctrl (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .mbist_start_toggle           (mbist_start_toggle),
     .mbist_abort_toggle           (mbist_abort_toggle),
     .tap_reset                    (tap_reset),
@@ -480,6 +483,7 @@ module olr_core #(
   sram_512x32 u_fifo_bank0 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (fifo_mem0_req),
     .we                           (fifo_mem0_we),
     .addr                         (fifo_mem0_addr),
@@ -501,6 +505,7 @@ module olr_core #(
   sram_512x32 u_fifo_bank1 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (fifo_mem1_req),
     .we                           (fifo_mem1_we),
     .addr                         (fifo_mem1_addr),
@@ -522,6 +527,7 @@ module olr_core #(
   sram_256x32 u_rs_buffer0 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (rs_mem0_req),
     .we                           (rs_mem0_we),
     .addr                         (rs_mem0_addr),
@@ -542,6 +548,7 @@ module olr_core #(
   sram_256x32 u_rs_buffer1 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (rs_mem1_req),
     .we                           (rs_mem1_we),
     .addr                         (rs_mem1_addr),
@@ -562,6 +569,7 @@ module olr_core #(
   sram_1024x64 u_interleaver_bank0 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (interleaver_mem0_req),
     .we                           (interleaver_mem0_we),
     .addr                         (interleaver_mem0_addr),
@@ -583,6 +591,7 @@ module olr_core #(
   sram_1024x64 u_interleaver_bank1 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (interleaver_mem1_req),
     .we                           (interleaver_mem1_we),
     .addr                         (interleaver_mem1_addr),
@@ -604,6 +613,7 @@ module olr_core #(
   sram_1024x64 u_interleaver_bank2 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (interleaver_mem2_req),
     .we                           (interleaver_mem2_we),
     .addr                         (interleaver_mem2_addr),
@@ -625,6 +635,7 @@ module olr_core #(
   sram_1024x64 u_interleaver_bank3 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (interleaver_mem3_req),
     .we                           (interleaver_mem3_we),
     .addr                         (interleaver_mem3_addr),
@@ -646,6 +657,7 @@ module olr_core #(
   sram_1024x64 u_table_bank0 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (table_mem0_req),
     .we                           (table_mem0_we),
     .addr                         (table_mem0_addr),
@@ -667,6 +679,7 @@ module olr_core #(
   sram_1024x64 u_table_bank1 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .scan_en                      (scan_en),
     .req                          (table_mem1_req),
     .we                           (table_mem1_we),
     .addr                         (table_mem1_addr),

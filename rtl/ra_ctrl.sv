@@ -2,6 +2,7 @@ module ra_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clock_gate_test,
+  input  logic        scan_en,
   input  logic [7:0]  rx_data,
   input  logic        rx_valid,
   input  logic        rx_first,
@@ -150,6 +151,10 @@ module ra_ctrl (
   logic [7:0]  derived_dinv;
   logic        framing_change;
   logic        interleaver_change;
+  logic        parser_clk;
+  logic        pending_clk;
+  logic        active_clk;
+  logic        reset_active;
 
   // command decode
   assign opcode_byte        = rx_valid && rx_first;
@@ -224,8 +229,34 @@ module ra_ctrl (
     endcase
   end
 
-  // command parser
+  // high through the core reset, so that the gated registers are clocked
+  // while it is asserted and take their reset values in simulation as well
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_active <= 1'b1;
+    end else begin
+      reset_active <= 1'b0;
+    end
+  end
+
+  // spi byte handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_load <= 1'b0;
+    end else begin
+      tx_load <= rx_valid;
+    end
+  end
+
+  // command parser, clocked only with a byte
+  clock_gate u_parser_gate (
+    .clk         (clk),
+    .enable      (rx_valid | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (parser_clk)
+  );
+
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       command        <= COMMAND_NONE;
       argument_index <= 3'd0;
@@ -237,9 +268,7 @@ module ra_ctrl (
       shadow_d       <= 8'd1;
       swap_count     <= 8'd1;
       tx_data        <= 8'd0;
-      tx_load        <= 1'b0;
     end else begin
-      tx_load <= rx_valid;
       if (rx_valid) begin
         tx_data <= (argument_byte && command == COMMAND_READ) ? register_value : 8'd0;
       end
@@ -432,8 +461,15 @@ module ra_ctrl (
     end
   end
 
-  // checked and active sets
-  always_ff @(posedge clk or negedge rst_n) begin
+  // checked set, clocked only as a check passes
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      ((state == CHECK && derive_done && !derive_fail) || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_l                  <= 16'd0;
       pending_n                  <= 8'd255;
@@ -446,13 +482,6 @@ module ra_ctrl (
       pending_tag                <= 1'b0;
       pending_framing_change     <= 1'b0;
       pending_interleaver_change <= 1'b0;
-      active_l                   <= 16'd0;
-      active_n                   <= 8'd255;
-      active_p                   <= 8'd253;
-      active_r                   <= 5'd0;
-      active_d                   <= 8'd1;
-      active_m                   <= 5'd0;
-      active_tag                 <= 1'b0;
     end else begin
       if (state == CHECK && derive_done && !derive_fail) begin
         pending_l                  <= scan_load_total;
@@ -467,6 +496,27 @@ module ra_ctrl (
         pending_framing_change     <= framing_change;
         pending_interleaver_change <= interleaver_change;
       end
+    end
+  end
+
+  // active set, clocked only at the swap
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (swap_fire || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_l   <= 16'd0;
+      active_n   <= 8'd255;
+      active_p   <= 8'd253;
+      active_r   <= 5'd0;
+      active_d   <= 8'd1;
+      active_m   <= 5'd0;
+      active_tag <= 1'b0;
+    end else begin
       if (swap_fire) begin
         active_l   <= pending_l;
         active_n   <= pending_n;

@@ -1,6 +1,7 @@
 module sram_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // functional port, read data on rdata three cycles after req
   input  logic        req,
@@ -37,25 +38,65 @@ module sram_256x32 (
   logic [2:0]  check_q;
   logic        mismatch;
 
+  logic        read_done;
+  logic        input_clk;
+  logic        read_clk;
+  logic        bist_clk;
+  logic        reset_active;
+
+  // high through the core reset, so that the gated registers are clocked
+  // while it is asserted and take their reset values in simulation as well
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_active <= 1'b1;
+    end else begin
+      reset_active <= 1'b0;
+    end
+  end
+
   // functional pin registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q     <= 1'b0;
       wen_q     <= 1'b0;
       ren_q     <= 1'b0;
-      addr_q    <= '0;
-      wdata_q   <= '0;
+      read_done <= 1'b0;
     end else begin
       men_q     <= req;
       wen_q     <= req & we;
       ren_q     <= req & ~we;
+      read_done <= ren_q | bist_ren_q;
+    end
+  end
+
+  // address and data load only with a request
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (req | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q    <= '0;
+      wdata_q   <= '0;
+    end else begin
       addr_q    <= addr;
       wdata_q   <= wdata;
     end
   end
 
+  // bist registers run only while the self-test owns the macro
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_sel | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
   // bist pin registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men_q  <= 1'b0;
       bist_wen_q  <= 1'b0;
@@ -90,8 +131,15 @@ module sram_256x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // read data register at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read data register at the macro pins, loaded in the cycle after a read
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
     end else begin
@@ -100,7 +148,7 @@ module sram_256x32 (
   end
 
   // bist compare, aligned with the read data in rdata
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       pattern_q <= '0;
       check_q   <= '0;
@@ -112,7 +160,7 @@ module sram_256x32 (
 
   assign mismatch = |(rdata ^ {32{pattern_q[2]}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
