@@ -121,3 +121,4 @@ include checks.mk
 include signoff.mk
 include handoff.mk
 include power.mk
+include tools/equiv_gating.mk
