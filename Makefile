@@ -22,7 +22,7 @@ export SYNTH_NETLIST := $(NETLIST)
 export FUNC_SDC FLOW_SDC SHIFT_SDC
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
-STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold global_route detail_route eco final
+STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold global_route shift_setup detail_route eco final
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .PHONY: synth core_size $(STAGES) report image check_floorplan place
@@ -48,7 +48,8 @@ $(FLOW_DIR)/detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/scan_stitch.odb 
 $(FLOW_DIR)/cts.odb: flow/cts.tcl $(FLOW_DIR)/detail_place.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/shift_hold.odb: flow/shift_hold.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/global_route.odb: flow/global_route.tcl $(FLOW_DIR)/shift_hold.odb $(SDC_FILES) $(FLOW_COMMON)
-$(FLOW_DIR)/detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/global_route.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/shift_setup.odb: flow/shift_setup.tcl $(FLOW_DIR)/global_route.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/shift_setup.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/eco.odb: flow/eco.tcl scripts/scale_spef.py $(FLOW_DIR)/detail_route.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/eco.odb $(SDC_FILES) $(FLOW_COMMON)
 

@@ -55,10 +55,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 remove_fillers
+set macro_buffers 0
 foreach pin $overloaded {
-  regexp {^(.*)/[^/]+$} $pin -> inst_name
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
   set inst [$block findInst $inst_name]
   set master [[$inst getMaster] getName]
+
+  # a macro output has no stronger twin: a buffer at its pin takes the wire
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set buffer [insert_buffer -buffer_cell $eco_macro_buffer -net [[$iterm getNet] getName] \
+      -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+      -buffer_name eco_macro_buffer_$macro_buffers -net_name eco_macro_net_$macro_buffers]
+    puts "eco: $pin drives [[$buffer getMaster] getName] [$buffer getName]"
+    incr macro_buffers
+    continue
+  }
+
   if {![regexp {^(.*)_(\d+)$} $master -> base drive]} {
     error "eco: no drive strength in $master of $inst_name"
   }

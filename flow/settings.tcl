@@ -55,7 +55,7 @@ set thread_count 8
 
 # core size
 set target_utilization 0.533
-set growth_after_scan 0.14
+set growth_after_scan 0.16
 if {![info exists core_side]} {
   if {[info exists env(FLOW_CORE_SIZE)]} {
     source $env(FLOW_CORE_SIZE)
@@ -205,6 +205,7 @@ set fill_cell_reach 10.0
 # routed loads, checked at the sign-off's slow-corner capacitance (11% over
 # the nominal extraction) and a few percent more
 set eco_cap_scale 1.15
+set eco_macro_buffer sg13g2_buf_2
 
 # final timing
 set rcx_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+# The repairs at global route size cells for the functional constraints, which
+# leave the half-period paths from scan_en to the spi_sck falling-edge
+# registers of shift mode untimed, and one run slowed the scan_en tree there
+# to -0.196 ns. Shift setup is repaired again here with the shift constraints.
+set ::clock_tree_built 1
+load_stage global_route $env(SHIFT_SDC) {slow fast}
+
+set_wire_rc -signal -layer $signal_wire_layer
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+detailed_placement
+check_placement
+
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+save_stage shift_setup
