@@ -30,7 +30,8 @@ if {[info exists env(CTS_HOOK)]} {
   source $env(CTS_HOOK)
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_tool_options
+  -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_sink_buffer \
+  {*}$cts_tool_options
 
 foreach {bist_pin clock_pin} $bist_clock_pins {
   $bist_pin connect [$clock_pin getNet]

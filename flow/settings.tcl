@@ -54,8 +54,8 @@ set gds_layer_map $env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 set thread_count 8
 
 # core size
-set target_utilization 0.533
-set growth_after_scan 0.16
+set target_utilization 0.5337
+set growth_after_scan 0.142
 if {![info exists core_side]} {
   if {[info exists env(FLOW_CORE_SIZE)]} {
     source $env(FLOW_CORE_SIZE)
@@ -186,6 +186,10 @@ set cts_cluster_size 8
 set cts_max_skew 0.4
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Sink clusters take the smallest buffer. Left to choose, the tree builder
+# drove most clusters behind the clock gates with sg13g2_buf_8, which made
+# the tree 16,900 um2 against 11,400 um2 in release 1.0.
+set cts_sink_buffer sg13g2_buf_2
 set setup_margin 0.0
 # the srams' hold checks need the margin
 set hold_margin 0.1

@@ -14,7 +14,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# shift has four times the functional period, so a repair free to size cells
+# down would hand the functional slack away
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_size_down -skip_buffer_removal -skip_gate_cloning
 detailed_placement
 check_placement
 
