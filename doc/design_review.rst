@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added the cases R13 to R18. Each row gives the failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench. Rows whose covering run does not pass yet are listed in ``tb/pending`` or ``signoff/pending``.
+The plan was reviewed against the statement of work before design work started, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added the cases R13 to R18. Release 1.1 put 38 clock gates in front of idle register groups to cut full-load power, which changed the clock structure, so the changed plan was read again in the same way by a reviewer who had no part in it; its findings are R19 to R22. Each row gives the failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench. Rows whose covering run does not pass yet are listed in ``tb/pending`` or ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,23 @@ The plan was reviewed against the statement of work before design work started, 
      - medium
      - The specification states rising-edge sampling, and TDO is bound to 12 ns after the falling edge at the pins, on top of the full-period budget.
      - ``+test=mbist`` (TDO sampled on the rising edge), the TDO delay script on the routed database
+   * - R19
+     - The BIST registers of each wrapper are gated by BIST select. If the register that drives A_BIST_EN is among them, it cannot follow BIST select back to 0 after MBIST, and every macro stays on its BIST port.
+     - high
+     - No register of the gated group drives A_BIST_EN: that pin takes BIST select itself, from ``mbist_ctrl`` on the free clock. The gated registers drive only the BIST address, data and enables, which the macro ignores while A_BIST_EN is low, and they are 0 before BIST select falls, since the engines drain four cycles before the controller leaves its run and the stop after an abort lasts four cycles. The plan now says so.
+     - ``+test=mbist_faults`` (16 full tests in a row without a core reset, each finding its planted fault), ``+test=mbist``, the final-netlist MBIST simulation; functional traffic after MBIST without a core reset is not run by the bench
+   * - R20
+     - Enables taken from a registered state or a single event miss the entry cycle of a phase, the cycle after it ends, aborts and single-domain resets: the interleaver schedule at the swap, the engines after the run, flags that clear at the end of a transition, the command parser after a transfer cut by ``spi_cs_n``.
+     - high
+     - Each gated register keeps its release 1.0 load condition inside the gated block, and each gate's enable covers that condition. The interleaver schedule loads at its own switch slot, inside the switch phase, not at the swap. The engines change only while the MBIST run is high. The transition registers hold no end-of-transition flag. The parser's registers change only with a byte, as in release 1.0, where a cut transfer also left them until the next opcode.
+     - ``make equiv_gating``: the controller and the interleaver proved equal to release 1.0 from reset with ``scan_en`` low, and ``make equiv_gating_fault`` fails on a schedule gate that misses its load; ``+test=sos`` and ``+test=bitswap`` (transitions and swaps), ``+test=mbist``, ``+test=mbist_abort`` and ``+test=mbist_faults`` (aborts and reruns). The MBIST control's proof ended undecided after 1,715 s (no relation found, no differing run found), so it rests on the bench runs.
+   * - R21
+     - The 8.60 mW claimed for the gated groups exceeds what 2,037 idle flops draw by the typical Liberty (2.24 uW each, 4.6 mW), so the saving is overstated and falls short of a fifth.
+     - medium
+     - The figure is the sum of the groups' per-instance power in the release 1.0 power run. The wrappers' address, data and read registers were not idle there: they followed their buses and the macro outputs every cycle, so their data and outputs switched as well. The plan now says so. The measured saving is in the runs.
+     - functional power runs of r014 and the release run (29.09 mW against 39.87 mW)
+   * - R22
+     - The 1.6 ns left by the 1024 x 64 read omits the 5% derate on the macro, and the read data gate adds variation on the register's branch of the tree.
+     - low
+     - The figure is restated as 9.435 − 0.3 − 1.05 x 7.5 = 1.26 ns. The read data gate sits in its wrapper beside the macro, and the tree balances its subtree with the macro's leaf net. The sign-off times the path with the derate at every corner.
+     - sign-off setup at the slow corner, the worst read data path named in r014

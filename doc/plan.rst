@@ -86,7 +86,7 @@ Clocks and resets
 
 Every crossing passes a ``sync_2ff`` or a register that a synchronized toggle qualifies. The constraints bound each crossing to one ``clk`` period with ``set_max_delay -ignore_clock_latency`` and drop its hold check. ``rst_n`` resets the core through ``reset_sync``, which ``test_mode`` bypasses. The SPI reset hold and ``spi_cs_n`` reset the SPI shift register, and ``jtag_trst_n`` resets the TAP alone.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``. Each opens on its functional enable, on ``scan_en`` and on the MBIST run. The swap trigger, the bank selects, the active parameter registers, the memory wrappers and the port registers run on the ungated clock.
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, 48 in all. Each gate's enable is the load condition of the register group behind it, or a registered state that covers it, and every gate opens on ``scan_en``. The ten gates of release 1.0 (framer payload, RS encoder shift and queue, interleaver gather, hold and output FIFO, tone mapper words, controller derive and table) also open on the MBIST run, because their functional enables never rise in MBIST. The 38 gates added for power (see Power) open on ``scan_en`` alone. Their groups either are idle in MBIST or have an enable that MBIST drives itself. Every added gate is also held open by a register that the core reset sets and the first cycle after the reset clears, so that its registers reach their reset values in simulation, where the reset may have no falling edge. A register and not the reset itself, because in capture mode the reset comes straight from its pin. The swap trigger, the bank selects, the port registers, the memory wrappers' request registers and the controller's state and counters run on the ungated clock.
 
 Memories
 --------
@@ -115,7 +115,7 @@ Memories
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - 7.5 ns
 
-Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``, ``sram_1024x64``) with input registers, an output register that takes A_DOUT with no logic before it, the BIST input registers, the compare and the sticky fail bit. A_DLY is tied to 1, and A_CLK and A_BIST_CLK share one leaf net, because the Liberty times A_DOUT from A_CLK alone. A read requested in cycle *c* returns data in cycle *c* + 3. The 1024 x 64 read leaves 9.435 − 0.3 − 7.5 = 1.6 ns for the pin register's setup and the skew between the macro and that register, so the two are balanced in the clock tree. Bit masks are tied high where whole words are written, byte masks come from one register per lane, and BIST data inputs take one pattern bit per macro, which keeps the number of macro inputs that need hold delay near 650.
+Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``, ``sram_1024x64``) with input registers, an output register that takes A_DOUT with no logic before it, the BIST input registers, the compare and the sticky fail bit. A_DLY is tied to 1, and A_CLK and A_BIST_CLK share one leaf net, because the Liberty times A_DOUT from A_CLK alone. A read requested in cycle *c* returns data in cycle *c* + 3. The 1024 x 64 read leaves 9.435 − 0.3 − 1.05 x 7.5 = 1.26 ns, with the 5% derate on the macro, for the pin register's setup and the skew between the macro and that register, so the two are balanced in the clock tree. The read data register sits behind a clock gate of its own wrapper, and its subtree is balanced with the macro's leaf net like the rest. Bit masks are tied high where whole words are written, byte masks come from one register per lane, and BIST data inputs take one pattern bit per macro, which keeps the number of macro inputs that need hold delay near 650.
 
 Test
 ----
@@ -127,7 +127,7 @@ The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. ``MBIST_ENGINES`` Ma
 Floorplan
 ---------
 
-The core is square and sized for 53% utilization from the synthesized netlist. ``scripts/size_core.py`` derives the side and writes it with its derivation into ``flow/core_size.tcl``. The growth from the netlist with its scan twins to the routed design, 14%, is the one measured on the first routed layout (0.394 to 0.449 mm2). The floorplan check holds the utilization of the placed design, and the utilization check that of the routed design, within 52.5% to 53.5%.
+The core is square and sized for 53% utilization from the synthesized netlist. ``scripts/size_core.py`` derives the side and writes it with its derivation into ``flow/core_size.tcl``. The growth from the netlist with its scan twins to the routed design, 14.2%, is the one measured on the first routed layout with the clock gates of release 1.1 (0.397 to 0.453 mm2). The floorplan check holds the utilization of the placed design, and the utilization check that of the routed design, within 52.5% to 53.5%. The tree, the hold buffers and the repairs put the routed design about 0.8 points above the placed one, so the core is sized for 53.37% routed, which leaves both about 0.1 points inside the range.
 
 .. list-table::
    :header-rows: 1
@@ -136,14 +136,14 @@ The core is square and sized for 53% utilization from the synthesized netlist. `
      - value
      - derivation
    * - standard cells after scan, tree and repair
-     - 0.449 mm2 expected
-     - 0.332 mm2 synthesized, 0.061 mm2 for the scan twins, 14% for the tree and repair
+     - 0.453 mm2 expected
+     - 0.335 mm2 synthesized, 0.062 mm2 for the scan twins, 14.2% for the tree and repair
    * - macros
      - 1.842 mm2
      - ten SRAMs
-   * - side for 53.3% utilization
-     - 2,073 um
-     - (0.449 + 1.842) / 0.533, square, so that both the placed and the routed design fall within 52.5% to 53.5%
+   * - side for 53.37% utilization
+     - 2,074 um
+     - (0.453 + 1.842) / 0.5337, square, so that both the placed and the routed design fall within 52.5% to 53.5%
    * - side for the macro field
      - 2,071 um
      - west column 416.64 um, two 40 um halos, two 1024 x 64 columns of 784.48 um 5 um apart, flush with the core's east and west edges
@@ -151,10 +151,10 @@ The core is square and sized for 53% utilization from the synthesized netlist. `
      - 2,040 um
      - 27 pads of 80 um on the east side, less the 60 um ring gap at each end
    * - core
-     - 2,073.12 x 2,071.44 um
+     - 2,074.08 x 2,075.22 um
      - the utilization side, on the row and site grid
    * - die
-     - 2,833.44 x 2,835.00 um
+     - 2,834.40 x 2,838.78 um
      - core, 60 um ring gap, 180 um pads, 70 um bond pads and 70 um seal-ring clearance on each side
 
 .. list-table::
@@ -190,12 +190,75 @@ The two east channels are 390 um (tone) and 480 um (interleaver) from macro edge
 Clock tree
 ----------
 
-The ``clk`` tree starts at the east pad and reaches every register and every macro's A_CLK and A_BIST_CLK, which share one leaf net. The budget from the pad is 3.5 ns of insertion (input pad 0.9 ns, tree 2.6 ns) and 0.8 ns of skew, so that the chip's port registers match the DSP's own tree on the shared board clock. Macro clock pins are balanced with the registers at their pins, since the 1024 x 64 read leaves 1.6 ns for setup and skew. The kit's fanout limit of 8 binds the leaves. ``spi_sck`` and ``jtag_tck`` have small trees of their own. After the tree the constraints switch to propagated clocks, and setup and hold are repaired at the slow and fast corners, with a hold margin of 0.1 ns for the SRAM inputs.
+The ``clk`` tree starts at the east pad and reaches every register and every macro's A_CLK and A_BIST_CLK, which share one leaf net. The budget from the pad is 3.5 ns of insertion (input pad 0.9 ns, tree 2.6 ns) and 0.8 ns of skew, so that the chip's port registers match the DSP's own tree on the shared board clock. Macro clock pins are balanced with the registers at their pins, since the 1024 x 64 read leaves 1.6 ns for setup and skew. The kit's fanout limit of 8 binds the leaves. Each clock gate sits near its registers and drives a subtree of its own, and the tree builder balances the gated subtrees against the free ones within the same skew bound. Sink clusters are driven by ``sg13g2_buf_2``: left to choose, the builder drove those behind the gates with ``sg13g2_buf_8`` to make up the gate's delay, and the tree grew by half. A gate's enable must be set up at the gate's clock pin, which is earlier than the registers' by the subtree below it, so the enables come from registers or from a few gates of logic after them. ``spi_sck`` and ``jtag_tck`` have small trees of their own. After the tree the constraints switch to propagated clocks, and setup and hold are repaired at the slow and fast corners, with a hold margin of 0.1 ns for the SRAM inputs.
 
 Power grid
 ----------
 
 The core ring runs on TopMetal1 and TopMetal2, 10 um wide, and every core supply pad joins it. A mesh of 4 um straps at a 60 um pitch on TopMetal1 and TopMetal2 covers the core, Metal5 straps cross each SRAM's Metal4 supply pins, and the cell rails run on Metal1. Routing uses Metal1 to TopMetal2. The static drop limit is 2% of 1.2 V per rail at 1.25 times the larger workload power, which is 1.6% at that power itself. Both workloads run on the final netlist, and the larger sets the sign-off's power workload.
+
+Power
+-----
+
+The full-load functional workload (three symbols of 4,096 tone words at R = 0) drew 39.87 mW in release 1.0 at the typical corner. The output pads took 17.38 mW of it, 11.93 mW for the 10 pF board loads of ``dsp_data[14:0]``, ``dsp_slot`` and ``host_slot`` and 5.41 mW inside the 30 mA drivers. The register clock pins took 7.77 mW, the data and the rest inside the registers 6.95 mW and the clock buffers 5.59 mW. Of 4,234 registers, 2,834 changed in less than 1% of the cycles. The largest groups that hold for most of the workload sat on the ungated clock: the memory wrappers' address, data, read and BIST registers (1,368 flops), the MBIST engines (181), the controller's command parser and its checked and active sets (196) and the interleaver's transition, epoch and schedule registers (292). The wrappers' address, data and read registers loaded every cycle, so they followed their buses and the macro outputs while no access was made.
+
+Release 1.1 puts a clock gate in front of each of these groups. The pad power belongs to the interface and is left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - gate enable
+     - enable duty at full load
+   * - wrapper address, data and byte enables (one gate per macro)
+     - 662
+     - the request
+     - 0.016 to 0.20 by macro
+   * - wrapper read data (one gate per macro)
+     - 512
+     - a read, functional or BIST, in the cycle before
+     - 0 to 0.088 by macro
+   * - wrapper BIST registers and fail bit (one gate per macro)
+     - 194
+     - BIST select
+     - 0
+   * - MBIST engines
+     - 181
+     - the MBIST run
+     - 0
+   * - controller command parser
+     - 71
+     - an SPI byte
+     - 0
+   * - controller checked set
+     - 74
+     - the check passing
+     - 0
+   * - controller active set
+     - 51
+     - the swap
+     - 0
+   * - interleaver transition registers
+     - 41
+     - the start of a transition
+     - 0
+   * - interleaver epoch registers
+     - 61
+     - waiting for the cut
+     - 0
+   * - interleaver next set and its products
+     - 100
+     - the start of a transition or a product in progress
+     - 0
+   * - interleaver schedule
+     - 90
+     - the switch phase
+     - 0
+
+The memory wrappers' request registers (``men_q``, ``wen_q``, ``ren_q``) stay on the free clock, so the macro sees a request for exactly one cycle. The read data register loads in the cycle after a read and otherwise holds, which is all that its users read, since data is taken three cycles after the request.
+
+Summed over their instances in the release 1.0 power run, these groups drew 8.60 mW. At the enable duties above, gating them saves 8.22 mW in their registers, plus the leaf buffers of their subtrees, which drew about 1.4 uW for every sink in release 1.0. The clock gates themselves cost about 2 uW each. The layout of release 1.1 measured 29.09 mW at full load against 39.87 mW, with the core down from 22.49 mW to 11.70 mW and the pads unchanged, and 43.42 mW in MBIST against 52.33 mW (run r014). The MBIST workload stays the larger and sets the drop analysis.
 
 Budgets
 -------
