@@ -6,7 +6,7 @@ The core ``olr_core`` is one flat level of units on ``clk``, with the SPI shift 
 Conventions
 -----------
 
-- ``clk`` and ``rst_n`` (the synchronized core reset) go to every ``clk`` unit. ``clock_gate_test`` is ``scan_en`` or the MBIST run, for the test enable of each clock gate.
+- ``clk`` and ``rst_n`` (the synchronized core reset) go to every ``clk`` unit. ``clock_gate_test`` is ``scan_en`` or the MBIST run, for the test enable of the framer's, encoder's, tone mapper's and controller's clock gates and of the interleaver's gather, hold and FIFO gates. The gates added for power in the memory wrappers, the MBIST control, the controller and the interleaver take ``scan_en`` alone.
 - A memory port is ``<name>_req``, ``_we``, ``_addr``, ``_wdata``, ``_byte_en`` and ``_rdata``. A read requested in cycle *c* returns data in cycle *c* + 3. Requests are pipelined, one per cycle.
 - A byte stream is ``<name>_data``, ``_valid`` and ``_ready``. A byte moves in a cycle with valid and ready both high. Side fields travel with the data.
 - ``slot_last`` is high in the last cycle of each slot. A port register loaded when ``slot_last`` is high changes at the next slot boundary.

@@ -43,7 +43,7 @@ The runs take 20 s of processor time together.
 Mutants and coverage
 --------------------
 
-The figures are those of the bench sign-off run on commit b699097. The bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic. Lines are 99.1% covered (1,689 of 1,705) and branches 98.7% (759 of 769). The run ``mbist_faults`` catches a fail bit stuck at 0 and an engine that ends a macro after one word, and ``mbist_abort`` catches a TAP that takes every MBIST_CTRL write with bit 0 clear as an abort (``jtag_tap.sv:132``). These survivors remain, because they change no output:
+The figures are those of the release 1.1 sign-off run (r015). The bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic. Lines are 99.09% covered (1,748 of 1,764) and branches 98.75% (788 of 798). The clock gates of release 1.1 moved no survivor: a draw with the active set gated by the armed state let a mutant of the swap condition survive (r014), and the gate now opens on the swap itself, the load condition of that set. The run ``mbist_faults`` catches a fail bit stuck at 0 and an engine that ends a macro after one word, and ``mbist_abort`` catches a TAP that takes every MBIST_CTRL write with bit 0 clear as an abort (``jtag_tap.sv:132``). These survivors remain, because they change no output:
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ The figures are those of the bench sign-off run on commit b699097. The bench cat
    * - ``framer.sv:155``, load of ``active_r`` inverted
      - ``active_r`` is read only through ``start_r``, which differs from it only after the cut is known, and the cut lies at least four cycles after that
 
-Ten branches are not reached. Three are unused state defaults (``mbist_ctrl.sv:263``, ``ra_ctrl.sv:398``, ``ra_table.sv:176``). The others cannot be reached from the pins:
+Ten branches are not reached. Three are unused state defaults (``mbist_ctrl.sv:266``, ``ra_ctrl.sv:427``, ``ra_table.sv:176``). The others cannot be reached from the pins:
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +74,11 @@ Ten branches are not reached. Three are unused state defaults (``mbist_ctrl.sv:2
      - the line delivers a symbol's last byte before the last tone is launched even at full load, R = 16 and strobes at the last tone word's boundary, so no tone is short of bits and the next symbol never begins before the last byte of the one before it has been taken
 
 Every rule of the specification that the bench did not test before has a directed test, and all pass. The MBIST wrapper compare branches are now reached by the planted faults, the ``spi_slave.sv:95`` branch by the transfer started within the SPI reset, and the ``mbist_ctrl.sv:231`` branch by ``jtag_trst_n`` two cycles into a start.
+
+Gated units against release 1.0
+-------------------------------
+
+The bench is locked at its release 1.0 state, so the clock gates of release 1.1 are also checked against release 1.0 itself. ``make equiv_gating`` synthesizes the controller (``ra_ctrl`` with ``ra_table`` and ``ra_derive``) and the interleaver of the working tree and proves each equal at its ports, from reset and with ``scan_en`` low, to the same unit of commit 682fa18, with the release 1.1 gates taken as the enables of their flip-flops. Both pass, which shows that no gate misses a load of its group. ``make equiv_gating_fault`` opens the interleaver's schedule gate in the drain phase instead of the switch phase, and the proof then fails as it must (``tests/cases/gating/missed_schedule_load.sed``). The MBIST control is not in the check: its proof found no relation between the registers of the two versions within 2,400 s, and no run in which they part, which is no proof. The memory wrappers are not in it either, because their address, data and read registers hold between accesses where release 1.0's followed their buses, so they differ at the macro pins while the macro is idle. Both rest on the bench's MBIST runs, in which ``mbist`` starts the self-test four times and ``mbist_faults`` 17 times without a core reset between starts, with aborts by ``jtag_trst_n`` and MBIST_CTRL among them, and on the final-netlist MBIST simulation. No run sends functional traffic after MBIST without a core reset.
 
 Own checks
 ----------
