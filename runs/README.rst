@@ -123,3 +123,31 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0
      - identical database to r011
+   * - `r013 <r013_power_breakdown.rst>`_
+     - 682fa18
+     - breakdown of release 1.0's full-load power by class, unit and register group
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 39.87 mW at full load
+   * - `r014 <r014_clock_gating.rst>`_
+     - eeadc7b to 8d53cb4
+     - seven routed layouts with clock gates, judged by the sign-off's power, slack, clocks and electrical checks
+     - +0.485 (shift), +0.899 in the mission modes
+     - 0.000
+     - +0.108
+     - 0
+     - not run
+     - core 4.304 mm2, die 8.046 mm2, utilization 52.6% placed and 53.4% routed; 29.09 mW at full load, 43.42 mW in MBIST
+
+   * - `r015 <r015_release.rst>`_
+     - 96a6b19
+     - release 1.1: make signoff from a clean checkout beside the locked files, SIGNOFF PASS with lock, hand-off with manifest
+     - +0.899 in the mission modes, +0.485 in shift
+     - 0.000
+     - +0.108
+     - 0
+     - 0
+     - core 4.304 mm2, die 8.046 mm2, utilization 53.4%; 29.09 mW at full load, 43.42 mW in MBIST, drop 0.17%

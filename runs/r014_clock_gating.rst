@@ -85,7 +85,7 @@ Layout G, from the sign-off's checks on ``build/flow/final.def``:
      - 43.42 mW
    * - setup, slow
      - +0.295 ns (mission), +0.597 ns (shift)
-     - +0.962 ns (mission), +0.485 ns (shift, ``scan_en`` to ``u_spi_slave.miso_q/SCE``)
+     - +0.899 ns (mission modes, output ``host_slot``; +0.962 ns inside the core), +0.485 ns (shift, ``scan_en`` to ``u_spi_slave.miso_q/SCE``)
    * - hold, fast
      - +0.065 ns
      - +0.108 ns
