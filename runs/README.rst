@@ -151,3 +151,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0
      - core 4.304 mm2, die 8.046 mm2, utilization 53.4%; 29.09 mW at full load, 43.42 mW in MBIST, drop 0.17%
+   * - `r016 <r016_release_bars.rst>`_
+     - e2d1469
+     - release 1.1 again with --release, SIGNOFF PASS with lock, manifest with release True
+     - +0.899 in the mission modes, +0.485 in shift
+     - 0.000
+     - +0.108
+     - 0
+     - 0
+     - identical database to r015

@@ -4,7 +4,7 @@
 
 <img src="runs/images/r015_routed.png" width="320" alt="routed olr_chip, release 1.1">
 
-**Release 1.1 is commit 96a6b19.** It cuts the full-load functional power from 39.87 mW to 29.09 mW (−27%) with 38 clock gates in front of the register groups that hold for most of the workload, and keeps every target of release 1.0. `make signoff` on a clean checkout of that commit, beside the locked files, ended **SIGNOFF PASS** with the lock checked (run [r015](runs/r015_release.rst)): `SIGNOFF PASS olr_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Every own check passed, both power runs passed, the hand-off views were built with a manifest that names the commit and the run, and `signoff/pending` is empty. Later commits change only documents and run records. The breakdown that set the fixes is [r013](runs/r013_power_breakdown.rst), and the steps from 39.87 mW are [r014](runs/r014_clock_gating.rst).
+**Release 1.1 is commit 96a6b19.** It cuts the full-load functional power from 39.87 mW to 29.09 mW (−27%) with 38 clock gates in front of the register groups that hold for most of the workload, and keeps every target of release 1.0. `make signoff` on a clean checkout of that commit, beside the locked files, ended **SIGNOFF PASS** with the lock checked (run [r015](runs/r015_release.rst)): `SIGNOFF PASS olr_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Every own check passed, both power runs passed, the hand-off views were built with a manifest that names the commit and the run, and `signoff/pending` is empty. The same run with the sign-off's release bars (`SIGNOFF_FLAGS=--release`, run [r016](runs/r016_release_bars.rst), on commit e2d1469, which adds only documents and run records) ended SIGNOFF PASS on a byte-identical database, and its manifest says `release True`; its hand-off is the one to hand over. Later commits change only documents and run records. The breakdown that set the fixes is [r013](runs/r013_power_breakdown.rst), and the steps from 39.87 mW are [r014](runs/r014_clock_gating.rst).
 
 **Release 1.0 is the tag `release-1.0`** (commit 682fa18, runs [r011](runs/r011_release.rst) and [r012](runs/r012_release_bars.rst)). It still builds from its own checkout: a clean clone of the tag rebuilt with `make layout` a `final.def` byte-identical to that of r011 and r012 (SHA-256 `f79dd280…`, r015). A clone without the tag gets it with `git tag release-1.0 682fa18`.
 
@@ -42,7 +42,6 @@ The chip is one flat level, so the sign-off's levels check and a flat timing run
 
 - Nothing fails and nothing is pending. The DRC extra rules and the stricter antenna deck of the kit's notes were not run.
 - The clock gates of release 1.1 are proved against release 1.0 for the controller and the interleaver (`make equiv_gating`). The proof of the MBIST control was undecided, and the memory wrappers differ from release 1.0 at the macro pins while idle by design, so both rest on the bench's MBIST runs and the final-netlist MBIST simulation. The locked bench sends no functional traffic after MBIST without a core reset ([doc/verification.rst](doc/verification.rst), design review R19 and R20).
-- The release bars (`SIGNOFF_FLAGS=--release`) were run on release 1.0 (r012), not on release 1.1.
 - The design holds about half of the planned cells, and the 36,000 estimate of the limits is twice the first count. Nothing was padded or cut to move the count.
 - The hand-off timing models cover mode `func` only, drop the output multicycles and the crossing bounds, and carry no parasitics on the port nets; the plan's Hand-off section states what they miss.
 
