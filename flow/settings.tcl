@@ -225,3 +225,33 @@ set handoff_rc {slow max typical nom fast min}
 
 # floorplan check
 set utilization_range {52.5 53.5}
+
+# spare cells, in clusters found by name: spare_<cluster>_<kind>, with the
+# cluster's own tie cells spare_<cluster>_tielo<n> and spare_<cluster>_tiehi
+set spare_prefix spare_
+set spare_kinds {
+  flop  sg13g2_sdfrbpq_1
+  inv   sg13g2_inv_1
+  nand2 sg13g2_nand2_1
+  nor2  sg13g2_nor2_1
+  aoi21 sg13g2_a21oi_1
+  oai21 sg13g2_o21ai_1
+  mux2  sg13g2_mux2_1
+  xnor2 sg13g2_xnor2_1
+  buf2  sg13g2_buf_2
+  buf8  sg13g2_buf_8
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+# Liberty's fanout limit
+set spare_tie_fanout 8
+# every register lies within spare_reach of a cluster's centre; the clusters
+# are chosen for a smaller radius, which leaves room for legalization
+set spare_reach 150.0
+set spare_cover_radius 135.0
+set register_patterns {sg13g2_*dfrbp* sg13g2_dllrq_*}
+
+# metal revision: the IDCODE version field's tie cells, beside the TAP
+set revision_pattern {*u_revision*}
+set tap_pattern {*u_jtag_tap*}
+set revision_reach 50.0
