@@ -22,7 +22,7 @@ export SYNTH_NETLIST := $(NETLIST)
 export FUNC_SDC FLOW_SDC SHIFT_SDC
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
-STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold global_route shift_setup detail_route eco final
+STAGES := floorplan scan_swap pdn global_place spare_cells scan_stitch detail_place cts shift_hold global_route shift_setup detail_route eco final
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .PHONY: synth core_size $(STAGES) report image check_floorplan place
@@ -43,7 +43,10 @@ $(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl $(NETLIST) $(CORE_SIZE) $(SDC_FILE
 $(FLOW_DIR)/scan_swap.odb: flow/scan_swap.tcl $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON)
 $(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(FLOW_DIR)/scan_swap.odb $(FLOW_COMMON)
 $(FLOW_DIR)/global_place.odb: flow/global_place.tcl $(FLOW_DIR)/pdn.odb $(FLOW_COMMON)
-$(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/global_place.odb $(FLOW_COMMON)
+$(FLOW_DIR)/spare_clusters.txt: scripts/spare_clusters.py scripts/check_floorplan.py $(FLOW_DIR)/global_place.odb flow/settings.tcl
+	python3 scripts/spare_clusters.py --def $(FLOW_DIR)/global_place.def --output $@
+$(FLOW_DIR)/spare_cells.odb: flow/spare_cells.tcl $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/spare_clusters.txt $(FLOW_COMMON)
+$(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/spare_cells.odb $(FLOW_COMMON)
 $(FLOW_DIR)/detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/scan_stitch.odb $(FLOW_COMMON)
 $(FLOW_DIR)/cts.odb: flow/cts.tcl $(FLOW_DIR)/detail_place.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/shift_hold.odb: flow/shift_hold.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_COMMON)

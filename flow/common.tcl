@@ -181,3 +181,25 @@ proc fill_rows {} {
   }
   puts "fill cells: [expr {[llength $fillers] - $removed}] kept, $removed far from logic removed"
 }
+
+# spare and metal revision cells, by name
+proc spare_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match ${::spare_prefix}* $name] || [string match $::revision_pattern $name]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# once legal, the spares keep their places through every later placement
+proc lock_spares {} {
+  set count 0
+  foreach inst [spare_insts] {
+    $inst setPlacementStatus LOCKED
+    incr count
+  }
+  puts "spare and revision cells locked: $count"
+}

@@ -2,9 +2,10 @@
 # standard cells after synthesis              335201 um2 in 17799 cells
 # scan twins of 4257 flops add               61791 um2
 # clock tree and repair, 14%                 56373 um2
+# spares, 49 clusters of 14 cells           9602 um2
 # macros                                     1842094 um2
-# side for 53% of the core                 2073.89 um
+# side for 53% of the core                 2078.23 um
 # side for the macro field                   2070.60 um
 # side for 27 pads on one edge               2040.00 um
 # the cell and macro area sets the side, for an expected utilization of 53.4%
-set core_side 2073.89
+set core_side 2078.23

@@ -14,6 +14,7 @@ repair_design
 detailed_placement
 check_placement
 check_macros
+lock_spares
 
 global_connect
 check_supply_pins

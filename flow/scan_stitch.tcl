@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage global_place
+load_stage spare_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -249,9 +249,12 @@ set spare_tie_fanout 8
 # are chosen for a smaller radius, which leaves room for legalization
 set spare_reach 150.0
 set spare_cover_radius 135.0
+# clusters that the cover gave on the last placement, for the core size
+set spare_cluster_estimate 49
 set register_patterns {sg13g2_*dfrbp* sg13g2_dllrq_*}
 
 # metal revision: the IDCODE version field's tie cells, beside the TAP
 set revision_pattern {*u_revision*}
 set tap_pattern {*u_jtag_tap*}
+set revision_bits 4
 set revision_reach 50.0

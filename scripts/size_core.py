@@ -39,6 +39,34 @@ def lef_sizes(path):
     return sizes
 
 
+def lef_inputs(path):
+    inputs = {}
+    macro = None
+    pin = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+            inputs.setdefault(macro, [])
+        elif len(words) >= 2 and words[0] == "PIN":
+            pin = words[1]
+        elif len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "INPUT" and macro and pin:
+            inputs[macro].append(pin)
+    return inputs
+
+
+def spare_cluster(settings, areas, inputs):
+    """Area and cells of one spare cluster with its tie cells."""
+    kinds = dict(zip(*[iter(flow_settings.words(settings, "spare_kinds"))] * 2))
+    fanout = int(flow_settings.number(settings, "spare_tie_fanout"))
+    tied_elsewhere = {"CLK", "SCE", "SCD", "RESET_B"}
+    low_pins = sum(1 for master in kinds.values() for pin in inputs[master] if pin not in tied_elsewhere)
+    ties = math.ceil(low_pins / fanout) + 1
+    area = sum(areas[master] for master in kinds.values()) \
+        + (ties - 1) * areas[settings["spare_tie_low"]] + areas[settings["spare_tie_high"]]
+    return area, len(kinds) + ties
+
+
 def netlist_masters(path):
     counts = {}
     pattern = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
@@ -65,8 +93,10 @@ def main():
     for lib in settings["slow_libs"].split():
         areas.update(liberty_areas(lib))
     sizes = {}
+    inputs = {}
     for lef in settings["lef_files"].split():
         sizes.update(lef_sizes(lef))
+        inputs.update(lef_inputs(lef))
 
     counts = netlist_masters(args.netlist)
     twins = dict(zip(*[iter(flow_settings.words(settings, "scan_flop_twins"))] * 2))
@@ -90,7 +120,10 @@ def main():
             flops += count
             scan_delta += count * (areas[twins[master]] - areas[master])
 
-    placed_area = (cell_area + scan_delta) * (1.0 + growth)
+    clusters = int(flow_settings.number(settings, "spare_cluster_estimate"))
+    cluster_area, cluster_cells = spare_cluster(settings, areas, inputs)
+    spare_area = clusters * cluster_area
+    placed_area = (cell_area + scan_delta) * (1.0 + growth) + spare_area
     area_side = math.sqrt((placed_area + macro_area) / utilization)
 
     # the macro field and the widest pad side also bound the core
@@ -109,6 +142,7 @@ def main():
 # standard cells after synthesis        {cell_area:12.0f} um2 in {cell_count} cells
 # scan twins of {flops} flops add        {scan_delta:12.0f} um2
 # clock tree and repair, {growth:.0%}          {(cell_area + scan_delta) * growth:12.0f} um2
+# spares, {clusters} clusters of {cluster_cells} cells   {spare_area:12.0f} um2
 # macros                                {macro_area:12.0f} um2
 # side for {utilization:.0%} of the core            {area_side:12.2f} um
 # side for the macro field              {macro_side:12.2f} um
