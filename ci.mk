@@ -14,6 +14,7 @@ unit_tests:
 	python3 -m pytest -q tests
 	bash tests/test_check_floorplan.sh
 	bash tests/test_check_macro_clocks.sh
+	bash tests/test_check_spares.sh
 
 signoff_bench:
 	signoff run signoff/olr_chip.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_DIR)
