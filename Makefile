@@ -68,9 +68,13 @@ $(FLOW_DIR)/detail_place.png: flow/image.tcl $(FLOW_DIR)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/detail_place.def \
 	  openroad -exit flow/image.tcl 2>&1 | tee $(FLOW_DIR)/image.log
 
+# both checks run, and either fails the target
 check_floorplan: $(FLOW_DIR)/detail_place.odb
+	status=0; \
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/detail_place.def \
-	  --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt
+	  --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt || status=1; \
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/detail_place.def --settings flow/settings.tcl || status=1; \
+	exit $$status
 
 place: report image check_floorplan
 

@@ -48,10 +48,10 @@ SHIFT_DESCRIPTION_FAULT ?= tests/cases/scan_fault/swapped_outputs_described.txt
 
 .PHONY: own_checks own_check_faults sim_mbist sim_shift sim_xcheck sim_mbist_fault sim_shift_fault \
   sim_mbist_description_fault sim_shift_description_fault sim_xcheck_fault check_utilization \
-  check_hold_buffers check_clock_tree check_tdo check_density
+  check_hold_buffers check_clock_tree check_tdo check_density check_spares
 
 own_checks: sim_mbist sim_shift sim_xcheck check_utilization check_hold_buffers check_clock_tree check_tdo \
-  check_density
+  check_density check_spares
 
 own_check_faults: sim_mbist_fault sim_shift_fault sim_mbist_description_fault sim_shift_description_fault \
   sim_xcheck_fault
@@ -157,6 +157,12 @@ check_density:
 	mkdir -p $(CHECK_DIR)
 	klayout -zz -r scripts/measure_density.py -rd input=$(CHECK_GDS) -rd report=$(CHECK_DIR)/density.rpt \
 	  -rd rules=$(DENSITY_RULES) -rd margin=$(DENSITY_MARGIN) -rd threads=8
+
+# the stages after placement keep the spare and revision cells as placed
+check_spares:
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --reference $(FLOW_DIR)/detail_place.def \
+	  --settings flow/settings.tcl | tee $(CHECK_DIR)/spares.rpt
 
 check_hold_buffers:
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF) --report $(CHECK_DIR)/hold_buffers.rpt

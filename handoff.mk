@@ -24,7 +24,8 @@ HANDOFF_VIEWS := \
   $(foreach corner,$(HANDOFF_CORNERS),olr_chip_$(corner).spef=$(FLOW_DIR)/final.odb) \
   $(foreach corner,$(HANDOFF_CORNERS),olr_chip_$(corner).lib=$(FLOW_DIR)/final.odb) \
   olr_chip_scan_chains.txt=$(FLOW_DIR)/final.odb \
-  olr_chip_mbist.txt=$(FLOW_DIR)/final.v
+  olr_chip_mbist.txt=$(FLOW_DIR)/final.v \
+  olr_chip_spare_cells.txt=$(FLOW_DIR)/final.odb
 HANDOFF_ENTRIES := $(HANDOFF_SOURCES) $(HANDOFF_VIEWS)
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(foreach entry,$(HANDOFF_ENTRIES),$(firstword $(subst =, ,$(entry)))))
 
@@ -80,6 +81,15 @@ $(SCAN_CHAINS): scripts/scan_description.tcl $(FLOW_DIR)/final.odb $(SHIFT_SDC) 
 $(MBIST_DESCRIPTION): scripts/mbist_description.py $(HANDOFF_MBIST_RTL) $(FLOW_DIR)/final.v
 	mkdir -p $(dir $@)
 	python3 scripts/mbist_description.py --rtl rtl --netlist $(FLOW_DIR)/final.v --output $@
+
+# spare list of the routed design, held against the placed one; it names
+# the database as its source because the manifest takes a judged source
+# (final.def) for a copy and compares their digests
+$(HANDOFF_DIR)/olr_chip_spare_cells.txt: scripts/check_spares.py $(FLOW_DIR)/final.odb $(FLOW_DIR)/detail_place.odb \
+  flow/settings.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def --reference $(FLOW_DIR)/detail_place.def \
+	  --settings flow/settings.tcl --list $@ 2>&1 | tee $(HANDOFF_LOGS)/spare_cells.log
 
 # each view opened once: the abstract against the GDS and the netlist, each
 # model against the full chip at its corner
