@@ -20,6 +20,7 @@
     "rtl/ra_table.sv",
     "rtl/ra_ctrl.sv",
     "rtl/spi_slave.sv",
+    "rtl/revision_bits.sv",
     "rtl/jtag_tap.sv",
     "rtl/mbist_engine.sv",
     "rtl/mbist_ctrl.sv",

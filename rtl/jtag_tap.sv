@@ -39,6 +39,7 @@ module jtag_tap (
   logic [3:0]  instruction;
   logic [3:0]  instruction_shift;
   logic [31:0] data_shift;
+  logic [31:28] version;
   logic [21:0] status;
   logic        tdo_q;
 
@@ -100,13 +101,18 @@ module jtag_tap (
     .q     (status)
   );
 
+  // version field from tie cells
+  revision_bits u_revision (
+    .version (version)
+  );
+
   // data registers share one shift register, each shifting in at its own length
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE:       data_shift <= IDCODE_VALUE;
+        IDCODE:       data_shift <= {version, IDCODE_VALUE[27:0]};
         MBIST_STATUS: data_shift <= {10'd0, status};
         default:      data_shift <= '0;
       endcase
