@@ -59,6 +59,15 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# the IDCODE version's tie cells stay, and each of their nets feeds only the
+# capture logic, so that a metal change of one bit moves no other constant
+set revision_cells [get_cells -hierarchical -filter "full_name =~ *u_revision/* && ref_name =~ sg13g2_tie*"]
+if {[llength $revision_cells] != 4} {
+  error "expected the four tie cells of u_revision, found [llength $revision_cells]"
+}
+set_dont_touch $revision_cells
+set_dont_touch [get_nets -of_objects $revision_cells]
+
 synthesize
 report_results
 
