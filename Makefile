@@ -123,3 +123,4 @@ include signoff.mk
 include handoff.mk
 include power.mk
 include tools/equiv_gating.mk
+include tools/equiv_revision.mk
