@@ -377,7 +377,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
      - data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x10D50001 (version 1, part 0x0D50, manufacturer field 0 until assigned)
+     - 32 bits, 0x10D50001, fields below
    * - MBIST_CTRL
      - 1000
      - 2 bits: bit 0 start, bit 1 abort, acted on at Update-DR. A write with both bits set, or with neither, does nothing.
@@ -389,6 +389,27 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
      - 1 bit
 
 Registers shift least significant bit first.
+
+.. list-table:: IDCODE fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version, metal-programmable
+     - 0x1
+   * - 27:12
+     - part number
+     - 0x0D50
+   * - 11:1
+     - manufacturer identity
+     - 0x000 until assigned
+   * - 0
+     - fixed by IEEE 1149.1
+     - 1
+
+Each version bit comes from a tie cell of its own, so a revision of the metal layers alone can change the version. The chip as specified here reads 0x10D50001.
 
 A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. The chip has five engines, which take the macros in the groups {4, 0}, {5, 1}, {6, 2, 3}, {7, 8} and {9}. A full test takes 20,480 cycles of March C- plus fewer than 16 cycles of start and finish, so done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
 

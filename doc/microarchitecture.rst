@@ -124,3 +124,12 @@ SPI handshake
 -------------
 
 ``spi_slave`` assembles each byte on ``spi_sck`` and hands it over with a toggle that ``sync_2ff`` carries into ``clk``. The byte register is stable for the seven ``spi_sck`` periods that follow. For reads, ``ra_ctrl`` answers each received byte with the byte for two positions later (``tx_load``). A toggle carried back into the ``spi_sck`` domain loads it into a holding register, and the shift register takes the holding register at the next byte start. The SPI reset hold is a ``clk`` register that the core reset sets and that clears once the synchronized ``spi_cs_n`` is high. It and ``spi_cs_n`` reset the ``spi_sck`` registers asynchronously.
+
+TAP
+---
+
+``jtag_tap`` runs on ``jtag_tck`` and is reset by ``jtag_trst_n`` alone. Its data registers share one 32-bit shift register (``data_shift``), which each instruction shifts at its own length. At Capture-DR under IDCODE, bits 27:0 load the constant ``IDCODE_VALUE[27:0]`` and bits 31:28 load the version field from ``revision_bits`` (instance ``u_revision``).
+
+``revision_bits`` holds one tie cell for each version bit, ``u_bit_28`` to ``u_bit_31``. Bit 28 is driven by ``sg13g2_tiehi`` and bits 29 to 31 by ``sg13g2_tielo``, which gives version 0x1, the value of releases 1.0 and 1.1. Synthesis keeps the four cells and their nets, and each net feeds only the capture gate of its own bit, so the constant is never folded into the capture logic. The layout finds the cells by the pattern ``*u_revision*`` and places them side by side beside the TAP's registers.
+
+A later revision of the metal layers alone sets the version by moving the net of a bit from its own cell to a neighbouring cell of the other kind. Bit 28 is the only 1, so a cell of each kind is always among the four. A cell whose net has moved is left in place without a load.

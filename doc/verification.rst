@@ -80,6 +80,11 @@ Gated units against release 1.0
 
 The bench is locked at its release 1.0 state, so the clock gates of release 1.1 are also checked against release 1.0 itself. ``make equiv_gating`` synthesizes the controller (``ra_ctrl`` with ``ra_table`` and ``ra_derive``) and the interleaver of the working tree and proves each equal at its ports, from reset and with ``scan_en`` low, to the same unit of commit 682fa18, with the release 1.1 gates taken as the enables of their flip-flops. Both pass, which shows that no gate misses a load of its group. ``make equiv_gating_fault`` opens the interleaver's schedule gate in the drain phase instead of the switch phase, and the proof then fails as it must (``tests/cases/gating/missed_schedule_load.sed``). The MBIST control is not in the check: its proof found no relation between the registers of the two versions within 2,400 s, and no run in which they part, which is no proof. The memory wrappers are not in it either, because their address, data and read registers hold between accesses where release 1.0's followed their buses, so they differ at the macro pins while the macro is idle. Both rest on the bench's MBIST runs, in which ``mbist`` starts the self-test four times and ``mbist_faults`` 17 times without a core reset between starts, with aborts by ``jtag_trst_n`` and MBIST_CTRL among them, and on the final-netlist MBIST simulation. No run sends functional traffic after MBIST without a core reset.
 
+TAP against release 1.1
+-----------------------
+
+Release 1.2 takes the IDCODE version field from the tie cells of ``revision_bits`` in place of a constant. ``make equiv_revision`` synthesizes the TAP of the working tree (``jtag_tap`` with ``revision_bits`` and its status synchronizer) and proves it equal at its ports to the TAP of commit 96a6b19, from two ``jtag_tck`` cycles with ``jtag_trst_n`` low. The tie cells' outputs are taken from their Liberty functions, so the proof shows that the four cells give version 0x1. It passes. ``make equiv_revision_fault`` moves bit 29 to a tie-high cell, as a metal revision would, and the proof then fails at ``jtag_tdo`` and names ``u_bit_29`` as the point to mend (``tests/cases/revision/version_bit_29_high.sed``). The bench reads the IDCODE after each ``jtag_trst_n`` and after a paused shift, and passes unchanged on the release 1.2 RTL.
+
 Own checks
 ----------
 
