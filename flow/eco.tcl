@@ -13,7 +13,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # capacitance lies about 11% over the nominal rules that the flow extracts
 # with, so the routed loads are checked with the capacitance scaled up.
 proc routed_loads {name} {
-  global block rcx_rules eco_cap_scale flow_build
+  global block rcx_rules eco_cap_scale eco_fast_cap_scale flow_build
   extract_parasitics -ext_model_file $rcx_rules
   set signal_nets {}
   foreach net [$block getNets] {
@@ -22,9 +22,11 @@ proc routed_loads {name} {
     }
   }
   write_spef -nets $signal_nets $flow_build/$name.spef
-  exec python3 scripts/scale_spef.py --input $flow_build/$name.spef --output $flow_build/${name}_scaled.spef \
-    --factor $eco_cap_scale
-  read_spef $flow_build/${name}_scaled.spef
+  foreach {corner factor} [list slow $eco_cap_scale fast $eco_fast_cap_scale] {
+    exec python3 scripts/scale_spef.py --input $flow_build/$name.spef \
+      --output $flow_build/${name}_${corner}.spef --factor $factor
+    read_spef -corner $corner $flow_build/${name}_${corner}.spef
+  }
 }
 
 # cell pins over their capacitance limit, pads aside: their board load is
@@ -89,6 +91,17 @@ foreach pin $overloaded {
   puts "eco: $inst_name $master to [$stronger getName]"
   $inst swapMaster $stronger
 }
+
+# The global routes' estimate misses some routed paths by over a nanosecond
+# (the RS encoder's remainder update read 9.45 ns there and 10.74 ns routed),
+# so setup is repaired once more on the extracted wires, by sizing alone:
+# buffering there took a tenth of a point of utilization, which the band of
+# 52.5% to 53.5% cannot spare. Hold repair then mends only the ends that
+# sizing took under the margin.
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_timing -setup -setup_margin $eco_setup_margin -sequence size -skip_size_down -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 detailed_placement
 check_placement
 
@@ -126,6 +139,8 @@ detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 routed_loads eco_after
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 set overloaded [overloaded_pins $report_dir/eco_capacitance_after.rpt]
 if {[llength $overloaded]} {
   error "eco: [llength $overloaded] pins still over their capacitance limit: $overloaded"

@@ -10,9 +10,11 @@ read_verilog $env(SYNTH_NETLIST)
 link_design olr_chip
 read_constraints $env(FLOW_SDC)
 
-# die and core, the core snapped to whole rows and sites
+# Die and core: the rows come nearest the side, and the width takes the area
+# of the square, so that the area does not jump by a whole row (0.1 points of
+# utilization); the core stays square within one row.
 set core_rows [expr {round($core_side / $row_height)}]
-set core_sites [expr {round($core_side / $site_width)}]
+set core_sites [expr {round($core_side * $core_side / ($core_rows * $row_height) / $site_width)}]
 set core_offset [expr {$ring_gap + $pad_height + $pad_outer_margin}]
 set core_x0 [expr {ceil($core_offset / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_offset / $row_height) * $row_height}]

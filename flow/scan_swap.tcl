@@ -16,8 +16,25 @@ if {$scan_en_net eq "NULL"} {
   error "scan_en reaches no input pad"
 }
 
+# Registers that drive an output pad take the stronger twin: their load is
+# the wire across the channel to the pad ring, and in release 1.1 the slot
+# outputs kept the least setup margin of the chip.
+set pad_registers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPadOut* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm c2p] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set pad_registers [[$iterm getInst] getName] 1
+    }
+  }
+}
+
 # each flop outside the TAP becomes its scan twin, same name and nets
 set swapped 0
+set stronger 0
 set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -30,6 +47,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set twin [$db findMaster [dict get $scan_flop_twins $master_name]]
+  if {[dict exists $pad_registers $name] && [dict exists $pad_register_twins $master_name]} {
+    set twin [$db findMaster [dict get $pad_register_twins $master_name]]
+    incr stronger
+  }
   set scan_inst [odb::dbInst_create $block $twin "${name}__scan"]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -42,7 +63,7 @@ foreach inst [$block getInsts] {
   $scan_inst rename $name
   incr swapped
 }
-puts "scan flops: $swapped swapped, $kept left in the TAP"
+puts "scan flops: $swapped swapped, $stronger of them driving output pads with the stronger twin, $kept left in the TAP"
 
 global_connect
 check_supply_pins

@@ -54,7 +54,7 @@ set gds_layer_map $env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 set thread_count 8
 
 # core size
-set target_utilization 0.5337
+set target_utilization 0.5326
 set growth_after_scan 0.142
 if {![info exists core_side]} {
   if {[info exists env(FLOW_CORE_SIZE)]} {
@@ -142,6 +142,10 @@ set scan_flop_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+set pad_register_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_2
+}
 
 # power grid
 set ring_layers {TopMetal1 TopMetal2}
@@ -209,6 +213,10 @@ set fill_cell_reach 10.0
 # routed loads, checked at the sign-off's slow-corner capacitance (11% over
 # the nominal extraction) and a few percent more
 set eco_cap_scale 1.15
+# and the fast corner's hold at its minimum capacitance (12% under nominal)
+set eco_fast_cap_scale 0.88
+# routed setup margin: release 1.1's worst path inside the core kept 0.96 ns
+set eco_setup_margin 1.0
 set eco_macro_buffer sg13g2_buf_2
 
 # final timing
@@ -240,6 +248,8 @@ set spare_kinds {
   xnor2 sg13g2_xnor2_1
   buf2  sg13g2_buf_2
   buf8  sg13g2_buf_8
+  delay sg13g2_dlygate4sd3_1
+  diode sg13g2_antennanp
 }
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
@@ -248,8 +258,9 @@ set spare_tie_fanout 8
 # every register lies within spare_reach of a cluster's centre; the clusters
 # are chosen for a smaller radius, which leaves room for legalization
 set spare_reach 150.0
-set spare_cover_radius 135.0
-# clusters that the cover gave on the last placement, for the core size
+set spare_cover_radius 130.0
+# clusters assumed for the core size; the cover gave 46 to 51 on the
+# placements of release 1.2
 set spare_cluster_estimate 49
 set register_patterns {sg13g2_*dfrbp* sg13g2_dllrq_*}
 

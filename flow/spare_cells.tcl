@@ -165,7 +165,7 @@ foreach inst [$block getInsts] {
 }
 puts "revision tie cells: $revision_cells beside $tap_count TAP registers"
 if {$revision_cells != $revision_bits} {
-  puts "WARNING: $revision_cells revision tie cells, not $revision_bits"
+  error "$revision_cells revision tie cells match $revision_pattern, not $revision_bits"
 }
 
 global_connect

@@ -171,7 +171,9 @@ class Checker:
         offset = self.number("ring_gap") + self.number("pad_height") + self.number("pad_outer_margin")
         x0 = math.ceil(offset / site_width - 1e-9) * site_width
         y0 = math.ceil(offset / row_height - 1e-9) * row_height
-        return (x0, y0, x0 + round(side / site_width) * site_width, y0 + round(side / row_height) * row_height)
+        rows = round(side / row_height)
+        sites = round(side * side / (rows * row_height) / site_width)
+        return (x0, y0, x0 + sites * site_width, y0 + rows * row_height)
 
     def macros(self):
         return {name: c for name, c in self.design.components.items()

@@ -44,8 +44,9 @@ def snap(value, step):
 def layout(rotated_macro=None):
     x0 = math.ceil(OFFSET / SITE - 1e-9) * SITE
     y0 = math.ceil(OFFSET / ROW - 1e-9) * ROW
-    x1 = x0 + round(CORE_SIDE / SITE) * SITE
-    y1 = y0 + round(CORE_SIDE / ROW) * ROW
+    rows = round(CORE_SIDE / ROW)
+    x1 = x0 + round(CORE_SIDE * CORE_SIDE / (rows * ROW) / SITE) * SITE
+    y1 = y0 + rows * ROW
     die = (x1 + x0, y1 + y0)
     components = []
 
