@@ -24,6 +24,8 @@ KINDS = [
     ("xnor2", "sg13g2_xnor2_1", 3.84, ["A", "B"]),
     ("buf2", "sg13g2_buf_2", 2.4, ["A"]),
     ("buf8", "sg13g2_buf_8", 6.24, ["A"]),
+    ("delay", "sg13g2_dlygate4sd3_1", 4.32, ["A"]),
+    ("diode", "sg13g2_antennanp", 1.44, ["A"]),
 ]
 CLUSTERS = {"00": (100.32, 98.28), "01": (330.24, 98.28)}
 TIE_WIDTH = 1.92
