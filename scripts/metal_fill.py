@@ -37,11 +37,17 @@ METAL1_SPACE = 0.45
 RAIL_HALF_WIDTH = 0.22
 # the SRAMs draw Metal1 to Metal4 inside their outlines
 MACRO_METALS = {"Metal1", "Metal2", "Metal3", "Metal4"}
-# Activ and GatPoly fill are each held apart from drawn Activ and GatPoly and
-# from the cells' wells, not from each other's fill
+# Activ and GatPoly fill are held apart from drawn Activ and GatPoly and from
+# the cells' wells. Each tile is an Activ strip with a GatPoly strip along it
+# that ends 0.2 um beyond it at both ends (the filler end cap rule asks for
+# 0.18), so that the two layers reach their densities together. Long tiles go
+# first, short ones into what is left. Tiles: Activ width and length, GatPoly
+# width, pitch in x and y (um); the GatPoly strips of one column stand 0.8 um
+# apart, the filler space rule.
 ACTIV, GATPOLY = 1, 5
-ACTIV_FILL = (5.0, 5.0, 5.5, 5.5)
-GATPOLY_FILL = (5.0, 2.0, 6.0, 3.0)
+FRONT_END_TILES = [(5.0, 18.8, 3.8, 5.5, 20.0), (5.0, 4.3, 3.8, 5.5, 5.5)]
+END_CAP = 0.2
+GATPOLY_FILL_SPACE = 0.8
 FRONT_END_SPACE = 1.1
 
 chosen = layers.split()  # noqa: F821
@@ -144,16 +150,40 @@ for name, (number, width, height, pitch_x, pitch_y, distance) in LAYERS.items():
         blocked = drawn(number, inside_macros=False).sized(um(distance)) + macros.sized(um(distance))
     else:
         blocked = drawn(number).sized(um(distance))
-    fill(name, number, area - blocked, width, height, pitch_x, pitch_y)
+    # One raster for the whole layer. Left to choose an origin for each free
+    # polygon, the fill put squares of polygons that meet at a corner closer
+    # than the filler space rule (31 markers of M2Fil.b to TM2Fil.b on the
+    # release 1.1 layout).
+    origin = area.bbox().p1
+    fill(name, number, area - blocked, width, height, pitch_x, pitch_y, origin)
     if name in SMALL_FILL:
         placed = pya.Region(result_top.begin_shapes_rec(result.layer(number, FILL_DATATYPE)))
         free = area - blocked - placed.sized(um(distance))
-        fill(f"{name}_small", number, free, *SMALL_FILL[name])
+        fill(f"{name}_small", number, free, *SMALL_FILL[name], origin)
+
+def front_end_fill(index, free, activ_width, activ_length, gatpoly_width, pitch_x, pitch_y, origin):
+    cell = result.create_cell(f"fill_front_end_{index}")
+    cell.shapes(result.layer(ACTIV, FILL_DATATYPE)).insert(
+        pya.Box(0, um(END_CAP), um(activ_width), um(END_CAP + activ_length)))
+    cell.shapes(result.layer(GATPOLY, FILL_DATATYPE)).insert(
+        pya.Box(um((activ_width - gatpoly_width) / 2), 0, um((activ_width + gatpoly_width) / 2),
+                um(activ_length + 2 * END_CAP)))
+    footprint = pya.Box(0, 0, um(activ_width), um(activ_length + 2 * END_CAP))
+    result_top.fill_region(free, cell.cell_index(), footprint, pya.Vector(um(pitch_x), 0),
+                           pya.Vector(0, um(pitch_y)), origin, None, pya.Vector(), None, pya.Box())
+    count = sum(instance.cell_inst.size() for instance in result_top.each_inst()
+                if instance.cell_index == cell.cell_index())
+    print(f"metal_fill: Activ and GatPoly tiles of {activ_length} um: {count} after {time.time() - started:.0f} s")
+
 
 if "Activ" in chosen:
-    # front end fill only where no cell stands
+    # front end fill only where no cell stands, on one raster
     free = area - outlines.sized(um(FRONT_END_SPACE))
-    fill("Activ", ACTIV, free, *ACTIV_FILL)
-    fill("GatPoly", GATPOLY, free, *GATPOLY_FILL)
+    origin = area.bbox().p1
+    for index, tile in enumerate(FRONT_END_TILES):
+        front_end_fill(index, free, *tile, origin)
+        placed = pya.Region(result_top.begin_shapes_rec(result.layer(ACTIV, FILL_DATATYPE))) + \
+            pya.Region(result_top.begin_shapes_rec(result.layer(GATPOLY, FILL_DATATYPE)))
+        free = free - placed.sized(um(GATPOLY_FILL_SPACE))
 
 result.write(output)  # noqa: F821
