@@ -185,3 +185,39 @@ check_tdo:
 	  CHECK_REPORT=$(CHECK_DIR)/tdo.rpt \
 	  $(call layout,scripts/check_tdo.tcl) > $(CHECK_DIR)/tdo.log 2>&1; status=$$?; \
 	  cat $(CHECK_DIR)/tdo.rpt 2>/dev/null || tail -3 $(CHECK_DIR)/tdo.log; exit $$status
+
+# The kit's antenna deck made stricter, as the sign-off's notes for the kit
+# give it: a diode counts for a net only where the metal up to the layer in
+# question joins it. The deck is made from the kit's at run time; a ratio of
+# up to 220 against the limit of 200 may stand.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR := $(CHECK_DIR)/antenna_strict
+ANTENNA_ALLOWED ?= 220
+
+.PHONY: check_antenna_strict check_antenna_strict_cases
+
+# $(call antenna_strict,GDS,FOLDER)
+define antenna_strict
+	rm -rf $(2)
+	mkdir -p $(2)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(2)/strict.drc
+	grep -q '"d" => diode, var =>' $(2)/strict.drc
+	grep -q "put('has_diode', 0)" $(2)/strict.drc
+	klayout -b -r $(2)/strict.drc -rd input=$(abspath $(1)) -rd topcell=olr_chip \
+	  -rd report=$(abspath $(2))/strict.lyrdb > $(2)/strict.log 2>&1
+	python3 scripts/antenna_report.py --report $(2)/strict.lyrdb --allowed $(ANTENNA_ALLOWED) --output $(2)/antenna.rpt
+endef
+
+check_antenna_strict:
+	$(call antenna_strict,$(CHECK_GDS),$(ANTENNA_DIR))
+
+# one gate within the allowance passes, and one far over it fails
+check_antenna_strict_cases:
+	$(call antenna_strict,tests/cases/antenna/within_allowance.gds,$(CHECK_DIR)/antenna_within)
+	status=0; $(MAKE) --no-print-directory antenna_over_ratio > $(CHECK_DIR)/antenna_over.log 2>&1 || status=$$?; \
+	  $(call expect_failure,$(CHECK_DIR)/antenna_over.log,tests/cases/antenna/make_case.py)
+
+.PHONY: antenna_over_ratio
+antenna_over_ratio:
+	$(call antenna_strict,tests/cases/antenna/over_ratio.gds,$(CHECK_DIR)/antenna_over)

@@ -14,6 +14,7 @@ unit_tests:
 	python3 -m pytest -q tests
 	bash tests/test_check_floorplan.sh
 	bash tests/test_check_macro_clocks.sh
+	$(MAKE) --no-print-directory check_antenna_strict_cases
 	bash tests/test_check_spares.sh
 
 signoff_bench:
