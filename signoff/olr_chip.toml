@@ -62,9 +62,10 @@ mode = "$power_mode"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# the extra rules are left out, as at a release of over 10,000 cells
+# the kit's whole deck, extra rules included; a run with --release leaves
+# them out above 10,000 cells, so the plain run is the one that covers them
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"
