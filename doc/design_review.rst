@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added the cases R13 to R18. Release 1.1 put 38 clock gates in front of idle register groups to cut full-load power, which changed the clock structure, so the changed plan was read again in the same way by a reviewer who had no part in it; its findings are R19 to R22. Each row gives the failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench. Rows whose covering run does not pass yet are listed in ``tb/pending`` or ``signoff/pending``.
+The plan was reviewed against the statement of work before design work started, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added the cases R13 to R18. Release 1.1 put 38 clock gates in front of idle register groups to cut full-load power, which changed the clock structure, so the changed plan was read again in the same way by a reviewer who had no part in it; its findings are R19 to R22. Release 1.2 added spare cells, a metal-programmable IDCODE version and the way a metal-only change is made, and the changed plan was read once more in the same way; its findings are R23 to R30. Each row gives the failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench. Rows whose covering run does not pass yet are listed in ``tb/pending`` or ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,43 @@ The plan was reviewed against the statement of work before design work started, 
      - low
      - The figure is restated as 9.435 − 0.3 − 1.05 x 7.5 = 1.26 ns. The read data gate sits in its wrapper beside the macro, and the tree balances its subtree with the macro's leaf net. The sign-off times the path with the derate at every corner.
      - sign-off setup at the slow corner, the worst read data path named in r014
+   * - R23
+     - The core was still sized without the spares. At 46 to 51 clusters of 196 um2 the routed design reaches 53.54% to 53.56%, above 53.5%, and a routed target of 53.32% with a rise of 0.86 points from placement puts the placed design at 52.46%, below 52.5%.
+     - high
+     - ``scripts/size_core.py`` adds the spare clusters' area (49 clusters assumed), and the target utilization was set so that the placed and the routed design both fall inside the range. The rise from placement to routing moved between 0.71 and 0.83 points over the layouts of release 1.2, so the margins are a few hundredths of a point on one side.
+     - the floorplan check (placed) and the utilization check (routed) in the release run
+   * - R24
+     - The change kept TopVia1 to TopMetal2 frozen, but the base routes long signal nets on TopMetal1 and TopMetal2 over the macros. A fix that reroutes one of them changes those layers and fails the frozen layer check.
+     - high
+     - Changed nets are routed on Metal1 to Metal5 only. The frozen layers are chosen for each fix: the top layers stay frozen for a fix whose nets had no wire above Metal5, and a fix that touches such a net changes those masks too and leaves them out of ``layers``.
+     - the Engineering changes section; the change's own sign-off (next job)
+   * - R25
+     - No spare register serves the ``spi_sck`` or ``jtag_tck`` logic. A clk spare flop moved to ``jtag_tck`` sits on a chain without a lockup latch, and one used as a TAP flag is an unsynchronized crossing. Moving a spare's clock or reset to a full leaf of the tree overloads it.
+     - medium
+     - Not fixed in release 1.2: the plan states that the SPI shift register and the TAP can take gate-only fixes. A register behind a clock gate is made from a free spare flop with the mux2 spare as its hold path, and a spare's reset moves only to a net whose driver has a free load.
+     - the Spare cells and Engineering changes sections; no test
+   * - R26
+     - A clk spare flop stitched by location just before a falling-edge ``spi_sck`` flop races its lockup latch, or, without one, makes the chain one stage short of its flop count.
+     - medium
+     - Not a fault: falling-edge flops open a chain, one domain a chain, ahead of every rising-edge flop, so no spare flop can come before one. The plan's Test section now says so.
+     - ``make sim_shift`` (shift through every chain of the final netlist, spare flops included) and the chain description check
+   * - R27
+     - The timing cost of a fix was given as 20 ps for 150 um. An x1 spare driving 30 fF at the slow corner takes 0.2 to 0.3 ns more, a fix has a wire out and one back, and the clusters held nothing that a metal-only change can use to mend hold.
+     - medium
+     - The figure is restated as about 0.5 ns for a fix through a cluster, with the buffer spares as drivers on paths with less slack. Each cluster gained an ``sg13g2_dlygate4sd3_1`` for hold.
+     - the spare check (mix of twelve kinds in every cluster) in CI and the release run
+   * - R28
+     - The change had no way to mend an antenna fault on a rerouted net: a diode is a base-layer change, and jumpers to the top metals break the frozen layers.
+     - low
+     - The router repairs antennas by layer changes up to Metal5, and each cluster gained a spare ``sg13g2_antennanp``.
+     - the spare check in CI and the release run; the change's own antenna check (next job)
+   * - R29
+     - The hand-off spare list cannot tell a used spare, the change named no targets of its own, and the equivalence check would see the new IDCODE version differ unless the patch changes ``revision_bits``.
+     - low
+     - Each change starts from the release 1.2 database, applies the earlier fixes first and writes a spare list that marks the spares in use. Its targets are no added, removed, resized or moved cells, and the patch in ``eco/`` sets the version in ``revision_bits``.
+     - the Engineering changes section; ``make equiv_revision`` for the version field of release 1.2
+   * - R30
+     - The Clock tree section gave 1.6 ns for the 1024 x 64 read where the Memories section derives 1.26 ns, and the Engineering changes section named tap cells, which the kit does not have.
+     - low
+     - Both texts were corrected.
+     - none needed

@@ -1,7 +1,7 @@
 Rourkela-OLR implementation plan
 ================================
 
-Rourkela-OLR is a single-line VDSL2 transmit framer with seamless rate adaptation, built as one flat chip ``olr_chip`` on IHP SG13G2 at 105.984 MHz. It pairs with a line DSP in industrial Ethernet extenders over copper. The pins and registers are specified in the interface specification, and the unit boundaries in the microarchitecture document. This plan gives the clocking, the memories, the test structures, the floorplan, the power grid and the budgets, with the sizes and margins derived from the statement of work.
+Rourkela-OLR is a single-line VDSL2 transmit framer with seamless rate adaptation, built as one flat chip ``olr_chip`` on IHP SG13G2 at 105.984 MHz. It pairs with a line DSP in industrial Ethernet extenders over copper. The pins and registers are specified in the interface specification, and the unit boundaries in the microarchitecture document. This plan gives the clocking, the memories, the test structures, the floorplan with its spare cells, the power grid, the budgets and the way a metal-only change is made, with the sizes and margins derived from the statement of work.
 
 Data flow and rates
 -------------------
@@ -120,14 +120,16 @@ Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``, ``sram_1024x
 Test
 ----
 
-Every flop outside the TAP is on one of eight scan chains of equal length within one flop. Chain *i* runs from ``host_data[i]`` to the register that drives ``dsp_data[i]``, so no test multiplexer sits in a functional path. Chains are stitched in placement order after global placement, with an ``sg13g2_dllrq_1`` lockup latch where a chain passes between ``clk`` and ``spi_sck``, and no chain ends on a synchronizer's first stage. ``scan_en`` reaches the scan enables through a buffer tree.
+Every flop outside the TAP is on one of eight scan chains of equal length within one flop. Chain *i* runs from ``host_data[i]`` to the register that drives ``dsp_data[i]``, so no test multiplexer sits in a functional path. Chains are stitched in placement order after global placement, with an ``sg13g2_dllrq_1`` lockup latch where a chain passes between ``clk`` and ``spi_sck``, and no chain ends on a synchronizer's first stage. Falling-edge flops open a chain, one clock domain a chain, so that they capture half a cycle before the rising-edge flops behind them. ``scan_en`` reaches the scan enables through a buffer tree.
 
-The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. ``MBIST_ENGINES`` March C- engines, 2 to 5, run at once, each over its group of macros one after the other. With three engines the groups take 25,600 cycles each.
+The spare flops (see Spare cells) are scan flops on ``clk`` like any other and are stitched into the eight chains by location, so manufacturing test reaches them and the chain lengths still match within one flop.
+
+The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. The IDCODE version field (bits 31:28) comes from four tie cells in the TAP's ``revision_bits`` wrapper, placed beside the TAP, so that a change in the metal layers alone can set it. It reads 0x1 in release 1.2. ``MBIST_ENGINES`` March C- engines, 2 to 5, run at once, each over its group of macros one after the other. With three engines the groups take 25,600 cycles each.
 
 Floorplan
 ---------
 
-The core is square and sized for 53% utilization from the synthesized netlist. ``scripts/size_core.py`` derives the side and writes it with its derivation into ``flow/core_size.tcl``. The growth from the netlist with its scan twins to the routed design, 14.2%, is the one measured on the first routed layout with the clock gates of release 1.1 (0.397 to 0.453 mm2). The floorplan check holds the utilization of the placed design, and the utilization check that of the routed design, within 52.5% to 53.5%. The tree, the hold buffers and the repairs put the routed design about 0.8 points above the placed one, so the core is sized for 53.37% routed, which leaves both about 0.1 points inside the range.
+The core is square and sized for 53% utilization from the synthesized netlist and the spare cells. ``scripts/size_core.py`` derives the side and writes it with its derivation into ``flow/core_size.tcl``. The growth from the netlist with its scan twins to the routed design, 14.2%, is the one measured on the first routed layout with the clock gates of release 1.1 (0.397 to 0.453 mm2). The floorplan check holds the utilization of the placed design, and the utilization check that of the routed design, within 52.5% to 53.5%. The tree, the hold buffers and the repairs put the routed design about 0.8 points above the placed one, so the core is sized for 53.37% routed, which leaves both about 0.1 points inside the range. Release 1.2 adds the spare clusters, which count in both figures, and the routed timing ECO, which sizes a few dozen cells. The routed design came out 0.86 points above the placed one, so the core is sized for 53.32% and both figures lie about 0.1 points inside the range.
 
 .. list-table::
    :header-rows: 1
@@ -187,10 +189,61 @@ An I/O filler separates abutting supply pads. Data flows from west to east. The 
 
 The two east channels are 390 um (tone) and 480 um (interleaver) from macro edge to macro edge, which leaves about 110 um south of the macro rows as a channel to the south pads. On the first routed layout (2,120 um core, channels of 240 and 280 um) the logic sat in the west column and in the two channels, while the band south of the macro rows, about a quarter of the core, held almost nothing. The placer puts the SPI slave in the tone channel beside the controller that it writes, and the TAP beside the MBIST control in the interleaver channel, because each has four or five pad nets against many core nets. The smaller core was therefore given to the channels rather than to that band. Three arrangements of the new outline were placed and routed globally, and the one with the widest channels gave the shortest wire and the best setup slack of the three (run r007). A region that forces the control group into the south band was not tried, because it would lengthen its many core nets to save a few pad nets.
 
+Spare cells
+-----------
+
+Spare cells let a logic fix be made in the metal layers alone once the base layers are made. They are grouped in clusters, and each cluster holds what a small fix of this logic takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - use in a fix
+   * - flop
+     - ``sg13g2_sdfrbpq_1``
+     - a missing register stage or flag, with asynchronous reset, like every functional register on ``clk``
+   * - inv
+     - ``sg13g2_inv_1``
+     - a wrong polarity
+   * - nand2, nor2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - a missing term in a decode or a condition
+   * - aoi21, oai21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - a term added to an existing AND-OR or OR-AND condition in one cell
+   * - mux2
+     - ``sg13g2_mux2_1``
+     - a wrong select, or a hold path that turns the spare flop into an enabled register
+   * - xnor2
+     - ``sg13g2_xnor2_1``
+     - a parity, compare or counter bit, as in the RS encoder and the interleaver's address arithmetic
+   * - buf2, buf8
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - a new long wire or a larger load
+   * - delay
+     - ``sg13g2_dlygate4sd3_1``
+     - hold on a new path, 0.27 to 0.40 ns at the fast corner, where a metal-only change can neither size a cell nor add one
+   * - diode
+     - ``sg13g2_antennanp``
+     - an antenna diode for a rerouted net whose gate area is too small for its new wire
+
+Every cluster holds one of each, twelve spares in all. A cluster also has its own tie cells: three ``sg13g2_tielo``, which hold the 21 gate, diode and D inputs low at no more than eight pins each (the kit's fanout limit), and one ``sg13g2_tiehi`` on the flop's RESET_B. Outputs are left open. The spare flop's CLK is on the ``clk`` tree, and its SCE on the scan-enable tree.
+
+The clusters are spread so that every register (flops and lockup latches, the TAP's and the controller's included) lies within 150 um of a cluster's centre. A wire of that length adds about 30 fF, which costs an x1 spare 0.2 to 0.3 ns at the slow corner, and a fix has a wire out to its spare and one back. A fix through a cluster therefore costs about 0.5 ns, which paths with that much setup slack can take. A path with less needs the buf2 or buf8 spare as its driver, and a fix that needs a second gate of one kind takes it from the next cluster. ``scripts/spare_clusters.py`` chooses the centres after global placement, as a greedy cover of the placed registers with discs of 135 um, pruned of centres that the others make redundant. The 15 um between the two radii is left for legalization and the later placement steps. On the placements of release 1.2 the cover gave 46 to 51 clusters, with as many flops. The final layout's figures are in the README.
+
+That is about 3% of the logic cells after repair (about 20,400 at placement) and 1.2% of the 4,257 flops. A count of 1.5% of the cells would leave about six spares a cluster, fewer than the eleven gate kinds above, and a fix can only use what lies within its reach. Every cluster therefore keeps the whole set. A cluster takes 218 um2 with its tie cells, 49 clusters about 10,700 um2 or 0.25 points of utilization, and the core size counts them.
+
+The spare flops are on ``clk``. The SPI shift register (46 flops on ``spi_sck``) and the TAP (92 flops on ``jtag_tck``, off the chains) have no spare register of their own, so a fix there can use spare gates but not a spare register in its own domain. A clk spare flop moved to one of these clocks would sit on a chain without its lockup latch, and a TAP flag taken from a clk flop would be an unsynchronized crossing.
+
+The spare flops are not behind a clock gate of their own. A fix that needs a register needs it on the clock of the logic that it joins, and a gate with a tied enable would take one more metal edit before the flop works. A flop with a mux2 spare holds its value like an enabled register. Fifty flops on the free clock draw about 0.3 mW, at the 4.2 uW a flop and 1.4 uW a leaf sink that the release 1.0 power run measured for idle registers. That is 1% of the functional power.
+
+``flow/spare_cells.tcl`` inserts the clusters after global placement at their centres, ties their inputs, and places the four IDCODE version tie cells beside the TAP's registers. The scan stitch then puts the spare flops on the chains. Detailed placement legalizes the spares among the logic, and from then on they are locked, so no later placement step moves them. The spare gates, the tie cells and the tie nets are marked as not to be touched, so that no repair sizes, buffers or removes them. The spare flops are not, because the tree builder stops at a flop that may not be touched. They stay the same because no repair has cause to change them: their only output is the chain. ``scripts/check_spares.py`` finds the spares by name and checks the mix, the ties, the open outputs, the flops' pins, the distance from every register to its nearest cluster and the version cells' distance to the TAP. On the final layout it also checks that every spare and version cell has the master, place and orientation that it had after detailed placement.
+
 Clock tree
 ----------
 
-The ``clk`` tree starts at the east pad and reaches every register and every macro's A_CLK and A_BIST_CLK, which share one leaf net. The budget from the pad is 3.5 ns of insertion (input pad 0.9 ns, tree 2.6 ns) and 0.8 ns of skew, so that the chip's port registers match the DSP's own tree on the shared board clock. Macro clock pins are balanced with the registers at their pins, since the 1024 x 64 read leaves 1.6 ns for setup and skew. The kit's fanout limit of 8 binds the leaves. Each clock gate sits near its registers and drives a subtree of its own, and the tree builder balances the gated subtrees against the free ones within the same skew bound. Sink clusters are driven by ``sg13g2_buf_2``: left to choose, the builder drove those behind the gates with ``sg13g2_buf_8`` to make up the gate's delay, and the tree grew by half. A gate's enable must be set up at the gate's clock pin, which is earlier than the registers' by the subtree below it, so the enables come from registers or from a few gates of logic after them. ``spi_sck`` and ``jtag_tck`` have small trees of their own. After the tree the constraints switch to propagated clocks, and setup and hold are repaired at the slow and fast corners, with a hold margin of 0.1 ns for the SRAM inputs.
+The ``clk`` tree starts at the east pad and reaches every register and every macro's A_CLK and A_BIST_CLK, which share one leaf net. The budget from the pad is 3.5 ns of insertion (input pad 0.9 ns, tree 2.6 ns) and 0.8 ns of skew, so that the chip's port registers match the DSP's own tree on the shared board clock. Macro clock pins are balanced with the registers at their pins, since the 1024 x 64 read leaves 1.26 ns for setup and skew (see Memories). The kit's fanout limit of 8 binds the leaves. Each clock gate sits near its registers and drives a subtree of its own, and the tree builder balances the gated subtrees against the free ones within the same skew bound. Sink clusters are driven by ``sg13g2_buf_2``: left to choose, the builder drove those behind the gates with ``sg13g2_buf_8`` to make up the gate's delay, and the tree grew by half. A gate's enable must be set up at the gate's clock pin, which is earlier than the registers' by the subtree below it, so the enables come from registers or from a few gates of logic after them. The spare flops are free sinks of the ``clk`` tree like the functional registers near them. ``spi_sck`` and ``jtag_tck`` have small trees of their own. After the tree the constraints switch to propagated clocks, and setup and hold are repaired at the slow and fast corners, with a hold margin of 0.1 ns for the SRAM inputs.
 
 Power grid
 ----------
@@ -317,6 +370,8 @@ Hand-off
      - the five mode SDCs and the files they source
    * - ``olr_chip_scan_chains.txt``
      - each chain's scan input and output, length, clock domains in order, lockup latches and cells, and the shift procedure
+   * - ``olr_chip_spare_cells.txt``
+     - each spare and tie cell with its kind, master, cluster, place and orientation, and the four IDCODE version cells with their bit
    * - ``olr_chip_mbist.txt``
      - TAP instructions and codes, IDCODE, data registers and their bits, the engines' macros in test order, the duration and how a pass or fail of each macro is read
    * - ``manifest.txt``
@@ -333,3 +388,15 @@ Each timing model is written in a session that loads only its corner's libraries
 - The models time mode ``func`` alone. Shift, capture, MBIST and JTAG timing, with their case values on ``test_mode``, ``scan_en`` and the macros' BIST select, is only in the mode SDCs.
 
 Every view is opened once after it is built (``make check_handoff``), and the results are written to ``build/handoff/check``. The router reads the LEF, whose outline, pin shapes and pin names are compared with the GDS and the netlist's ports, and each signal pin must lie on a bond pad. The timer reads each model in a wrapper and times it, with the derates of the constraints, against the full chip at the same corner from the netlist and that corner's parasitics: the latest and earliest arrival from ``clk`` to ``dsp_data[0]`` and the setup and hold times of ``host_data[0]`` must agree within 50 ps, and the VDD and IOVDD of the model must be those of the corner's libraries.
+
+Engineering changes
+-------------------
+
+A logic fix after the base layers are made is done in the metal layers on this base. Every cell of release 1.2, filler cells included, keeps its master, place and orientation, so the wells, Activ, GatPoly, the implants, Cont and the Activ and GatPoly fill stay as they are. No cell is sized, since a larger cell is a base-layer change. The fix may change the metal and via layers, and the metal fill on a changed layer is made again. Changed nets are routed on Metal1 to Metal5 only, so that a fix whose nets had no wire above Metal5 leaves TopVia1, TopMetal1, TopVia2 and TopMetal2, with the power grid, the core ring and the pad connections, as they are. Release 1.2 routes some long signal nets on TopMetal1 and TopMetal2 (over the macros), and a fix that changes one of those changes those masks too. The router repairs antennas on the changed nets by layer changes up to Metal5, and where that is not enough a spare diode of the nearest cluster is connected.
+
+The RTL change and its test change are kept as a patch in ``eco/``, and the fix is a script on the release 1.2 final database. For each new gate or register the script takes the nearest unused spare of that kind, by the hand-off spare list, from the cluster nearest to the centre of the nets that it joins. A used spare's inputs are cut from its cluster's tie net and joined to the fix's nets, and its output gets a new net. The tie cell stays with its other loads. A spare flop keeps its clock, scan enable and place in its chain, so the chains and their description do not change, and its RESET_B moves from the tie-high net to the core reset net of a neighbouring register where the fix needs a reset. A buffer spare is used where a new net is too long for its driver. Only the changed nets are routed again, with an incremental global route and a detailed route of those nets.
+
+Each metal revision sets the IDCODE version field. Its four bits are rewired between the tie-high cell (bit 28 in release 1.2) and the tie-low cells beside the TAP, so that revision 2 reads 0x20D50001, and the patch in ``eco/`` changes ``revision_bits`` to match, so that the equivalence checks and the IDCODE simulation read the new value. The spare list of the hand-off marks no spare as used; each change's script starts from the release 1.2 database, applies every earlier fix of the same base first, and writes a spare list that marks the spares in use and the nets that they joined. The hand-off views are all made again from the changed database.
+
+The change has its own sign-off configuration with the same limits and a ``[frozen]`` table whose start is the release 1.2 final database. ``keep`` names ``base_layers`` (the same cells in the same places, fill too), ``outline``, ``pins``, ``pin_order`` and ``ports``, and ``layers`` names the layers whose wires, vias and fill the fix leaves as they are: TopVia1, TopMetal1, TopVia2 and TopMetal2 for a fix whose nets had no wire above Metal5, and also the lower layers that the fix does not touch. It adds ``clock_tree``, since every spare flop keeps its place on the tree: a fix that needs a register behind a clock gate uses a free spare flop with a mux2 spare as its hold path rather than moving the flop to a gated leaf, whose buffers already drive eight sinks. A spare flop's RESET_B moves to a reset net only where that net's driver has a free load. The change's own targets are ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``, all zero. Its timing is signed off in all five modes at every corner like the base. The equivalence checks compare the patched RTL with the changed netlist, and the unused spares, which nothing reads, are outside them as they are today.
+
