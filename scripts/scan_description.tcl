@@ -100,25 +100,30 @@ proc scan_kind {iterm} {
   return ""
 }
 
-# scan pins that a net reaches through buffers and delay cells
+# Scan pins that a net reaches through buffers, delay cells and inverters,
+# each with the number of inversions on the way modulo 2. Timing repair may
+# split a chain link into an inverter pair that shares a functional inverter.
 proc scan_loads {net} {
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set kind [scan_kind $iterm]
       if {$kind ne ""} {
-        lappend found [list $kind $iterm]
+        lappend found [list $kind $iterm $inverted]
         continue
       }
-      if {[passes [master_of $iterm]]} {
+      set master [master_of $iterm]
+      set inverter [string match $::inverter_pattern $master]
+      if {$inverter || [passes $master]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] [expr {$inverted ^ $inverter}]]
           }
         }
       }
@@ -191,8 +196,15 @@ foreach bterm [$block getBTerms] {
       lappend faults "$name feeds [llength $links] scan inputs"
       break
     }
+    if {[llength $links] == 1 && [lindex $links 0 2]} {
+      lappend faults "$name reaches the next scan input inverted"
+      break
+    }
     if {[llength $links] == 1} {
       set next [lindex $links 0]
+    } elseif {[llength $pads] == 1 && $kind eq "flop" && [lindex $pads 0 2]} {
+      lappend faults "$name reaches its scan output inverted"
+      break
     } elseif {[llength $pads] == 1 && $kind eq "flop"} {
       set next [lindex $pads 0]
     } else {
