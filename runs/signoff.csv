@@ -7,17 +7,17 @@ olr_chip,bench_load_to_ns,965893
 olr_chip,bench_mbist_from_ns,165256
 olr_chip,bench_mbist_to_ns,357441
 olr_chip,bench_tone_burst_cycles,12288
-olr_chip,cell_area_um2,455311
-olr_chip,core_area_um2,3.73969e+06
-olr_chip,die_area_um2,8.04624e+06
-olr_chip,excepted_endpoints,1290
+olr_chip,cell_area_um2,464982
+olr_chip,core_area_um2,4.33185e+06
+olr_chip,die_area_um2,8.08406e+06
+olr_chip,excepted_endpoints,1270
 olr_chip,exceptions,25
-olr_chip,hold_slack_ns,0.108405
+olr_chip,hold_slack_ns,0.104947
 olr_chip,max_delays_ns,122.305
 olr_chip,multicycles,5
 olr_chip,period_ns,9.435
-olr_chip,power_mw,43.4154
-olr_chip,setup_slack_ns,0.484553
-olr_chip,synth_cells,17859
-olr_chip,timed_endpoints,76598
-olr_chip,wire_length_um,1.76348e+06
+olr_chip,power_mw,43.6784
+olr_chip,setup_slack_ns,0.934977
+olr_chip,synth_cells,17949
+olr_chip,timed_endpoints,76881
+olr_chip,wire_length_um,1.76234e+06
