@@ -125,7 +125,7 @@ The plan was reviewed against the statement of work before design work started, 
    * - R23
      - The core was still sized without the spares. At 46 to 51 clusters of 196 um2 the routed design reaches 53.54% to 53.56%, above 53.5%, and a routed target of 53.32% with a rise of 0.86 points from placement puts the placed design at 52.46%, below 52.5%.
      - high
-     - ``scripts/size_core.py`` adds the spare clusters' area (49 clusters assumed), and the target utilization was set so that the placed and the routed design both fall inside the range. The rise from placement to routing moved between 0.71 and 0.83 points over the layouts of release 1.2, so the margins are a few hundredths of a point on one side.
+     - ``scripts/size_core.py`` adds the spare clusters' area (49 clusters assumed), the rows come nearest the side and the width takes the rest of the area, so the core area no longer moves in steps of a whole row (0.1 points). The rise from placement to routing moved between 0.71 and 0.88 points over the layouts of release 1.2, and the core is sized for 53.26%: the release layout has 52.56% placed and 53.26% routed.
      - the floorplan check (placed) and the utilization check (routed) in the release run
    * - R24
      - The change kept TopVia1 to TopMetal2 frozen, but the base routes long signal nets on TopMetal1 and TopMetal2 over the macros. A fix that reroutes one of them changes those layers and fails the frozen layer check.

@@ -129,7 +129,7 @@ The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. The IDCODE version f
 Floorplan
 ---------
 
-The core is square and sized for 53% utilization from the synthesized netlist and the spare cells. ``scripts/size_core.py`` derives the side and writes it with its derivation into ``flow/core_size.tcl``. The growth from the netlist with its scan twins to the routed design, 14.2%, is the one measured on the first routed layout with the clock gates of release 1.1 (0.397 to 0.453 mm2). The floorplan check holds the utilization of the placed design, and the utilization check that of the routed design, within 52.5% to 53.5%. The tree, the hold buffers and the repairs put the routed design about 0.8 points above the placed one, so the core is sized for 53.37% routed, which leaves both about 0.1 points inside the range. Release 1.2 adds the spare clusters, which count in both figures, and the routed timing ECO, which sizes a few dozen cells. The routed design came out 0.86 points above the placed one, so the core is sized for 53.32% and both figures lie about 0.1 points inside the range.
+The core is square and sized for 53% utilization from the synthesized netlist and the spare cells. ``scripts/size_core.py`` derives the side and writes it with its derivation into ``flow/core_size.tcl``. The growth from the netlist with its scan twins to the routed design, 14.2%, is the one measured on the first routed layout with the clock gates of release 1.1 (0.397 to 0.453 mm2), and the spare clusters are added to it as they are. The floorplan check holds the utilization of the placed design, and the utilization check that of the routed design, within 52.5% to 53.5%. The tree, the hold buffers and the repairs put the routed design 0.71 to 0.88 points above the placed one on the layouts of release 1.2, so the core is sized for 53.26% (routed 53.26% and placed 52.56% on the release layout). The rows come nearest the side and the width takes the area of the square, because one row more or less moves the utilization by 0.1 points, which the range cannot absorb. The core is therefore square within one row.
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +138,17 @@ The core is square and sized for 53% utilization from the synthesized netlist an
      - value
      - derivation
    * - standard cells after scan, tree and repair
-     - 0.453 mm2 expected
-     - 0.335 mm2 synthesized, 0.062 mm2 for the scan twins, 14.2% for the tree and repair
+     - 0.454 mm2 expected
+     - 0.336 mm2 synthesized, 0.062 mm2 for the scan twins, 14.2% for the tree and repair
+   * - spare clusters
+     - 0.011 mm2
+     - 49 clusters of 12 spares and 4 tie cells, 218 um2 each
    * - macros
      - 1.842 mm2
      - ten SRAMs
-   * - side for 53.37% utilization
-     - 2,074 um
-     - (0.453 + 1.842) / 0.5337, square, so that both the placed and the routed design fall within 52.5% to 53.5%
+   * - side for 53.26% utilization
+     - 2,081 um
+     - (0.454 + 0.011 + 1.842) / 0.5326, square, so that both the placed and the routed design fall within 52.5% to 53.5%
    * - side for the macro field
      - 2,071 um
      - west column 416.64 um, two 40 um halos, two 1024 x 64 columns of 784.48 um 5 um apart, flush with the core's east and west edges
@@ -153,10 +156,10 @@ The core is square and sized for 53% utilization from the synthesized netlist an
      - 2,040 um
      - 27 pads of 80 um on the east side, less the 60 um ring gap at each end
    * - core
-     - 2,074.08 x 2,075.22 um
-     - the utilization side, on the row and site grid
+     - 2,079.84 x 2,082.78 um
+     - 551 rows nearest the side, and the width that gives the side's area on the site grid
    * - die
-     - 2,834.40 x 2,838.78 um
+     - 2,840.16 x 2,846.34 um
      - core, 60 um ring gap, 180 um pads, 70 um bond pads and 70 um seal-ring clearance on each side
 
 .. list-table::
@@ -232,7 +235,7 @@ Every cluster holds one of each, twelve spares in all. A cluster also has its ow
 
 The clusters are spread so that every register (flops and lockup latches, the TAP's and the controller's included) lies within 150 um of a cluster's centre. A wire of that length adds about 30 fF, which costs an x1 spare 0.2 to 0.3 ns at the slow corner, and a fix has a wire out to its spare and one back. A fix through a cluster therefore costs about 0.5 ns, which paths with that much setup slack can take. A path with less needs the buf2 or buf8 spare as its driver, and a fix that needs a second gate of one kind takes it from the next cluster. ``scripts/spare_clusters.py`` chooses the centres after global placement, as a greedy cover of the placed registers with discs of 135 um, pruned of centres that the others make redundant. The 15 um between the two radii is left for legalization and the later placement steps. On the placements of release 1.2 the cover gave 46 to 51 clusters, with as many flops. The final layout's figures are in the README.
 
-That is about 3% of the logic cells after repair (about 20,400 at placement) and 1.2% of the 4,257 flops. A count of 1.5% of the cells would leave about six spares a cluster, fewer than the eleven gate kinds above, and a fix can only use what lies within its reach. Every cluster therefore keeps the whole set. A cluster takes 218 um2 with its tie cells, 49 clusters about 10,700 um2 or 0.25 points of utilization, and the core size counts them.
+That is about 3% of the 20,200 logic cells at placement, 2.5% after the tree and repairs, and 1.1% to 1.2% of the 4,257 flops. A count of 1.5% of the cells would leave about six spares a cluster, fewer than the eleven gate kinds above, and a fix can only use what lies within its reach. Every cluster therefore keeps the whole set. A cluster takes 218 um2 with its tie cells, 49 clusters about 10,700 um2 or 0.25 points of utilization, and the core size counts them.
 
 The spare flops are on ``clk``. The SPI shift register (46 flops on ``spi_sck``) and the TAP (92 flops on ``jtag_tck``, off the chains) have no spare register of their own, so a fix there can use spare gates but not a spare register in its own domain. A clk spare flop moved to one of these clocks would sit on a chain without its lockup latch, and a TAP flag taken from a clk flop would be an unsynchronized crossing.
 

@@ -89,3 +89,7 @@ Own checks
 ----------
 
 The sign-off command does not trace scan chains or measure the clock from the pad, so the project has its own checks (``checks.mk``): a final-netlist MBIST simulation through the TAP, a shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and scripts for utilization, hold-buffer share, clock insertion and skew at the slow and fast corners, and the TDO delay for rising-edge sampling. Each was seen to fail on a bad case kept in ``tests/cases``. The MBIST and shift simulations take their instruction codes, register lengths, bit positions, duration, chain ports, lengths and shift timing from the hand-off's MBIST and chain descriptions, which are generated from the design. The MBIST run reads the status shortly before the described duration, when every engine must still run, and shortly after it, when all must be done. Each simulation also fails on a copy of its description with one fault (a three-engine duration, two chains' scan outputs exchanged).
+
+The spare cells of release 1.2 have a check of their own, ``scripts/check_spares.py``. It finds the spares and the IDCODE version cells by name and fails on a cluster without one of the twelve kinds, a wrong master, an unplaced spare, an input that is not tied within its own cluster, a tie cell over the fanout limit, a spare output that drives anything, a spare flop whose data, reset, clock or scan enable is not where the plan puts it, a register farther than 150 um from every cluster's centre, or a version cell farther than 50 um from the TAP's registers. The floorplan check in CI runs it on the placed design. On the final layout it also compares every spare and version cell with the placed design, so a later stage that removed, sized or moved one fails it. ``tests/test_check_spares.sh`` holds a good case and one bad case for each fault. The shift simulation and the chain description include the spare flops, since they sit on the chains. Timing repair after the tree may turn a chain link into an inverter pair that shares a functional inverter, and the chain description follows such links and fails on one that arrives inverted.
+
+The kit's antenna deck counts a diode that only a higher metal joins, so the sign-off's notes for the kit give a stricter copy of it, which ``make check_antenna_strict`` makes from the kit's deck at run time and runs on the GDS. A marker of the cumulative metal ratio may stand up to 220 against the limit of 200; any other marker fails. ``make check_antenna_strict_cases`` runs it on two one-gate layouts from ``tests/cases/antenna/make_case.py``: a ratio of 210 passes and one of 50,000 fails, and CI runs both.

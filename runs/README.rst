@@ -160,3 +160,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0
      - identical database to r015
+   * - `r017 <r017_release.rst>`_
+     - 2459669
+     - release 1.2 with 48 spare clusters, the metal-programmable IDCODE version and the kit's extra DRC rules; SIGNOFF PASS with lock
+     - +1.014 in the mission modes, +0.935 in shift
+     - 0.000
+     - +0.105
+     - 0
+     - 0 with the extra rules (release 1.1's GDS: 35,917, all fill)
+     - die 8.084 mm2, utilization 52.56% placed, 53.26% routed, 24,109 cells placed
