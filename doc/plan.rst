@@ -233,7 +233,7 @@ Spare cells let a logic fix be made in the metal layers alone once the base laye
 
 Every cluster holds one of each, twelve spares in all. A cluster also has its own tie cells: three ``sg13g2_tielo``, which hold the 21 gate, diode and D inputs low at no more than eight pins each (the kit's fanout limit), and one ``sg13g2_tiehi`` on the flop's RESET_B. Outputs are left open. The spare flop's CLK is on the ``clk`` tree, and its SCE on the scan-enable tree.
 
-The clusters are spread so that every register (flops and lockup latches, the TAP's and the controller's included) lies within 150 um of a cluster's centre. A wire of that length adds about 30 fF, which costs an x1 spare 0.2 to 0.3 ns at the slow corner, and a fix has a wire out to its spare and one back. A fix through a cluster therefore costs about 0.5 ns, which paths with that much setup slack can take. A path with less needs the buf2 or buf8 spare as its driver, and a fix that needs a second gate of one kind takes it from the next cluster. ``scripts/spare_clusters.py`` chooses the centres after global placement, as a greedy cover of the placed registers with discs of 130 um, pruned of centres that the others make redundant. The 20 um between the two radii is left for legalization and the later placement steps, which moved registers by up to 15.5 um on the release layout. On the placements of release 1.2 the cover gave 46 to 52 clusters, with as many flops. The final layout's figures are in the README.
+The clusters are spread so that every register (flops and lockup latches, the TAP's and the controller's included) lies within 150 um of a cluster's centre. A wire of that length adds about 30 fF, which costs an x1 spare 0.2 to 0.3 ns at the slow corner, and a fix has a wire out to its spare and one back. A fix through a cluster therefore costs about 0.5 ns, which paths with that much setup slack can take. A path with less needs the buf2 or buf8 spare as its driver, and a fix that needs a second gate of one kind takes it from the next cluster. ``scripts/spare_clusters.py`` chooses the centres after global placement, as a greedy cover of the placed registers with discs of 130 um, pruned of centres that the others make redundant. The 20 um between the two radii is left for legalization and the later placement steps, after which the farthest register of the release layout lies 145.5 um from its cluster's centre. On the placements of release 1.2 the cover gave 46 to 52 clusters, with as many flops. The final layout's figures are in the README.
 
 That is about 3% of the 20,200 logic cells at placement, 2.5% after the tree and repairs, and 1.1% to 1.2% of the 4,257 flops. A count of 1.5% of the cells would leave about six spares a cluster, fewer than the eleven gate kinds above, and a fix can only use what lies within its reach. Every cluster therefore keeps the whole set. A cluster takes 218 um2 with its tie cells, 49 clusters about 10,700 um2 or 0.25 points of utilization, and the core size counts them.
 
