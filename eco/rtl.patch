@@ -1,14 +1,15 @@
 --- a/rtl/ra_ctrl.sv
 +++ b/rtl/ra_ctrl.sv
-@@ -85,6 +85,7 @@
+@@ -85,6 +85,8 @@
    logic [7:0]  errors;
    logic        reject_flag;
    logic [3:0]  reject_reason;
 +  logic        swap_taken;
++  logic        swap_seen;
    logic [7:0]  symbols;
    logic [7:0]  swaps;
  
-@@ -201,7 +202,7 @@
+@@ -201,7 +203,7 @@
  
    always_comb begin
      case (read_address)
@@ -17,7 +18,7 @@
        8'h01:   register_value = errors;
        8'h02:   register_value = {reject_flag, 3'b000, reject_reason};
        8'h03:   register_value = symbols;
-@@ -361,6 +362,12 @@
+@@ -361,6 +363,12 @@
          write_is_fill <= fill_command;
        end
  
@@ -30,17 +31,20 @@
        case (state)
          IDLE: begin
            if (request_accept) begin
-@@ -461,6 +468,16 @@
+@@ -461,6 +469,19 @@
      end
    end
  
-+  // swap taken, set from the registered swap so that the swap select gains
-+  // no load; a swap in the cycle of a CLEAR still sets it
++  // swap taken, set as SWAPS counts a swap, so that neither the swap select
++  // nor the trigger nets that fan the swap out gain a load; a swap in the
++  // cycle of a CLEAR still sets it
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      swap_seen  <= 1'b0;
 +      swap_taken <= 1'b0;
 +    end else begin
-+      swap_taken <= trigger_stage || (swap_taken && !clear_command);
++      swap_seen  <= swaps[0];
++      swap_taken <= swaps[0] != swap_seen || (swap_taken && !clear_command);
 +    end
 +  end
 +
