@@ -1,0 +1,64 @@
+# revision 2: a metal-only change on the release 1.2 database; spares are
+# wired in, only the changed nets are routed again, and the metal fill is
+# made again on the layers whose wiring changed
+
+REV2_DIR := $(BUILD_DIR)/rev2
+REV2_FLOW := $(REV2_DIR)/flow
+BASE_SPARE_LIST := $(BUILD_DIR)/handoff/olr_chip_spare_cells.txt
+REV2_ENV := FLOW_BUILD=$(REV2_FLOW) ECO_BASE_DB=$(FLOW_DIR)/final.odb SPARE_LIST=$(BASE_SPARE_LIST)
+
+.PHONY: rev2_layout rev2_gds
+
+$(REV2_FLOW)/rev2_connect.odb: flow/rev2_connect.tcl $(FLOW_DIR)/final.odb $(BASE_SPARE_LIST) $(FLOW_COMMON)
+	mkdir -p $(REV2_FLOW)
+	$(REV2_ENV) $(call layout,flow/rev2_connect.tcl) 2>&1 | tee $(REV2_FLOW)/rev2_connect.log
+
+$(REV2_FLOW)/rev2_scratch.def: flow/rev2_route.tcl $(REV2_FLOW)/rev2_connect.odb flow/settings.tcl
+	$(REV2_ENV) $(call layout,flow/rev2_route.tcl) 2>&1 | tee $(REV2_FLOW)/rev2_route.log
+
+$(REV2_FLOW)/rev2_route.def: scripts/splice_def.py $(REV2_FLOW)/rev2_scratch.def
+	python3 scripts/splice_def.py --base $(REV2_FLOW)/rev2_connect.def --routed $(REV2_FLOW)/rev2_scratch.def \
+	  --nets $(REV2_FLOW)/rev2_routed_nets.txt --output $@
+
+$(REV2_FLOW)/final.odb: flow/rev2_final.tcl $(REV2_FLOW)/rev2_route.def $(SDC_FILES) $(FLOW_COMMON)
+	$(REV2_ENV) $(call layout,flow/rev2_final.tcl) 2>&1 | tee $(REV2_FLOW)/final.log
+
+$(REV2_FLOW)/changed_layers.txt: scripts/changed_layers.py $(REV2_FLOW)/final.odb
+	python3 scripts/changed_layers.py --before $(FLOW_DIR)/final.def --after $(REV2_FLOW)/final.def \
+	  --nets $(REV2_FLOW)/rev2_routed_nets.txt --output $@ | tee $(REV2_FLOW)/changed_layers.log
+
+$(REV2_FLOW)/streamed.gds: scripts/merge_gds.py $(REV2_FLOW)/final.odb flow/settings.tcl
+	klayout -zz -r scripts/merge_gds.py -rd design_def=$(REV2_FLOW)/final.def \
+	  -rd settings=flow/settings.tcl -rd output=$@ 2>&1 | tee $(REV2_FLOW)/streamed.log
+
+# fill of a changed layer is made again; every other layer keeps the base's
+$(REV2_FLOW)/filled.gds: scripts/join_gds.py scripts/metal_fill.py $(REV2_FLOW)/streamed.gds \
+  $(REV2_FLOW)/changed_layers.txt $(FILL_GDS)
+	mkdir -p $(REV2_FLOW)/fill
+	for layer in $(FILL_LAYERS); do \
+	  if grep -qx $$layer $(REV2_FLOW)/changed_layers.txt; then \
+	    echo "fill $$layer: made again"; \
+	    klayout -zz -r scripts/metal_fill.py -rd input=$(REV2_FLOW)/streamed.gds \
+	      -rd output=$(REV2_FLOW)/fill/$$layer.gds -rd design_def=$(REV2_FLOW)/final.def \
+	      -rd settings=flow/settings.tcl -rd layers=$$layer > $(REV2_FLOW)/fill/$$layer.log 2>&1 || exit 1; \
+	  else \
+	    echo "fill $$layer: kept from the base"; \
+	    cp $(FLOW_DIR)/fill/$$layer.gds $(REV2_FLOW)/fill/$$layer.gds; \
+	  fi; \
+	done | tee $(REV2_FLOW)/fill/fill.log
+	klayout -zz -r scripts/join_gds.py -rd base=$(REV2_FLOW)/streamed.gds \
+	  -rd extra="$(foreach layer,$(FILL_LAYERS),$(REV2_FLOW)/fill/$(layer).gds)" -rd output=$@
+
+$(REV2_FLOW)/final.gds: $(REV2_FLOW)/filled.gds
+	die_x=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(REV2_FLOW)/final.def); \
+	die_y=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(REV2_FLOW)/final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
+	  -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$die_y -rd height=$$die_x \
+	  -rd input=$< -rd output=$@ 2>&1 | grep -v 'already destroyed' | tee $(REV2_FLOW)/sealring.log
+
+$(REV2_FLOW)/final.png: flow/image.tcl $(REV2_FLOW)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(REV2_FLOW)/final.def \
+	  openroad -exit flow/image.tcl 2>&1 | tee $(REV2_FLOW)/final_image.log
+
+rev2_gds: $(REV2_FLOW)/final.gds
+rev2_layout: rev2_gds $(REV2_FLOW)/final.png
