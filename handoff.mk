@@ -85,11 +85,20 @@ $(MBIST_DESCRIPTION): scripts/mbist_description.py $(HANDOFF_MBIST_RTL) $(FLOW_D
 # spare list of the routed design, held against the placed one; it names
 # the database as its source because the manifest takes a judged source
 # (final.def) for a copy and compares their digests
+#
+# a metal change sets SPARE_USED to its used-spare file, SPARE_REVISION to
+# its version and SPARE_REFERENCE to the database that it started from,
+# because the clock tree and hold repair change every spare flop's nets
+# after placement
+SPARE_USED ?=
+SPARE_REVISION ?=
+SPARE_REFERENCE ?= $(FLOW_DIR)/detail_place.def
 $(HANDOFF_DIR)/olr_chip_spare_cells.txt: scripts/check_spares.py $(FLOW_DIR)/final.odb $(FLOW_DIR)/detail_place.odb \
-  flow/settings.tcl
+  flow/settings.tcl $(SPARE_USED)
 	mkdir -p $(HANDOFF_LOGS)
-	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def --reference $(FLOW_DIR)/detail_place.def \
-	  --settings flow/settings.tcl --list $@ 2>&1 | tee $(HANDOFF_LOGS)/spare_cells.log
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def --reference $(SPARE_REFERENCE) \
+	  --settings flow/settings.tcl $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  $(if $(SPARE_REVISION),--revision $(SPARE_REVISION)) --list $@ 2>&1 | tee $(HANDOFF_LOGS)/spare_cells.log
 
 # each view opened once: the abstract against the GDS and the netlist, each
 # model against the full chip at its corner

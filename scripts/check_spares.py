@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold the spare-cell clusters and the metal revision cells of a placed or routed DEF to the flow settings,
-compare them with an earlier layout, and write the hand-off spare list."""
+compare them with an earlier layout, accept the spares and version that a metal change names, and write the
+hand-off spare list."""
 
 import argparse
 import fnmatch
@@ -63,14 +64,100 @@ def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
 
+def read_used(path):
+    """The spares that a metal change uses, by name. Each line holds a spare's name, its kind and then pin=net
+    for every signal pin of its master, with the nets as connected after the change, for example
+
+        spare_12_aoi21 aoi21 A1=u_core.state_next A2=u_core.clear_command B1=spare_12_low1 Y=u_core.eco_net_3
+
+    A net may keep or drop the backslashes of its DEF name. Blank lines and lines that begin with # are skipped.
+    """
+    entries = {}
+    problems = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        where = f"{path} line {number}"
+        if len(words) < 3:
+            problems.append(f"{where} needs a name, a kind and pin=net pairs")
+            continue
+        name = unescape(words[0])
+        pins = {}
+        for pair in words[2:]:
+            pin, equals, net = pair.partition("=")
+            if not equals or not pin or not net:
+                problems.append(f"{where}: {pair} is not pin=net")
+            elif pin in pins:
+                problems.append(f"{where} gives pin {pin} twice")
+            else:
+                pins[pin] = unescape(net)
+        if name in entries:
+            problems.append(f"{where} lists {name} again")
+            continue
+        entries[name] = {"kind": words[1], "pins": pins, "where": where}
+    return entries, problems
+
+
+class Wiring:
+    """Who drives each net and which net each pin is on."""
+
+    def __init__(self, design, pins):
+        self.design = design
+        self.pins = pins
+        self.net_of = {}
+        self.driver = {}
+        for net, connections in design.nets.items():
+            for instance, pin in connections:
+                self.net_of[(instance, pin)] = net
+                master = design.components.get(instance, {}).get("master")
+                if pin in self.pins.get(master, {}).get("outputs", []):
+                    self.driver[net] = (instance, pin)
+
+    def loads(self, net, driver):
+        return [connection for connection in self.design.nets.get(net, []) if connection != driver]
+
+    def outputs(self, instance):
+        master = self.design.components[instance]["master"]
+        return self.pins.get(master, {}).get("outputs", [])
+
+    def signal_pins(self, instance):
+        master = self.design.components[instance]["master"]
+        return self.pins.get(master, {}).get("inputs", []) + self.pins.get(master, {}).get("outputs", [])
+
+    def describe(self, instance, pin):
+        net = self.net_of.get((instance, pin))
+        if net is None:
+            return "is on no net"
+        driver = self.driver.get(net)
+        if driver is None:
+            return f"is on net {unescape(net)}, which has no driver"
+        return f"is driven by {unescape(driver[0])} {driver[1]}"
+
+    def state(self, instance, pin):
+        """What a pin is joined to, in terms that survive a renamed net: an input's driver, an output's loads."""
+        net = self.net_of.get((instance, pin))
+        if pin in self.outputs(instance):
+            return frozenset(self.loads(net, (instance, pin))) if net else frozenset()
+        if net is None:
+            return None
+        return self.driver.get(net) or ("net", unescape(net))
+
+
 class Checker:
-    def __init__(self, design, lef, pins, settings):
+    def __init__(self, design, lef, pins, settings, reference=None, reference_path=None):
         self.design = design
         self.lef = lef
         self.pins = pins
         self.settings = settings
         self.faults = []
         self.notes = []
+        self.reference = Wiring(reference, pins) if reference is not None else None
+        self.reference_path = reference_path
+        self.used = {}
+        self.used_path = None
+        self.revision = None
+        self.driven_bits = {}
 
         words = settings["spare_kinds"].split()
         self.kinds = dict(zip(words[0::2], words[1::2]))
@@ -81,15 +168,9 @@ class Checker:
         self.register_patterns = settings["register_patterns"].split()
         self.revision_pattern = settings["revision_pattern"]
 
-        # connections
-        self.net_of = {}
-        self.driver = {}
-        for net, connections in design.nets.items():
-            for instance, pin in connections:
-                self.net_of[(instance, pin)] = net
-                master = design.components.get(instance, {}).get("master")
-                if pin in self.pins.get(master, {}).get("outputs", []):
-                    self.driver[net] = (instance, pin)
+        self.wiring = Wiring(design, pins)
+        self.net_of = self.wiring.net_of
+        self.driver = self.wiring.driver
 
         # spare cells by cluster
         self.spares = {}
@@ -141,7 +222,7 @@ class Checker:
         return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
     def loads(self, net, driver):
-        return [connection for connection in self.design.nets.get(net, []) if connection != driver]
+        return self.wiring.loads(net, driver)
 
     def tie_of(self, instance, pin):
         """The spare tie cell that drives a pin, with its cluster and master, or None."""
@@ -155,13 +236,7 @@ class Checker:
         return driver[0], cluster, master
 
     def describe_driver(self, instance, pin):
-        net = self.net_of.get((instance, pin))
-        if net is None:
-            return "is on no net"
-        driver = self.driver.get(net)
-        if driver is None:
-            return f"is on net {unescape(net)}, which has no driver"
-        return f"is driven by {unescape(driver[0])} {driver[1]}"
+        return self.wiring.describe(instance, pin)
 
     def check_clusters(self):
         if not self.spares:
@@ -190,7 +265,7 @@ class Checker:
     def check_gates(self):
         for cluster, cells in sorted(self.clusters.items()):
             for kind, name in cells.items():
-                if kind == "flop":
+                if kind == "flop" or name in self.used:
                     continue
                 master = self.design.components[name]["master"]
                 for pin in self.pins.get(master, {}).get("inputs", []):
@@ -263,7 +338,9 @@ class Checker:
             name = cells.get("flop")
             if name is None:
                 continue
-            for pin, master in (("D", self.tie_low), ("RESET_B", self.tie_high)):
+            # a used flop may take its data and reset from the change
+            tied = [] if name in self.used else [("D", self.tie_low), ("RESET_B", self.tie_high)]
+            for pin, master in tied:
                 tie = self.tie_of(name, pin)
                 if tie is None or tie[1] != cluster or tie[2] != master:
                     found = f"is tied by {unescape(tie[0])}" if tie else self.describe_driver(name, pin)
@@ -321,6 +398,53 @@ class Checker:
         numbers = re.findall(r"\d+", unescape(name))
         return int(numbers[-1]) if numbers else None
 
+    def driven_bit(self, name):
+        return self.driven_bits.get(name, self.revision_bit(name))
+
+    def check_revision_wiring(self):
+        # the bit that a cell drives is known by its loads, which were the loads of that bit's cell in the reference
+        path = self.reference_path
+        bits = {}
+        for name in self.reference.design.components:
+            if not fnmatch.fnmatchcase(unescape(name), self.revision_pattern):
+                continue
+            loads = frozenset().union(*(self.reference.state(name, pin) for pin in self.reference.outputs(name)))
+            if not loads or loads in bits:
+                self.fault(f"the version bits of {path} cannot be told apart by their loads")
+                return
+            bits[loads] = self.revision_bit(name)
+        if not bits:
+            return
+
+        for name in sorted(self.revisions):
+            loads = frozenset().union(*(self.wiring.state(name, pin) for pin in self.wiring.outputs(name)))
+            bit = bits.get(loads)
+            if bit is None:
+                self.fault(f"revision cell {unescape(name)} drives the loads of no version bit of {path}")
+            elif bit in self.driven_bits.values():
+                self.fault(f"version bit {bit} is driven by two revision cells")
+            else:
+                self.driven_bits[name] = bit
+        if self.revision is None:
+            for name, bit in sorted(self.driven_bits.items()):
+                if bit != self.revision_bit(name):
+                    self.fault(f"revision cell {unescape(name)} drives version bit {bit}, not bit "
+                               f"{self.revision_bit(name)} as in {path}, and no revision was given to accept it")
+        if len(self.driven_bits) != len(bits):
+            return
+
+        low = min(bits.values())
+        value = 0
+        for name, bit in sorted(self.driven_bits.items(), key=lambda item: item[1]):
+            master = self.design.components[name]["master"]
+            level = int(master == self.tie_high)
+            value |= level << (bit - low)
+            if self.revision is not None and level != (self.revision >> (bit - low)) & 1:
+                self.fault(f"version bit {bit} reads {level} from {unescape(name)} ({master}), but revision "
+                           f"{self.revision} needs {1 - level}")
+        self.notes.append(f"version field: {value} (bits {low + len(bits) - 1} to {low}: "
+                          f"{value:0{len(bits)}b})")
+
     def check_revision(self):
         if len(self.revisions) != REVISION_BITS:
             self.fault(f"{len(self.revisions)} revision cells match {self.revision_pattern}, not {REVISION_BITS}")
@@ -334,7 +458,7 @@ class Checker:
         if self.revisions and not taps:
             self.fault(f"no register matches {tap_pattern}")
         reach = flow_settings.number(self.settings, "revision_reach")
-        for name in sorted(self.revisions, key=lambda n: (self.revision_bit(n) or 0, n)):
+        for name in sorted(self.revisions, key=lambda n: (self.driven_bit(n) or 0, n)):
             master = self.design.components[name]["master"]
             if master not in (self.tie_low, self.tie_high):
                 self.fault(f"revision cell {unescape(name)} is {master}, not a tie cell")
@@ -346,7 +470,7 @@ class Checker:
             x, y = self.centre(name)
             distances = {tap: math.hypot(self.centre(tap)[0] - x, self.centre(tap)[1] - y) for tap in taps}
             nearest = min(distances, key=distances.get)
-            self.notes.append(f"revision bit {self.revision_bit(name)} {unescape(name)} ({master}): "
+            self.notes.append(f"revision bit {self.driven_bit(name)} {unescape(name)} ({master}): "
                               f"{distances[nearest]:.1f} um to {unescape(nearest)} (limit {reach:.1f} um)")
             if distances[nearest] > reach:
                 self.fault(f"revision cell {unescape(name)} lies {distances[nearest]:.1f} um from the TAP's "
@@ -383,7 +507,10 @@ class Checker:
                           f"{kinds['flop']} spare flops against {flops} other flops ({flop_share}); "
                           f"tie, fill, decap, antenna and revision cells, pads and macros are not counted")
 
-    def check_reference(self, reference, path):
+    def check_reference(self):
+        reference = self.reference.design
+        path = self.reference_path
+
         def kept(design):
             return {name for name in design.components
                     if unescape(name).startswith(self.settings["spare_prefix"])
@@ -413,15 +540,110 @@ class Checker:
         if not changes:
             self.notes.append(f"reference: {len(before)} spare and revision cells as in {path}")
 
+    def check_tie_loads(self):
+        # a tie may hand loads to the change, but only those of used spares
+        used_pins = {(name, pin) for name, entry in self.used.items() for pin in entry["pins"]}
+        changes = []
+        for cluster, names in sorted(self.ties.items()):
+            for name in sorted(names):
+                if name not in self.reference.design.components:
+                    continue
+                for pin in self.wiring.outputs(name):
+                    before = self.reference.state(name, pin)
+                    after = self.wiring.state(name, pin)
+                    for instance, load in sorted(before - after - used_pins):
+                        changes.append(f"{unescape(name)} no longer drives {unescape(instance)} {load} "
+                                       f"as in {self.reference_path}")
+                    for instance, load in sorted(after - before - used_pins):
+                        changes.append(f"{unescape(name)} drives {unescape(instance)} {load}, which it did not "
+                                       f"in {self.reference_path}")
+        self.faults_listed(changes, "tie loads changed against the reference")
+
+    def take_used(self, entries, path):
+        self.used_path = path
+        by_name = {unescape(name): name for name in self.design.components}
+        for plain, entry in sorted(entries.items()):
+            where = entry["where"]
+            name = by_name.get(plain)
+            if name is None:
+                self.fault(f"{where}: {plain} is not in the layout")
+                continue
+            kind = self.spares.get(name, (None, None))[1]
+            if kind not in self.kinds:
+                self.fault(f"{where}: {plain} is no spare gate or flop")
+                continue
+            if entry["kind"] != kind:
+                self.fault(f"{where}: {plain} is a {kind}, not a {entry['kind']}")
+            pins = self.wiring.signal_pins(name)
+            missing = [pin for pin in pins if pin not in entry["pins"]]
+            unknown = [pin for pin in entry["pins"] if pin not in pins]
+            if missing:
+                self.fault(f"{where} gives no net for {plain} {' '.join(missing)}")
+            if unknown:
+                self.fault(f"{where}: {self.design.components[name]['master']} has no signal pin "
+                           f"{' '.join(unknown)}")
+            self.used[name] = entry
+        kinds = Counter(self.spares[name][1] for name in self.used)
+        by_kind = ", ".join(f"{kind} {kinds[kind]}" for kind in self.kinds if kinds[kind])
+        self.notes.append(f"used spares: {len(self.used)} in {path}" + (f" ({by_kind})" if by_kind else ""))
+
+    def check_used(self):
+        path = self.reference_path
+        unlisted = []
+        for name, (cluster, kind) in sorted(self.spares.items()):
+            if kind not in self.kinds or name not in self.reference.design.components:
+                continue
+            changed = [pin for pin in self.wiring.signal_pins(name)
+                       if self.wiring.state(name, pin) != self.reference.state(name, pin)]
+            entry = self.used.get(name)
+            if entry is None:
+                if changed:
+                    unlisted.append(f"{unescape(name)} is not listed in {self.used_path}, but its "
+                                    f"{' '.join(changed)} changed since {path}")
+                continue
+            if not changed:
+                self.fault(f"{unescape(name)} is listed in {self.used_path}, but is connected as in {path}")
+            for pin, net in entry["pins"].items():
+                found = self.net_of.get((name, pin))
+                if found is None or unescape(found) != net:
+                    where = f"net {unescape(found)}" if found else "no net"
+                    self.fault(f"{unescape(name)} {pin} is on {where}, but {entry['where']} gives {net}")
+            if kind == "flop":
+                self.check_used_flop(name)
+        self.faults_listed(unlisted, "unlisted spares changed")
+
+    def check_used_flop(self, name):
+        # the flop keeps its clock, its scan enable and its place in the chain
+        path = self.reference_path
+        for pin in ("CLK", "SCE", "SCD"):
+            if self.wiring.state(name, pin) != self.reference.state(name, pin):
+                self.fault(f"{unescape(name)} {pin} must stay as in {path}, where it "
+                           f"{self.reference.describe(name, pin)}, but {self.describe_driver(name, pin)}")
+        for pin in self.wiring.outputs(name):
+            for instance, load in sorted(self.reference.state(name, pin) - self.wiring.state(name, pin)):
+                self.fault(f"{unescape(name)} {pin} no longer drives {unescape(instance)} {load} as in {path}")
+
     def spare_list(self, source):
         order = list(self.kinds) + ["tielo", "tiehi"]
-        lines = [f"# generated by scripts/check_spares.py from {source}: name kind master cluster x y orientation, "
-                 f"with x and y of the cell origin in um and the bit of a revision cell in its cluster column"]
+        inputs = source
+        if self.used_path:
+            inputs += f" with the used spares of {self.used_path}"
+        if self.revision is not None:
+            inputs += f" for version field {self.revision}"
+        header = (f"# generated by scripts/check_spares.py from {inputs}: name kind master cluster x y orientation, "
+                  f"with x and y of the cell origin in um and the bit of a revision cell in its cluster column")
+        if self.used_path:
+            header += ", then for a used spare the word used and pin=net for each of its pins"
+        lines = [header]
 
         def row(name, kind, group):
             component = self.design.components[name]
-            return (f"{unescape(name)} {kind} {component['master']} {group} "
+            text = (f"{unescape(name)} {kind} {component['master']} {group} "
                     f"{component['x']:.3f} {component['y']:.3f} {component['orient']}")
+            if name in self.used:
+                nets = " ".join(f"{pin}={unescape(self.net_of[(name, pin)])}" for pin in self.wiring.signal_pins(name))
+                text += f" used {nets}"
+            return text
 
         def listed(kind):
             return "tielo" if kind.startswith("tielo") else kind
@@ -432,8 +654,8 @@ class Checker:
 
         for name, (cluster, kind) in sorted(self.spares.items(), key=rank):
             lines.append(row(name, listed(kind), cluster))
-        for name in sorted(self.revisions, key=lambda n: (self.revision_bit(n) or 0, n)):
-            lines.append(row(name, "revision", f"bit{self.revision_bit(name)}"))
+        for name in sorted(self.revisions, key=lambda n: (self.driven_bit(n) or 0, n)):
+            lines.append(row(name, "revision", f"bit{self.driven_bit(name)}"))
         return "\n".join(lines) + "\n"
 
 
@@ -441,9 +663,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--reference", help="an earlier DEF whose spare and revision cells must stay as they are")
+    parser.add_argument("--reference", help="an earlier DEF whose spare and revision cells must stay as they are; "
+                                            "with --used, the layout that the change started from")
+    parser.add_argument("--used", help="the spares that a metal change uses, a line each: the spare's name, its "
+                                       "kind and pin=net for every signal pin as connected after the change")
+    parser.add_argument("--revision", type=int,
+                        help="the version field that the revision cells must give; without it they must drive "
+                             "the bits that they drove in the reference")
     parser.add_argument("--list", help="hand-off spare list, written when the check passes")
     args = parser.parse_args()
+    if (args.used or args.revision is not None) and not args.reference:
+        parser.error("--used and --revision need --reference, the layout that the change started from")
+    if args.revision is not None and not 0 <= args.revision < 2 ** REVISION_BITS:
+        parser.error(f"--revision must lie between 0 and {2 ** REVISION_BITS - 1}")
 
     try:
         settings = flow_settings.load(args.settings)
@@ -454,6 +686,7 @@ def main():
         pins = read_pins(views[1:])
         design = Design(args.def_file)
         reference = Design(args.reference) if args.reference else None
+        used, problems = read_used(args.used) if args.used else ({}, [])
     except (OSError, RuntimeError, KeyError) as error:
         sys.exit(f"check_spares: {error}")
     if design.die is None or not design.components:
@@ -462,12 +695,23 @@ def main():
         sys.exit(f"check_spares: {args.reference} holds no placed design")
 
     try:
-        checker = Checker(design, lef, pins, settings)
-        for check in (checker.report_counts, checker.check_clusters, checker.check_gates, checker.check_ties,
-                      checker.check_flops, checker.check_reach, checker.check_revision):
-            check()
+        checker = Checker(design, lef, pins, settings, reference, args.reference)
+        checker.revision = args.revision
+        for problem in problems:
+            checker.fault(problem)
+        if args.used:
+            checker.take_used(used, args.used)
+        checks = [checker.report_counts, checker.check_clusters, checker.check_gates, checker.check_ties,
+                  checker.check_flops, checker.check_reach]
         if reference is not None:
-            checker.check_reference(reference, args.reference)
+            checks += [checker.check_revision_wiring, checker.check_revision, checker.check_reference,
+                       checker.check_tie_loads]
+        else:
+            checks.append(checker.check_revision)
+        if args.used:
+            checks.append(checker.check_used)
+        for check in checks:
+            check()
     except KeyError as error:
         sys.exit(f"check_spares: setting {error} is missing")
     for note in checker.notes:

@@ -20,10 +20,13 @@ report() {
   fi
 }
 
+# run_case label pass|fail pattern def [reference [more options]]
 run_case() {
   local label=$1 expect=$2 pattern=$3 def=$4 reference=${5:-}
+  shift $(($# < 5 ? $# : 5))
   local command=(python3 scripts/check_spares.py --def "$cases/$def.def" --settings "$cases/settings.tcl")
   [[ -n $reference ]] && command+=(--reference "$cases/$reference.def")
+  command+=("$@")
   local output status ok=no
   output=$("${command[@]}" 2>&1)
   status=$?
@@ -65,6 +68,42 @@ run_case "moved spare fails against the reference" fail "spare_01_xnor2 moved fr
   moved good
 run_case "removed spare fails against the reference" fail "spare_01_mux2 was removed since" missing_kind good
 run_case "new spare fails against the reference" fail "spare_01_mux2 is not in" good missing_kind
+run_case "tie that changed its loads fails against the reference" fail \
+  "spare_00_tielo0 no longer drives spare_00_inv A as in" tie_moved good
+
+# a metal change: the spares it used and the version it set
+run_case "change passes with its used spares and version 2" pass "version field: 2 (bits 31 to 28: 0010)" \
+  change good --used $cases/change_used.txt --revision 2
+run_case "change fails without its version" fail \
+  "u_bit_28 drives version bit 29, not bit 28 as in $cases/good.def, and no revision was given" \
+  change good --used $cases/change_used.txt
+run_case "revision 2 rewiring passes with version 2" pass "version field: 2" revision_2 good --revision 2
+run_case "revision 2 rewiring fails without a version" fail "u_bit_29 drives version bit 28, not bit 29" \
+  revision_2 good
+run_case "release wiring passes with version 1" pass "version field: 1 (bits 31 to 28: 0001)" good good --revision 1
+run_case "release wiring fails version 2" fail \
+  "version bit 29 reads 0 from u_core.u_jtag_tap.u_revision.u_bit_29 (sg13g2_tielo), but revision 2 needs 1" \
+  good good --revision 2
+run_case "used spare on another net than listed fails" fail \
+  "spare_01_mux2 S is on net u_core.eco[0], but $cases/used_wrong_net.txt line 5 gives _300_" \
+  change good --used $cases/used_wrong_net.txt --revision 2
+run_case "used spare of another kind than listed fails" fail "spare_00_nand2 is a nand2, not a nor2" \
+  change good --used $cases/used_wrong_kind.txt --revision 2
+run_case "listed spare left unchanged fails" fail \
+  "spare_01_buf8 is listed in $cases/used_unchanged.txt, but is connected as in $cases/good.def" \
+  change good --used $cases/used_unchanged.txt --revision 2
+run_case "unlisted spare that changed fails" fail \
+  "spare_00_flop is not listed in $cases/change_unlisted_used.txt, but its Q changed since" \
+  change_unlisted good --used $cases/change_unlisted_used.txt --revision 2
+run_case "used flop on another clock fails" fail \
+  "spare_01_flop CLK must stay as in $cases/good.def, where it is driven by clkbuf_0 X, but is driven by u_pad_clk p2c" \
+  change_flop_clock good --used $cases/change_flop_clock_used.txt --revision 2
+run_case "used flop on another scan enable fails" fail \
+  "spare_01_flop SCE must stay as in $cases/good.def, where it is driven by rebuffer_1 Y, but is driven by hold1 X" \
+  change_flop_scan_enable good --used $cases/change_flop_scan_enable_used.txt --revision 2
+run_case "used flop out of its chain fails" fail \
+  "spare_01_flop Q no longer drives u_core.data_q[2]\$_DFF_PP0_ SCD as in" \
+  change_flop_chain good --used $cases/change_flop_chain_used.txt --revision 2
 
 # the hand-off list: a line for each spare, tie and revision cell after its comment line
 output=$(python3 scripts/check_spares.py --def $cases/good.def --settings $cases/settings.tcl \
@@ -83,6 +122,20 @@ python3 scripts/check_spares.py --def $cases/moved.def --settings $cases/setting
 ok=no
 [[ ! -e $work/spares.txt ]] && ok=yes
 report "a failing layout leaves no spare list" $ok ""
+
+# the change's list marks its used spares and names the used-spare file
+output=$(python3 scripts/check_spares.py --def $cases/change.def --settings $cases/settings.tcl \
+  --reference $cases/good.def --used $cases/change_used.txt --revision 2 --list "$work/change.txt" 2>&1)
+ok=no
+if [[ -f $work/change.txt ]] \
+  && head -1 "$work/change.txt" | grep -q "from $cases/change.def with the used spares of $cases/change_used.txt for version field 2:" \
+  && [[ $(grep -v '^#' "$work/change.txt" | grep -c ' used ') -eq 3 ]] \
+  && grep -qx 'spare_00_nand2 nand2 sg13g2_nand2_1 00 118.560 98.280 N used A=_300_ B=spare_00_tiehi_net Y=u_core.eco\[0\]' \
+    "$work/change.txt" \
+  && grep -qx 'u_core.u_jtag_tap.u_revision.u_bit_28 revision sg13g2_tiehi bit29 250.080 170.100 N' "$work/change.txt"; then
+  ok=yes
+fi
+report "spare list of the change" $ok "$output$(cat "$work/change.txt" 2>/dev/null)"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
