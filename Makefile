@@ -131,3 +131,4 @@ include handoff.mk
 include power.mk
 include tools/equiv_gating.mk
 include tools/equiv_revision.mk
+include rev2.mk

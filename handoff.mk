@@ -6,7 +6,8 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture mbist jtag
 HANDOFF_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(dir $(FUNC_SDC))$(mode).sdc)
 HANDOFF_SOURCED_SDCS := $(sort $(shell sed -n 's/^source  *//p' $(HANDOFF_MODE_SDCS) 2>/dev/null))
-HANDOFF_MBIST_RTL := $(addprefix rtl/,olr_chip.sv olr_core.sv jtag_tap.sv mbist_ctrl.sv mbist_engine.sv)
+MBIST_RTL_DIR ?= rtl
+HANDOFF_MBIST_RTL := $(addprefix $(MBIST_RTL_DIR)/,olr_chip.sv olr_core.sv jtag_tap.sv mbist_ctrl.sv mbist_engine.sv revision_bits.sv)
 HANDOFF_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/olr_chip/report.json
 
 # files that the flow writes beside its databases; the chains are written
@@ -80,7 +81,7 @@ $(SCAN_CHAINS): scripts/scan_description.tcl $(FLOW_DIR)/final.odb $(SHIFT_SDC) 
 
 $(MBIST_DESCRIPTION): scripts/mbist_description.py $(HANDOFF_MBIST_RTL) $(FLOW_DIR)/final.v
 	mkdir -p $(dir $@)
-	python3 scripts/mbist_description.py --rtl rtl --netlist $(FLOW_DIR)/final.v --output $@
+	python3 scripts/mbist_description.py --rtl $(MBIST_RTL_DIR) --netlist $(FLOW_DIR)/final.v --output $@
 
 # spare list of the routed design, held against the placed one; it names
 # the database as its source because the manifest takes a judged source

@@ -298,7 +298,8 @@ dict for {name entry} $used {
     }
     lappend pins [[$iterm getMTerm] getName]=[[$iterm getNet] getName]
   }
-  puts $handle "$name $kind $label [join $pins { }]"
+  puts $handle "# $label"
+  puts $handle "$name $kind [join $pins { }]"
 }
 close $handle
 

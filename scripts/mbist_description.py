@@ -177,6 +177,20 @@ def netlist_registers(netlist_text, prefix):
     return {name: len(bits) for name, bits in found.items()}
 
 
+def revision_version(path, idcode):
+    """The IDCODE with its version field as the revision tie cells drive it."""
+    if not path.exists():
+        return idcode
+    text = path.read_text()
+    bits = {}
+    for kind, bit in re.findall(r"sg13g2_tie(hi|lo)\s+\w+\s*\(\s*\.L_(?:HI|LO)\s*\(\s*version\[(\d+)\]\s*\)", text):
+        bits[int(bit)] = 1 if kind == "hi" else 0
+    if sorted(bits) != [28, 29, 30, 31]:
+        sys.exit(f"mbist_description: {path} drives version bits {sorted(bits)}, not 31 to 28")
+    version = sum(value << (bit - 28) for bit, value in bits.items())
+    return (idcode & 0x0FFFFFFF) | (version << 28)
+
+
 def describe(args):
     rtl = Path(args.rtl)
     top_text = (rtl / "olr_chip.sv").read_text()
@@ -187,6 +201,7 @@ def describe(args):
     netlist_text = Path(args.netlist).read_text()
 
     tap = tap_facts(tap_text)
+    tap["idcode"] = revision_version(rtl / "revision_bits.sv", tap["idcode"])
     macro_count, fields, status_width = status_fields(ctrl_text)
     engines = engine_count(top_text)
     groups = engine_groups(ctrl_text, engines)
