@@ -124,6 +124,7 @@ check_macro_clocks: $(FLOW_DIR)/final.odb
 layout: gds layout_image check_macro_clocks
 
 include tools/equiv.mk
+include eco.mk
 include ci.mk
 include checks.mk
 include signoff.mk
