@@ -1,4 +1,5 @@
-# revision 2: patched copies of the sources and their synthesis
+# revision 2: patched copies of the sources, their synthesis, and the check
+# that the rebuilt base layout is still release 1.2's
 
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SOURCES := $(ECO_DIR)/src
@@ -10,7 +11,11 @@ ECO_RTL_LIST := $(ECO_SOURCES)/rtl/files.f
 
 REV2_DIR := $(BUILD_DIR)/rev2
 
-.PHONY: eco_sources rev2_synth FORCE
+BASE_EXPECTED ?= eco/base_release12.txt
+BASE_DEF ?= $(FLOW_DIR)/final.def
+BASE_GDS ?= $(FLOW_DIR)/final.gds
+
+.PHONY: eco_sources rev2_synth check_base FORCE
 
 # the patch and run files are optional, and a file that comes or goes changes
 # the digest list, so the copy is made again only when some content changed
@@ -38,3 +43,7 @@ eco_sources: $(ECO_DESIGN)
 rev2_synth: eco_sources
 	$(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) RTL_LIST=$(ECO_RTL_LIST) synth
 
+# the base layout is read as it stands: make gds builds it first
+check_base:
+	python3 scripts/check_base.py --def $(BASE_DEF) --gds $(BASE_GDS) \
+	  --expected $(BASE_EXPECTED) --report $(ECO_DIR)/base_check.rpt
