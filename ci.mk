@@ -1,14 +1,16 @@
 # the test command: model and check tests, the bench through the sign-off,
 # the flow through placement with its checks, equivalence of the placed
-# netlist, and the early sign-off of the placed design
+# netlist, the early sign-off of the placed design, and revision 2's bench
+# on its patched sources
 
 SIGNOFF_CI_DIR := $(BUILD_DIR)/signoff_ci
 SIGNOFF_EARLY_DIR := $(BUILD_DIR)/signoff_early
+SIGNOFF_REV2_CI_DIR := $(BUILD_DIR)/signoff_rev2_ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test unit_tests signoff_bench signoff_early
+.PHONY: test unit_tests signoff_bench signoff_early signoff_rev2_bench
 
-test: unit_tests signoff_bench place equiv signoff_early
+test: unit_tests signoff_bench place equiv signoff_early signoff_rev2_bench
 
 unit_tests:
 	python3 -m pytest -q tests
@@ -22,3 +24,6 @@ signoff_bench:
 
 signoff_early: $(FLOW_DIR)/detail_place.def
 	signoff run signoff/olr_chip.toml --early $(FLOW_DIR)/detail_place.def --out $(SIGNOFF_EARLY_DIR)
+
+signoff_rev2_bench: eco_sources
+	signoff run signoff/olr_chip_rev2.toml --only lock,design,bench --out $(SIGNOFF_REV2_CI_DIR)
