@@ -35,17 +35,21 @@ $(REV2_FLOW)/streamed.gds: scripts/merge_gds.py $(REV2_FLOW)/final.odb flow/sett
 $(REV2_FLOW)/filled.gds: scripts/join_gds.py scripts/metal_fill.py $(REV2_FLOW)/streamed.gds \
   $(REV2_FLOW)/changed_layers.txt $(FILL_GDS)
 	mkdir -p $(REV2_FLOW)/fill
+	pids=""; \
 	for layer in $(FILL_LAYERS); do \
 	  if grep -qx $$layer $(REV2_FLOW)/changed_layers.txt; then \
 	    echo "fill $$layer: made again"; \
 	    klayout -zz -r scripts/metal_fill.py -rd input=$(REV2_FLOW)/streamed.gds \
 	      -rd output=$(REV2_FLOW)/fill/$$layer.gds -rd design_def=$(REV2_FLOW)/final.def \
-	      -rd settings=flow/settings.tcl -rd layers=$$layer > $(REV2_FLOW)/fill/$$layer.log 2>&1 || exit 1; \
+	      -rd settings=flow/settings.tcl -rd layers=$$layer > $(REV2_FLOW)/fill/$$layer.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	  else \
 	    echo "fill $$layer: kept from the base"; \
-	    cp $(FLOW_DIR)/fill/$$layer.gds $(REV2_FLOW)/fill/$$layer.gds; \
+	    cp $(FLOW_DIR)/fill/$$layer.gds $(REV2_FLOW)/fill/$$layer.gds || exit 1; \
 	  fi; \
-	done | tee $(REV2_FLOW)/fill/fill.log
+	done > $(REV2_FLOW)/fill/fill.log; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(REV2_FLOW)/fill/fill.log; exit $$status
 	klayout -zz -r scripts/join_gds.py -rd base=$(REV2_FLOW)/streamed.gds \
 	  -rd extra="$(foreach layer,$(FILL_LAYERS),$(REV2_FLOW)/fill/$(layer).gds)" -rd output=$@
 
