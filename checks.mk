@@ -158,11 +158,13 @@ check_density:
 	klayout -zz -r scripts/measure_density.py -rd input=$(CHECK_GDS) -rd report=$(CHECK_DIR)/density.rpt \
 	  -rd rules=$(DENSITY_RULES) -rd margin=$(DENSITY_MARGIN) -rd threads=8
 
-# the stages after placement keep the spare and revision cells as placed
+# the stages after placement keep the spare and revision cells as placed; a
+# metal change holds them against the database it started from
 check_spares:
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/check_spares.py --def $(CHECK_DEF) --reference $(FLOW_DIR)/detail_place.def \
-	  --settings flow/settings.tcl | tee $(CHECK_DIR)/spares.rpt
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --reference $(SPARE_REFERENCE) \
+	  --settings flow/settings.tcl $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  $(if $(SPARE_REVISION),--revision $(SPARE_REVISION)) | tee $(CHECK_DIR)/spares.rpt
 
 check_hold_buffers:
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF) --report $(CHECK_DIR)/hold_buffers.rpt

@@ -9,12 +9,21 @@ REV2_ENV := FLOW_BUILD=$(REV2_FLOW) ECO_BASE_DB=$(FLOW_DIR)/final.odb SPARE_LIST
 
 .PHONY: rev2_layout rev2_gds
 
-$(REV2_FLOW)/rev2_connect.odb: flow/rev2_connect.tcl $(FLOW_DIR)/final.odb $(BASE_SPARE_LIST) $(FLOW_COMMON)
+# A used spare whose pin the held wiring covers is listed as blocked by the
+# route, and the change is connected again without it, three times at most.
+$(REV2_FLOW)/rev2_scratch.def: flow/rev2_connect.tcl flow/rev2_route.tcl $(FLOW_DIR)/final.odb \
+  $(BASE_SPARE_LIST) $(FLOW_COMMON)
 	mkdir -p $(REV2_FLOW)
-	$(REV2_ENV) $(call layout,flow/rev2_connect.tcl) 2>&1 | tee $(REV2_FLOW)/rev2_connect.log
-
-$(REV2_FLOW)/rev2_scratch.def: flow/rev2_route.tcl $(REV2_FLOW)/rev2_connect.odb flow/settings.tcl
-	$(REV2_ENV) $(call layout,flow/rev2_route.tcl) 2>&1 | tee $(REV2_FLOW)/rev2_route.log
+	rm -f $(REV2_FLOW)/rev2_blocked_spares.txt $@
+	for attempt in 1 2 3; do \
+	  $(REV2_ENV) $(call layout,flow/rev2_connect.tcl) > $(REV2_FLOW)/rev2_connect.log 2>&1 || \
+	    { tail -5 $(REV2_FLOW)/rev2_connect.log; exit 1; }; \
+	  grep -E '^(spare |swap_|state_|reject_|tie cell|changed nets)' $(REV2_FLOW)/rev2_connect.log; \
+	  $(REV2_ENV) $(call layout,flow/rev2_route.tcl) > $(REV2_FLOW)/rev2_route.log 2>&1 && break; \
+	  grep -E '^spare .* blocked|Error' $(REV2_FLOW)/rev2_route.log; \
+	  grep -q 'blocked by held wiring' $(REV2_FLOW)/rev2_route.log || exit 1; \
+	done; \
+	test -f $@ && grep -E '^(held nets|routed nets)' $(REV2_FLOW)/rev2_route.log
 
 $(REV2_FLOW)/rev2_route.def: scripts/splice_def.py $(REV2_FLOW)/rev2_scratch.def
 	python3 scripts/splice_def.py --base $(REV2_FLOW)/rev2_connect.def --routed $(REV2_FLOW)/rev2_scratch.def \

@@ -1,16 +1,43 @@
-# the whole sign-off: the layout to GDS, the own checks (the gated units'
-# proof against release 1.0 and the TAP's against release 1.1 among them), the
-# command on the routed design, the functional workload's power beside the
-# self-test's, then the hand-off views of that design; every step runs, and
-# the target fails if any of them failed
+# The whole sign-off of revision 2, the metal-only change of release 1.2:
+# the base layout rebuilt and held against release 1.2, the change applied
+# to it, then its own checks, the command on the changed layout, the
+# functional workload's power and the hand-off views of revision 2. Every
+# step runs, and the target fails if any of them failed. The strict antenna
+# deck takes longer than the rest and runs beside them.
+#
+# signoff_base is release 1.2's own sign-off of the base layout.
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_POWER_FUNC_DIR := $(BUILD_DIR)/signoff/power_func
+REV2_SIGNOFF_POWER_FUNC_DIR := $(BUILD_DIR)/signoff/power_func_rev2
 
-.PHONY: signoff signoff_power_func
+# the own checks and views of revision 2 run in its build folder; its
+# database is made by rev2.mk, never by the base flow's rules
+REV2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) RTL_LIST=$(ECO_RTL_LIST) \
+  MBIST_RTL_DIR=$(ECO_SOURCES)/rtl SPARE_REFERENCE=$(FLOW_DIR)/final.def \
+  SPARE_USED=$(REV2_FLOW)/rev2_spares.txt SPARE_REVISION=2 \
+  HANDOFF_SIGNOFF_REPORT=$(BUILD_DIR)/signoff/olr_chip_rev2/report.json \
+  -o $(REV2_FLOW)/final.odb -o $(REV2_FLOW)/final.gds -o $(REV2_FLOW)/detail_place.odb
+
+.PHONY: signoff signoff_base signoff_power_func signoff_rev2_power_func
 
 signoff: layout
 	status=0; \
+	$(MAKE) check_base || status=1; \
+	$(MAKE) eco_sources rev2_synth rev2_layout || exit 1; \
+	$(REV2_MAKE) check_antenna_strict > $(REV2_DIR)/antenna_strict.log 2>&1 & antenna=$$!; \
+	$(REV2_MAKE) own_checks check_macro_clocks || status=1; \
+	$(MAKE) own_check_faults || status=1; \
+	signoff run signoff/olr_chip_rev2.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff_rev2_power_func || status=1; \
+	$(REV2_MAKE) handoff || status=1; \
+	wait $$antenna || status=1; \
+	cat $(REV2_DIR)/checks/antenna_strict/antenna.rpt || status=1; \
+	exit $$status
+
+signoff_base: layout
+	status=0; \
+	$(MAKE) check_base || status=1; \
 	$(MAKE) own_checks own_check_faults check_macro_clocks equiv_gating equiv_gating_fault \
 	  equiv_revision equiv_revision_fault || status=1; \
 	signoff run signoff/olr_chip.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -22,3 +49,8 @@ signoff_power_func:
 	signoff run signoff/olr_chip.toml --only power -D workload=test=workload -D power_mode=func \
 	  -D power_from=load_from_ns -D power_to=load_to_ns \
 	  --out $(SIGNOFF_POWER_FUNC_DIR)
+
+signoff_rev2_power_func:
+	signoff run signoff/olr_chip_rev2.toml --only power -D workload=test=workload -D power_mode=func \
+	  -D power_from=load_from_ns -D power_to=load_to_ns \
+	  --out $(REV2_SIGNOFF_POWER_FUNC_DIR)

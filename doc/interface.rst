@@ -3,7 +3,23 @@ Rourkela-OLR interface specification
 
 Rourkela-OLR takes payload bytes from a host port, frames them into Reed-Solomon codewords, interleaves the byte stream and maps it onto the 4,096 tones of each DMT symbol. Each tone leaves as one 32-bit word on the DSP port. A rate-adaptation controller loads a shadow tone table and shadow parameters over SPI and swaps them in at a symbol that the DSP selects. An IEEE 1149.1 TAP reads the identification code and runs the memory self-test.
 
-This document states what is seen at the pins and registers. Every rule that a testbench needs is given here once.
+This document states what is seen at the pins and registers. Every rule that a testbench needs is given here once. It covers two revisions of the chip, which differ only in the metal layers. Revision 1 is release 1.2. Revision 2 (release 1.3) adds a swap-taken flag to STATE, lets CLEAR clear REJECT, and reads version 2 in the IDCODE. Where a rule differs, the revision is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release
+     - IDCODE
+     - changes against the revision before
+   * - 1
+     - 1.2
+     - 0x10D50001
+     -
+   * - 2
+     - 1.3
+     - 0x20D50001
+     - STATE bit 7 swap taken; CLEAR also clears REJECT; version field 2
 
 Clocks and domains
 ------------------
@@ -238,7 +254,7 @@ SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, a
    * - 0x05
      - CLEAR
      -
-     - clears the sticky error flags
+     - clears the sticky error flags; in revision 2 also REJECT and the swap-taken flag (STATE bit 7)
    * - 0x06
      - FILL
      - tone[11:8], tone[7:0], (count − 1)[11:8], (count − 1)[7:0], {load[3:0], gain[11:8]}, gain[7:0]
@@ -261,13 +277,13 @@ Registers
      - content
    * - 0x00
      - STATE
-     - bits 2:0 controller state (0 idle, 1 check, 2 ready, 3 armed, 4 copy); bit 3 shadow table locked; bit 4 framing transition in progress; bit 5 a table is active; bit 6 active bank
+     - bits 2:0 controller state (0 idle, 1 check, 2 ready, 3 armed, 4 copy); bit 3 shadow table locked; bit 4 framing transition in progress; bit 5 a table is active; bit 6 active bank; bit 7 swap taken (revision 2, 0 in revision 1)
    * - 0x01
      - ERRORS
      - sticky flags: bit 0 ``host_overflow``, bit 1 ``strobe_early``, bit 2 ``strobe_missing``, bit 3 ``sync_ignored``, bit 4 ``sync_misplaced``, bit 5 ``write_refused``, bit 6 ``request_refused``, bit 7 ``underrun``
    * - 0x02
      - REJECT
-     - bit 7 the last check rejected the table; bits 3:0 reason code
+     - bit 7 the last check rejected the table; bits 3:0 reason code; in revision 2 cleared by CLEAR
    * - 0x03
      - SYMBOLS
      - strobes accepted since reset, modulo 256
@@ -291,6 +307,8 @@ Registers
      - the same fields for the set that the last check derived
 
 Other addresses read 0. A swap count of 0 is taken as 1.
+
+In revision 2 the swap-taken flag is sticky. It is set when a swap takes effect, at edge *E* + 2, where *E* is the capture edge of the strobe that starts the swap symbol. That is the edge after SWAPS counts the swap and two edges before the units change over. A READ of STATE returns the flag once the READ's address byte reaches the controller after that edge. CLEAR and ``rst_n`` clear it, and it reads 0 after reset. In revision 1, STATE bit 7 reads 0 and CLEAR leaves REJECT as it is.
 
 Rate adaptation
 ---------------
@@ -344,6 +362,12 @@ Shared resources
      - refused, sets ``request_refused``
    * - SPI shadow write or FILL while a fill runs
      - refused, sets ``write_refused``
+   * - CLEAR and a swap that sets the swap-taken flag, in one cycle (revision 2)
+     - the flag is set, so that no swap goes unseen
+   * - CLEAR and a rejected check, in one cycle (revision 2)
+     - the rejection stands: REJECT holds bit 7 and the new reason
+   * - CLEAR and a passed check, in one cycle (revision 2)
+     - REJECT reads 0, as after either alone
    * - tone mapper read of the shadow bank and an SPI shadow write or FILL
      - they do not meet, because the mapper reads the shadow bank only while a swap is armed (the first word of the new table), and the table is locked then
 
@@ -356,7 +380,7 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` low
-     - Resets the core through a two-flop synchronizer (bypassed when ``test_mode`` is 1): FIFO emptied, framing back to epoch 0 defaults, no active table, controller idle and unlocked, shadow parameters to their reset values, error flags cleared, MBIST stopped with BIST select low. Tone words stop at once; ``dsp_valid``, ``dsp_data``, ``host_ready`` and the slot outputs are 0. Memory contents are kept but no table is active. The SPI logic is held in reset as well. The TAP is not affected.
+     - Resets the core through a two-flop synchronizer (bypassed when ``test_mode`` is 1): FIFO emptied, framing back to epoch 0 defaults, no active table, controller idle and unlocked, shadow parameters to their reset values, error flags, REJECT and the swap-taken flag cleared, MBIST stopped with BIST select low. Tone words stop at once; ``dsp_valid``, ``dsp_data``, ``host_ready`` and the slot outputs are 0. Memory contents are kept but no table is active. The SPI logic is held in reset as well. The TAP is not affected.
    * - SPI reset
      - Asserted by ``rst_n`` at any time and by ``spi_cs_n`` high. After ``rst_n`` it is released only once ``rst_n`` is high and ``spi_cs_n`` is high, within 4 ``clk`` cycles, so a transfer that was cut by ``rst_n`` is dropped whole. ``spi_cs_n`` high in mid-transfer resets the SPI transfer state alone (bit and byte count, shift register) and aborts the transfer as described under SPI; the core and TAP are not affected.
    * - ``jtag_trst_n`` low
@@ -377,7 +401,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
      - data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x10D50001, fields below
+     - 32 bits, 0x10D50001 in revision 1 and 0x20D50001 in revision 2, fields below
    * - MBIST_CTRL
      - 1000
      - 2 bits: bit 0 start, bit 1 abort, acted on at Update-DR. A write with both bits set, or with neither, does nothing.
@@ -398,7 +422,7 @@ Registers shift least significant bit first.
      - value
    * - 31:28
      - version, metal-programmable
-     - 0x1
+     - the revision, 0x1 or 0x2
    * - 27:12
      - part number
      - 0x0D50
@@ -409,7 +433,7 @@ Registers shift least significant bit first.
      - fixed by IEEE 1149.1
      - 1
 
-Each version bit comes from a tie cell of its own, so a revision of the metal layers alone can change the version. The chip as specified here reads 0x10D50001.
+Each version bit comes from a tie cell of its own, so a revision of the metal layers alone can change the version. Revision 1 reads 0x10D50001 and revision 2 reads 0x20D50001.
 
 A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. The chip has five engines, which take the macros in the groups {4, 0}, {5, 1}, {6, 2, 3}, {7, 8} and {9}. A full test takes 20,480 cycles of March C- plus fewer than 16 cycles of start and finish, so done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
 

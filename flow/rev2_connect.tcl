@@ -44,6 +44,18 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "spare list: [llength $spares] spares"
 
+# spares whose pins the held wiring of an earlier route attempt covered
+set used {}
+set blocked_list $flow_build/rev2_blocked_spares.txt
+if {[file exists $blocked_list]} {
+  set handle [open $blocked_list]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    puts "spare $name is skipped: its pins are blocked"
+    dict set used $name {blocked blocked}
+  }
+  close $handle
+}
+
 set touched {}
 proc touch {net} {
   if {$net ne "NULL" && [lsearch -exact $::touched $net] < 0} {
@@ -82,7 +94,6 @@ proc net_points {name} {
 }
 
 # nearest unused spare of a kind to the centre of the given nets' pins
-set used {}
 proc take_spare {label kind anchor_nets} {
   set points {}
   foreach name $anchor_nets {
@@ -291,6 +302,9 @@ puts "changed nets: [llength $touched]"
 set handle [open $flow_build/rev2_spares.txt w]
 dict for {name entry} $used {
   lassign $entry label kind
+  if {$label eq "blocked"} {
+    continue
+  }
   set pins {}
   foreach iterm [[$block findInst $name] getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {

@@ -15,6 +15,7 @@ foreach lef $lef_files {
 }
 read_def $flow_build/rev2_connect.def
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set changed {}
 set handle [open $flow_build/rev2_nets.txt]
@@ -69,59 +70,59 @@ foreach {layers adjustment} $routing_adjustments {
 }
 
 # A held wire can cover a spare's pin that its tie net reached from below.
-# Such a net is released, and routed again with the changed ones.
-set released {}
-for {set round 1} {$round <= 3} {incr round} {
-  global_route -verbose
-  set drc $report_dir/rev2_route_drc.rpt
-  detailed_route -output_drc $drc -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-  set handle [open $drc]
-  set blocking {}
-  foreach line [split [read $handle] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {![dict exists $changed $name] && [lsearch -exact $blocking $name] < 0} {
-        lappend blocking $name
+# Such a spare is written to the blocked list, and the connect stage takes
+# the next one of its kind.
+global_route -verbose
+set drc $report_dir/rev2_route_drc.rpt
+detailed_route -output_drc $drc -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+
+set handle [open $drc]
+set report [read $handle]
+close $handle
+set blocked {}
+set faults 0
+foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+  {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+  incr faults
+  set spare ""
+  foreach {net_match name} [regexp -all -inline {net:(\S+)} $sources] {
+    if {![dict exists $changed $name]} {
+      continue
+    }
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      if {[string match ${spare_prefix}* [$inst getName]] &&
+          [$box xMin] <= $x2 * $dbu && [$box xMax] >= $x1 * $dbu &&
+          [$box yMin] <= $y2 * $dbu && [$box yMax] >= $y1 * $dbu} {
+        set spare [$inst getName]
       }
     }
   }
+  if {$spare eq ""} {
+    error "a routing violation at ($x1, $y1) lies at no used spare: $sources"
+  }
+  puts "spare $spare is blocked at ($x1, $y1): $sources"
+  lappend blocked $spare
+}
+if {[llength $blocked] > 0} {
+  set handle [open $flow_build/rev2_blocked_spares.txt a]
+  puts $handle [join [lsort -unique $blocked] "\n"]
   close $handle
-  if {[llength $blocking] == 0} {
-    break
-  }
-  foreach name $blocking {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![$net isSpecial] || [lsearch -exact $held $net] < 0} {
-      error "violation with $name, which is neither changed nor held"
-    }
-    puts "round $round: releasing held net $name"
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    dict set changed $name 1
-    lappend released $name
-  }
-  foreach name [dict keys $changed] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  error "[llength [lsort -unique $blocked]] used spares are blocked by held wiring; connect again"
 }
 check_antennas -report_file $report_dir/rev2_antennas.rpt
 
 # the held nets go back to plain nets without wiring; only the routed ones
 # are taken from this database
 foreach net $held {
-  if {[$net isSpecial]} {
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
   }
+  $net clearSpecial
 }
 set handle [open $flow_build/rev2_routed_nets.txt w]
 puts $handle [join [dict keys $changed] "\n"]
 close $handle
-puts "routed nets: [dict size $changed], of them released: [llength $released]"
+puts "routed nets: [dict size $changed]"
 write_def $flow_build/rev2_scratch.def
