@@ -18,7 +18,7 @@ $(REV2_FLOW)/rev2_scratch.def: flow/rev2_connect.tcl flow/rev2_route.tcl $(FLOW_
 	for attempt in 1 2 3; do \
 	  $(REV2_ENV) $(call layout,flow/rev2_connect.tcl) > $(REV2_FLOW)/rev2_connect.log 2>&1 || \
 	    { tail -5 $(REV2_FLOW)/rev2_connect.log; exit 1; }; \
-	  grep -E '^(spare |swap_|state_|reject_|tie cell|changed nets)' $(REV2_FLOW)/rev2_connect.log; \
+	  grep -E '^(spare |swap_|state_|reject_|tie cell|changed nets|  reset from)' $(REV2_FLOW)/rev2_connect.log; \
 	  $(REV2_ENV) $(call layout,flow/rev2_route.tcl) > $(REV2_FLOW)/rev2_route.log 2>&1 && break; \
 	  grep -E '^spare .* blocked|Error' $(REV2_FLOW)/rev2_route.log; \
 	  grep -q 'blocked by held wiring' $(REV2_FLOW)/rev2_route.log || exit 1; \

@@ -19,18 +19,24 @@ REV2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) RTL_LIST=$(ECO_RT
   HANDOFF_SIGNOFF_REPORT=$(BUILD_DIR)/signoff/olr_chip_rev2/report.json \
   -o $(REV2_FLOW)/final.odb -o $(REV2_FLOW)/final.gds -o $(REV2_FLOW)/detail_place.odb
 
-.PHONY: signoff signoff_base signoff_power_func signoff_rev2_power_func
+.PHONY: signoff signoff_base signoff_power_func signoff_rev2_power_func rev2_own_checks rev2_handoff
+
+rev2_own_checks:
+	$(REV2_MAKE) own_checks check_macro_clocks
+
+rev2_handoff:
+	$(REV2_MAKE) handoff
 
 signoff: layout
 	status=0; \
 	$(MAKE) check_base || status=1; \
 	$(MAKE) eco_sources rev2_synth rev2_layout || exit 1; \
 	$(REV2_MAKE) check_antenna_strict > $(REV2_DIR)/antenna_strict.log 2>&1 & antenna=$$!; \
-	$(REV2_MAKE) own_checks check_macro_clocks || status=1; \
+	$(MAKE) rev2_own_checks || status=1; \
 	$(MAKE) own_check_faults || status=1; \
 	signoff run signoff/olr_chip_rev2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff_rev2_power_func || status=1; \
-	$(REV2_MAKE) handoff || status=1; \
+	$(MAKE) rev2_handoff || status=1; \
 	wait $$antenna || status=1; \
 	cat $(REV2_DIR)/checks/antenna_strict/antenna.rpt || status=1; \
 	exit $$status

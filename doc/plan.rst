@@ -403,3 +403,39 @@ Each metal revision sets the IDCODE version field. Its four bits are rewired bet
 
 The change has its own sign-off configuration with the same limits and a ``[frozen]`` table whose start is the release 1.2 final database. ``keep`` names ``base_layers`` (the same cells in the same places, fill too), ``outline``, ``pins``, ``pin_order`` and ``ports``, and ``layers`` names the layers whose wires, vias and fill the fix leaves as they are: TopVia1, TopMetal1, TopVia2 and TopMetal2 for a fix whose nets had no wire above Metal5, and also the lower layers that the fix does not touch. It adds ``clock_tree``, since every spare flop keeps its place on the tree: a fix that needs a register behind a clock gate uses a free spare flop with a mux2 spare as its hold path rather than moving the flop to a gated leaf, whose buffers already drive eight sinks. A spare flop's RESET_B moves to a reset net only where that net's driver has a free load. The change's own targets are ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``, all zero. Its timing is signed off in all five modes at every corner like the base. The equivalence checks compare the patched RTL with the changed netlist, and the unused spares, which nothing reads, are outside them as they are today.
 
+
+Revision 2
+~~~~~~~~~~
+
+Revision 2 adds a sticky swap-taken flag in STATE bit 7, lets CLEAR clear REJECT, and sets the IDCODE version to 2 (see the interface specification, Registers). In the RTL the flag is ``swap_taken``, set while bit 0 of the SWAPS counter differs from a copy of it one cycle old (``swap_seen``). The flag is therefore taken from a register after the swap select ``swap_fire``, and neither that net nor the trigger register ``trigger_stage`` gains a load. ``trigger_stage`` fans the swap out to the framer's and interleaver's trigger registers 450 um away, and its net has wire on TopMetal1 and TopMetal2, so a new load on it would have changed those masks. SWAPS bit 0 toggles at every swap, so the flag is set at edge *E* + 2 like a set from ``trigger_stage``, and a CLEAR in the same cycle loses to it.
+
+The netlist change uses nine spares and the two revision cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare kind
+     - inputs
+   * - ``swap_seen``
+     - flop
+     - D from SWAPS bit 0
+   * - swap compare
+     - xnor2
+     - SWAPS bit 0, ``swap_seen``
+   * - ``swap_taken``
+     - flop
+     - D = compare | (``swap_taken`` & !CLEAR), by two nand2 spares
+   * - STATE bit 7 read
+     - aoi21 and inv
+     - the address-0 select of the read mux, ``swap_taken``, the read mux's bit 7
+   * - REJECT reason hold
+     - mux2
+     - the four reason bits' hold terms see no write and no CLEAR
+   * - REJECT bit 7 hold
+     - mux2
+     - the flag's hold term is cleared by CLEAR, its A0 on the cluster's tie-high net
+
+CLEAR reaches the change as the ERRORS register's existing clear term (a nand4 output that is 0 while the CLEAR opcode byte is taken), so no decode is added. Each spare flop's RESET_B moves to the reset net of the nearest register whose reset driver keeps a free load under the Liberty fanout limit of 8. Most reset nets of the controller already carry eight loads. A tie cell left without a load has its output opened, as an unused spare's is.
+
+The changed nets are routed on Metal1 to Metal5 in a scratch database read from the changed DEF, in which every other routed net is special, with its own wires and vias as special shapes. The router then cannot move them. Where such a held wire covers a used spare's pin, the router cannot reach the pin. That spare is listed as blocked, and the change is connected again with the next spare of its kind, so no held net is routed again. Only the changed nets' wiring is spliced back into the changed DEF. The metal fill is made again on the layers whose wiring changed, and the fill of the other layers is copied from the base.

@@ -13,11 +13,14 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $flow_build/reports
 file mkdir $report_dir
 
-# existing nets that the change joins
+# Existing nets that the change joins. clear_n is 0 while a CLEAR opcode
+# byte is taken; its nand4 driver already carries 750 um of wire, so the
+# loads beside the REJECT registers take its buffered copy clear_near.
 set ra u_core.u_ra_ctrl
 array set joined [list \
   swaps0      $ra.swaps\[0\] \
   clear_n     $ra._1014_ \
+  clear_near  net1455 \
   address0    $ra._0745_ \
   read7_old   $ra._0904_ \
   write_idle  $ra._0193_ \
@@ -77,15 +80,16 @@ proc pin_centre {iterm} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# pins of a net, tie cells left out
-proc net_points {name} {
+# pins of a net, tie cells and the given instance left out
+proc net_points {name {skip ""}} {
   set points {}
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     return {}
   }
   foreach iterm [$net getITerms] {
-    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {$inst eq $skip || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
       continue
     }
     lappend points [pin_centre $iterm]
@@ -93,46 +97,49 @@ proc net_points {name} {
   return $points
 }
 
-# nearest unused spare of a kind to the centre of the given nets' pins
+# The unused spare of a kind with the least wire to the nets that it joins,
+# each counted to its nearest pin, so that a long net pulls no more than a
+# short one.
 proc take_spare {label kind anchor_nets} {
-  set points {}
-  foreach name $anchor_nets {
-    lappend points {*}[net_points $name]
-  }
-  if {[llength $points] == 0} {
-    error "$label has no placed pins to go by"
-  }
-  set cx 0.0
-  set cy 0.0
-  foreach point $points {
-    set cx [expr {$cx + [lindex $point 0]}]
-    set cy [expr {$cy + [lindex $point 1]}]
-  }
-  set cx [expr {$cx / [llength $points]}]
-  set cy [expr {$cy / [llength $points]}]
   set best ""
   foreach spare $::spares {
     lassign $spare name spare_kind cluster x y
     if {$spare_kind ne $kind || [dict exists $::used $name]} {
       continue
     }
-    set distance [expr {hypot($x - $cx, $y - $cy)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $name $distance]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      error "spare $name of the list is not in the database"
+    }
+    set cost 0.0
+    set reached 0
+    foreach net $anchor_nets {
+      set nearest ""
+      foreach point [net_points $net $inst] {
+        set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest ne ""} {
+        set cost [expr {$cost + $nearest}]
+        incr reached
+      }
+    }
+    if {$reached == 0} {
+      error "$label joins no net with a placed pin"
+    }
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $name $cost $reached]
     }
   }
   if {$best eq ""} {
     error "no unused $kind spare left for $label"
   }
-  lassign $best name distance
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "spare $name of the list is not in the database"
-  }
+  lassign $best name cost reached
   dict set ::used $name [list $label $kind]
-  puts [format "%-16s %-6s %s, %.1f um from the centre (%.1f, %.1f) of %d pins" \
-    $label $kind $name $distance $cx $cy [llength $points]]
-  return $inst
+  puts [format "%-16s %-6s %s, %.1f um to the nearest pins of %d nets" $label $kind $name $cost $reached]
+  return [$::block findInst $name]
 }
 
 # move one pin to a net; the net it leaves and the one it joins are rerouted
@@ -162,8 +169,33 @@ proc join_pin {inst pin name} {
   }
 }
 
-# reset net of the nearest register whose reset driver has a free load
-proc free_reset_net {flop} {
+# the first cell above a net that is no buffer, inverter or delay cell
+proc tree_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Reset net of the nearest register on the same reset tree as the
+# reference register, whose reset driver has a free load.
+proc free_reset_net {flop reference} {
+  set root [tree_root [[$reference findITerm RESET_B] getNet]]
+  if {$root eq ""} {
+    error "no reset tree above [$reference getName]"
+  }
   set origin [pin_centre [$flop findITerm CLK]]
   set best ""
   foreach inst [$::block getInsts] {
@@ -189,22 +221,30 @@ proc free_reset_net {flop} {
     }
     set point [pin_centre $reset]
     set distance [expr {hypot([lindex $point 0] - [lindex $origin 0], [lindex $point 1] - [lindex $origin 1])}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list [$net getName] $distance $loads [$inst getName]]
+    if {$best ne "" && $distance >= [lindex $best 1]} {
+      continue
     }
+    if {[tree_root $net] ne $root} {
+      continue
+    }
+    set best [list [$net getName] $distance $loads [$inst getName]]
+  }
+  if {$best eq ""} {
+    error "no reset net below $root has a free load"
   }
   lassign $best name distance loads neighbour
-  puts [format "  reset from %s (%d loads) of %s, %.1f um away" $name $loads $neighbour $distance]
+  puts [format "  reset from %s (%d loads, below %s) of %s, %.1f um away" $name $loads $root $neighbour $distance]
   return $name
 }
 # the Liberty fanout limit
 set max_reset_fanout 8
 
 # swap seen, a copy of the SWAPS count's bit 0
+set counter [[[$block findNet $joined(swaps0)] getFirstOutput] getInst]
 set seen [take_spare swap_seen flop [list $joined(swaps0)]]
 set seen_q [[[$seen findITerm Q] getNet] getName]
 join_pin $seen D $joined(swaps0)
-join_pin $seen RESET_B [free_reset_net $seen]
+join_pin $seen RESET_B [free_reset_net $seen $counter]
 
 # swap taken: set while bit 0 and its copy differ, held until a CLEAR
 set compare [take_spare swap_compare xnor2 [list $joined(swaps0) $seen_q]]
@@ -214,14 +254,14 @@ join_pin $compare Y rev2_swap_set_n
 
 set taken [take_spare swap_taken flop [list rev2_swap_set_n $joined(clear_n) $joined(address0)]]
 set taken_q [[[$taken findITerm Q] getNet] getName]
-join_pin $taken RESET_B [free_reset_net $taken]
+join_pin $taken RESET_B [free_reset_net $taken $counter]
 
 set hold [take_spare swap_hold nand2 [list $taken_q $joined(clear_n)]]
 join_pin $hold A $taken_q
 join_pin $hold B $joined(clear_n)
 join_pin $hold Y rev2_swap_hold_n
 
-set next [take_spare swap_next nand2 [list rev2_swap_set_n rev2_swap_hold_n]]
+set next [take_spare swap_next nand2 [list rev2_swap_set_n rev2_swap_hold_n $taken_q]]
 join_pin $next A rev2_swap_set_n
 join_pin $next B rev2_swap_hold_n
 join_pin $next Y rev2_swap_taken_d
@@ -239,21 +279,21 @@ join_pin $read_out A rev2_read7_n
 join_pin $read_out Y rev2_read7
 
 # REJECT reason: the hold term of each bit sees no write and no CLEAR
-set reason_hold [take_spare reject_reason mux2 [list $joined(write_idle) $joined(clear_n)]]
-join_pin $reason_hold S $joined(write_idle)
-join_pin $reason_hold A1 $joined(clear_n)
 foreach gate {_2020_ _2023_ _2026_ _2029_} {
   join_pin [$block findInst $ra.$gate] A rev2_reject_hold
 }
+set reason_hold [take_spare reject_reason mux2 [list $joined(write_idle) $joined(clear_near) rev2_reject_hold]]
+join_pin $reason_hold S $joined(write_idle)
+join_pin $reason_hold A1 $joined(clear_near)
 join_pin $reason_hold X rev2_reject_hold
 
 # REJECT bit 7: the held value is cleared by CLEAR
-set flag_hold [take_spare reject_flag mux2 [list $joined(reject_n) $joined(clear_n)]]
+join_pin [$block findInst $ra._2165_] B1 rev2_reject_flag_hold_n
+set flag_hold [take_spare reject_flag mux2 [list $joined(reject_n) $joined(clear_near) rev2_reject_flag_hold_n]]
 set cluster [lindex [split [$flag_hold getName] _] 1]
-join_pin $flag_hold S $joined(clear_n)
+join_pin $flag_hold S $joined(clear_near)
 join_pin $flag_hold A1 $joined(reject_n)
 join_pin $flag_hold A0 ${spare_prefix}${cluster}_high
-join_pin [$block findInst $ra._2165_] B1 rev2_reject_flag_hold_n
 join_pin $flag_hold X rev2_reject_flag_hold_n
 
 # IDCODE version 2: the tie-high cell takes bit 29's net, a tie-low bit 28's
