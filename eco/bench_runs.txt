@@ -1,0 +1,1 @@
++test=rev2 +window=narrow
