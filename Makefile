@@ -124,6 +124,7 @@ check_macro_clocks: $(FLOW_DIR)/final.odb
 layout: gds layout_image check_macro_clocks
 
 include tools/equiv.mk
+include eco.mk
 include ci.mk
 include checks.mk
 include signoff.mk
@@ -131,3 +132,4 @@ include handoff.mk
 include power.mk
 include tools/equiv_gating.mk
 include tools/equiv_revision.mk
+include rev2.mk
