@@ -25,7 +25,7 @@
      drive_slot_index = -1;
      next_strobe_slot = 16;
    endtask
-@@ -2404,6 +2408,513 @@
+@@ -2404,6 +2408,547 @@
      finish_run(1);
    endtask
  
@@ -97,10 +97,11 @@
 +    ctrl_state = STATE_IDLE;
 +  endtask
 +
-+  // from the ready state, a swap with a READ of STATE or a CLEAR whose last spi_sck edge comes half a cycle
-+  // before clk edge E + offset, E being the swap strobe's capture edge; taken is the flag as read or as the
-+  // CLEAR left it
-+  task automatic aimed_swap(input int offset, input bit clear_probe, input bit stop_strobes, output logic taken);
++  // from the ready state, a swap with a READ of one register or a CLEAR whose last spi_sck edge comes half a
++  // cycle before clk edge E + offset, E being the swap strobe's capture edge; value is the register as read, or
++  // STATE as the CLEAR left it
++  task automatic aimed_swap(input int offset, input bit clear_probe, input int register, input bit stop_strobes,
++                            output logic [7:0] value);
 +    logic [7:0] tx[$];
 +    logic [7:0] rx[$];
 +    logic [7:0] state;
@@ -113,7 +114,7 @@
 +    if (clear_probe)
 +      tx = {OP_CLEAR};
 +    else
-+      tx = {OP_READ, 8'(REG_STATE), 8'h00, 8'h00};
++      tx = {OP_READ, 8'(register), 8'h00, 8'h00};
 +    u_spi.start_jitter = 0;
 +    fork
 +      spi_aimed(tx, clear_probe ? 7 : 15, capture_edge + offset, rx, first_edge);
@@ -130,30 +131,31 @@
 +    if (clear_probe)
 +      expected_errors = '0;
 +    read_reg(REG_STATE, state);
-+    taken = clear_probe ? state[7] : rx[3][7];
++    value = clear_probe ? state : rx[3];
 +    if (state[5] !== 1'b1 || (!clear_probe && state[7] !== 1'b1))
 +      error($sformatf("STATE %h after a swap with a probe at E + %0d", state, offset));
 +  endtask
 +
 +  // a swap from a fresh rst_n, with no table active, so that strobes may come close together
-+  task automatic reset_swap(input int offset, input bit clear_probe, input int kind, output logic taken);
++  task automatic reset_swap(input int offset, input bit clear_probe, input int register, input int kind,
++                            output logic [7:0] value);
 +    int reason;
 +    core_reset(200.0, 0);
 +    strobe_period = 100;
 +    wait_locked();
 +    request(kind, 0, reason);
-+    aimed_swap(offset, clear_probe, 1, taken);
++    aimed_swap(offset, clear_probe, register, 1, value);
 +    wait_copied();
 +  endtask
 +
 +  // READs of STATE swept over the capture edge, then CLEARs at the same offsets. A READ returns the register
 +  // as it stood before the commands of the cycle in which its address byte arrives, and a one-byte command acts
 +  // at the end of that cycle. A CLEAR must therefore leave the flag set wherever a READ still sees it clear, and
-+  // the last such offset is the cycle of the set.
++  // the last such offset is the cycle of the set. SWAPS counts the swap one edge before the flag is set.
 +  int flag_offset;
 +
 +  task automatic flag_sweep();
-+    logic taken;
++    logic [7:0] value;
 +    int low;
 +    int high;
 +    int middle;
@@ -161,17 +163,17 @@
 +    low = -12;
 +    high = 12;
 +    kind = KIND_SRA;
-+    reset_swap(low, 0, kind, taken);
-+    if (taken !== 1'b0)
-+      error($sformatf("swap taken read as %b 12 cycles before the capture edge", taken));
-+    reset_swap(high, 0, KIND_SOS, taken);
-+    if (taken !== 1'b1)
-+      error($sformatf("swap taken read as %b 12 cycles after the capture edge", taken));
++    reset_swap(low, 0, REG_STATE, kind, value);
++    if (value[7] !== 1'b0)
++      error($sformatf("STATE %h 12 cycles before the capture edge", value));
++    reset_swap(high, 0, REG_STATE, KIND_SOS, value);
++    if (value[7] !== 1'b1)
++      error($sformatf("STATE %h 12 cycles after the capture edge", value));
 +    while (high - low > 1) begin
 +      middle = (low + high) / 2;
 +      kind = kind == KIND_SRA ? KIND_SOS : KIND_SRA;
-+      reset_swap(middle, 0, kind, taken);
-+      if (taken === 1'b1)
++      reset_swap(middle, 0, REG_STATE, kind, value);
++      if (value[7] === 1'b1)
 +        high = middle;
 +      else
 +        low = middle;
@@ -179,20 +181,29 @@
 +    flag_offset = high;
 +    note($sformatf("swap taken first read by a READ whose address byte ends before clk edge E + %0d", high));
 +
-+    reset_swap(low - 1, 1, KIND_SRA, taken);
-+    if (taken !== 1'b1)
++    reset_swap(low, 0, REG_SWAPS, KIND_SRA, value);
++    if (value !== 8'd1)
++      error($sformatf("SWAPS %0d a cycle before swap taken is read, expected 1", value));
++    reset_swap(low - 1, 0, REG_SWAPS, KIND_SOS, value);
++    if (value !== 8'd0)
++      error($sformatf("SWAPS %0d two cycles before swap taken is read, expected 0", value));
++
++    reset_swap(low - 1, 1, REG_STATE, KIND_SRA, value);
++    if (value[7] !== 1'b1)
 +      error("CLEAR a cycle ahead of the set left swap taken clear");
-+    reset_swap(low, 1, KIND_SOS, taken);
-+    if (taken !== 1'b1)
++    reset_swap(low, 1, REG_STATE, KIND_SOS, value);
++    if (value[7] !== 1'b1)
 +      error("CLEAR in the cycle of the set left swap taken clear");
-+    reset_swap(high, 1, KIND_SRA, taken);
-+    if (taken !== 1'b0)
++    reset_swap(high, 1, REG_STATE, KIND_SRA, value);
++    if (value[7] !== 1'b0)
 +      error("CLEAR in the cycle after the set left swap taken set");
 +  endtask
 +
-+  // a rejected REQUEST, then a READ of REJECT or a CLEAR whose last byte ends offset clk cycles after the
-+  // REQUEST's kind byte, both half a cycle from a clk edge; reject is REJECT as read or as the CLEAR left it
-+  task automatic rejection_probe(input int kind, input int offset, input bit clear_probe, output logic [7:0] reject);
++  // a REQUEST, then a READ of REJECT or a CLEAR whose last byte ends offset clk cycles after the REQUEST's
++  // kind byte, both half a cycle from a clk edge; reject is REJECT as read or as the CLEAR left it. Ahead of a
++  // check that passes, a rejected bit-swap sets REJECT, so that the pass is seen to clear it.
++  task automatic check_probe(input int kind, input int reason, input int offset, input bit clear_probe,
++                             output logic [7:0] reject);
 +    logic [7:0] request_reply[$];
 +    logic [7:0] rx[$];
 +    logic [7:0] tx[$];
@@ -200,7 +211,11 @@
 +    longint request_edge;
 +    longint probe_edge;
 +    longint target;
-+    clear_errors();
++    int bench_reason;
++    if (reason == 0)
++      request(KIND_BITSWAP, 7, bench_reason);
++    else
++      clear_errors();
 +    if (clear_probe)
 +      tx = {OP_CLEAR};
 +    else
@@ -217,59 +232,66 @@
 +    do
 +      read_reg(REG_STATE, state);
 +    while (state[2:0] == 3'(STATE_CHECK));
-+    if (state[2:0] != 3'(STATE_IDLE) || state[3])
-+      error($sformatf("STATE %h after a rejected check", state));
++    if (state[2:0] != 3'(reason == 0 ? STATE_READY : STATE_IDLE) || state[3] !== (reason == 0))
++      error($sformatf("STATE %h after a check that %s", state, reason == 0 ? "passed" : "rejected the table"));
 +    if (clear_probe) begin
 +      expected_errors = '0;
 +      read_reg(REG_REJECT, reject);
 +    end else
 +      reject = rx[3];
++    if (reason == 0) begin
++      spi_send({OP_CANCEL});
++      ctrl_state = STATE_IDLE;
++    end
 +  endtask
 +
-+  // the same for a rejection: READs find the cycle of the rejection, and CLEARs around it must not undo it
-+  task automatic rejection_sweep(input int kind, input int reason);
++  // the same for the end of a check: READs find its cycle, and CLEARs around it must leave a rejection standing
++  // and a pass with REJECT clear
++  task automatic check_sweep(input int kind, input int reason);
 +    logic [7:0] reject;
-+    logic [7:0] rejected;
++    logic [7:0] earlier;
++    logic [7:0] later;
 +    int low;
 +    int high;
 +    int middle;
-+    rejected = {1'b1, 3'b000, 4'(reason)};
++    earlier = reason == 0 ? 8'h87 : 8'h00;
++    later = reason == 0 ? 8'h00 : {1'b1, 3'b000, 4'(reason)};
 +    low = 220;
 +    high = 8000;
-+    rejection_probe(kind, low, 0, reject);
-+    if (reject !== 8'h00)
-+      error($sformatf("REJECT %h 220 cycles after a REQUEST that followed a CLEAR", reject));
-+    rejection_probe(kind, high, 0, reject);
-+    if (reject !== rejected)
-+      error($sformatf("REJECT %h 8,000 cycles after the REQUEST, expected %h", reject, rejected));
++    check_probe(kind, reason, low, 0, reject);
++    if (reject !== earlier)
++      error($sformatf("REJECT %h 220 cycles after the REQUEST, expected %h", reject, earlier));
++    check_probe(kind, reason, high, 0, reject);
++    if (reject !== later)
++      error($sformatf("REJECT %h 8,000 cycles after the REQUEST, expected %h", reject, later));
 +    while (high - low > 1) begin
 +      middle = (low + high) / 2;
-+      rejection_probe(kind, middle, 0, reject);
-+      if (reject === rejected)
++      check_probe(kind, reason, middle, 0, reject);
++      if (reject === later)
 +        high = middle;
-+      else if (reject === 8'h00)
++      else if (reject === earlier)
 +        low = middle;
 +      else begin
-+        error($sformatf("REJECT %h while checking a table that fails with reason %0d", reject, reason));
++        error($sformatf("REJECT %h while checking a table whose reason is %0d", reject, reason));
 +        break;
 +      end
 +    end
-+    note($sformatf("reason %0d first read by a READ whose address byte ends %0d cycles after the REQUEST", reason, high));
++    note($sformatf("REJECT %h first read by a READ whose address byte ends %0d cycles after the REQUEST", later, high));
 +
-+    rejection_probe(kind, low - 1, 1, reject);
-+    if (reject !== rejected)
-+      error($sformatf("REJECT %h after a CLEAR a cycle ahead of the rejection, expected %h", reject, rejected));
-+    rejection_probe(kind, low, 1, reject);
-+    if (reject !== rejected)
-+      error($sformatf("REJECT %h after a CLEAR in the cycle of the rejection, expected %h", reject, rejected));
-+    rejection_probe(kind, high, 1, reject);
++    check_probe(kind, reason, low - 1, 1, reject);
++    if (reject !== later)
++      error($sformatf("REJECT %h after a CLEAR a cycle ahead of the end of the check, expected %h", reject, later));
++    check_probe(kind, reason, low, 1, reject);
++    if (reject !== later)
++      error($sformatf("REJECT %h after a CLEAR in the cycle the check ends, expected %h", reject, later));
++    check_probe(kind, reason, high, 1, reject);
 +    if (reject !== 8'h00)
-+      error($sformatf("REJECT %h after a CLEAR in the cycle after the rejection", reject));
++      error($sformatf("REJECT %h after a CLEAR in the cycle after the check ends", reject));
 +  endtask
 +
 +  task automatic run_rev2();
 +    int reason;
-+    logic taken;
++    logic [7:0] value;
 +    logic [7:0] regs[$];
 +    logic [63:0] id;
 +    logic [3:0] captured;
@@ -311,14 +333,15 @@
 +    spi_send({OP_CANCEL});
 +    ctrl_state = STATE_IDLE;
 +
-+    // same-cycle meetings: a CLEAR against a rejection from the derivation and one from the scan, then against
-+    // the set of swap taken
++    // same-cycle meetings: a CLEAR against a rejection from the derivation, one from the scan and a pass, then
++    // against the set of swap taken
 +    write_param(0, 5);
-+    rejection_sweep(KIND_SOS, 8);
++    check_sweep(KIND_SOS, 8);
 +    write_param(0, 0);
 +    write_entry(700, 15, 12'h000);
-+    rejection_sweep(KIND_SRA, 2);
++    check_sweep(KIND_SRA, 2);
 +    write_entry(700, 2, 12'h700);
++    check_sweep(KIND_SRA, 0);
 +    flag_sweep();
 +
 +    // with traffic: the flag is 0 while ready and armed, and set by the swap
@@ -364,8 +387,8 @@
 +    write_shadow(11, {entry(4, 12'h111), entry(0, 12'h000), entry(4, 12'h113), entry(0, 12'h000)});
 +    wait_quiet();
 +    request(KIND_BITSWAP, 0, reason);
-+    aimed_swap(flag_offset - 1, 0, 0, taken);
-+    if (taken !== 1'b0)
++    aimed_swap(flag_offset - 1, 0, REG_STATE, 0, value);
++    if (value[7] !== 1'b0)
 +      error("bit-swap: swap taken read a cycle early");
 +    clear_errors();
 +    wait_quiet();
@@ -374,8 +397,8 @@
 +    write_entry(11, 0, 12'h000);
 +    write_entry(14, 4, 12'h0C4);
 +    request(KIND_BITSWAP, 0, reason);
-+    aimed_swap(flag_offset, 0, 0, taken);
-+    if (taken !== 1'b1)
++    aimed_swap(flag_offset, 0, REG_STATE, 0, value);
++    if (value[7] !== 1'b1)
 +      error("bit-swap: swap taken not read in the cycle of the set");
 +
 +    // an SOS with a CLEAR in the cycle of the set keeps the flag
@@ -383,8 +406,8 @@
 +    write_param(0, 2);
 +    write_param(1, 5);
 +    request(KIND_SOS, 0, reason);
-+    aimed_swap(flag_offset - 1, 1, 0, taken);
-+    if (taken !== 1'b1)
++    aimed_swap(flag_offset - 1, 1, REG_STATE, 0, value);
++    if (value[7] !== 1'b1)
 +      error("SOS: CLEAR in the cycle of the set left swap taken clear");
 +    after_swap_checks(-1, "SOS with a CLEAR at the swap");
 +
@@ -476,10 +499,12 @@
 +  // sign-off's runs leave this out, since they must not reach inside the design.
 +  int   clear_meets_set = 0;
 +  int   clear_meets_rejection = 0;
++  int   clear_meets_pass = 0;
 +  logic taken_before = 1'b0;
 +  bit   clear_before = 0;
 +  bit   set_meeting_before = 0;
 +  bit   rejection_meeting_before = 0;
++  bit   pass_meeting_before = 0;
 +  logic [3:0] reason_before;
 +
 +  always @(negedge clk) begin
@@ -492,6 +517,7 @@
 +        error("swap taken not 0 in reset");
 +      set_meeting_before = 0;
 +      rejection_meeting_before = 0;
++      pass_meeting_before = 0;
 +      clear_before = 0;
 +    end else begin
 +      if (taken_before === 1'b0 && taken === 1'b1 && edge_count != swap_edge + 2)
@@ -507,6 +533,9 @@
 +      if (rejection_meeting_before && dut.u_core.u_ra_ctrl.reject_reason !== reason_before)
 +        error($sformatf("a CLEAR in the cycle of a rejection left reason %0d, expected %0d",
 +                        dut.u_core.u_ra_ctrl.reject_reason, reason_before));
++      if (pass_meeting_before && (dut.u_core.u_ra_ctrl.reject_flag !== 1'b0 || dut.u_core.u_ra_ctrl.reject_reason !== 4'd0 ||
++                                  dut.u_core.u_ra_ctrl.state != 3'd2))
++        error("a CLEAR in the cycle of a passed check left REJECT set or the controller not ready");
 +    end
 +
 +    // events of the cycle ahead
@@ -519,27 +548,32 @@
 +    clear_before = clear;
 +    set_meeting_before = clear && dut.u_core.u_ra_ctrl.trigger_stage === 1'b1;
 +    rejection_meeting_before = clear && rejection;
++    pass_meeting_before = clear && dut.u_core.u_ra_ctrl.state == 3'd1 && !rejection && dut.u_core.u_ra_ctrl.derive_done;
 +    if (set_meeting_before)
 +      clear_meets_set++;
 +    if (rejection_meeting_before)
 +      clear_meets_rejection++;
++    if (pass_meeting_before)
++      clear_meets_pass++;
 +    taken_before = taken;
 +  end
 +
 +  task automatic check_meetings_covered();
-+    note($sformatf("CLEAR met the set of swap taken %0d times and a rejection %0d times", clear_meets_set,
-+                   clear_meets_rejection));
++    note($sformatf("CLEAR met the set of swap taken %0d times, a rejection %0d times and a pass %0d times",
++                   clear_meets_set, clear_meets_rejection, clear_meets_pass));
 +    if (clear_meets_set == 0)
 +      error("no CLEAR met the set of swap taken in the same cycle");
 +    if (clear_meets_rejection == 0)
 +      error("no CLEAR met a rejection in the same cycle");
++    if (clear_meets_pass == 0)
++      error("no CLEAR met a passed check in the same cycle");
 +  endtask
 +`endif
 +
    initial begin
      string board;
      string window;
-@@ -2438,6 +2949,7 @@
+@@ -2438,6 +2983,7 @@
        "mbist":    run_mbist();
        "mbist_faults": run_mbist_faults();
        "mbist_abort": run_mbist_abort();
