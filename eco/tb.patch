@@ -494,7 +494,7 @@
 +  endtask
 +
 +`ifdef OLR_CONTROLLER_CHECKS
-+  // The ports place an SPI command only to within a clk cycle, so the edge at which swap taken rises and the
++  // the ports place an SPI command only to within a clk cycle, so the edge at which swap taken rises and the
 +  // same-cycle meetings of CLEAR are checked here on the controller's own signals. Runs on a netlist and the
 +  // sign-off's runs leave this out, since they must not reach inside the design.
 +  int   clear_meets_set = 0;
