@@ -10,7 +10,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test unit_tests signoff_bench signoff_early signoff_rev2_bench
 
-test: unit_tests signoff_bench place equiv signoff_early signoff_rev2_bench
+test: unit_tests signoff_bench place equiv signoff_early signoff_rev2_bench rev2_controller_checks rev2_bench_faults
 
 unit_tests:
 	python3 -m pytest -q tests

@@ -47,3 +47,46 @@ rev2_synth: eco_sources
 check_base:
 	python3 scripts/check_base.py --def $(BASE_DEF) --gds $(BASE_GDS) \
 	  --expected $(BASE_EXPECTED) --report $(ECO_DIR)/base_check.rpt
+
+# The revision 2 run of the patched bench, once with the controller checks
+# compiled in (they reach inside the design, so the sign-off's runs leave
+# them out), and once on each fault case of tests/cases/rev2_bench, where
+# the run must fail with the messages that the case names.
+REV2_BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+REV2_BENCH_MODELS := sim/functional.vh $(REV2_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(REV2_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v sim/cell_models.sv sim/bondpad.v \
+  $(REV2_BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+REV2_BENCH_FILES = $(sort $(wildcard $(1)/tb/models/*.sv)) $(shell cat $(1)/rtl/files.f | sed 's|^$(ECO_SOURCES)/|$(1)/|') \
+  $(addprefix $(1)/tb/,olr_tb_pkg.sv spi_master.sv jtag_master.sv olr_tb.sv)
+REV2_BENCH_CASES := $(basename $(notdir $(wildcard tests/cases/rev2_bench/*.sed)))
+
+.PHONY: rev2_controller_checks rev2_bench_faults
+
+rev2_controller_checks: eco_sources
+	mkdir -p $(ECO_DIR)/controller_checks
+	printf '%s\n' +define+OLR_CONTROLLER_CHECKS +test=rev2 +window=narrow $(REV2_BENCH_MODELS) \
+	  $(call REV2_BENCH_FILES,$(ECO_SOURCES)) > $(ECO_DIR)/controller_checks/files.f
+	$(call simulate,$(ECO_DIR)/controller_checks/files.f,olr_tb,1) > $(ECO_DIR)/controller_checks/run.log 2>&1; \
+	  status=$$?; grep -E 'CLEAR met|ERROR|BENCH' $(ECO_DIR)/controller_checks/run.log; \
+	  grep -q 'BENCH PASS' $(ECO_DIR)/controller_checks/run.log && exit $$status
+
+rev2_bench_faults: eco_sources
+	status=0; for case in $(REV2_BENCH_CASES); do \
+	  folder=$(ECO_DIR)/faults/$$case; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $$folder/; \
+	  sed -i -f tests/cases/rev2_bench/$$case.sed $$folder/rtl/*.sv; \
+	  if cmp -s $$folder/rtl/ra_ctrl.sv $(ECO_SOURCES)/rtl/ra_ctrl.sv && \
+	     cmp -s $$folder/rtl/revision_bits.sv $(ECO_SOURCES)/rtl/revision_bits.sv; then \
+	    echo "$$case changes nothing"; status=1; continue; \
+	  fi; \
+	  printf '%s\n' +test=rev2 +window=narrow $(REV2_BENCH_MODELS) > $$folder/files.f; \
+	  for file in $(call REV2_BENCH_FILES,$(ECO_SOURCES)); do echo $$file; done | \
+	    sed 's|^$(ECO_SOURCES)/|'$$folder'/|' >> $$folder/files.f; \
+	  $(call simulate,$$folder/files.f,olr_tb,1) > $$folder/run.log 2>&1; \
+	  if grep -q 'BENCH PASS' $$folder/run.log; then echo "$$case: the bench passed"; status=1; continue; fi; \
+	  for message in $$(sed -n 's/^# expect //p' tests/cases/rev2_bench/$$case.sed | tr ' ' '~'); do \
+	    grep -qF -- "$$(echo $$message | tr '~' ' ')" $$folder/run.log || \
+	      { echo "$$case: missing '$$(echo $$message | tr '~' ' ')'"; status=1; }; \
+	  done; \
+	  echo "$$case: failed as expected, $$(grep -m1 ERROR $$folder/run.log)"; \
+	done; exit $$status
