@@ -93,3 +93,28 @@ The sign-off command does not trace scan chains or measure the clock from the pa
 The spare cells of release 1.2 have a check of their own, ``scripts/check_spares.py``. It finds the spares and the IDCODE version cells by name and fails on a cluster without one of the twelve kinds, a wrong master, an unplaced spare, an input that is not tied within its own cluster, a tie cell over the fanout limit, a spare output that drives anything, a spare flop whose data, reset, clock or scan enable is not where the plan puts it, a register farther than 150 um from every cluster's centre, or a version cell farther than 50 um from the TAP's registers. The floorplan check in CI runs it on the placed design. On the final layout it also compares every spare and version cell with the placed design, so a later stage that removed, sized or moved one fails it. ``tests/test_check_spares.sh`` holds a good case and one bad case for each fault. The shift simulation and the chain description include the spare flops, since they sit on the chains. Timing repair after the tree may turn a chain link into an inverter pair that shares a functional inverter, and the chain description follows such links and fails on one that arrives inverted.
 
 The kit's antenna deck counts a diode that only a higher metal joins, so the sign-off's notes for the kit give a stricter copy of it, which ``make check_antenna_strict`` makes from the kit's deck at run time and runs on the GDS. A marker of the cumulative metal ratio may stand up to 220 against the limit of 200; any other marker fails. ``make check_antenna_strict_cases`` runs it on two one-gate layouts from ``tests/cases/antenna/make_case.py``: a ratio of 210 passes and one of 50,000 fails, and CI runs both.
+
+Revision 2
+----------
+
+The bench of release 1.2 is locked, so revision 2's bench is a patched copy of it. ``eco/tb.patch`` changes the IDCODE constant to 0x20D50001, lets the SPI master start a transfer on a chosen ``clk`` cycle, and adds the run ``+test=rev2 +window=narrow``, the twelfth and last run that the sign-off allows. The patch also mends the bench's model, which kept a ``host_ready`` sample from before an ``rst_n``, so that a run with traffic at the reset could send a byte in slot 0 and see ``host_overflow``. The eleven runs of release 1.2 pass on the patched RTL with the patched bench.
+
+``+test=rev2`` checks the new rules through the pins alone, as the sign-off requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what it checks
+   * - swap-taken flag
+     - 0 after reset, while ready, while armed with a count of 3 and one strobe before the swap; 1 after SRA, bit-swap and SOS swaps, through repeated READs, a passed REQUEST, CANCEL and a rejection; cleared by CLEAR and set again by the next swap
+   * - the cycle of the set
+     - READs of STATE placed on single ``clk`` cycles around the swap, each from a fresh ``rst_n``, bisect the first cycle at which the flag reads 1, and READs of SWAPS place that one edge after SWAPS counts the swap; CLEARs at the same cycles must leave the flag set wherever a READ still read 0, and bit-swaps under traffic and an SOS repeat the meeting
+   * - REJECT and CLEAR
+     - reasons 1 and 8 read as {1, 000, reason}, CLEAR takes REJECT and ERRORS to 0, a later passed check clears REJECT, and CLEAR leaves the ready state as it is
+   * - meetings at the end of a check
+     - CLEARs swept over the cycle in which a check ends with reason 8, with reason 2 and with a pass; a rejection stands with its reason, and a pass leaves REJECT at 0 with the controller ready
+   * - resets in a tone burst, with the flag set and REJECT at 0x83
+     - the SPI reset (a CLEAR cut one ``spi_sck`` edge short, then a READ 10 ns later) and ``jtag_trst_n`` leave both; ``rst_n`` clears both, read by a READ that starts one cycle after the latest end of the SPI reset and spans SWAP_COUNT and SHADOW_D, which reset to 1
+   * - IDCODE
+     - 0x20D50001 after ``jtag_trst_n``, in the first TCK cycles after it, and after BYPASS and a TAP reset through TMS

@@ -301,30 +301,20 @@ set tap u_core.u_jtag_tap
 join_pin [$block findInst $tap.u_revision.u_bit_28] L_HI $tap.version\[29\]
 join_pin [$block findInst $tap.u_revision.u_bit_29] L_LO $tap.version\[28\]
 
-# a tie cell left without loads has its output opened, as an unused spare's
-set emptied {}
+# A tie cell left without loads keeps its net, since the frozen check
+# counts a cell with no pin joined as removed.
 foreach net $touched {
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} {
     continue
   }
   set tie [[lindex $iterms 0] getInst]
-  if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
-    continue
+  if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+    puts "tie cell [$tie getName] has no load left"
   }
-  puts "tie cell [$tie getName] has no load left"
-  $net setDoNotTouch 0
-  $tie setDoNotTouch 0
-  [lindex $iterms 0] disconnect
-  $tie setDoNotTouch 1
-  lappend emptied $net
 }
 
 # the changed nets lose their wiring; the route stage routes them alone
-foreach net $emptied {
-  set touched [lsearch -all -inline -exact -not $touched $net]
-  odb::dbNet_destroy $net
-}
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

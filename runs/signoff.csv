@@ -21,3 +21,26 @@ olr_chip,setup_slack_ns,0.934977
 olr_chip,synth_cells,17949
 olr_chip,timed_endpoints,76881
 olr_chip,wire_length_um,1.76234e+06
+olr_chip_rev2,bench_cycles,134276
+olr_chip_rev2,bench_first_tone_cycles,6
+olr_chip_rev2,bench_line_kbps,245760
+olr_chip_rev2,bench_load_from_ns,349854
+olr_chip_rev2,bench_load_to_ns,965893
+olr_chip_rev2,bench_mbist_from_ns,165256
+olr_chip_rev2,bench_mbist_to_ns,357441
+olr_chip_rev2,bench_tone_burst_cycles,12288
+olr_chip_rev2,cell_area_um2,464982
+olr_chip_rev2,core_area_um2,4.33185e+06
+olr_chip_rev2,die_area_um2,8.08406e+06
+olr_chip_rev2,eco_nets_rerouted,30
+olr_chip_rev2,excepted_endpoints,1270
+olr_chip_rev2,exceptions,25
+olr_chip_rev2,hold_slack_ns,0.104947
+olr_chip_rev2,max_delays_ns,122.305
+olr_chip_rev2,multicycles,5
+olr_chip_rev2,period_ns,9.435
+olr_chip_rev2,power_mw,43.6787
+olr_chip_rev2,setup_slack_ns,0.934977
+olr_chip_rev2,synth_cells,17898
+olr_chip_rev2,timed_endpoints,76901
+olr_chip_rev2,wire_length_um,1.76372e+06
