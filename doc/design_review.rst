@@ -166,14 +166,14 @@ The plan was reviewed against the statement of work before design work started, 
      - The change adds three loads to the CLEAR decode ``_1014_``, a ``sg13g2_nand4_1`` that already drives 81 fF over 749 um (628 um of it on Metal5) with a fall slew of 1.47 ns at the slow corner. Two of the new loads sit in cluster 30, and the connect step removes the whole wire of every changed net, so the net is routed again at about 975 um. With the trunk kept on Metal5 the load is 0.11 to 0.14 pF and the fall slew 2.0 to 2.4 ns. With the trunk on Metal3, like the nets around it, the load is about 0.21 pF and the fall slew 3.7 ns, above the 2.507 ns limit of the Liberty.
      - medium
      - The two new loads beside the REJECT registers (the mux2 of the reason bits and the mux2 of bit 7) take ``net1455``, the output of ``rebuffer1455`` (``sg13g2_buf_1``), a buffered copy of the same decode 16 um from the mux2 of cluster 36, which then has 8 loads. Only the hold gate of the swap-taken flag joins ``_1014_``, which then has 4. The slew of every changed net is judged by the sign-off's electrical check on the changed layout.
-     - the revision 2 sign-off's electrical check (maximum slew at the slow corner), with the slew at ``u_core.u_ra_ctrl._2056_/Y`` in its run record
+     - the revision 2 sign-off's electrical check (maximum slew at the slow corner) in run r018, whose record gives the slew at ``u_core.u_ra_ctrl._2056_/Y``
    * - R32
      - A spare flop takes its reset from the nearest register whose reset driver has a free load, of any reset. For the flop of cluster 30 that is ``net1431``, the SPI slave's frame reset, 13.4 um away. A ``clk`` register on it is held at 0 while ``spi_cs_n`` is high, so a swap between SPI transfers leaves no swap-taken flag, and the reset is released by a ``spi_cs_n`` edge that is not synchronized to ``clk``. The flop of cluster 10 would take ``net605`` of the TAP reset. Revision 2 draws clusters 36 and 31, whose nearest free reset nets (``net6223``, ``net5550``) belong to the core reset, but cluster 30 is the next flop for the swap-taken register once an earlier fix has used cluster 31.
      - medium
      - A spare flop's reset is taken only from a net on the same reset tree as the register whose function the fix extends (SWAPS bit 0, below ``u_core._1624_``). The connect step traces each candidate net through buffers, inverters and delay cells to its root, skips other roots and stops if none is left.
-     - the connect step's log in the run record, which names the root of each spare flop's reset; the revision 2 bench runs, whose swaps are taken while ``spi_cs_n`` is high
+     - the connect step's log in run r018, which names the root of each spare flop's reset (``u_core._1624_`` for both)
    * - R33
      - A spare is taken nearest to the centre of all pins of the nets that it joins. ``_1014_`` has a pin 600 um to the west (``rebuffer1454``), which moves that centre about 150 um west. The mux2 of REJECT bit 7 then comes from cluster 30, 353 um from the inverter and gate between which it sits (``_1943_``, ``_2165_``), while ``spare_41_mux2`` lies 159 um away. The hold nand2 of the swap-taken flag also comes from cluster 30, 143 um from the flag's flop in cluster 31, while ``spare_31_nand2`` lies 12 um away. The two loops gain about 670 um of wire that the nearer spares avoid, and ``_1014_`` is stretched to cluster 30 (R31). Timing still holds, with 6.5 ns of setup slack at the REJECT registers.
      - low
      - Each spare is taken with the least wire to the nets that it joins, each counted to its nearest pin, the nets that it drives included. The connect step logs that distance for each spare. The mux2 of REJECT bit 7 now comes from cluster 41.
-     - the connect step's spare log and the wire length of the change's routing report, both in the run record
+     - the connect step's spare log and the wire length of the change's routing report, both in run r018

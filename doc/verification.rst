@@ -118,3 +118,13 @@ The bench of release 1.2 is locked, so revision 2's bench is a patched copy of i
      - the SPI reset (a CLEAR cut one ``spi_sck`` edge short, then a READ 10 ns later) and ``jtag_trst_n`` leave both; ``rst_n`` clears both, read by a READ that starts one cycle after the latest end of the SPI reset and spans SWAP_COUNT and SHADOW_D, which reset to 1
    * - IDCODE
      - 0x20D50001 after ``jtag_trst_n``, in the first TCK cycles after it, and after BYPASS and a TAP reset through TMS
+
+The exact cycle of the set and the same-cycle meetings of CLEAR cannot be placed through the SPI port with certainty, so the patched bench also holds checks on the controller's own signals, compiled only with ``OLR_CONTROLLER_CHECKS`` because the sign-off's runs must not reach inside the design. They check that the flag rises exactly at edge *E* + 2 and falls only after a CLEAR, and that a CLEAR in the cycle of the set, of a rejection or of a passed check gives the specified outcome. They count each meeting and fail the run if any count is 0, so they cannot pass without the meetings. ``make rev2_controller_checks`` runs ``+test=rev2`` with them, in CI. The seed-1 run counts two meetings with the set, two with a rejection and one with a passed check.
+
+``make rev2_bench_faults`` (in CI) plants three faults in a copy of the patched RTL, each a ``sed`` script in ``tests/cases/rev2_bench``, and requires ``+test=rev2`` to fail with the message that the case names: a CLEAR that wins over the set ("CLEAR in the cycle of the set left swap taken clear"), a CLEAR that clears REJECT bit 7 but not the reason ("REJECT 01, expected 00"), and the tie cells of revision 1 ("IDCODE 10d50001 after jtag_trst_n"). The patched bench run against the unpatched release 1.2 RTL also fails, with 12 errors.
+
+In run r018 the sign-off's mutants on the patched RTL catch 28 of 30 (19 of 20 in control logic), with the same survivors as release 1.2, and no mutant fell in the changed lines. Lines are 99.10% covered (1,758 of 1,774) and branches 98.75% (792 of 802), and the changed lines are all covered.
+
+The spare check reads the change's list of used spares (``--used``) and the version that the revision cells must give (``--revision 2``) and holds the changed layout against the release 1.2 database rather than the placed one, because the clock tree and repairs change every spare flop's nets after placement. A used spare must be joined exactly as the list says, and a used flop must keep its clock, scan enable and chain links. An unlisted spare must be as it was, and a listed spare left as it was fails. ``tests/test_check_spares.sh`` holds a good change and a case for each of these faults.
+
+``make check_base`` holds the rebuilt base to release 1.2 (``scripts/check_base.py``): the SHA-256 of ``final.def``, and for the GDS one digest a layer and datatype, one for the structure references and one for the library header, each taken over the stream's records with the dates zeroed, against ``eco/base_release12.txt``. ``tests/test_check_base.py`` fails it on a moved shape, a lost layer, an added layer, a moved reference, a cut stream, a changed DEF byte and a missing file, and passes it on the same layout written at another date.

@@ -169,3 +169,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 with the extra rules (release 1.1's GDS: 35,917, all fill)
      - die 8.084 mm2, utilization 52.56% placed, 53.26% routed, 24,109 cells placed
+   * - `r018 <r018_release.rst>`_
+     - 63950ab
+     - release 1.3, revision 2 as a metal-only change on release 1.2 (9 spares, 30 nets rerouted on Metal1 to Metal5, top metals and base layers frozen); SIGNOFF PASS with lock
+     - +1.014 in the mission modes, +0.935 in shift
+     - 0.000
+     - +0.105
+     - 0
+     - 0 with the extra rules
+     - die 8.084 mm2, utilization 53.26% routed, no cell added, removed, resized or moved
