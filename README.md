@@ -10,7 +10,7 @@
 - **Routing:** 30 nets rerouted on Metal1 to Metal5, every other net held as it was. Metal1 to Metal5 and Via1 to Via4 changed, and their fill was made again; TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are unchanged, as the sign-off's `[frozen]` check found (base layers, outline, pins, pin order, ports, clock tree and the four top layers, 0 changes).
 - **Base:** release 1.2 is commit 2459669 (tag `release-1.2`). `make signoff` rebuilds it from the locked files and checks it first (`make check_base`): `final.def` has SHA-256 `bac84a21…`, and the GDS equals release 1.2 item by item, every layer and datatype with its dates set aside, since the GDS records carry the date of writing. `make signoff_base` is the whole sign-off of the base alone.
 
-**Release 1.2 is the tag `release-1.2`** (commit 2459669, run [r017](runs/r017_release.rst)), **release 1.1 the tag `release-1.1`** (commit 96a6b19, runs [r015](runs/r015_release.rst) and [r016](runs/r016_release_bars.rst)), and **release 1.0 the tag `release-1.0`** (commit 682fa18, runs [r011](runs/r011_release.rst) and [r012](runs/r012_release_bars.rst)). A clone without the tags gets them with `git tag release-1.2 2459669`, `git tag release-1.1 96a6b19` and `git tag release-1.0 682fa18`.
+**Release 1.2 is the tag `release-1.2`** (commit 2459669, run [r017](runs/r017_release.rst)), **release 1.1 the tag `release-1.1`** (commit 96a6b19, runs [r015](runs/r015_release.rst) and [r016](runs/r016_release_bars.rst)), and **release 1.0 the tag `release-1.0`** (commit 682fa18, runs [r011](runs/r011_release.rst) and [r012](runs/r012_release_bars.rst)). A clone without the tags gets them with `git tag release-1.3 63950ab`, `git tag release-1.2 2459669`, `git tag release-1.1 96a6b19` and `git tag release-1.0 682fa18`.
 
 ## Targets and results
 
