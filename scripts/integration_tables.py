@@ -283,9 +283,9 @@ def end_marker(name):
 def blocks(args):
     build = Path(args.build)
     run = args.run
-    handoff = build / "handoff"
+    handoff = Path(args.handoff) if args.handoff else build / "handoff"
     lef = handoff / "olr_chip.lef"
-    timing = build / "signoff" / "olr_chip" / "timing"
+    timing = (Path(args.signoff) if args.signoff else build / "signoff" / "olr_chip") / "timing"
     chains = handoff / "olr_chip_scan_chains.txt"
     mbist = handoff / "olr_chip_mbist.txt"
     return {
@@ -321,6 +321,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--rtl", default="rtl/olr_chip.sv")
     parser.add_argument("--build", default="build")
+    # a metal revision has its own hand-off folder and sign-off run
+    parser.add_argument("--handoff", help="hand-off folder, if not the build's handoff")
+    parser.add_argument("--signoff", help="sign-off run folder, if not the build's signoff/olr_chip")
     parser.add_argument("--run", help="names the run whose outputs are read, in place of their paths")
     parser.add_argument("--document", help="replace the generated text in this file; else print it")
     args = parser.parse_args()
