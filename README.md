@@ -4,7 +4,7 @@
 
 <img src="runs/images/r018_routed.png" width="320" alt="routed olr_chip, release 1.3">
 
-**Release 1.3 is revision 2 of the chip, commit 63950ab.** It changes the function in the metal layers alone, on the release 1.2 base: STATE bit 7 is a sticky swap-taken flag, CLEAR also clears REJECT, and IDCODE reads 0x20D50001 ([doc/interface.rst](doc/interface.rst)). Nine spare cells of release 1.2 are wired in, two revision tie cells swap nets, and no cell is added, removed, sized or moved. `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2, found it equal to release 1.2, made the change and ended **SIGNOFF PASS** for revision 2 with the lock checked (run [r018](runs/r018_release.rst), 67 min): `SIGNOFF PASS olr_chip_rev2: 31 passed; not applicable: rebuilt, levels, faults`. Every own check and fault case passed on revision 2, both power runs passed, and the hand-off views of revision 2 were built with a manifest that names the commit and the run. `signoff/pending` is empty. Later commits change only documents, run records and the generator of the integration notes' tables (`scripts/integration_tables.py`), which no build step uses.
+**Release 1.3 is revision 2 of the chip, commit 63950ab.** It changes the function in the metal layers alone, on the release 1.2 base: STATE bit 7 is a sticky swap-taken flag, CLEAR also clears REJECT, and IDCODE reads 0x20D50001 ([doc/interface.rst](doc/interface.rst)). Nine spare cells of release 1.2 are wired in, two revision tie cells swap nets, and no cell is added, removed, sized or moved. `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2, found it equal to release 1.2, made the change and ended **SIGNOFF PASS** for revision 2 with the lock checked (run [r018](runs/r018_release.rst), 67 min): `SIGNOFF PASS olr_chip_rev2: 31 passed; not applicable: rebuilt, levels, faults`. Every own check passed on revision 2, the own checks' fault cases failed as they should, both power runs passed, and the hand-off views of revision 2 were built with a manifest that names the commit and the run. `signoff/pending` is empty. Later commits change only documents, run records and the generator of the integration notes' tables (`scripts/integration_tables.py`), which no build step uses.
 
 - **The change:** two spare flops (`swap_seen`, `swap_taken`), one xnor2, two nand2, one aoi21, one inv and two mux2 from clusters 36, 31 and 41, each the spare with the least wire to the nets that it joins; the flag is set from the SWAPS count, so neither the swap select nor the trigger net that fans the swap out over the top metal gains a load ([doc/plan.rst](doc/plan.rst), Revision 2).
 - **Routing:** 30 nets rerouted on Metal1 to Metal5, every other net held as it was. Metal1 to Metal5 and Via1 to Via4 changed, and their fill was made again; TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are unchanged, as the sign-off's `[frozen]` check found (base layers, outline, pins, pin order, ports, clock tree and the four top layers, 0 changes).
