@@ -34,7 +34,7 @@ The DRC ran the kit's 863 rules with the extra rules and the density deck on the
 Base
 ----
 
-The base was rebuilt from the locked files, and ``make check_base`` found ``final.def`` byte-identical to release 1.2 (SHA-256 ``bac84a21…``) and the GDS equal item by item, all 58 layer and datatype items, the structure references and the library header. The raw SHA-256 of the GDS is not stable. Two builds of release 1.2 from the same commit gave ``60214aca…`` and ``c16881d0…``, and the issue's run gave ``29176e68…``, because the library and structure records carry the date of writing. With those dates zeroed the two builds are equal, so the check compares each layer's records with the dates left out, against ``eco/base_release12.txt``.
+The base was rebuilt from the locked files, and ``make check_base`` found ``final.def`` byte-identical to release 1.2 (SHA-256 ``bac84a21…``) and the GDS equal item by item, all 58 layer and datatype items, the structure references and the library header. The raw SHA-256 of the GDS is not stable. Two builds of release 1.2 from the same commit gave ``60214aca…`` and ``c16881d0…``, and a third clean build gave ``29176e68…``, because the library and structure records carry the date of writing. With those dates zeroed the two builds are equal, so the check compares each layer's records with the dates left out, against ``eco/base_release12.txt``.
 
 The change
 ----------
