@@ -1,4 +1,8 @@
 lassign $argv rtl_list sdc_file out_dir
+set top olr_chip
+if {[info exists env(SYNTH_TOP)] && $env(SYNTH_TOP) ne ""} {
+  set top $env(SYNTH_TOP)
+}
 file mkdir $out_dir
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -43,7 +47,7 @@ foreach line [split [read $handle] "\n"] {
   lappend sources $line
 }
 close $handle
-read_rtl -top olr_chip {*}$sources
+read_rtl -top $top {*}$sources
 
 # registers pair by name with the RTL for the sign-off checks
 set_register_policy keep
@@ -51,7 +55,8 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
-read_sdc -read_dir [file dirname $sdc_file] $sdc_file
+# the sign-off helper for port budgets at the mean clock arrival
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # instantiated clock gates stay, also those that are always open
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -71,7 +76,7 @@ set_dont_touch [get_nets -of_objects $revision_cells]
 synthesize
 report_results
 
-write_netlist -flat -paths $out_dir/olr_chip.v
+write_netlist -flat -paths $out_dir/$top.v
 report_cell_usage > $out_dir/cells_by_module.rpt
 report_design_area > $out_dir/area.rpt
 report_estimate > $out_dir/estimate.rpt
