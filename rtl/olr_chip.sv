@@ -1,6 +1,4 @@
-module olr_chip #(
-  parameter int MBIST_ENGINES = 5
-) (
+module olr_chip (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -392,9 +390,7 @@ module olr_chip #(
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_s2 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s2 ();
 
-  olr_core #(
-    .MBIST_ENGINES (MBIST_ENGINES)
-  ) u_core (
+  olr_core u_core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .test_mode   (core_test_mode),

@@ -33,8 +33,8 @@ def sv_condition(expression, **values):
     return bool(eval(python, {"__builtins__": {}}, values))
 
 
-def engine_count(top_text):
-    return int(find(r"parameter\s+int\s+MBIST_ENGINES\s*=\s*(\d+)", top_text, "MBIST_ENGINES in the top").group(1))
+def engine_count(core_text):
+    return int(find(r"parameter\s+int\s+MBIST_ENGINES\s*=\s*(\d+)", core_text, "MBIST_ENGINES in the core").group(1))
 
 
 def engine_groups(ctrl_text, engines):
@@ -193,7 +193,6 @@ def revision_version(path, idcode):
 
 def describe(args):
     rtl = Path(args.rtl)
-    top_text = (rtl / "olr_chip.sv").read_text()
     core_text = (rtl / "olr_core.sv").read_text()
     tap_text = (rtl / "jtag_tap.sv").read_text()
     ctrl_text = (rtl / "mbist_ctrl.sv").read_text()
@@ -203,7 +202,7 @@ def describe(args):
     tap = tap_facts(tap_text)
     tap["idcode"] = revision_version(rtl / "revision_bits.sv", tap["idcode"])
     macro_count, fields, status_width = status_fields(ctrl_text)
-    engines = engine_count(top_text)
+    engines = engine_count(core_text)
     groups = engine_groups(ctrl_text, engines)
     width = address_widths(ctrl_text)
     elements = march_elements(engine_text)
