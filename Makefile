@@ -10,16 +10,18 @@ FUNC_SDC ?= constraints/func.sdc
 FLOW_SDC ?= constraints/flow.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 CORE_SIZE ?= flow/core_size.tcl
+DESIGN_TOP ?= olr_chip
 
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR := $(BUILD_DIR)/flow
-NETLIST := $(SYNTH_DIR)/olr_chip.v
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SDC_FILES := $(sort $(wildcard $(dir $(FUNC_SDC))*.sdc $(dir $(FLOW_SDC))*.sdc))
 RTL_FILES := $(wildcard $(shell cat $(RTL_LIST) 2>/dev/null) $(addprefix $(dir $(RTL_LIST)),$(shell cat $(RTL_LIST) 2>/dev/null)))
 
 export FLOW_BUILD := $(FLOW_DIR)
 export SYNTH_NETLIST := $(NETLIST)
 export FUNC_SDC FLOW_SDC SHIFT_SDC
+export SYNTH_TOP := $(DESIGN_TOP)
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
 STAGES := floorplan scan_swap pdn global_place spare_cells scan_stitch detail_place cts shift_hold global_route shift_setup detail_route eco final
@@ -133,3 +135,4 @@ include power.mk
 include tools/equiv_gating.mk
 include tools/equiv_revision.mk
 include rev2.mk
+include macro.mk

@@ -1,0 +1,25 @@
+# the framer core as a hard macro: revision 2's RTL without the pad ring, laid
+# out by the chip's stages with the macro's own settings, floorplan and grid
+
+MACRO_DIR := $(BUILD_DIR)/macro
+MACRO_RTL_LIST := $(MACRO_DIR)/rtl_files.f
+MACRO_SDC_DIR := constraints/olr_core
+
+MACRO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(MACRO_DIR) RTL_LIST=$(MACRO_RTL_LIST) \
+  DESIGN_TOP=olr_core FUNC_SDC=$(MACRO_SDC_DIR)/flow.sdc FLOW_SDC=$(MACRO_SDC_DIR)/flow.sdc \
+  SHIFT_SDC=$(MACRO_SDC_DIR)/flow.sdc CORE_SIZE=flow/macro/core_size.tcl FLOW_VARIANT=flow/macro
+
+.PHONY: macro_sources macro_synth macro_core_size
+
+# revision 2's sources less the chip's top
+$(MACRO_RTL_LIST): $(ECO_DESIGN)
+	mkdir -p $(dir $@)
+	grep -v '/olr_chip\.sv$$' $(ECO_RTL_LIST) > $@
+
+macro_sources: $(MACRO_RTL_LIST)
+
+macro_synth: $(MACRO_RTL_LIST)
+	$(MACRO_MAKE) synth
+
+macro_core_size: macro_synth
+	$(MACRO_MAKE) core_size
