@@ -24,8 +24,14 @@ export FUNC_SDC FLOW_SDC SHIFT_SDC
 export SYNTH_TOP := $(DESIGN_TOP)
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
+# a variant of the layout (the hard macro) has its own settings, read after
+# the chip's, and its own script for a stage where the chip's does not serve
+FLOW_VARIANT ?=
+export FLOW_VARIANT
+stage_tcl = $(or $(if $(FLOW_VARIANT),$(wildcard $(FLOW_VARIANT)/$(1).tcl)),flow/$(1).tcl)
+
 STAGES := floorplan scan_swap pdn global_place spare_cells scan_stitch detail_place cts shift_hold global_route shift_setup detail_route eco final
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(if $(FLOW_VARIANT),$(FLOW_VARIANT)/settings.tcl)
 
 .PHONY: synth core_size $(STAGES) report image check_floorplan place
 
@@ -41,26 +47,26 @@ $(CORE_SIZE): | $(NETLIST)
 	python3 scripts/size_core.py --netlist $(NETLIST) --output $(CORE_SIZE)
 
 # each stage reads the database of the one before
-$(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl $(NETLIST) $(CORE_SIZE) $(SDC_FILES) $(FLOW_COMMON)
-$(FLOW_DIR)/scan_swap.odb: flow/scan_swap.tcl $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON)
-$(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(FLOW_DIR)/scan_swap.odb $(FLOW_COMMON)
-$(FLOW_DIR)/global_place.odb: flow/global_place.tcl $(FLOW_DIR)/pdn.odb $(FLOW_COMMON)
+$(FLOW_DIR)/floorplan.odb: $(call stage_tcl,floorplan) $(NETLIST) $(CORE_SIZE) $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/scan_swap.odb: $(call stage_tcl,scan_swap) $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON)
+$(FLOW_DIR)/pdn.odb: $(call stage_tcl,pdn) $(FLOW_DIR)/scan_swap.odb $(FLOW_COMMON)
+$(FLOW_DIR)/global_place.odb: $(call stage_tcl,global_place) $(FLOW_DIR)/pdn.odb $(FLOW_COMMON)
 $(FLOW_DIR)/spare_clusters.txt: scripts/spare_clusters.py scripts/check_floorplan.py $(FLOW_DIR)/global_place.odb flow/settings.tcl
 	python3 scripts/spare_clusters.py --def $(FLOW_DIR)/global_place.def --output $@
-$(FLOW_DIR)/spare_cells.odb: flow/spare_cells.tcl $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/spare_clusters.txt $(FLOW_COMMON)
-$(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/spare_cells.odb $(FLOW_COMMON)
-$(FLOW_DIR)/detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/scan_stitch.odb $(FLOW_COMMON)
-$(FLOW_DIR)/cts.odb: flow/cts.tcl $(FLOW_DIR)/detail_place.odb $(SDC_FILES) $(FLOW_COMMON)
-$(FLOW_DIR)/shift_hold.odb: flow/shift_hold.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_COMMON)
-$(FLOW_DIR)/global_route.odb: flow/global_route.tcl $(FLOW_DIR)/shift_hold.odb $(SDC_FILES) $(FLOW_COMMON)
-$(FLOW_DIR)/shift_setup.odb: flow/shift_setup.tcl $(FLOW_DIR)/global_route.odb $(SDC_FILES) $(FLOW_COMMON)
-$(FLOW_DIR)/detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/shift_setup.odb $(SDC_FILES) $(FLOW_COMMON)
-$(FLOW_DIR)/eco.odb: flow/eco.tcl scripts/scale_spef.py $(FLOW_DIR)/detail_route.odb $(SDC_FILES) $(FLOW_COMMON)
-$(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/eco.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/spare_cells.odb: $(call stage_tcl,spare_cells) $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/spare_clusters.txt $(FLOW_COMMON)
+$(FLOW_DIR)/scan_stitch.odb: $(call stage_tcl,scan_stitch) $(FLOW_DIR)/spare_cells.odb $(FLOW_COMMON)
+$(FLOW_DIR)/detail_place.odb: $(call stage_tcl,detail_place) $(FLOW_DIR)/scan_stitch.odb $(FLOW_COMMON)
+$(FLOW_DIR)/cts.odb: $(call stage_tcl,cts) $(FLOW_DIR)/detail_place.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/shift_hold.odb: $(call stage_tcl,shift_hold) $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/global_route.odb: $(call stage_tcl,global_route) $(FLOW_DIR)/shift_hold.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/shift_setup.odb: $(call stage_tcl,shift_setup) $(FLOW_DIR)/global_route.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/detail_route.odb: $(call stage_tcl,detail_route) $(FLOW_DIR)/shift_setup.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/eco.odb: $(call stage_tcl,eco) scripts/scale_spef.py $(FLOW_DIR)/detail_route.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/final.odb: $(call stage_tcl,final) $(FLOW_DIR)/eco.odb $(SDC_FILES) $(FLOW_COMMON)
 
 $(FLOW_DIR)/%.odb:
 	mkdir -p $(FLOW_DIR)
-	$(call layout,flow/$*.tcl) 2>&1 | tee $(FLOW_DIR)/$*.log
+	$(call layout,$(call stage_tcl,$*)) 2>&1 | tee $(FLOW_DIR)/$*.log
 
 $(STAGES): %: $(FLOW_DIR)/%.odb
 
@@ -85,7 +91,8 @@ place: report image check_floorplan
 
 # gds: the routed design with its cells' layouts, fill by layer, then the seal ring
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Activ
+FILL_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Activ
+SEAL_RING ?= 1
 FILL_GDS := $(foreach layer,$(FILL_LAYERS),$(FLOW_DIR)/fill/$(layer).gds)
 
 .PHONY: gds layout layout_image check_macro_clocks
@@ -105,13 +112,18 @@ $(FLOW_DIR)/filled.gds: scripts/join_gds.py $(FLOW_DIR)/streamed.gds $(FILL_GDS)
 	  -rd extra="$(FILL_GDS)" -rd output=$@
 
 # the seal ring's cell takes its width along y and its height along x, so the
-# die's sides are passed crosswise
+# die's sides are passed crosswise; a macro has none
+ifeq ($(SEAL_RING),0)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/filled.gds
+	cp $< $@
+else
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/filled.gds
 	die_x=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FLOW_DIR)/final.def); \
 	die_y=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(FLOW_DIR)/final.def); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
 	  -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$die_y -rd height=$$die_x \
 	  -rd input=$< -rd output=$@ 2>&1 | grep -v 'already destroyed' | tee $(FLOW_DIR)/sealring.log
+endif
 
 gds: $(FLOW_DIR)/final.gds
 

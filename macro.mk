@@ -7,7 +7,8 @@ MACRO_SDC_DIR := constraints/olr_core
 
 MACRO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(MACRO_DIR) RTL_LIST=$(MACRO_RTL_LIST) \
   DESIGN_TOP=olr_core FUNC_SDC=$(MACRO_SDC_DIR)/flow.sdc FLOW_SDC=$(MACRO_SDC_DIR)/flow.sdc \
-  SHIFT_SDC=$(MACRO_SDC_DIR)/flow.sdc CORE_SIZE=flow/macro/core_size.tcl FLOW_VARIANT=flow/macro
+  SHIFT_SDC=$(MACRO_SDC_DIR)/flow.sdc CORE_SIZE=flow/macro/core_size.tcl FLOW_VARIANT=flow/macro \
+  SEAL_RING=0 FILL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Activ"
 
 .PHONY: macro_sources macro_synth macro_core_size
 
@@ -23,3 +24,15 @@ macro_synth: $(MACRO_RTL_LIST)
 
 macro_core_size: macro_synth
 	$(MACRO_MAKE) core_size
+
+MACRO_FLOW := $(MACRO_DIR)/flow
+.PHONY: macro_place macro_route macro_gds
+
+macro_place: macro_synth
+	$(MACRO_MAKE) detail_place
+
+macro_route: macro_synth
+	$(MACRO_MAKE) final
+
+macro_gds: macro_synth
+	$(MACRO_MAKE) gds layout_image

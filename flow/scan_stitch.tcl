@@ -23,6 +23,17 @@ proc pad_core_net {port_name} {
       }
     }
   }
+  # a macro has no pads: the port's own net, or its input buffer's output
+  if {[llength $::pads_east] == 0} {
+    set iterms [[$bterm getNet] getITerms]
+    if {[$bterm getIoType] eq "INPUT" && [llength $iterms] == 1} {
+      set inst [[lindex $iterms 0] getInst]
+      if {[string match $::buffer_pattern [[$inst getMaster] getName]]} {
+        return [[$inst findITerm X] getNet]
+      }
+    }
+    return [$bterm getNet]
+  }
   error "port $port_name reaches no pad"
 }
 
@@ -45,6 +56,10 @@ proc clock_source {inst} {
     }
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
+      # a macro's clock port drives its tree without a pad
+      foreach bterm [$net getBTerms] {
+        return [list [$bterm getName] [expr {$inversions % 2 ? "fall" : "rise"}]]
+      }
       return [list none rise]
     }
     set cell [$driver getInst]

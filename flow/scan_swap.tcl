@@ -12,6 +12,10 @@ foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
     set scan_en_net [[[$iterm getInst] findITerm p2c] getNet]
   }
 }
+# a macro has no pads: its scan_en port drives the flops
+if {$scan_en_net eq "NULL" && [llength $pads_east] == 0} {
+  set scan_en_net [[$block findBTerm scan_en] getNet]
+}
 if {$scan_en_net eq "NULL"} {
   error "scan_en reaches no input pad"
 }
@@ -26,6 +30,17 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm c2p] getNet]
   foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set pad_registers [[$iterm getInst] getName] 1
+    }
+  }
+}
+# a macro's output ports take the host's load straight from their registers
+foreach bterm [$block getBTerms] {
+  if {[llength $pads_east] > 0 || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set pad_registers [[$iterm getInst] getName] 1
     }

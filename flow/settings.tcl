@@ -269,3 +269,8 @@ set revision_pattern {*u_revision*}
 set tap_pattern {*u_jtag_tap*}
 set revision_bits 4
 set revision_reach 50.0
+
+# a variant of the layout sets its own values after these
+if {[info exists env(FLOW_VARIANT)] && $env(FLOW_VARIANT) ne ""} {
+  source [file join $env(FLOW_VARIANT) settings.tcl]
+}

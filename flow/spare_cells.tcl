@@ -15,6 +15,17 @@ proc pad_core_net {port_name} {
       return [[$inst findITerm p2c] getNet]
     }
   }
+  # a macro has no pads: the port's own net, or its port buffer's output
+  if {[llength $::pads_east] == 0} {
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] == 1} {
+      set inst [[lindex $iterms 0] getInst]
+      if {[string match $::buffer_pattern [[$inst getMaster] getName]]} {
+        return [[$inst findITerm X] getNet]
+      }
+    }
+    return [$bterm getNet]
+  }
   error "port $port_name reaches no pad"
 }
 set clock_net [pad_core_net clk]

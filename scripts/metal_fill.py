@@ -57,8 +57,12 @@ if not chosen or any(name not in known for name in chosen):
 started = time.time()
 
 values = flow_settings.load(settings, core_side=0)  # noqa: F821
-# the fill stays inside the pad ring: bond pads, seal ring clearance and pads
-ring = flow_settings.number(values, "pad_outer_margin") + flow_settings.number(values, "pad_height")
+# the fill stays inside the pad ring (bond pads, seal ring clearance and
+# pads), or a macro's own edge margin
+if "fill_edge_margin" in values:
+    ring = flow_settings.number(values, "fill_edge_margin")
+else:
+    ring = flow_settings.number(values, "pad_outer_margin") + flow_settings.number(values, "pad_height")
 rows = re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", Path(design_def).read_text(), re.M)  # noqa: F821
 if len(rows) < 2:
     sys.exit(f"metal_fill: {design_def} holds fewer than two rows")  # noqa: F821

@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] .. settings.tcl]
+source [file join [file dirname [info script]] .. common.tcl]
+
+load_stage pdn
+set block [ord::get_db_block]
+set db_units [$block getDbUnitsPerMicron]
+
+set_wire_rc -signal -layer $signal_wire_layer
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# a first placement without the pins shows where each port's logic sits
+global_placement -density $place_density -random_seed $place_seed -skip_io
+
+# no pin beside a macro that stands flush with the core edge, nor near a corner
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set clearance [expr {round($pin_macro_clearance * $db_units)}]
+set excluded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y0 [expr {([$box yMin] - $clearance) / double($db_units)}]
+  set y1 [expr {([$box yMax] + $clearance) / double($db_units)}]
+  set x0 [expr {([$box xMin] - $clearance) / double($db_units)}]
+  set x1 [expr {([$box xMax] + $clearance) / double($db_units)}]
+  if {[$box xMax] == [$core xMax]} {
+    lappend excluded -exclude [format "right:%.2f-%.2f" $y0 $y1]
+  }
+  if {[$box xMin] == [$core xMin]} {
+    lappend excluded -exclude [format "left:%.2f-%.2f" $y0 $y1]
+  }
+  if {[$box yMax] == [$core yMax]} {
+    lappend excluded -exclude [format "top:%.2f-%.2f" $x0 $x1]
+  }
+  if {[$box yMin] == [$core yMin]} {
+    lappend excluded -exclude [format "bottom:%.2f-%.2f" $x0 $x1]
+  }
+}
+set die_x [expr {[$die xMax] / double($db_units)}]
+set die_y [expr {[$die yMax] / double($db_units)}]
+foreach edge {left right} {
+  lappend excluded -exclude [format "%s:0-%.2f" $edge $pin_corner_clearance]
+  lappend excluded -exclude [format "%s:%.2f-%.2f" $edge [expr {$die_y - $pin_corner_clearance}] $die_y]
+}
+foreach edge {top bottom} {
+  lappend excluded -exclude [format "%s:0-%.2f" $edge $pin_corner_clearance]
+  lappend excluded -exclude [format "%s:%.2f-%.2f" $edge [expr {$die_x - $pin_corner_clearance}] $die_x]
+}
+
+# each side's pins where their logic sits
+foreach {side edge} {east right north top west left south bottom} {
+  set_io_pin_constraint -pin_names [set pins_$side] -region $edge:*
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+
+# a buffer at every port, since no pad stands between the host and the logic
+buffer_ports -inputs -outputs
+
+# pins fixed, then the placement that the later stages start from
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
+global_placement -density $place_density -random_seed $place_seed -timing_driven
+
+save_stage global_place

@@ -1,0 +1,46 @@
+# the hard macro: read after the chip's settings, whose values it replaces
+
+# outline: pins and the grid's edge between the core and the die
+set die_margin 15.0
+set pads_east {}
+set pads_north {}
+set pads_west {}
+set pads_south {}
+
+# pins by interface, on the sides of the chip's pads; DSP data bits 0 to 13
+# east and 14 to 31 north, as the chip's pads stand
+set pins_east {clk dsp_strobe dsp_sync dsp_valid dsp_slot dsp_data[0] dsp_data[1] dsp_data[2]
+  dsp_data[3] dsp_data[4] dsp_data[5] dsp_data[6] dsp_data[7] dsp_data[8] dsp_data[9]
+  dsp_data[10] dsp_data[11] dsp_data[12] dsp_data[13]}
+set pins_north {dsp_data[14] dsp_data[15] dsp_data[16] dsp_data[17] dsp_data[18] dsp_data[19]
+  dsp_data[20] dsp_data[21] dsp_data[22] dsp_data[23] dsp_data[24] dsp_data[25] dsp_data[26]
+  dsp_data[27] dsp_data[28] dsp_data[29] dsp_data[30] dsp_data[31]}
+set pins_west {host_data[0] host_data[1] host_data[2] host_data[3] host_data[4] host_data[5]
+  host_data[6] host_data[7] host_valid host_ready host_slot}
+set pins_south {rst_n test_mode scan_en spi_sck spi_cs_n spi_mosi spi_miso
+  jtag_tck jtag_tms jtag_tdi jtag_trst_n jtag_tdo}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+# no pin where a macro stands flush with the core edge, nor within this of it
+set pin_macro_clearance 10.0
+set pin_corner_clearance 40.0
+
+# power grid: Metal1 rails, Metal5 straps over the srams and TopMetal1
+# stripes over the whole macro, which are its supply pins
+set mesh_width 4.0
+set mesh_pitch 60.0
+set mesh_offset 20.0
+# the host's TopMetal2 straps that cross the stripes, one net every
+# host_strap_pitch, the other net half a pitch further
+set host_strap_width 10.0
+set host_strap_pitch 120.0
+set host_strap_offset 30.0
+# rows in a strip narrower than the stripes' pitch between halos are removed
+set row_strip_min_width $mesh_pitch
+
+# TopMetal2 is the host's
+set max_routing_layer TopMetal1
+set routing_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal1 0.15}
+
+# fill on Metal1 to TopMetal1, Activ and GatPoly, clear of the die's edge
+set fill_edge_margin 1.0
