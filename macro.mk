@@ -36,3 +36,15 @@ macro_route: macro_synth
 
 macro_gds: macro_synth
 	$(MACRO_MAKE) gds layout_image
+
+# supply feed points at the host's strap crossings, for the sign-off's drop
+# analysis; the sign-off holds the committed copy equal to the one built here
+MACRO_FEEDS := signoff/olr_core_feeds.toml
+.PHONY: macro_feeds_built macro_feeds
+
+macro_feeds_built: macro_route
+	FLOW_VARIANT=flow/macro python3 scripts/feed_points.py --def $(MACRO_FLOW)/final.def \
+	  --output $(MACRO_FLOW)/feeds.toml
+
+macro_feeds: macro_feeds_built
+	cp $(MACRO_FLOW)/feeds.toml $(MACRO_FEEDS)
