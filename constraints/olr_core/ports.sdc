@@ -1,43 +1,53 @@
+# port delays count from the mean clock arrival at the macro's registers. Once
+# the tree is built, at_mean_arrival adds a reference register to -clock, so
+# the clocks, case analysis and loads are set before it is called.
+source /opt/signoff/sdc.tcl
+
 # host drive and load
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.2 [all_outputs]
 
-# dsp and host ports, single cycle: the host's logic and wiring take 60%
+# clk: dsp and host ports
+# the host's logic beside the macro may launch and capture in any cycle, so
+# these ports are single-cycle with no multicycle path, and the host keeps 60%
+# of the period
 set clk_outside [at_mean_arrival clk]
-set dsp_host_inputs [get_ports {dsp_strobe dsp_sync host_data[*] host_valid}]
-set dsp_host_outputs [get_ports {dsp_data[*] dsp_valid dsp_slot host_ready host_slot}]
-set_input_delay {*}$clk_outside -max [expr {0.6 * $clk_period}] $dsp_host_inputs
-set_input_delay {*}$clk_outside -min 0.0 $dsp_host_inputs
-set_output_delay {*}$clk_outside -max [expr {0.6 * $clk_period}] $dsp_host_outputs
-set_output_delay {*}$clk_outside -min 0.0 $dsp_host_outputs
+set port_input_max [expr {0.6 * $clk_period}]
+set port_inputs [get_ports {dsp_strobe dsp_sync host_data[*] host_valid}]
+set port_outputs [get_ports {dsp_data[*] dsp_valid dsp_slot host_ready host_slot}]
+set_input_delay {*}$clk_outside -max $port_input_max $port_inputs
+set_input_delay {*}$clk_outside -min 0.0 $port_inputs
+set_output_delay {*}$clk_outside -max [expr {0.6 * $clk_period}] $port_outputs
+set_output_delay {*}$clk_outside -min 0.0 $port_outputs
 
-# spi, mode 0: miso launched on the falling edge for the next rising one, of
-# whose half period the board and the host's pads take 46 ns
-set spi_outside [at_mean_arrival spi_sck]
-set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_outside -max [expr {0.5 * $spi_period}] $spi_inputs
-set_input_delay {*}$spi_outside -min 0.0 $spi_inputs
-if {![info exists spi_miso_max]} {
-    set spi_miso_max 46.0
-}
-set_output_delay {*}$spi_outside -max $spi_miso_max [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
-
-# jtag: tdo launched on the falling edge
-set jtag_outside [at_mean_arrival jtag_tck]
-set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
-set_input_delay {*}$jtag_outside -max [expr {0.5 * $jtag_period}] $jtag_inputs
-set_input_delay {*}$jtag_outside -min 0.0 $jtag_inputs
-set_output_delay {*}$jtag_outside -clock_fall -max [expr {0.5 * $jtag_period}] [get_ports jtag_tdo]
-set_output_delay {*}$jtag_outside -clock_fall -min 0.0 [get_ports jtag_tdo]
-
-# reset and test pins
+# clk: reset and test pins
 set static_inputs [get_ports {rst_n test_mode scan_en}]
 set_input_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] $static_inputs
 set_input_delay {*}$clk_outside -min 0.0 $static_inputs
 
-# on-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+# spi_sck: mode 0 slave
+set spi_outside [at_mean_arrival spi_sck]
+set spi_input_max [expr {0.5 * $spi_period}]
+set spi_inputs [get_ports {spi_cs_n spi_mosi}]
+set_input_delay {*}$spi_outside -max $spi_input_max $spi_inputs
+set_input_delay {*}$spi_outside -min 0.0 $spi_inputs
+
+# spi_miso changes on the falling edge and is sampled on the next rising one.
+# Its delay is taken against the rising edge, so the macro keeps what the mode
+# file leaves of the half period.
+set_output_delay {*}$spi_outside -max $spi_miso_outside [get_ports spi_miso]
+set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+
+# jtag_tck: tap
+set jtag_outside [at_mean_arrival jtag_tck]
+set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
+set_input_delay {*}$jtag_outside -max [expr {0.5 * $jtag_period}] $jtag_inputs
+set_input_delay {*}$jtag_outside -min 0.0 $jtag_inputs
+
+# jtag_tdo changes on the falling edge, and a host that samples it on the next
+# rising edge has half a period. The macro takes a quarter period of that, so
+# tdo is valid 12.5 ns after the falling edge at the registers, and the host's
+# clock path to the macro, its wiring, pad and board keep the other 12.5 ns.
+# Against the next falling edge this is 75% of the period outside.
+set_output_delay {*}$jtag_outside -clock_fall -max [expr {0.75 * $jtag_period}] [get_ports jtag_tdo]
+set_output_delay {*}$jtag_outside -clock_fall -min 0.0 [get_ports jtag_tdo]
