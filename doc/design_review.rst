@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added the cases R13 to R18. Release 1.1 put 38 clock gates in front of idle register groups to cut full-load power, which changed the clock structure, so the changed plan was read again in the same way by a reviewer who had no part in it; its findings are R19 to R22. Release 1.2 added spare cells, a metal-programmable IDCODE version and the way a metal-only change is made, and the changed plan was read once more in the same way; its findings are R23 to R30. Revision 2, the metal-only change of release 1.3, changed the specification, and its change plan was read in the same way by a reviewer who had no part in it; its findings are R31 to R33. Each row gives the failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench. Rows whose covering run does not pass yet are listed in ``tb/pending`` or ``signoff/pending``.
+The plan was reviewed against the statement of work before design work started, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added the cases R13 to R18. Release 1.1 put 38 clock gates in front of idle register groups to cut full-load power, which changed the clock structure, so the changed plan was read again in the same way by a reviewer who had no part in it; its findings are R19 to R22. Release 1.2 added spare cells, a metal-programmable IDCODE version and the way a metal-only change is made, and the changed plan was read once more in the same way; its findings are R23 to R30. Revision 2, the metal-only change of release 1.3, changed the specification, and its change plan was read in the same way by a reviewer who had no part in it; its findings are R31 to R33. The plan of the hard macro of release 1.4 was read in the same way before its limits were fixed, by a reviewer who had no part in it, and its findings are H1 and H2 in a table of their own. Each row gives the failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench. Rows whose covering run does not pass yet are listed in ``tb/pending`` or ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,26 @@ The plan was reviewed against the statement of work before design work started, 
      - low
      - Each spare is taken with the least wire to the nets that it joins, each counted to its nearest pin, the nets that it drives included. The connect step logs that distance for each spare. The mux2 of REJECT bit 7 now comes from cluster 41.
      - the connect step's spare log and the wire length of the change's routing report, both in run r018
+
+Hard macro
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - ``spi_miso`` is launched on the falling edge of the 100 ns ``spi_sck`` and sampled on the next rising edge. With 50% of the period outside the macro, the whole half period is outside, and the macro is left 0 ns less the 0.3 ns uncertainty in modes ``func``, ``capture``, ``mbist`` and ``jtag``.
+     - high
+     - ``spi_miso`` has a budget of its own in those modes, with 46 ns outside (the board's 40 ns, and 6 ns for the host's clock and output pads into 10 pF and its wiring), which leaves the macro about 3.7 ns.
+     - the macro's sign-off slack on ``spi_miso`` in every mode
+   * - H2
+     - The reset and test pins kept the chip's 40% of the period outside, although the host's input pad and wiring now lie outside the macro too. About 0.6 ns of recovery time in ``capture``, where ``rst_n`` comes straight from its pin, belonged to neither level.
+     - low
+     - 45% of the period outside, which leaves the macro's reset tree 4.89 ns after uncertainty, about what the chip's tree had behind its pad.
+     - the macro's sign-off recovery slack in ``capture``

@@ -1,7 +1,7 @@
 Rourkela-OLR implementation plan
 ================================
 
-Rourkela-OLR is a single-line VDSL2 transmit framer with seamless rate adaptation, built as one flat chip ``olr_chip`` on IHP SG13G2 at 105.984 MHz. It pairs with a line DSP in industrial Ethernet extenders over copper. The pins and registers are specified in the interface specification, and the unit boundaries in the microarchitecture document. This plan gives the clocking, the memories, the test structures, the floorplan with its spare cells, the power grid, the budgets and the way a metal-only change is made, with the sizes and margins derived from the statement of work.
+Rourkela-OLR is a single-line VDSL2 transmit framer with seamless rate adaptation, built as one flat chip ``olr_chip`` on IHP SG13G2 at 105.984 MHz. It pairs with a line DSP in industrial Ethernet extenders over copper. The pins and registers are specified in the interface specification, and the unit boundaries in the microarchitecture document. This plan gives the clocking, the memories, the test structures, the floorplan with its spare cells, the power grid, the budgets and the way a metal-only change is made, with the sizes and margins derived from the statement of work. Release 1.4 also delivers the core of revision 2 as a hard macro for a host SoC (see Hard macro).
 
 Data flow and rates
 -------------------
@@ -439,3 +439,196 @@ The netlist change uses nine spares and the two revision cells.
 CLEAR reaches the change as the ERRORS register's existing clear term (a nand4 output that is 0 while the CLEAR opcode byte is taken), so no decode is added. Each spare flop's RESET_B moves to the reset net of the nearest register whose reset driver keeps a free load under the Liberty fanout limit of 8. Most reset nets of the controller already carry eight loads. A tie cell left without a load has its output opened, as an unused spare's is.
 
 The changed nets are routed on Metal1 to Metal5 in a scratch database read from the changed DEF, in which every other routed net is special, with its own wires and vias as special shapes. The router then cannot move them. Where such a held wire covers a used spare's pin, the router cannot reach the pin. That spare is listed as blocked, and the change is connected again with the next spare of its kind, so no held net is routed again. Only the changed nets' wiring is spliced back into the changed DEF. The metal fill is made again on the layers whose wiring changed, and the fill of the other layers is copied from the base.
+
+Hard macro
+----------
+
+Release 1.4 delivers the framer core of revision 2 as a hard macro, for a host SoC that puts the line DSP and the framer on one die. The macro is ``olr_core`` built from the RTL with revision 2's patch applied, without the pad ring, and laid out on every layer up to TopMetal1 in a square outline of its own. It is signed off at its own level against its own limits. Its ports are the chip's, its instance names are the chip's without the ``u_core.`` prefix, and its only supplies are ``VDD`` and ``VSS``. The chip's layout stages build it, with the floorplan, pins and grid below and with settings that are read after the chip's and replace them. TopMetal2 carries no shape of the macro, because the host runs its supply straps and its fill there. The macro has no seal ring, and its fill covers Metal1 to TopMetal1, Activ and GatPoly. It keeps the chip's eight scan chains on the same port pins, the lockup latches, the spare cells, the revision tie cells and the TAP.
+
+Outline
+~~~~~~~
+
+The core is square and is sized as the chip's (see Floorplan). ``scripts/size_core.py`` reads the macro's synthesized netlist, adds the scan twins, the growth for the tree and repair and the spare clusters, and writes the side with its derivation into ``flow/macro/core_size.tcl``. The target is the chip's 53.26%, so that the placed and the routed design both fall within 52.5% to 53.5%. The figures below are those of the committed derivation, which is written again from each synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - standard cells after synthesis
+     - 0.335 mm2
+     - 17,703 cells of the macro's netlist
+   * - scan twins
+     - 0.062 mm2
+     - 4,259 flops
+   * - tree and repair
+     - 0.056 mm2
+     - 14.2% of the two above, the growth measured on the chip
+   * - spare clusters
+     - 0.011 mm2
+     - 49 clusters of 12 spares and 4 tie cells
+   * - macros
+     - 1.842 mm2
+     - ten SRAMs
+   * - side for 53.26% utilization
+     - 2,080.69 um
+     - (0.453 + 0.011 + 1.842) / 0.5326, square
+   * - side for the macro field
+     - 2,070.60 um
+     - west column 416.64 um, two 40 um halos, two 1024 x 64 columns of 784.48 um 5 um apart
+   * - core
+     - 2,082.24 x 2,079.00 um
+     - 550 rows nearest the side, and the width on the 0.48 um site grid that gives the side's area
+   * - margin
+     - 15.36 um east and west, 15.12 um north and south
+     - 15 um rounded up to the site width and to the row height
+   * - die
+     - 2,112.96 x 2,109.24 um, 4,456,740 um2
+     - the core with its margin on each side
+
+The margin holds the pins with their entry into the first rows, and the ends of the TopMetal1 stripes, which run on to the die edge. The specification allows at most 20 um on each side. Its die area limit of 4,540,000 um2 is the square of 2,130 um rounded up, the chip's largest core of 2,090 um with 20 um on each side. For a core side *s* the die is about (*s* + 30.7) x (*s* + 30.2) um, so the limit holds up to a side of about 2,100 um. That leaves the standard cells about 9% of growth over the present synthesis before the outline must change. The sign-off takes the die area from the final DEF.
+
+Arrangement
+~~~~~~~~~~~
+
+The host's logic stands where the chip's pads stood, with the host port on the west, the DSP on the east and north, and the SPI, JTAG, reset and test logic on the south. The chip's arrangement of the SRAMs was drawn from that data flow (see Floorplan), so the macro keeps it. The ingress FIFO and RS buffers stand in pairs in the west column, flush with the core's west edge, each pair around a channel that holds its wrappers next to the host pins. The six 1024 x 64 macros fill the east three quarters in three rows of two, flush with the core's east edge. The tone channel (390 um from macro edge to macro edge) holds the tone mapper and the DSP interface beside the east pins, and the interleaver channel is 480 um. The north row keeps a 40 um channel to the north edge, and about 160 um remain south of the macro rows as a channel to the south pins.
+
+The 1024 x 64 macros have no pins on their east edges, so they may stand flush with the core's east edge as in the chip. A pin beside such a macro could reach the logic only around the macro's end through the 15 um margin, since the macro blocks Metal1 to Metal4. No pin is therefore placed beside a flush macro's span, nor within 10 um of its ends. On the east side that leaves the spans of the tone channel, the interleaver channel and the south band, about 950 um of the 2,109 um edge. The DSP pins go to the tone channel's span, beside the DSP interface and the tone mapper. That is room for far more than the 19 east pins, and pin access on that edge is the floorplan's remaining risk.
+
+The grid has no ring, so a row's rails are joined only where a TopMetal1 stripe crosses them. A strip of rows narrower than the 60 um pitch of one net's stripes, between two halos or between a halo and the core's edge, can miss every stripe of one net and leave its rails floating. Such strips are removed before placement.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - layer
+     - pins
+   * - east
+     - Metal3
+     - ``clk``, ``dsp_strobe``, ``dsp_sync``, ``dsp_valid``, ``dsp_slot``, ``dsp_data[13:0]`` (19)
+   * - north
+     - Metal4
+     - ``dsp_data[31:14]`` (18)
+   * - west
+     - Metal3
+     - ``host_data[7:0]``, ``host_valid``, ``host_ready``, ``host_slot`` (11)
+   * - south
+     - Metal4
+     - ``rst_n``, ``test_mode``, ``scan_en``, the SPI and JTAG ports (12)
+
+The sides are those of the chip's pads, so that each interface stays where the host's logic for it is expected. The layer of each side runs across its edge (Metal3 is horizontal and Metal4 vertical in the kit), and no signal pin is higher than Metal5. A first global placement without the pins shows where each pin's logic sits. The pin placer then puts each pin on its side near that logic, outside the spans beside flush macros and at least 40 um from every corner, which keeps the corners free for the host's wiring around the macro. The placement is made again with the pins fixed. Every port gets a buffer, because no pad stands between the host and the logic. The host then sees one known cell at each pin, and the sign-off asks for a buffer or a pad at every port.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - pitch
+   * - Metal1
+     - cell rails of 0.44 um
+     - every row
+   * - Metal5
+     - straps of 2 um over each SRAM, across its Metal4 supply pins and up to the stripes
+     - 20 um
+   * - TopMetal1
+     - stripes of 4 um from die edge to die edge, ``VDD`` and ``VSS`` 30 um apart, which are the supply pins
+     - 60 um for each net
+   * - TopMetal2 (the host's)
+     - straps of 10 um across the stripes, one net every 120 um and the other 60 um further
+     - 120 um for each net
+
+The TopMetal1 stripes keep the width and pitch of the chip's mesh. There are 34 or 35 of each net across the 2,082 um core, and over the 2,109 um height the host's straps cross each of them 17 or 18 times. Each net is therefore fed at about 600 crossings of 4 x 10 um, no more than 60 um apart across the stripes and 120 um along them.
+
+The requirements' static drop of 2% at 1.25 times the larger workload power is shared with the host's grid, because the drops of the two levels add. The macro takes 1% and the host 1%. At the workload's own power the macro's share is 1% / 1.25 = 0.8% of 1.2 V (9.6 mV), the specification's limit. The drop is judged with each supply fed only at the strap crossings, not along the whole stripe, because the host's straps are all that feed the macro. A script writes those feed points from the layout's stripes and the strap pitch, width and offset that the integration notes state. Both workloads run on the final netlist where the macro stands in the chip, and the larger sets the sign-off's power workload, as in the chip. MBIST is expected to be the larger by a wider margin than in the chip. In release 1.1 the full-load functional run drew 29.09 mW, of which the pads took 17.4 mW and the core 11.70 mW, while MBIST, with the DSP port idle, drew 43.42 mW. The chip's drop was 0.17% at its MBIST power, fed from the core ring at the core's edge. No cell of the macro lies more than 30 um across and 60 um along the stripes from a feed point of each net, so its drop is expected to stay well within 0.8%.
+
+Clock
+~~~~~
+
+The ``clk`` tree starts at the ``clk`` pin on the east edge, where the chip's pad stood, and reaches every register and every macro's A_CLK and A_BIST_CLK as in the chip (see Clock tree). The requirements allow 3.5 ns of insertion from the clock pad, to match the DSP's own tree. In the SoC the host's pad and its wiring to the macro's pin take part of that. The chip's budget gave its input pad 0.9 ns (see Budgets), and the host keeps 1.0 ns for its pad and wiring, which leaves the macro's tree 2.5 ns from its pin at the slow corner. The chip's whole path from its pad, pad included, measured 2.301 ns at the slow corner in release 1.3, so the same tree fits. Skew stays within 0.8 ns at every corner. The macro clock pins are balanced with the registers at their pins, since the 1024 x 64 read leaves 1.26 ns for setup and skew (see Memories). The Liberty views carry the insertion inside their arcs. The port budgets below assume that the host's registers on the macro's ports see the clock at the macro's mean arrival.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the macro's registers. Each input is driven by ``sg13g2_buf_2`` and each output drives 200 fF, for the host's logic and wiring. Uncertainty and derates are the chip's (see Budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside the macro
+     - for the macro, after uncertainty
+   * - DSP and host inputs and outputs, single-cycle
+     - 60% of the ``clk`` period, 5.661 ns at 9.435 ns
+     - 3.474 ns
+   * - ``spi_cs_n``, ``spi_mosi``
+     - 50% of the period, 50 ns
+     - 49.7 ns
+   * - ``spi_miso``, falling edge to the next rising edge
+     - 46 ns of the 50 ns half period
+     - 3.7 ns
+   * - ``spi_miso`` in shift
+     - output delay 0 against the next rising edge
+     - the shift cycle in which it changes
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
+     - 50% of the period, 25 ns
+     - 24.7 ns
+   * - ``jtag_tdo``, falling edge to the next falling edge
+     - 25 ns
+     - 24.7 ns, and valid 6 ns after the falling edge at the ``jtag_tck`` pin
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - 45% of the ``clk`` period, 4.246 ns
+     - 4.889 ns
+   * - hold buffers
+     -
+     - under 10% of standard-cell area
+
+The DSP and host ports carry no multicycle path at the macro's boundary, because the host's logic may launch and capture in any cycle and a Liberty view carries no exception. The slot timer still moves one word every third cycle. Every DSP and host port is registered, with no logic between the register and its port buffer, as in the chip. An output has 9.435 − 5.661 − 0.3 = 3.474 ns from the mean arrival. At the slow corner with the 5% derate, the port register (``sg13g2_sdfrbpq_2``) takes 0.41 ns from clock to Q and the port buffer (``sg13g2_buf_2``) 0.60 ns into 200 fF. That leaves 2.46 ns for the wires from the register through the buffer to the pin and for a register clocked after the mean. The sign-off holds port registers within 0.3 ns of the mean, so at least 2.1 ns remain for the wires. The north pins need the most, because no row stands above the tone tables and the registers of ``dsp_data[31:14]`` sit in the tone channel, at least 390 um below their pins. An input has the same 3.474 ns for its buffer (``sg13g2_buf_1``, 0.14 ns), the wire and the register's setup time (0.33 ns), which leaves about 3.0 ns less any lead of the register's clock on the mean.
+
+The host's data may change at the mean arrival, since the input hold outside the macro is 0. At the fast corner the input buffer takes 0.05 ns and the register's hold time is −0.085 ns, so a register clocked up to 0.14 − 0.05 = 0.09 ns after the mean holds without help. A port register may lie up to 0.3 ns after the mean, and hold repair then adds up to 0.21 ns, at most one ``sg13g2_dlygate4sd3_1`` (0.27 to 0.40 ns at the fast corner) on each of the eleven DSP and host inputs. The slow corner has 0.30 ns before any lateness and needs no more. The outputs hold at the host's registers because the port register and buffer take 0.39 ns at the fast corner, more than a 0.3 ns lead on the mean and the 0.05 ns uncertainty together.
+
+The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and timed to the next falling edge, as in the chip. The chip also promises it valid 12 ns after the falling edge at its pins, for test equipment that samples on the rising edge (design review, R18). With the same 6 ns for the host's pads and wiring as ``spi_miso``, ``jtag_tdo`` must be valid 6 ns after the falling edge at the macro's ``jtag_tck`` pin. The TDO register sits at its pin.
+
+``rst_n``, ``test_mode`` and ``scan_en`` have 45% of the ``clk`` period outside, the chip's 40% and 0.47 ns more for the host's input pad and wiring. In capture ``rst_n`` reaches every register's reset straight from its pin, past the bypassed reset synchronizer, so the macro's reset tree and the registers' recovery time share 9.435 − 4.246 − 0.3 = 4.89 ns. That is about what the chip's tree had behind its pad, 5.36 ns less the input pad (design review, H2).
+
+Views
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the layout with its fill, no seal ring and no shape on TopMetal2
+   * - LEF abstract
+     - size, signal pins on Metal3 and Metal4, supply pins on the TopMetal1 stripes, obstructions by layer from Metal1 to TopMetal1, nothing on TopMetal2
+   * - Liberty
+     - one view for each mode and corner, 15 in all, with the clock insertion inside the arcs
+   * - netlist
+     - the final netlist
+   * - SPEF
+     - parasitics of each corner
+   * - SDC
+     - the constraints of each mode and the files that they source
+   * - scan chains, MBIST, spare cells
+     - the chip's descriptions and spare list, with the macro's pins and instance names
+   * - sign-off reports
+     - the macro's own sign-off run
+   * - integration notes
+     - the host's clock, strap, budget and mode requirements
+
+Each Liberty view is written in a session that loads only its corner's libraries and parasitics. With several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold misses at the host. The views are written from the mode's constraints without the driving cell, because the model writer counts the clock port's driving cell into every arc, and the host's own driver replaces it. A view for each mode is needed because the case values of ``test_mode``, ``scan_en`` and the macros' BIST select decide which arcs exist. As in the chip's models, a crossing from a port into another clock's domain (``spi_cs_n`` into ``clk``) appears as a plain setup and hold arc, and the integration notes state its bound.
+
+Every view is opened once after it is built. The timer reads each Liberty view in a wrapper and times it with the derates of the constraints against the macro's own timing of the same mode and corner, from the final netlist and that corner's parasitics. The arrivals at the outputs and the setup and hold times of the inputs must agree within 50 ps, the hold uncertainty, as in the chip's hand-off (see Hand-off). A view that errs by less cannot turn a hold check that the host passes on the view into a race at the macro's pins, because every hold check keeps that uncertainty. The router reads the LEF, whose outline, pin names, layers and shapes are compared with the GDS and the netlist's ports. Its supply pins must be the TopMetal1 stripes, and neither the LEF nor the GDS may hold a shape on TopMetal2.
+
+Effect on the chip
+~~~~~~~~~~~~~~~~~~
+
+The macro's targets call the chip's stages with the macro's build folder, top, constraints and settings. The chip's settings read the macro's only when the environment names the macro's variant, and synthesis takes its top from the environment. Nothing that the chip's targets do changes, so the base must still rebuild byte-identical to release 1.2 (``final.def`` SHA-256 ``bac84a21…``, which ``make check_base`` compares) and revision 2 to release 1.3 (``573752a3…``). ``olr_chip`` instantiates ``olr_core`` with no parameter override, so ``MBIST_ENGINES`` stays at the core's default of 5. The chip's synthesized netlist with that instantiation is byte-identical to release 1.3's. A netlist takes no parameter, so the macro's netlist can stand in for ``u_core``. The macro is tested where it stands, by the revision 2 bench on the chip's RTL with the macro's netlist in place of ``u_core``, and its power is that of the chip's workloads at that instance.
