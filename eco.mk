@@ -9,6 +9,11 @@ ECO_BENCH_RUNS ?= eco/bench_runs.txt
 ECO_DESIGN := $(ECO_SOURCES)/design.json
 ECO_RTL_LIST := $(ECO_SOURCES)/rtl/files.f
 
+# the hard macro's description, written beside the chip's
+ECO_CORE_DESIGN := $(ECO_SOURCES)/olr_core.json
+ECO_CORE_SDC ?= constraints/olr_core/flow.sdc
+ECO_CORE_FLOW ?= macro.mk
+
 REV2_DIR := $(BUILD_DIR)/rev2
 
 BASE_EXPECTED ?= eco/base_release12.txt
@@ -27,7 +32,7 @@ $(ECO_DIR)/inputs.sha256: FORCE
 	@sha256sum $(eco_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_DESIGN): $(ECO_DIR)/inputs.sha256
+$(ECO_DESIGN) $(ECO_CORE_DESIGN) &: $(ECO_DIR)/inputs.sha256
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
@@ -35,9 +40,10 @@ $(ECO_DESIGN): $(ECO_DIR)/inputs.sha256
 	if [ -f $(ECO_TB_PATCH) ]; then \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) < $(ECO_TB_PATCH); \
 	fi
-	python3 scripts/eco_sources.py --sources $(ECO_SOURCES) --runs $(ECO_BENCH_RUNS) --output $@
+	python3 scripts/eco_sources.py --sources $(ECO_SOURCES) --runs $(ECO_BENCH_RUNS) --output $(ECO_DESIGN) \
+	  --core-output $(ECO_CORE_DESIGN) --core-top olr_core --core-sdc $(ECO_CORE_SDC) --core-flow-config $(ECO_CORE_FLOW)
 
-eco_sources: $(ECO_DESIGN)
+eco_sources: $(ECO_DESIGN) $(ECO_CORE_DESIGN)
 
 # synthesis by the main rule, with the patched list in a build folder of its own
 rev2_synth: eco_sources
