@@ -1,16 +1,18 @@
 # the test command: model and check tests, the bench through the sign-off,
 # the flow through placement with its checks, equivalence of the placed
-# netlist, the early sign-off of the placed design, and revision 2's bench
-# on its patched sources
+# netlist, the early sign-off of the placed design, revision 2's bench on
+# its patched sources, and the hard macro's design description
 
 SIGNOFF_CI_DIR := $(BUILD_DIR)/signoff_ci
 SIGNOFF_EARLY_DIR := $(BUILD_DIR)/signoff_early
 SIGNOFF_REV2_CI_DIR := $(BUILD_DIR)/signoff_rev2_ci
+SIGNOFF_CORE_CI_DIR := $(BUILD_DIR)/signoff_core_ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test unit_tests signoff_bench signoff_early signoff_rev2_bench
+.PHONY: test unit_tests signoff_bench signoff_early signoff_rev2_bench signoff_core_design
 
-test: unit_tests signoff_bench place equiv signoff_early signoff_rev2_bench rev2_controller_checks rev2_bench_faults
+test: unit_tests signoff_bench place equiv signoff_early signoff_rev2_bench rev2_controller_checks rev2_bench_faults \
+  signoff_core_design
 
 unit_tests:
 	python3 -m pytest -q tests
@@ -27,3 +29,6 @@ signoff_early: $(FLOW_DIR)/detail_place.def
 
 signoff_rev2_bench: eco_sources
 	signoff run signoff/olr_chip_rev2.toml --only lock,design,bench --out $(SIGNOFF_REV2_CI_DIR)
+
+signoff_core_design: eco_sources
+	signoff run signoff/olr_core.toml --only lock,design --out $(SIGNOFF_CORE_CI_DIR)
