@@ -12,7 +12,7 @@ ECO_RTL_LIST := $(ECO_SOURCES)/rtl/files.f
 # the hard macro's description, written beside the chip's
 ECO_CORE_DESIGN := $(ECO_SOURCES)/olr_core.json
 ECO_CORE_SDC ?= constraints/olr_core/flow.sdc
-ECO_CORE_FLOW ?= macro.mk
+ECO_CORE_FLOW ?= flow/macro/settings.tcl
 
 REV2_DIR := $(BUILD_DIR)/rev2
 

@@ -6,8 +6,8 @@ MACRO_RTL_LIST := $(MACRO_DIR)/rtl_files.f
 MACRO_SDC_DIR := constraints/olr_core
 
 MACRO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(MACRO_DIR) RTL_LIST=$(MACRO_RTL_LIST) \
-  DESIGN_TOP=olr_core FUNC_SDC=$(MACRO_SDC_DIR)/flow.sdc FLOW_SDC=$(MACRO_SDC_DIR)/flow.sdc \
-  SHIFT_SDC=$(MACRO_SDC_DIR)/flow.sdc CORE_SIZE=flow/macro/core_size.tcl FLOW_VARIANT=flow/macro \
+  DESIGN_TOP=olr_core FUNC_SDC=$(MACRO_SDC_DIR)/func.sdc FLOW_SDC=$(MACRO_SDC_DIR)/flow.sdc \
+  SHIFT_SDC=$(MACRO_SDC_DIR)/shift.sdc CORE_SIZE=flow/macro/core_size.tcl FLOW_VARIANT=flow/macro \
   SEAL_RING=0 FILL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Activ"
 
 .PHONY: macro_sources macro_synth macro_core_size
@@ -48,3 +48,24 @@ macro_feeds_built: macro_route
 
 macro_feeds: macro_feeds_built
 	cp $(MACRO_FLOW)/feeds.toml $(MACRO_FEEDS)
+
+# The macro's whole sign-off: its layout, own checks and their fault cases,
+# the command, the functional workload's power and the hand-off views. Every
+# step runs, and the target fails if any of them failed.
+MACRO_SIGNOFF_POWER_FUNC_DIR := $(BUILD_DIR)/signoff/power_func_macro
+.PHONY: macro_signoff macro_power_func
+
+macro_signoff:
+	$(MAKE) macro_gds macro_feeds_built
+	status=0; \
+	$(MAKE) macro_own_checks || status=1; \
+	$(MAKE) macro_own_check_faults || status=1; \
+	signoff run signoff/olr_core.toml $(SIGNOFF_FLAGS) | tee $(BUILD_DIR)/signoff_macro.log || status=1; \
+	$(MAKE) macro_power_func || status=1; \
+	$(MAKE) macro_handoff check_macro_views || status=1; \
+	exit $$status
+
+macro_power_func:
+	signoff run signoff/olr_core.toml --only power -D workload=test=workload -D power_mode=func \
+	  -D power_from=load_from_ns -D power_to=load_to_ns \
+	  --out $(MACRO_SIGNOFF_POWER_FUNC_DIR)

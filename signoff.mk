@@ -1,9 +1,12 @@
-# The whole sign-off of revision 2, the metal-only change of release 1.2:
-# the base layout rebuilt and held against release 1.2, the change applied
-# to it, then its own checks, the command on the changed layout, the
-# functional workload's power and the hand-off views of revision 2. Every
-# step runs, and the target fails if any of them failed. The strict antenna
-# deck takes longer than the rest and runs beside them.
+# The release's sign-off: the chip's revision 2 as in release 1.3, and the
+# hard macro beside it. Both start from the same patched sources.
+#
+# The chip's part is revision 2, the metal-only change of release 1.2: the
+# base layout rebuilt and held against release 1.2, the change applied to it,
+# then its own checks, the command on the changed layout, the functional
+# workload's power and the hand-off views of revision 2. Every step runs, and
+# the target fails if any of them failed. The strict antenna deck takes longer
+# than the rest and runs beside them.
 #
 # signoff_base is release 1.2's own sign-off of the base layout.
 
@@ -19,7 +22,7 @@ REV2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) RTL_LIST=$(ECO_RT
   HANDOFF_SIGNOFF_REPORT=$(BUILD_DIR)/signoff/olr_chip_rev2/report.json \
   -o $(REV2_FLOW)/final.odb -o $(REV2_FLOW)/final.gds -o $(REV2_FLOW)/detail_place.odb
 
-.PHONY: signoff signoff_base signoff_power_func signoff_rev2_power_func rev2_own_checks rev2_handoff
+.PHONY: signoff signoff_chip signoff_base signoff_power_func signoff_rev2_power_func rev2_own_checks rev2_handoff
 
 rev2_own_checks:
 	$(REV2_MAKE) own_checks check_macro_clocks
@@ -27,14 +30,25 @@ rev2_own_checks:
 rev2_handoff:
 	$(REV2_MAKE) handoff
 
+# the macro's part logs to its own file; both verdict lines come last
 signoff: layout
+	$(MAKE) eco_sources
+	status=0; \
+	$(MAKE) macro_signoff > $(BUILD_DIR)/macro_signoff.log 2>&1 & macro=$$!; \
+	$(MAKE) signoff_chip || status=1; \
+	wait $$macro || status=1; \
+	tail -n 40 $(BUILD_DIR)/macro_signoff.log; \
+	grep -h '^SIGNOFF ' $(BUILD_DIR)/signoff_rev2.log $(BUILD_DIR)/signoff_macro.log || status=1; \
+	exit $$status
+
+signoff_chip: layout
 	status=0; \
 	$(MAKE) check_base || status=1; \
 	$(MAKE) eco_sources rev2_synth rev2_layout || exit 1; \
 	$(REV2_MAKE) check_antenna_strict > $(REV2_DIR)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) rev2_own_checks || status=1; \
 	$(MAKE) own_check_faults || status=1; \
-	signoff run signoff/olr_chip_rev2.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/olr_chip_rev2.toml $(SIGNOFF_FLAGS) | tee $(BUILD_DIR)/signoff_rev2.log || status=1; \
 	$(MAKE) signoff_rev2_power_func || status=1; \
 	$(MAKE) rev2_handoff || status=1; \
 	wait $$antenna || status=1; \

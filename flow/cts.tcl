@@ -59,6 +59,18 @@ foreach clock_port $clock_ports {
   }
 }
 
+# a clock's insertion brought nearer another's, where a mode times them
+# together
+if {[info exists clock_root_delays]} {
+  foreach {clock_port count} $clock_root_delays {
+    for {set index 0} {$index < $count} {incr index} {
+      set net [[$block findBTerm $clock_port] getNet]
+      insert_buffer -buffer_cell $clock_delay_cell -net [$net getName] \
+        -buffer_name ${clock_port}_delay_$index -net_name ${clock_port}_delayed_$index
+    }
+  }
+}
+
 global_connect
 detailed_placement
 check_placement

@@ -253,6 +253,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach segment $segments {
     lappend order {*}[snake $segment $flops $strip_width]
   }
+  # Where the scan input has no time to reach a falling edge flop, a rising
+  # edge flop heads the chain, and a lockup latch leads to the falling ones.
+  set falling_count [llength [lindex $segments 0]]
+  if {[info exists scan_rising_head] && $scan_rising_head && $falling_count > 0 && [llength $order] > $falling_count} {
+    set head [lindex $order $falling_count]
+    set order [linsert [lreplace $order $falling_count $falling_count] 0 $head]
+  }
   lappend order $end
 
   set previous_net [lindex $scan_ins $chain]
@@ -262,7 +269,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach name $order {
     set inst [$block findInst $name]
     set domain [lrange [dict get $flops $name] 0 1]
-    if {[lindex $previous_domain 1] eq "rise" && [lindex $domain 1] eq "rise" && [lindex $previous_domain 0] ne [lindex $domain 0]} {
+    set crossing [expr {[lindex $previous_domain 0] ne [lindex $domain 0]}]
+    if {[lindex $previous_domain 1] eq "rise" && ([lindex $domain 1] eq "fall" || $crossing)} {
       # lockup latch on the launching clock, open while it is low
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
       set tie [odb::dbInst_create $block $tie_high_master "scan_lockup_tie_$lockups"]

@@ -1,4 +1,4 @@
-include = "signoff/olr_core.limits.toml"
+include = ["signoff/olr_core.limits.toml", "signoff/olr_core_feeds.toml"]
 design = "build/eco/src/olr_core.json"
 patience = 4
 
@@ -45,6 +45,9 @@ power_mode = "mbist"
 power_from = "mbist_from_ns"
 power_to = "mbist_to_ns"
 
+# each supply is fed only where the host's TopMetal2 straps cross its
+# TopMetal1 stripes; the included signoff/olr_core_feeds.toml lists the points,
+# written from the layout, and is held equal to the one built from it
 [power]
 workload = "$workload"
 mode = "$power_mode"
@@ -105,3 +108,7 @@ reason = "held SPI bytes, taken only when the synchronized handshake toggle chan
 scheme = "other"
 from = ["rst_n", "u_reset_sync.u_sync.stage2_q", "u_spi_slave.spi_hold"]
 reason = "resets of the spi_sck registers: they assert at any time and are released only while spi_cs_n is high, when spi_sck does not run, and in test mode rst_n is the tester's"
+
+[[rebuilt]]
+committed = "signoff/olr_core_feeds.toml"
+built = "build/macro/flow/feeds.toml"

@@ -38,6 +38,16 @@ set_input_delay {*}$spi_outside -min 0.0 $spi_inputs
 set_output_delay {*}$spi_outside -max $spi_miso_outside [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
 
+# spi_cs_n high resets the transmit registers, which load on the falling edge.
+# Until the first rising edge after it falls, bit_count and tx_hold keep their
+# reset values, so those registers' D inputs equal their reset values (0) at
+# every falling edge before it, and a release close to a falling edge cannot
+# change them. The first falling edge that can load another value comes after
+# the next rising edge, so the release is timed against that one.
+set spi_transmit [get_cells {u_spi_slave.miso_q* u_spi_slave.shift_out*}]
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to $spi_transmit
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to $spi_transmit
+
 # jtag_tck: tap
 set jtag_outside [at_mean_arrival jtag_tck]
 set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
@@ -51,3 +61,11 @@ set_input_delay {*}$jtag_outside -min 0.0 $jtag_inputs
 # Against the next falling edge this is 75% of the period outside.
 set_output_delay {*}$jtag_outside -clock_fall -max [expr {0.75 * $jtag_period}] [get_ports jtag_tdo]
 set_output_delay {*}$jtag_outside -clock_fall -min 0.0 [get_ports jtag_tdo]
+
+# jtag_trst_n low holds the TAP in test-logic-reset, where tdo_q loads 0 on
+# the falling edge, its reset value; the state can leave test-logic-reset
+# only at a rising edge after the release. A release close to a falling edge
+# therefore cannot change tdo_q, and it is timed against the next one.
+set tdo_register [get_cells {u_jtag_tap.tdo_q*}]
+set_multicycle_path -setup 2 -from [get_ports jtag_trst_n] -to $tdo_register
+set_multicycle_path -hold 1 -from [get_ports jtag_trst_n] -to $tdo_register

@@ -4,17 +4,37 @@ source [file join [file dirname [info script]] .. common.tcl]
 load_stage pdn
 set block [ord::get_db_block]
 set db_units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($db_units)}]
+set core_y0 [expr {[$core yMin] / double($db_units)}]
 
 set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# The SPI slave stands in the south band beside its pins. In shift, scan_en
+# and rst_n reach its falling edge registers within the 2 ns that 45% outside
+# leaves of the half period; from the channels north of the macro rows they
+# took 3 ns.
+set region_box [list [expr {$core_x0 + $spi_region_x0}] $core_y0 \
+  [expr {$core_x0 + $spi_region_x0 + $spi_region_width}] [expr {$core_y0 + $spi_region_height}]]
+set region [odb::dbRegion_create $block spi_south]
+odb::dbBox_create $region {*}[lmap value $region_box {expr {round($value * $db_units)}}]
+set group [odb::dbGroup_create $region spi_south]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match $spi_region_pattern [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "spi_south: $members cells in [lmap value $region_box {format %.1f $value}]"
 
 # a first placement without the pins shows where each port's logic sits
 global_placement -density $place_density -random_seed $place_seed -skip_io
 
 # no pin beside a macro that stands flush with the core edge, nor near a corner
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set clearance [expr {round($pin_macro_clearance * $db_units)}]
 set excluded {}
 foreach inst [$block getInsts] {

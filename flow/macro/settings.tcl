@@ -44,3 +44,19 @@ set routing_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal1 0.15}
 
 # fill on Metal1 to TopMetal1, Activ and GatPoly, clear of the die's edge
 set fill_edge_margin 1.0
+
+# scan: the host keeps 60% of the shift period for the scan inputs, more than
+# the half period before a falling edge flop
+set scan_rising_head 1
+
+# the SPI slave in the south band, beside its pins, west of the middle
+set spi_region_pattern {u_spi_slave.*}
+set spi_region_x0 520.0
+set spi_region_width 400.0
+set spi_region_height 110.0
+
+# In shift the tester drives spi_sck with clk, and scan_en and rst_n count
+# from clk's mean arrival; delay cells at the spi_sck root bring its falling
+# edge registers' clock nearer that arrival.
+set clock_root_delays {spi_sck 2}
+set clock_delay_cell sg13g2_dlygate4sd3_1
