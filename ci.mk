@@ -1,7 +1,8 @@
 # the test command: model and check tests, the bench through the sign-off,
 # the flow through placement with its checks, equivalence of the placed
 # netlist, the early sign-off of the placed design, revision 2's bench on
-# its patched sources, and the hard macro's design description
+# its patched sources, and the hard macro's design description and its flow
+# through placement
 
 SIGNOFF_CI_DIR := $(BUILD_DIR)/signoff_ci
 SIGNOFF_EARLY_DIR := $(BUILD_DIR)/signoff_early
@@ -12,7 +13,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: test unit_tests signoff_bench signoff_early signoff_rev2_bench signoff_core_design
 
 test: unit_tests signoff_bench place equiv signoff_early signoff_rev2_bench rev2_controller_checks rev2_bench_faults \
-  signoff_core_design
+  signoff_core_design macro_place
 
 unit_tests:
 	python3 -m pytest -q tests

@@ -494,7 +494,7 @@ Arrangement
 
 The host's logic stands where the chip's pads stood, with the host port on the west, the DSP on the east and north, and the SPI, JTAG, reset and test logic on the south. The chip's arrangement of the SRAMs was drawn from that data flow (see Floorplan), so the macro keeps it. The ingress FIFO and RS buffers stand in pairs in the west column, flush with the core's west edge, each pair around a channel that holds its wrappers next to the host pins. The six 1024 x 64 macros fill the east three quarters in three rows of two, flush with the core's east edge. The tone channel (390 um from macro edge to macro edge) holds the tone mapper and the DSP interface beside the east pins, and the interleaver channel is 480 um. The north row keeps a 40 um channel to the north edge, and about 160 um remain south of the macro rows as a channel to the south pins.
 
-The 1024 x 64 macros have no pins on their east edges, so they may stand flush with the core's east edge as in the chip. A pin beside such a macro could reach the logic only around the macro's end through the 15 um margin, since the macro blocks Metal1 to Metal4. No pin is therefore placed beside a flush macro's span, nor within 10 um of its ends. On the east side that leaves the spans of the tone channel, the interleaver channel and the south band, about 950 um of the 2,109 um edge. The DSP pins go to the tone channel's span, beside the DSP interface and the tone mapper. That is room for far more than the 19 east pins, and pin access on that edge is the floorplan's remaining risk.
+The 1024 x 64 macros have no pins on their east edges, so they may stand flush with the core's east edge as in the chip. A pin beside such a macro could reach the logic only around the macro's end through the 15 um margin, since the macro blocks Metal1 to Metal4. No pin is therefore placed beside the span of a macro that stands within 10 um of the core's edge, nor within 10 um of its ends. The tolerance matters, because a macro snaps to the site grid and the east column ends 0.32 um short of the core's edge; a first layout that asked for exact contact placed ``clk`` beside an interleaver bank. On the east side that leaves the spans of the tone channel, the interleaver channel and the south band, about 950 um of the 2,109 um edge. The DSP pins go to the tone channel's span, beside the DSP interface and the tone mapper. That is room for far more than the 19 east pins, and pin access on that edge is the floorplan's remaining risk.
 
 The grid has no ring, so a row's rails are joined only where a TopMetal1 stripe crosses them. A strip of rows narrower than the 60 um pitch of one net's stripes, between two halos or between a halo and the core's edge, can miss every stripe of one net and leave its rails floating. Such strips are removed before placement.
 
@@ -574,17 +574,23 @@ Port budgets count from the mean clock arrival at the macro's registers. Each in
      - 46 ns of the 50 ns half period
      - 3.7 ns
    * - ``spi_miso`` in shift
-     - output delay 0 against the next rising edge
-     - the shift cycle in which it changes
+     - 6 ns against the next rising edge, the host's pads and wiring
+     - the shift cycle in which it changes, less 6 ns
    * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
      - 50% of the period, 25 ns
      - 24.7 ns
    * - ``jtag_tdo``, falling edge to the next falling edge
-     - 25 ns
-     - 24.7 ns, and valid 6 ns after the falling edge at the ``jtag_tck`` pin
+     - 75% of the period, 37.5 ns
+     - 12.2 ns, so that it is valid 12.5 ns after the falling edge
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - 45% of the ``clk`` period, 4.246 ns
      - 4.889 ns
+   * - DSP and host ports in shift (40 ns)
+     - 60%, 24 ns
+     - 15.7 ns, to a rising edge register
+   * - ``rst_n`` and ``scan_en`` in shift, to the falling edge SPI registers
+     - 45%, 18 ns
+     - 1.7 ns, to the falling edge at 20 ns
    * - hold buffers
      -
      - under 10% of standard-cell area
@@ -593,9 +599,18 @@ The DSP and host ports carry no multicycle path at the macro's boundary, because
 
 The host's data may change at the mean arrival, since the input hold outside the macro is 0. At the fast corner the input buffer takes 0.05 ns and the register's hold time is −0.085 ns, so a register clocked up to 0.14 − 0.05 = 0.09 ns after the mean holds without help. A port register may lie up to 0.3 ns after the mean, and hold repair then adds up to 0.21 ns, at most one ``sg13g2_dlygate4sd3_1`` (0.27 to 0.40 ns at the fast corner) on each of the eleven DSP and host inputs. The slow corner has 0.30 ns before any lateness and needs no more. The outputs hold at the host's registers because the port register and buffer take 0.39 ns at the fast corner, more than a 0.3 ns lead on the mean and the 0.05 ns uncertainty together.
 
-The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and timed to the next falling edge, as in the chip. The chip also promises it valid 12 ns after the falling edge at its pins, for test equipment that samples on the rising edge (design review, R18). With the same 6 ns for the host's pads and wiring as ``spi_miso``, ``jtag_tdo`` must be valid 6 ns after the falling edge at the macro's ``jtag_tck`` pin. The TDO register sits at its pin.
+The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and timed to the next falling edge, as in the chip. The chip also promises it valid 12 ns after the falling edge at its pins, for test equipment that samples on the rising edge (design review, R18). The macro promises it valid 12.5 ns after the falling edge at its registers' mean arrival, a quarter of the period, which is 75% of the period outside against the next falling edge. A host that samples on the rising edge keeps the other 12.5 ns for its clock path to the macro, its wiring, pad and board. The TDO register sits at its pin.
 
 ``rst_n``, ``test_mode`` and ``scan_en`` have 45% of the ``clk`` period outside, the chip's 40% and 0.47 ns more for the host's input pad and wiring. In capture ``rst_n`` reaches every register's reset straight from its pin, past the bypassed reset synchronizer, so the macro's reset tree and the registers' recovery time share 9.435 − 4.246 − 0.3 = 4.89 ns. That is about what the chip's tree had behind its pad, 5.36 ns less the input pad (design review, H2).
+
+Test timing
+~~~~~~~~~~~
+
+The 60% of the host and 45% of the reset and test pins hold in shift too, where ``clk`` and ``spi_sck`` run together at 40 ns. The chip opens chain 0 with the falling edge registers of the SPI transmitter, so that they take their bit half a cycle before the rising edge registers behind them. At the macro a scan input arrives 24 ns after the rising edge, later than that falling edge at 20 ns. Chain 0 therefore starts at a rising edge register, and a lockup latch, open while its clock is low, leads from it to the falling edge registers. The latch holds the head's bit of the cycle before, so the falling edge registers remain stages of their own and the chain's length counts flops alone, as the shift simulation's latency count expects.
+
+``scan_en`` and ``rst_n`` reach the eight falling edge SPI registers in shift with 18 ns outside, 2 ns before their falling edge. The two inputs count from ``clk``'s mean arrival, about 1.7 ns at the slow corner, while the stock ``spi_sck`` tree reached those registers in 0.5 ns, which left nothing for the wires. Two ``sg13g2_dlygate4sd3_1`` at the ``spi_sck`` root bring that tree's insertion to about ``clk``'s, which suits the lockup latches between the two clocks in shift as well. The SPI slave stands in a region of the south band beside its pins (400 x 110 um, a twelfth full), so that ``scan_en`` and ``rst_n`` have short wires to it. The ``spi_sck`` insertion does not count against the 2.5 ns of ``clk``, and the SPI inputs and ``spi_miso`` count from ``spi_sck``'s own mean arrival.
+
+With 50% of the period outside, ``spi_cs_n`` and ``jtag_trst_n`` release their registers' resets at the falling edge itself, and the falling edge registers among them (the SPI transmitter and ``tdo_q``) would have no time for recovery. Their D inputs equal their reset values at every falling edge before the first rising edge after the release: ``bit_count`` and ``tx_hold`` hold their reset values until that rising edge, and the TAP stays in test-logic-reset, where ``tdo_q`` loads 0. A release close to a falling edge therefore cannot change them, and the constraints time these releases against the next falling edge (a multicycle of 2 on those paths alone), with this argument beside them.
 
 Views
 ~~~~~

@@ -46,16 +46,17 @@ foreach inst [$block getInsts] {
   set y1 [expr {([$box yMax] + $clearance) / double($db_units)}]
   set x0 [expr {([$box xMin] - $clearance) / double($db_units)}]
   set x1 [expr {([$box xMax] + $clearance) / double($db_units)}]
-  if {[$box xMax] == [$core xMax]} {
+  # flush within the clearance, since the macros snap to the site grid
+  if {[$core xMax] - [$box xMax] < $clearance} {
     lappend excluded -exclude [format "right:%.2f-%.2f" $y0 $y1]
   }
-  if {[$box xMin] == [$core xMin]} {
+  if {[$box xMin] - [$core xMin] < $clearance} {
     lappend excluded -exclude [format "left:%.2f-%.2f" $y0 $y1]
   }
-  if {[$box yMax] == [$core yMax]} {
+  if {[$core yMax] - [$box yMax] < $clearance} {
     lappend excluded -exclude [format "top:%.2f-%.2f" $x0 $x1]
   }
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMin] - [$core yMin] < $clearance} {
     lappend excluded -exclude [format "bottom:%.2f-%.2f" $x0 $x1]
   }
 }
