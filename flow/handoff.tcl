@@ -42,6 +42,7 @@ if {$view eq "lef"} {
   read_libraries $view
   read_liberty [file join [file dirname [info script]] views bondpad_70x70.lib]
   read_db $design
+  set cell [[ord::get_db_block] getName]
 
   # The board's driving cell is left out, because the model would add its
   # delay to every arc and the integrator's own driver would then count twice.
@@ -55,32 +56,46 @@ if {$view eq "lef"} {
     rename board_set_driving_cell set_driving_cell
   }
 
+  # an ideal clock would leave the insertion out of every arc
+  foreach clock [all_clocks] {
+    if {![$clock is_propagated]} {
+      error "clock [get_name $clock] of $env(HANDOFF_SDC) is not propagated"
+    }
+  }
+
   if {$env(HANDOFF_SPEF) ne ""} {
     read_spef $env(HANDOFF_SPEF)
   }
 
-  write_timing_model -library_name olr_chip_$view -cell_name olr_chip $output
+  set library ${cell}_$view
+  if {[info exists env(HANDOFF_LIBRARY)]} {
+    set library $env(HANDOFF_LIBRARY)
+  }
+  write_timing_model -library_name $library -cell_name $cell $output
 
   # The model writer gives every supply the core voltage of the corner. Take
-  # the pads' own supply from the corner's I/O library.
-  set io_lib [lsearch -inline [set ${view}_libs] *sg13g2_io_*]
-  set stream [open $io_lib]
-  set io_text [read $stream]
-  close $stream
-  if {![regexp {voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} $io_text -> io_voltage]} {
-    error "$io_lib gives no iovdd voltage"
-  }
+  # the pads' own supply from the corner's I/O library. A design without pads
+  # has none.
   set stream [open $output]
   set model [read $stream]
   close $stream
-  set pattern {voltage_map\("IOVDD", [0-9.]+\)}
-  if {[regsub $pattern $model [format {voltage_map("IOVDD", %.2f)} $io_voltage] model] != 1} {
-    error "$output has no single IOVDD voltage to set"
+  if {[string match {*voltage_map("IOVDD"*} $model]} {
+    set io_lib [lsearch -inline [set ${view}_libs] *sg13g2_io_*]
+    set stream [open $io_lib]
+    set io_text [read $stream]
+    close $stream
+    if {![regexp {voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} $io_text -> io_voltage]} {
+      error "$io_lib gives no iovdd voltage"
+    }
+    set pattern {voltage_map\("IOVDD", [0-9.]+\)}
+    if {[regsub $pattern $model [format {voltage_map("IOVDD", %.2f)} $io_voltage] model] != 1} {
+      error "$output has no single IOVDD voltage to set"
+    }
+    set stream [open $output w]
+    puts -nonewline $stream $model
+    close $stream
+    puts [format "IOVDD %.2f V from %s" $io_voltage $io_lib]
   }
-  set stream [open $output w]
-  puts -nonewline $stream $model
-  close $stream
-  puts [format "IOVDD %.2f V from %s" $io_voltage $io_lib]
 
 } else {
   error "no hand-off view named $view"

@@ -63,6 +63,10 @@ def main():
     parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run")
     parser.add_argument("--check-report", required=True, help="summary of the views' checks")
     parser.add_argument("--database", required=True, help="the routed design as the sign-off reads it")
+    parser.add_argument("--design", default="olr_chip")
+    parser.add_argument("--verdict-prefix", default="check_handoff_", help="start of the checks' verdict lines")
+    parser.add_argument("--external", action="append", default=[],
+                        help="a file that a copied source reads from outside the checkout")
     parser.add_argument("entries", nargs="+", help="FILE=SOURCE, FILE relative to the folder")
     args = parser.parse_args()
 
@@ -83,7 +87,7 @@ def main():
         rows.append((sha256(path), path.stat().st_size, name, source, source_commit(source, head, tree_changed)))
 
     check = Path(args.check_report)
-    verdicts = [line for line in check.read_text().splitlines() if line.startswith("check_handoff_")] \
+    verdicts = [line for line in check.read_text().splitlines() if line.startswith(args.verdict_prefix)] \
         if check.is_file() else []
     if not verdicts or any(not line.endswith(": pass") for line in verdicts):
         print(f"handoff_manifest: the views' checks did not all pass ({args.check_report})", file=sys.stderr)
@@ -99,10 +103,11 @@ def main():
 
     width = max(len(row[2]) for row in rows)
     lines = [
-        "Hand-off of olr_chip",
+        f"Hand-off of {args.design}",
         f"Checkout: {head}" + (" with uncommitted changes" if tree_changed else ""),
         *run_lines,
         f"View checks: {args.check_report}, {len(verdicts)} passed",
+        *[f"Read from outside the checkout and not copied: {path}" for path in args.external],
         "Commit: the last commit that changed a copied source, or the checkout for a built file.",
         "",
     ]
