@@ -641,7 +641,7 @@ Views
 
 Each Liberty view is written in a session that loads only its corner's libraries and parasitics. With several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold misses at the host. The views are written from the mode's constraints without the driving cell, because the model writer counts the clock port's driving cell into every arc, and the host's own driver replaces it. A view for each mode is needed because the case values of ``test_mode``, ``scan_en`` and the macros' BIST select decide which arcs exist. As in the chip's models, a crossing from a port into another clock's domain (``spi_cs_n`` into ``clk``) appears as a plain setup and hold arc, and the integration notes state its bound.
 
-Every view is opened once after it is built. The timer reads each Liberty view in a wrapper and times it with the derates of the constraints against the macro's own timing of the same mode and corner, from the final netlist and that corner's parasitics. The arrivals at the outputs and the setup and hold times of the inputs must agree within 50 ps, the hold uncertainty, as in the chip's hand-off (see Hand-off). A view that errs by less cannot turn a hold check that the host passes on the view into a race at the macro's pins, because every hold check keeps that uncertainty. The router reads the LEF, whose outline, pin names, layers and shapes are compared with the GDS and the netlist's ports. Its supply pins must be the TopMetal1 stripes, and neither the LEF nor the GDS may hold a shape on TopMetal2.
+Every view is opened once after it is built. The timer reads each Liberty view in a wrapper and times it with the derates of the constraints against the macro's own timing of the same mode and corner, from the final netlist and that corner's parasitics. The latest and earliest clock-to-output at every output and the setup and hold times at every input, for each clock, must agree within 20 ps. A good view differs from the layout by its rounding, by the interpolation of its output tables on the load axis (up to 9 ps) and by setup and hold tables read at the pin's slew (up to 13 ps at the slow corner), 13 ps at most over the 15 views of the first layout. The bound is 1.5 times that, and about a sixth of what a view written with another corner's parasitics shows (up to 129 ps). It is tighter than the 50 ps hold uncertainty, so a view that passes cannot turn a hold check that the host passes on it into a race at the macro's pins. The model writer keeps the mode's 5% derates inside the setup and hold arcs and writes the clock-to-output arcs without them, so the host derates the macro's cell delays as its own and adds no derate to its checks. The router reads the LEF, whose outline, pin names, layers and shapes are compared with the GDS and the netlist's ports. Its supply pins must be the TopMetal1 stripes, and neither the LEF nor the GDS may hold a shape on TopMetal2.
 
 Effect on the chip
 ~~~~~~~~~~~~~~~~~~
