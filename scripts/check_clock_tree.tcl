@@ -1,8 +1,19 @@
-source [file join [file dirname [info script]] check_load.tcl]
+source [file join [file dirname [info script]] check_corner.tcl]
 
 set clock_port clk
 set insertion_limit 3.5
+if {[info exists env(CHECK_INSERTION_LIMIT)] && $env(CHECK_INSERTION_LIMIT) ne ""} {
+  set insertion_limit $env(CHECK_INSERTION_LIMIT)
+}
 set skew_limit 0.8
+# the chip's tree starts behind its input pad, a hard macro's at its pin
+set clock_root pad
+if {[info exists env(CHECK_CLOCK_ROOT)] && $env(CHECK_CLOCK_ROOT) ne ""} {
+  set clock_root $env(CHECK_CLOCK_ROOT)
+}
+if {$clock_root ni {pad port}} {
+  error "unknown clock root $clock_root"
+}
 set faults {}
 
 # sinks: register and macro clock pins of clk
@@ -23,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 note "sinks of $clock_port: [dict size $sinks] register and macro clock pins"
 
-# tree cells between the pad and the sinks
+# tree cells between the root and the sinks
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -35,21 +46,27 @@ proc net_loads {net} {
 }
 
 set port_net [[$block findBTerm $clock_port] getNet]
-set pad_net NULL
-foreach iterm [$port_net getITerms] {
-  set output [[$iterm getInst] findITerm p2c]
-  if {$output ne "NULL"} {
-    set pad_net [$output getNet]
+set root_net NULL
+if {$clock_root eq "port"} {
+  set root_net $port_net
+} else {
+  foreach iterm [$port_net getITerms] {
+    set output [[$iterm getInst] findITerm p2c]
+    if {$output ne "NULL"} {
+      set root_net [$output getNet]
+    }
   }
 }
 set delay_pattern sg13g2_dlygate*
 set tree_cells 0
 set gates 0
 set direct 0
-if {$pad_net eq "NULL"} {
+if {$root_net eq "NULL" && $clock_root eq "port"} {
+  lappend faults "port $clock_port is on no net"
+} elseif {$root_net eq "NULL"} {
   lappend faults "port $clock_port reaches no input pad"
 } else {
-  set pending [list $pad_net]
+  set pending [list $root_net]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -60,7 +77,7 @@ if {$pad_net eq "NULL"} {
         [string match $delay_pattern $master]}]
       set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
       if {!$buffer && !$gate} {
-        if {$net eq $pad_net} {
+        if {$net eq $root_net} {
           incr direct
         }
         continue
@@ -77,15 +94,19 @@ if {$pad_net eq "NULL"} {
       }
     }
   }
-  set pad_pin [get_pins -of_objects [get_nets [$pad_net getName]] -filter "direction==output"]
-  note [format "pad output at %.3f ns" [get_property [lindex $pad_pin 0] arrival_max_rise]]
-  note "clock network: $tree_cells buffers, inverters and delay cells, $gates clock gates, $direct pins on the pad's own net"
+  if {$clock_root eq "port"} {
+    note [format "port at %.3f ns" [get_property [get_ports $clock_port] arrival_max_rise]]
+  } else {
+    set pad_pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction==output"]
+    note [format "pad output at %.3f ns" [get_property [lindex $pad_pin 0] arrival_max_rise]]
+  }
+  note "clock network: $tree_cells buffers, inverters and delay cells, $gates clock gates, $direct pins on the $clock_root's own net"
   if {$tree_cells == 0} {
-    lappend faults "no clock tree is built on $clock_port: no buffer lies between the pad and its sinks"
+    lappend faults "no clock tree is built on $clock_port: no buffer lies between the $clock_root and its sinks"
   }
 }
 
-# latency of the edge that leaves the pad at time 0, whichever way it arrives
+# latency of the edge that leaves the root at time 0, whichever way it arrives
 set late_worst -1e9
 set late_best 1e9
 set early_best 1e9

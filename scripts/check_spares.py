@@ -398,6 +398,17 @@ class Checker:
         numbers = re.findall(r"\d+", unescape(name))
         return int(numbers[-1]) if numbers else None
 
+    def reference_bit(self, name):
+        # Revision 2's RTL keeps the cell names of the metal change, which moved bits 28 and 29 to cells of the
+        # other kind, so in a layout synthesized from it a name can give the wrong bit. The index of the net
+        # that the cell drives gives it where the net has one.
+        for pin in self.reference.outputs(name):
+            net = self.reference.net_of.get((name, pin))
+            match = re.search(r"\[(\d+)\]$", unescape(net)) if net else None
+            if match:
+                return int(match.group(1))
+        return self.revision_bit(name)
+
     def driven_bit(self, name):
         return self.driven_bits.get(name, self.revision_bit(name))
 
@@ -412,7 +423,7 @@ class Checker:
             if not loads or loads in bits:
                 self.fault(f"the version bits of {path} cannot be told apart by their loads")
                 return
-            bits[loads] = self.revision_bit(name)
+            bits[loads] = self.reference_bit(name)
         if not bits:
             return
 

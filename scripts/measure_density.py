@@ -4,6 +4,9 @@
 # margin is under the one given.
 # Run as: klayout -zz -r scripts/measure_density.py -rd input=GDS -rd report=FILE
 #   -rd rules=JSON -rd margin=1.0 -rd threads=8
+# A layout without a seal ring is measured within another boundary layer
+# (-rd boundary=189/4, the die area), and a layer that another design fills
+# is left out by -rd left_out=LAYER -rd reason=TEXT, which the report states.
 
 import json
 import sys
@@ -27,10 +30,19 @@ LAYERS = [
     ("TopMetal1", [(126, 0), (126, 22)], (126, 24), ("TM1_c", "TM1_d"), (None, None)),
     ("TopMetal2", [(134, 0), (134, 22)], (134, 24), ("TM2_c", "TM2_d"), (None, None)),
 ]
-SEAL_BOUNDARY = (39, 4)
+SEAL_BOUNDARY = "39/4"
 
 limits = json.loads(Path(rules).read_text())["drc_rules"]  # noqa: F821
 least_margin = float(margin)  # noqa: F821
+boundary_layer = globals().get("boundary", SEAL_BOUNDARY)
+left_out_layers = globals().get("left_out", "").split()
+left_out_reason = globals().get("reason", "")
+unknown = [name for name in left_out_layers if name not in [layer[0] for layer in LAYERS]]
+if unknown:
+    sys.exit(f"measure_density: no layer {unknown[0]} to leave out")
+if left_out_layers and not left_out_reason:
+    sys.exit("measure_density: a layer left out needs a reason")
+LAYERS = [layer for layer in LAYERS if layer[0] not in left_out_layers]
 
 layout = pya.Layout()
 layout.read(input)  # noqa: F821
@@ -40,12 +52,12 @@ if len(tops) != 1:
 top = tops[0]
 dbu = layout.dbu
 
-seal = layout.find_layer(*SEAL_BOUNDARY)
+seal = layout.find_layer(*(int(number) for number in boundary_layer.split("/")))
 if seal is None:
-    sys.exit("measure_density: no seal ring boundary in the layout")
+    sys.exit(f"measure_density: no boundary on layer {boundary_layer} in the layout")
 chip = pya.Region(top.begin_shapes_rec(seal)).merged()
 if chip.is_empty():
-    sys.exit("measure_density: the seal ring boundary is empty")
+    sys.exit(f"measure_density: the boundary on layer {boundary_layer} is empty")
 box = chip.bbox()
 width = box.width() * dbu
 height = box.height() * dbu
@@ -118,7 +130,11 @@ def limit(name):
 windows = [(x, y) for x in starts(width, offset_x) for y in starts(height, offset_y)]
 chip_area = sum(tiles[(0.0, 0.0)]["chip"].values())
 lines = [f"layout {input}",  # noqa: F821
-         f"die {width:.2f} x {height:.2f} um, {len(windows)} windows of {WINDOW:.0f} um at {STEP:.0f} um", "",
+         f"die {width:.2f} x {height:.2f} um, {len(windows)} windows of {WINDOW:.0f} um at {STEP:.0f} um"]
+if boundary_layer != SEAL_BOUNDARY:
+    lines.append(f"die within the boundary on layer {boundary_layer}")
+lines += [f"{name} is not measured: {left_out_reason}" for name in left_out_layers]
+lines += ["",
          f"{'layer':<10} {'global %':>9} {'limits':>9} {'margin':>7} {'window min %':>13} "
          f"{'window max %':>13} {'limits':>9} {'margin':>7}"]
 faults = []
