@@ -148,3 +148,4 @@ include tools/equiv_gating.mk
 include tools/equiv_revision.mk
 include rev2.mk
 include macro.mk
+include macro_checks.mk
