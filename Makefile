@@ -149,3 +149,4 @@ include tools/equiv_revision.mk
 include rev2.mk
 include macro.mk
 include macro_handoff.mk
+include macro_checks.mk
