@@ -46,24 +46,9 @@ macro_own_check_faults:
 	else echo "macro_own_check_faults: every bad case failed as expected"; fi; \
 	exit $$status
 
-# chain and self-test descriptions: the hand-off's where it has them, else
-# the same scripts' own copies here
-MACRO_HANDOFF_DIR := $(MACRO_DIR)/handoff
-MACRO_DESCRIPTION_DIR := $(MACRO_CHECK_DIR)/descriptions
-MACRO_SCAN_CHAINS ?= $(firstword $(wildcard $(MACRO_HANDOFF_DIR)/olr_core_scan_chains.txt) \
-  $(MACRO_DESCRIPTION_DIR)/olr_core_scan_chains.txt)
-MACRO_MBIST_DESCRIPTION ?= $(firstword $(wildcard $(MACRO_HANDOFF_DIR)/olr_core_mbist.txt) \
-  $(MACRO_DESCRIPTION_DIR)/olr_core_mbist.txt)
-
-$(MACRO_DESCRIPTION_DIR)/olr_core_scan_chains.txt: scripts/scan_description.tcl $(MACRO_FLOW)/final.odb \
-  $(MACRO_SHIFT_SDC) $(FLOW_COMMON)
-	mkdir -p $(dir $@)
-	FLOW_VARIANT=flow/macro FLOW_BUILD=$(MACRO_FLOW) SCAN_DESIGN=$(MACRO_FLOW)/final.odb SCAN_SDC=$(MACRO_SHIFT_SDC) \
-	  SCAN_OUTPUT=$@ $(call layout,scripts/scan_description.tcl) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
-
-$(MACRO_DESCRIPTION_DIR)/olr_core_mbist.txt: scripts/mbist_description.py $(MACRO_NETLIST) $(ECO_DESIGN)
-	mkdir -p $(dir $@)
-	python3 scripts/mbist_description.py --rtl $(ECO_SOURCES)/rtl --netlist $(MACRO_NETLIST) --output $@
+# chain and self-test descriptions: the hand-off's, made by macro_handoff.mk
+MACRO_SCAN_CHAINS ?= $(MACRO_HANDOFF_DIR)/olr_core_scan_chains.txt
+MACRO_MBIST_DESCRIPTION ?= $(MACRO_HANDOFF_DIR)/olr_core_mbist.txt
 
 # The chip's simulations, with the macro's netlist in place of u_core inside
 # the chip's revision 2 RTL and its pads.

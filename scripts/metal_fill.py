@@ -146,9 +146,14 @@ if "Metal1" in chosen:
     origin = pya.Point(area.bbox().left, um(row_bottom))
     fill("Metal1", METAL1, area - blocked, width, height, pitch_x, row_pitch, origin)
 
+# a layout may set a closer raster for a layer whose density runs short
+pitches = flow_settings.words(values, "fill_pitch") if values.get("fill_pitch") else []
+pitch_override = {pitches[index]: (float(pitches[index + 1]), float(pitches[index + 2]))
+                  for index in range(0, len(pitches), 3)}
 for name, (number, width, height, pitch_x, pitch_y, distance) in LAYERS.items():
     if name not in chosen:
         continue
+    pitch_x, pitch_y = pitch_override.get(name, (pitch_x, pitch_y))
     if name in MACRO_METALS:
         # the macro outlines cover the metal drawn inside them
         blocked = drawn(number, inside_macros=False).sized(um(distance)) + macros.sized(um(distance))

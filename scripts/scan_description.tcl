@@ -345,8 +345,23 @@ lappend lines "# Shift: hold $test_mode_port at $test_mode, $scan_enable_port at
 lappend lines "# Each shift cycle starts at a rising edge. Scan inputs change between [format %.3f $input_early] and\
   [format %.3f $input_late] ns after it, and the shift constraints require scan outputs to be valid\
   [format %.3f $strobe] ns after it."
-lappend lines "# Falling edge flops head their chains and take their bit at the falling edge. A lockup latch passes its\
+set falling_heads 1
+foreach chain $chains {
+  set cells [lindex $chain 2]
+  for {set index 1} {$index < [llength $cells]} {incr index} {
+    if {[string match *fall* [lindex $cells $index]] && ![string match *fall* [lindex $cells 0]]} {
+      set falling_heads 0
+    }
+  }
+}
+if {$falling_heads} {
+  lappend lines "# Falling edge flops head their chains and take their bit at the falling edge. A lockup latch passes its\
   bit while its clock is low, so the next domain takes it at the following rising edge."
+} else {
+  lappend lines "# Falling edge flops take their bit at the falling edge. Where a rising edge flop heads their chain, a lockup\
+  latch between them holds the head's bit of the cycle before. A lockup latch passes its bit while its clock is low, so\
+  the next domain takes it at the following rising edge."
+}
 lappend lines "# Cells are listed from the scan input, each with its clock and edge. A lockup latch names its clock, and\
   the domains of a chain count its cells in order."
 lappend lines "shift test_mode $test_mode"

@@ -94,9 +94,12 @@ def plan(shift, chains):
     period = float(shift["period"][0])
     input_late = float(shift["input"][1])
     strobe = float(shift["strobe"][0])
-    if not 0 < input_late < period / 2 < strobe < period:
-        raise ValueError(f"inputs by {input_late} ns and the strobe at {strobe} ns do not fit around the falling "
-                         f"edge of a {period} ns cycle")
+    if not (0 < input_late < period and 0 < strobe < period):
+        raise ValueError(f"inputs by {input_late} ns and the strobe at {strobe} ns do not fit in a {period} ns cycle")
+    falling_heads = [chain["index"] for chain in chains if chain["cells"][0][1].endswith(":fall")]
+    if falling_heads and not input_late < period / 2:
+        raise ValueError(f"inputs by {input_late} ns come after the falling edge of a {period} ns cycle, which "
+                         f"chain {falling_heads[0]} takes at its head")
     unknown = [clock for clock in shift["clocks"] if clock not in ("clk", "spi_sck")]
     if unknown:
         raise ValueError(f"the testbench drives no shift clock {unknown[0]}")

@@ -92,6 +92,20 @@ module shift_tb;
 
   int faults = 0;
 
+  task automatic drive(input int n, ref logic [15:0] lfsr [CHAINS]);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      lfsr[chain] = {lfsr[chain][14:0], lfsr[chain][15] ^ lfsr[chain][13] ^ lfsr[chain][12] ^ lfsr[chain][10]};
+      sent[chain][n] = lfsr[chain][0];
+      host_data[SCAN_IN[chain]] = lfsr[chain][0];
+    end
+  endtask
+
+  task automatic strobe(input int n);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      seen[chain][n] = dsp_data[SCAN_OUT[chain]];
+    end
+  endtask
+
   initial begin
     logic [15:0] lfsr [CHAINS];
     int unknown;
@@ -102,18 +116,22 @@ module shift_tb;
       lfsr[chain] = 16'hACE1 ^ (16'h1F35 * (chain + 1));
     end
 
+    // the strobe may come before the inputs change, where the inputs have
+    // more of the cycle than the outputs
     for (int n = 0; n < CYCLES; n++) begin
-      #(INPUT_TIME);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        lfsr[chain] = {lfsr[chain][14:0], lfsr[chain][15] ^ lfsr[chain][13] ^ lfsr[chain][12] ^ lfsr[chain][10]};
-        sent[chain][n] = lfsr[chain][0];
-        host_data[SCAN_IN[chain]] = lfsr[chain][0];
+      if (STROBE_TIME > INPUT_TIME) begin
+        #(INPUT_TIME);
+        drive(n, lfsr);
+        #(STROBE_TIME - INPUT_TIME);
+        strobe(n);
+        #(PERIOD - STROBE_TIME);
+      end else begin
+        #(STROBE_TIME);
+        strobe(n);
+        #(INPUT_TIME - STROBE_TIME);
+        drive(n, lfsr);
+        #(PERIOD - INPUT_TIME);
       end
-      #(STROBE_TIME - INPUT_TIME);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        seen[chain][n] = dsp_data[SCAN_OUT[chain]];
-      end
-      #(PERIOD - STROBE_TIME);
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin

@@ -38,8 +38,22 @@ def test_chain_plan(tmp_path):
     assert "localparam bit SPI_SCK_SHIFTS = 1'b1;" in text
 
 
+def test_chain_plan_rising_head_takes_late_inputs(tmp_path):
+    # a rising edge head, with a lockup latch before the falling edge flop
+    rising = SHIFT.replace("shift input 2.000 14.000", "shift input 0.900 25.000").replace(
+        "shift strobe 23.395", "shift strobe 16.600").replace(
+        "  a spi_sck:fall\n  b spi_sck:rise\n", "  b spi_sck:rise\n  scan_lockup_1 lockup spi_sck\n  a spi_sck:fall\n").replace(
+        "lockups 1", "lockups 2")
+    (tmp_path / "chains.txt").write_text(rising)
+    text = chain_plan.plan(*chain_plan.read_description(tmp_path / "chains.txt"))
+    assert "localparam real INPUT_TIME = 25.0;" in text
+    assert "localparam real STROBE_TIME = 16.6;" in text
+    assert "localparam int LATENCY [CHAINS] = '{3};" in text
+
+
 @pytest.mark.parametrize("old, new, message", [
-    ("shift strobe 23.395\n", "shift strobe 12.000\n", "do not fit around the falling edge"),
+    ("shift input 2.000 14.000\n", "shift input 2.000 25.000\n", "which chain 0 takes at its head"),
+    ("shift strobe 23.395\n", "shift strobe 45.000\n", "do not fit in a 40.0 ns cycle"),
     ("shift scan_en 1\n", "", "gives no shift scan_en"),
     ("scan_out dsp_data[0]", "scan_out spi_miso", "spi_miso is no bit of dsp_data"),
     ("length 3", "length 4", "lists 3 flops but says 4"),

@@ -42,8 +42,12 @@ set row_strip_min_width $mesh_pitch
 set max_routing_layer TopMetal1
 set routing_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal1 0.15}
 
-# fill on Metal1 to TopMetal1, Activ and GatPoly, clear of the die's edge
+# fill on Metal1 to TopMetal1, Activ and GatPoly, clear of the die's edge.
+# Metal3 and Metal4 fill a closer raster (1 um gaps against 1.2 um), because
+# more of the macro lies under SRAMs, which draw less of both than the fill:
+# the chip's raster left Metal3 at 35.9% against the 35% floor.
 set fill_edge_margin 1.0
+set fill_pitch {Metal3 6.0 3.0 Metal4 6.0 3.0}
 
 # scan: the host keeps 60% of the shift period for the scan inputs, more than
 # the half period before a falling edge flop
