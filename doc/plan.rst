@@ -494,7 +494,7 @@ Arrangement
 
 The host's logic stands where the chip's pads stood, with the host port on the west, the DSP on the east and north, and the SPI, JTAG, reset and test logic on the south. The chip's arrangement of the SRAMs was drawn from that data flow (see Floorplan), so the macro keeps it. The ingress FIFO and RS buffers stand in pairs in the west column, flush with the core's west edge, each pair around a channel that holds its wrappers next to the host pins. The six 1024 x 64 macros fill the east three quarters in three rows of two, flush with the core's east edge. The tone channel (390 um from macro edge to macro edge) holds the tone mapper and the DSP interface beside the east pins, and the interleaver channel is 480 um. The north row keeps a 40 um channel to the north edge, and about 160 um remain south of the macro rows as a channel to the south pins.
 
-The 1024 x 64 macros have no pins on their east edges, so they may stand flush with the core's east edge as in the chip. A pin beside such a macro could reach the logic only around the macro's end through the 15 um margin, since the macro blocks Metal1 to Metal4. No pin is therefore placed beside the span of a macro that stands within 10 um of the core's edge, nor within 10 um of its ends. The tolerance matters, because a macro snaps to the site grid and the east column ends 0.32 um short of the core's edge; a first layout that asked for exact contact placed ``clk`` beside an interleaver bank. On the east side that leaves the spans of the tone channel, the interleaver channel and the south band, about 950 um of the 2,109 um edge. The DSP pins go to the tone channel's span, beside the DSP interface and the tone mapper. That is room for far more than the 19 east pins, and pin access on that edge is the floorplan's remaining risk.
+The 1024 x 64 macros have no pins on their east edges, so they may stand flush with the core's east edge as in the chip. A pin beside such a macro could reach the logic only around the macro's end through the 15 um margin, since the macro blocks Metal1 to Metal4. No pin is therefore placed beside the span of a macro that stands within 40 um of the core's edge, nor within 40 um of its ends, the halo, so that a pin's wire enters the core clear of the macro's pin edge. The tolerance matters, because a macro snaps to the site grid and the east column ends 0.32 um short of the core's edge; a first layout that asked for exact contact placed ``clk`` beside an interleaver bank, and one with 10 um put it 10.5 um from a bank's pin edge (design review, R37). The margin holds no signal wire on Metal1 to Metal5 but each pin's entry, 3 um either side of it, so that no wire of the macro runs along its edge beside the host's wiring; on the first layouts 68 nets had 5.1 mm of wire there, some 0.48 um from the die's edge. TopMetal1 stays open in the margin for the supply stripes. On the east side that leaves the spans of the tone channel, the interleaver channel and the south band, about 950 um of the 2,109 um edge. The DSP pins go to the tone channel's span, beside the DSP interface and the tone mapper. That is room for far more than the 19 east pins, and pin access on that edge is the floorplan's remaining risk.
 
 The grid has no ring, so a row's rails are joined only where a TopMetal1 stripe crosses them. A strip of rows narrower than the 60 um pitch of one net's stripes, between two halos or between a halo and the core's edge, can miss every stripe of one net and leave its rails floating. Such strips are removed before placement.
 
@@ -597,9 +597,9 @@ Port budgets count from the mean clock arrival at the macro's registers. Each in
 
 The DSP and host ports carry no multicycle path at the macro's boundary, because the host's logic may launch and capture in any cycle and a Liberty view carries no exception. The slot timer still moves one word every third cycle. Every DSP and host port is registered, with no logic between the register and its port buffer, as in the chip. An output has 9.435 − 5.661 − 0.3 = 3.474 ns from the mean arrival. At the slow corner with the 5% derate, the port register (``sg13g2_sdfrbpq_2``) takes 0.41 ns from clock to Q and the port buffer (``sg13g2_buf_2``) 0.60 ns into 200 fF. That leaves 2.46 ns for the wires from the register through the buffer to the pin and for a register clocked after the mean. The sign-off holds port registers within 0.3 ns of the mean, so at least 2.1 ns remain for the wires. The north pins need the most, because no row stands above the tone tables and the registers of ``dsp_data[31:14]`` sit in the tone channel, at least 390 um below their pins. An input has the same 3.474 ns for its buffer (``sg13g2_buf_1``, 0.14 ns), the wire and the register's setup time (0.33 ns), which leaves about 3.0 ns less any lead of the register's clock on the mean.
 
-The host's data may change at the mean arrival, since the input hold outside the macro is 0. At the fast corner the input buffer takes 0.05 ns and the register's hold time is −0.085 ns, so a register clocked up to 0.14 − 0.05 = 0.09 ns after the mean holds without help. A port register may lie up to 0.3 ns after the mean, and hold repair then adds up to 0.21 ns, at most one ``sg13g2_dlygate4sd3_1`` (0.27 to 0.40 ns at the fast corner) on each of the eleven DSP and host inputs. The slow corner has 0.30 ns before any lateness and needs no more. The outputs hold at the host's registers because the port register and buffer take 0.39 ns at the fast corner, more than a 0.3 ns lead on the mean and the 0.05 ns uncertainty together.
+The host's data may change at the mean arrival, since the input hold outside the macro is 0. At the fast corner the input buffer takes 0.05 ns and the register's hold time is −0.085 ns, so a register clocked up to 0.14 − 0.05 = 0.09 ns after the mean holds without help. The sign-off allows port registers up to 0.5 ns from the mean where a design has macros, and the 5% derate takes about 0.1 ns more at the fast corner, so hold repair adds up to about 0.5 ns (design review, R36), at most one ``sg13g2_dlygate4sd3_1`` (0.27 to 0.40 ns at the fast corner) on each of the eleven DSP and host inputs. The slow corner has 0.30 ns before any lateness and needs no more. The outputs hold at the host's registers because the port register and buffer take 0.39 ns at the fast corner, more than a 0.3 ns lead on the mean and the 0.05 ns uncertainty together.
 
-The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and timed to the next falling edge, as in the chip. The chip also promises it valid 12 ns after the falling edge at its pins, for test equipment that samples on the rising edge (design review, R18). The macro promises it valid 12.5 ns after the falling edge at its registers' mean arrival, a quarter of the period, which is 75% of the period outside against the next falling edge. A host that samples on the rising edge keeps the other 12.5 ns for its clock path to the macro, its wiring, pad and board. The TDO register sits at its pin.
+The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and timed to the next falling edge, as in the chip. The chip also promises it valid 12 ns after the falling edge at its pins, for test equipment that samples on the rising edge (design review, R18). The macro promises it valid 12.5 ns after the falling edge at its registers' mean arrival, a quarter of the period, which is 75% of the period outside against the next falling edge. A host that samples on the rising edge keeps the other 12.5 ns for its clock path to the macro, its wiring, pad and board. The TDO register sits in the interleaver channel beside the TAP, about 665 um from its pin, and the macro takes about 1.6 ns from the ``jtag_tck`` pin to the ``jtag_tdo`` pin at the slow corner, which the integration notes give with the other pin-to-pin figures (design review, R35).
 
 ``rst_n``, ``test_mode`` and ``scan_en`` have 45% of the ``clk`` period outside, the chip's 40% and 0.47 ns more for the host's input pad and wiring. In capture ``rst_n`` reaches every register's reset straight from its pin, past the bypassed reset synchronizer, so the macro's reset tree and the registers' recovery time share 9.435 − 4.246 − 0.3 = 4.89 ns. That is about what the chip's tree had behind its pad, 5.36 ns less the input pad (design review, H2).
 
@@ -608,7 +608,7 @@ Test timing
 
 The 60% of the host and 45% of the reset and test pins hold in shift too, where ``clk`` and ``spi_sck`` run together at 40 ns. The chip opens chain 0 with the falling edge registers of the SPI transmitter, so that they take their bit half a cycle before the rising edge registers behind them. At the macro a scan input arrives 24 ns after the rising edge, later than that falling edge at 20 ns. Chain 0 therefore starts at a rising edge register, and a lockup latch, open while its clock is low, leads from it to the falling edge registers. The latch holds the head's bit of the cycle before, so the falling edge registers remain stages of their own and the chain's length counts flops alone, as the shift simulation's latency count expects.
 
-``scan_en`` and ``rst_n`` reach the eight falling edge SPI registers in shift with 18 ns outside, 2 ns before their falling edge. The two inputs count from ``clk``'s mean arrival, about 1.7 ns at the slow corner, while the stock ``spi_sck`` tree reached those registers in 0.5 ns, which left nothing for the wires. Two ``sg13g2_dlygate4sd3_1`` at the ``spi_sck`` root bring that tree's insertion to about ``clk``'s, which suits the lockup latches between the two clocks in shift as well. The SPI slave stands in a region of the south band beside its pins (400 x 110 um, a twelfth full), so that ``scan_en`` and ``rst_n`` have short wires to it. The ``spi_sck`` insertion does not count against the 2.5 ns of ``clk``, and the SPI inputs and ``spi_miso`` count from ``spi_sck``'s own mean arrival.
+``scan_en`` and ``rst_n`` reach the eight falling edge SPI registers in shift with 18 ns outside, 2 ns before their falling edge. The two inputs count from ``clk``'s mean arrival, about 1.7 ns at the slow corner, while the stock ``spi_sck`` tree reached those registers in 0.5 ns, which left nothing for the wires. Three ``sg13g2_dlygate4sd3_1`` at the ``spi_sck`` root (about 0.6 ns each at the slow corner) bring that tree's insertion past ``clk``'s, and hold repair in shift takes care of the paths from ``clk`` into ``spi_sck``. The host drives the two clocks within 0.2 ns of each other at the pins in shift, so the shift constraints add that to the uncertainty between them (0.5 ns for setup, 0.25 ns for hold), and the integration notes state it (design review, R38). With two delay cells and that uncertainty the reset release still missed by 0.11 ns. The SPI slave stands in a region of the south band beside its pins (400 x 110 um, a twelfth full), so that ``scan_en`` and ``rst_n`` have short wires to it. The ``spi_sck`` insertion does not count against the 2.5 ns of ``clk``, and the SPI inputs and ``spi_miso`` count from ``spi_sck``'s own mean arrival.
 
 With 50% of the period outside, ``spi_cs_n`` and ``jtag_trst_n`` release their registers' resets at the falling edge itself, and the falling edge registers among them (the SPI transmitter and ``tdo_q``) would have no time for recovery. Their D inputs equal their reset values at every falling edge before the first rising edge after the release: ``bit_count`` and ``tx_hold`` hold their reset values until that rising edge, and the TAP stays in test-logic-reset, where ``tdo_q`` loads 0. A release close to a falling edge therefore cannot change them, and the constraints time these releases against the next falling edge (a multicycle of 2 on those paths alone), with this argument beside them.
 

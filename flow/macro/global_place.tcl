@@ -77,6 +77,63 @@ foreach {side edge} {east right north top west left south bottom} {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
 
+# No signal wire in the margin but the pins' own entries, so that no wire of
+# the macro runs along its edge beside the host's wiring. TopMetal1 carries
+# the supply stripes out to the edge and is left open.
+set tech [ord::get_db_tech]
+set window [expr {round($pin_entry_window * $db_units)}]
+set strips [dict create \
+  west [list [$die xMin] [$die yMin] [$core xMin] [$die yMax]] \
+  east [list [$core xMax] [$die yMin] [$die xMax] [$die yMax]] \
+  south [list [$core xMin] [$die yMin] [$core xMax] [$core yMin]] \
+  north [list [$core xMin] [$core yMax] [$core xMax] [$die yMax]]]
+set entries [dict create west {} east {} south {} north {}]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+      dict lappend entries west [list [$box yMin] [$box yMax]]
+    } elseif {[$box xMax] >= [$die xMax]} {
+      dict lappend entries east [list [$box yMin] [$box yMax]]
+    } elseif {[$box yMin] <= [$die yMin]} {
+      dict lappend entries south [list [$box xMin] [$box xMax]]
+    } elseif {[$box yMax] >= [$die yMax]} {
+      dict lappend entries north [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set blockages 0
+dict for {side strip} $strips {
+  lassign $strip x0 y0 x1 y1
+  set along [expr {$side in {west east}}]
+  set start [expr {$along ? $y0 : $x0}]
+  set end [expr {$along ? $y1 : $x1}]
+  set spans {}
+  foreach entry [lsort -integer -index 0 [dict get $entries $side]] {
+    lassign $entry low high
+    if {$low - $window > $start} {
+      lappend spans [list $start [expr {$low - $window}]]
+    }
+    set start [expr {max($start, $high + $window)}]
+  }
+  if {$start < $end} {
+    lappend spans [list $start $end]
+  }
+  foreach span $spans {
+    lassign $span low high
+    foreach layer_name $margin_blocked_layers {
+      set layer [$tech findLayer $layer_name]
+      if {$along} {
+        odb::dbObstruction_create $block $layer $x0 $low $x1 $high
+      } else {
+        odb::dbObstruction_create $block $layer $low $y0 $high $y1
+      }
+      incr blockages
+    }
+  }
+}
+puts "routing blockages in the margin: $blockages"
+
 # a buffer at every port, since no pad stands between the host and the logic
 buffer_ports -inputs -outputs
 

@@ -21,8 +21,9 @@ set pins_south {rst_n test_mode scan_en spi_sck spi_cs_n spi_mosi spi_miso
   jtag_tck jtag_tms jtag_tdi jtag_trst_n jtag_tdo}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-# no pin where a macro stands flush with the core edge, nor within this of it
-set pin_macro_clearance 10.0
+# no pin where a macro stands within this of the core edge, nor within this
+# of its ends, which keeps pins off the macros' halos
+set pin_macro_clearance 40.0
 set pin_corner_clearance 40.0
 
 # power grid: Metal1 rails, Metal5 straps over the srams and TopMetal1
@@ -62,5 +63,9 @@ set spi_region_height 110.0
 # In shift the tester drives spi_sck with clk, and scan_en and rst_n count
 # from clk's mean arrival; delay cells at the spi_sck root bring its falling
 # edge registers' clock nearer that arrival.
-set clock_root_delays {spi_sck 2}
+set clock_root_delays {spi_sck 3}
 set clock_delay_cell sg13g2_dlygate4sd3_1
+
+# the margin holds no signal wire but each pin's entry, this wide either side
+set pin_entry_window 3.0
+set margin_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
