@@ -597,7 +597,7 @@ Port budgets count from the mean clock arrival at the macro's registers. Each in
 
 The DSP and host ports carry no multicycle path at the macro's boundary, because the host's logic may launch and capture in any cycle and a Liberty view carries no exception. The slot timer still moves one word every third cycle. Every DSP and host port is registered, with no logic between the register and its port buffer, as in the chip. An output has 9.435 − 5.661 − 0.3 = 3.474 ns from the mean arrival. At the slow corner with the 5% derate, the port register (``sg13g2_sdfrbpq_2``) takes 0.41 ns from clock to Q and the port buffer (``sg13g2_buf_2``) 0.60 ns into 200 fF. That leaves 2.46 ns for the wires from the register through the buffer to the pin and for a register clocked after the mean. The sign-off holds port registers within 0.3 ns of the mean, so at least 2.1 ns remain for the wires. The north pins need the most, because no row stands above the tone tables and the registers of ``dsp_data[31:14]`` sit in the tone channel, at least 390 um below their pins. An input has the same 3.474 ns for its buffer (``sg13g2_buf_1``, 0.14 ns), the wire and the register's setup time (0.33 ns), which leaves about 3.0 ns less any lead of the register's clock on the mean.
 
-The host's data may change at the mean arrival, since the input hold outside the macro is 0. At the fast corner the input buffer takes 0.05 ns and the register's hold time is −0.085 ns, so a register clocked up to 0.14 − 0.05 = 0.09 ns after the mean holds without help. The sign-off allows port registers up to 0.5 ns from the mean where a design has macros, and the 5% derate takes about 0.1 ns more at the fast corner, so hold repair adds up to about 0.5 ns (design review, R36), at most one ``sg13g2_dlygate4sd3_1`` (0.27 to 0.40 ns at the fast corner) on each of the eleven DSP and host inputs. The slow corner has 0.30 ns before any lateness and needs no more. The outputs hold at the host's registers because the port register and buffer take 0.39 ns at the fast corner, more than a 0.3 ns lead on the mean and the 0.05 ns uncertainty together.
+The host's data may change at the mean arrival, since the input hold outside the macro is 0. At the fast corner the input buffer takes 0.05 ns and the register's hold time is −0.085 ns, so a register clocked up to 0.14 − 0.05 = 0.09 ns after the mean holds without help. The sign-off allows port registers up to 0.5 ns from the mean where a design has macros, and the 5% derate takes about 0.1 ns more at the fast corner, so hold repair adds up to about 0.5 ns (design review, R36), one or two ``sg13g2_dlygate4sd3_1`` (0.27 to 0.40 ns each at the fast corner) on each of the eleven DSP and host inputs, and on the eight chain heads that ``host_data`` also feeds. The slow corner has 0.30 ns before any lateness and needs no more. The outputs hold at the host's registers because the port register and buffer take 0.39 ns at the fast corner, more than the 0.05 ns uncertainty and a lead on the mean of up to 0.34 ns. The sign-off's hold and clock checks cover both, whatever the registers' places.
 
 The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and timed to the next falling edge, as in the chip. The chip also promises it valid 12 ns after the falling edge at its pins, for test equipment that samples on the rising edge (design review, R18). The macro promises it valid 12.5 ns after the falling edge at its registers' mean arrival, a quarter of the period, which is 75% of the period outside against the next falling edge. A host that samples on the rising edge keeps the other 12.5 ns for its clock path to the macro, its wiring, pad and board. The TDO register sits in the interleaver channel beside the TAP, about 665 um from its pin, and the macro takes about 1.6 ns from the ``jtag_tck`` pin to the ``jtag_tdo`` pin at the slow corner, which the integration notes give with the other pin-to-pin figures (design review, R35).
 
