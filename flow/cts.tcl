@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 estimate_parasitics -placement
 
 # the macros' BIST clock pins leave the tree's sinks and join the A_CLK leaf

@@ -5,7 +5,7 @@ load_stage scan_stitch
 
 set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # slew, load and fanout repair
 estimate_parasitics -placement

@@ -6,7 +6,7 @@ load_stage shift_setup "" {slow fast}
 set report_dir $flow_build/reports
 file mkdir $report_dir
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # Guides are routed again on the loaded database: on one layout the guides
 # saved by the global route stage left 125,634 violations after the first

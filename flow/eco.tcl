@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set report_dir $flow_build/reports
 file mkdir $report_dir
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # The sign-off times the slow corner with the maximum RC, whose wire
 # capacitance lies about 11% over the nominal rules that the flow extracts

@@ -8,7 +8,7 @@ file mkdir $report_dir
 
 set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # capacity per layer
 foreach {layers adjustment} $routing_adjustments {

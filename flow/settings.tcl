@@ -165,6 +165,7 @@ set rail_width 0.44
 # placement
 set min_routing_layer Metal1
 set max_routing_layer TopMetal2
+set clock_routing_layers $min_routing_layer-$max_routing_layer
 set signal_wire_layer Metal3
 set clock_wire_layer Metal5
 set place_density 0.60

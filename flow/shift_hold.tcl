@@ -8,7 +8,7 @@ load_stage cts $env(SHIFT_SDC) {slow fast}
 
 set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 estimate_parasitics -placement
 
 repair_timing -hold -hold_margin $hold_margin

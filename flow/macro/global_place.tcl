@@ -10,7 +10,7 @@ set core_y0 [expr {[$core yMin] / double($db_units)}]
 
 set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # The SPI slave stands in the south band beside its pins. In shift, scan_en
 # and rst_n reach its falling edge registers within the 2 ns that 45% outside

@@ -39,8 +39,11 @@ set host_strap_offset 30.0
 # rows in a strip narrower than the stripes' pitch between halos are removed
 set row_strip_min_width $mesh_pitch
 
-# TopMetal2 is the host's
+# TopMetal2 is the host's. Its straps and fill over TopMetal1 would load a
+# clock wire there, which no extraction of the macro sees, so the clocks keep
+# to Metal5 and below.
 set max_routing_layer TopMetal1
+set clock_routing_layers Metal1-Metal5
 set routing_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal1 0.15}
 
 # fill on Metal1 to TopMetal1, Activ and GatPoly, clear of the die's edge.
