@@ -449,6 +449,17 @@ def check_rows(report):
     return rows
 
 
+def missed_items(report):
+    """Items that did not pass, with their text less any pointer into the run folder."""
+    missed = []
+    for name, check in report.get("checks", {}).items():
+        for item in check.get("items", []):
+            if item["status"] != "pass":
+                text = re.sub(r";? see /\S+$", "", item["text"])
+                missed.append((f"{name}:{item['name']}", item["status"].upper(), text))
+    return missed
+
+
 def macro_figure_rows(signoff, run):
     report = read_report(signoff)
     values = {name: figure(report, name) for name in (
@@ -461,11 +472,12 @@ def macro_figure_rows(signoff, run):
         ("verdict", report["verdict"] + ("" if report.get("release") else ", without the release bars")),
         ("die", f"{values['die_width_um']:,.2f} x {values['die_height_um']:,.2f} um, "
                 f"{values['die_area_um2']:,.0f} um2"),
-        ("core", f"{values['core_width_um']:,.2f} x {values['core_height_um']:,.2f} um"),
-        ("utilization of the core", f"{values['utilisation_pct']:.1f}%"),
+        ("core, as the sign-off measures it from the rows",
+         f"{values['core_width_um']:,.2f} x {values['core_height_um']:,.2f} um"),
+        ("utilization of that core", f"{values['utilisation_pct']:.1f}%"),
         ("cells after synthesis, registers", f"{values['synth_cells']:,}, {values['registers']:,}"),
         ("cells in the layout", f"{values['placed_cells']:,}"),
-        ("mean ``clk`` arrival at the registers, slow corner", f"{values['clock_latency_ns']:.3f} ns"),
+        ("largest mean arrival of a clock at its registers", f"{values['clock_latency_ns']:.3f} ns"),
         ("largest spread of one clock's register arrivals", f"{values['clock_skew_ns']:.3f} ns"),
         ("largest distance of a port register's clock from its mean", f"{values['port_skew_ns']:.3f} ns"),
         ("clock slew at the register pins, typical corner", f"{values['clock_slew_ps']:.1f} ps"),
@@ -474,7 +486,7 @@ def macro_figure_rows(signoff, run):
         ("power of the sign-off workload", f"{values['power_mw']:.2f} mW"),
         ("router and DRC violations", f"{values['router_violations']:,} and {values['drc_violations']:,}"),
     ]
-    return rows, drop_rows(report), check_rows(report)
+    return rows, drop_rows(report), check_rows(report), missed_items(report)
 
 
 def macro_power_rows(signoff, power_func):
@@ -534,7 +546,7 @@ def clock_block(rows):
 
 
 def macro_figure_block(figures):
-    rows, drops, checks = figures
+    rows, drops, checks, missed = figures
     lines = list_table("Measured figures", ["quantity", "value"], [list(row) for row in rows])
     lines.append("")
     header = ["rail", "worst drop", "at", "limit"]
@@ -543,6 +555,10 @@ def macro_figure_block(figures):
     lines += list_table("Static drop at the sign-off workload's power", header, body)
     lines += ["", ".. csv-table:: Sign-off checks", "   :header: check, result, items passed", ""]
     lines += [f"   {name}, {result}, {passed}" for name, result, passed in checks]
+    if missed:
+        lines.append("")
+        lines += list_table("Items that did not pass", ["item", "result", "text"],
+                            [[f"``{name}``", result, text] for name, result, text in missed])
     return lines
 
 
