@@ -13,7 +13,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: test unit_tests signoff_bench signoff_early signoff_rev2_bench signoff_core_design
 
 test: unit_tests signoff_bench place equiv signoff_early signoff_rev2_bench rev2_controller_checks rev2_bench_faults \
-  signoff_core_design macro_place
+  signoff_core_design macro_place proof_reset_release proof_reset_release_fault
 
 unit_tests:
 	python3 -m pytest -q tests
