@@ -1,8 +1,8 @@
 # the test command: model and check tests, the bench through the sign-off,
 # the flow through placement with its checks, equivalence of the placed
 # netlist, the early sign-off of the placed design, revision 2's bench on
-# its patched sources, and the hard macro's design description and its flow
-# through placement
+# its patched sources, the hard macro's design description and its flow
+# through placement, and the proof behind the macro's reset-release exceptions
 
 SIGNOFF_CI_DIR := $(BUILD_DIR)/signoff_ci
 SIGNOFF_EARLY_DIR := $(BUILD_DIR)/signoff_early

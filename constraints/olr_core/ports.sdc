@@ -43,7 +43,8 @@ set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
 # reset values, so those registers' D inputs equal their reset values (0) at
 # every falling edge before it, and a release close to a falling edge cannot
 # change them. The first falling edge that can load another value comes after
-# the next rising edge, so the release is timed against that one.
+# the next rising edge, so the release is timed against that one. The formal
+# proof make proof_reset_release holds this of the RTL.
 set spi_transmit [get_cells {u_spi_slave.miso_q* u_spi_slave.shift_out*}]
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to $spi_transmit
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to $spi_transmit
@@ -65,7 +66,8 @@ set_output_delay {*}$jtag_outside -clock_fall -min 0.0 [get_ports jtag_tdo]
 # jtag_trst_n low holds the TAP in test-logic-reset, where tdo_q loads 0 on
 # the falling edge, its reset value; the state can leave test-logic-reset
 # only at a rising edge after the release. A release close to a falling edge
-# therefore cannot change tdo_q, and it is timed against the next one.
+# therefore cannot change tdo_q, and it is timed against the next one, as
+# make proof_reset_release proves of the RTL.
 set tdo_register [get_cells {u_jtag_tap.tdo_q*}]
 set_multicycle_path -setup 2 -from [get_ports jtag_trst_n] -to $tdo_register
 set_multicycle_path -hold 1 -from [get_ports jtag_trst_n] -to $tdo_register
