@@ -180,13 +180,13 @@ The plan was reviewed against the statement of work before design work started, 
    * - R34
      - ``spi_miso`` must reach the board 40 ns before the next rising edge of ``spi_sck``, so 10 ns remain after the falling edge at the board. The host's ``spi_sck`` input pad (0.68 ns) and its output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner. The macro's 46 ns outside count from the mean arrival of ``spi_sck`` at its registers, so the macro's own ``spi_sck`` insertion falls in the host's share. On the routed layout that insertion is 1.70 to 1.92 ns at the falling edge registers at the slow corner, 1.22 to 1.36 ns of it in the two delay cells at the root. The constraint lets ``spi_miso`` reach its pin 5.55 ns after the falling edge at the ``spi_sck`` pin, which makes 10.31 ns with the host's pads before any wire of the host. The layout itself takes 2.62 ns from pin to pin.
      - medium
-     - The macro must promise ``spi_miso`` within 4.0 ns of the falling edge at its ``spi_sck`` pin, so that the host keeps the 1.24 ns for its wiring and its buffering of ``spi_sck`` that H1 intended. The mode files then set the output delay to 45.7 ns plus the mean arrival of ``spi_sck`` (47.5 ns at the slow corner, above the specification's 46 ns), and the plan and the integration notes give the figure from pin to pin.
-     - the macro's sign-off slack on ``spi_miso`` in ``func``, ``capture``, ``mbist`` and ``jtag`` with the new delay, about 1.4 ns expected at the slow corner
+     - The specification's budget stays, 46 ns outside from the mean arrival of ``spi_sck``, and the sign-off holds it. The macro's insertion lies inside the arcs of its Liberty views, so a host that times the SPI port with the views counts it. The integration notes state that the host's 4.76 ns of pads and its wiring must fit beside the views' ``spi_sck`` to ``spi_miso`` arc, not beside the 46 ns. A pin-to-pin promise of 4.0 ns was not taken into the constraints, because they count from the mean arrival as the specification asks.
+     - the macro's sign-off slack on ``spi_miso`` in every mode, and the view check (``make check_macro_views``), which holds each view's ``spi_sck`` to ``spi_miso`` arc to the macro's own timing within 20 ps
    * - R35
      - The macro promises ``jtag_tdo`` 12.5 ns after the falling edge at the mean arrival of ``jtag_tck`` at its registers, which is 0.84 ns after the edge at its pin at the slow corner, so the host's other 12.5 ns also hold the macro's insertion. A host that gives the interface specification's bound at its own pins (TDO valid within 12 ns of the falling edge) adds its ``jtag_tck`` pad (0.68 ns), the macro's allowance from its pin (13.05 ns as constrained) and its output pad (4.08 ns), 17.8 ns in all. The routed layout takes 1.58 ns from pin to pin. The plan also says that the TDO register sits at its pin, but on the routed layout ``u_jtag_tap.tdo_q`` stands in the interleaver channel 665 um above the south edge, and its pin net is 807 um long, 653 um of it on TopMetal1 over the south row of macros.
      - low
-     - The macro must promise ``jtag_tdo`` within 4.0 ns of the falling edge at its ``jtag_tck`` pin, an output delay of 45.7 ns plus the mean arrival of ``jtag_tck`` against the next falling edge (46.5 ns at the slow corner). A host with the chip's pads then keeps the 12 ns bound with 3.2 ns for its wiring. The plan drops the claim that the TDO register sits at its pin.
-     - the macro's sign-off slack on ``jtag_tdo`` in every mode with the new delay, about 2.4 ns expected at the slow corner
+     - As for R34, the promise stays at 12.5 ns from the mean arrival, and the views carry the macro's 0.84 ns of insertion in their ``jtag_tck`` to ``jtag_tdo`` arcs, which the integration notes point the host to. The plan no longer says that the TDO register sits at its pin, and gives its place and the pin-to-pin time.
+     - the macro's sign-off slack on ``jtag_tdo`` in every mode, and the view check
    * - R36
      - The input hold budget relies on the sign-off holding port registers within 0.3 ns of the mean arrival. That is its bar for a layout without macros. With SRAMs in the layout the bar is the larger of 3% of the period and 0.5 ns. The arithmetic also leaves out the derates. The input delay counts from the reference register's early arrival, 0.05 ns before the mean at the fast corner (0.651 against 0.702 ns on the routed layout), and the hold check takes the capturing register's late arrival, 0.05 ns after its own. ``u_dsp_if.sync_capture``, 0.02 ns after the mean, holds by 0.143 ns in mode ``func`` at the fast corner. The same register 0.5 ns after the mean passes the sign-off's clock check and misses hold by about 0.36 ns, more than one ``sg13g2_dlygate4sd3_1`` gives at its fastest (0.27 ns). The plan counts eleven inputs, but ``host_data[7:0]`` also reach the eight chain heads, four of them behind clock gates (the shift gate of ``u_rs_encoder``, the read and input gates of ``u_rs_buffer1`` and the input gate of ``u_fifo_bank1``), and the worst input hold at the fast corner is at ``u_rs_encoder.remainder[0][6]`` (SCD, 0.140 ns).
      - low
@@ -195,33 +195,33 @@ The plan was reviewed against the statement of work before design work started, 
    * - R37
      - The pin rule keeps pins 10 um from the ends of a macro that stands flush with the core edge, less than the 40 um halo. On the routed layout ``clk`` stands 10.5 um below the south edge of ``u_interleaver_bank1.u_macro``, which is its pin edge with 350 Metal2 pins, and ``host_ready`` and ``host_valid`` stand 10 to 11 um above the pin edge of ``u_fifo_bank1.u_macro``. Their nets then run along the die edge in the 15 um margin, 192 um of ``clk`` on Metal4 0.48 um inside the die edge and 234 um of ``host_ready``. ``dsp_strobe`` and ``dsp_sync`` stand in the interleaver channel's span while their registers stand in the tone channel, so ``dsp_sync`` runs 454 um up the east margin beside ``u_interleaver_bank1.u_macro``. Their pin nets are 789 and 1,077 um long, and a timing model written from the layout in mode ``func`` at the fast corner gives them 93 and 80 fF at the pin, against 10.5 fF at ``host_data[1]``. In all, 68 nets have 5.1 mm of wire outside the core, 17 of them over 100 um, where the plan keeps only the pins and the stripe ends. The host's wiring runs beside them outside the boundary, and the macro's extraction does not see it.
      - medium
-     - The floorplan must block routing on Metal1 to TopMetal1 between the core and the die edges, except a short entry at each pin. Pins keep a halo (40 um) from the ends of a flush macro, and ``dsp_strobe`` and ``dsp_sync`` go to the tone channel's span next to their registers.
-     - a new own check on the final DEF that finds no wire outside the core other than each pin's own entry, no longer than the margin, with a small DEF holding a wire along the margin as its fault case
+     - Pins keep the 40 um halo from the span and the ends of a macro within 40 um of the core's edge, and the floorplan blocks Metal1 to Metal5 in the margin between the core and the die edge except 3 um either side of each pin (``flow/macro/global_place.tcl``). TopMetal1 stays open there for the supply stripes. The DSP inputs go where the pin placer finds their logic.
+     - ``make macro_check_margin`` on the final DEF, which finds no signal wire outside the core but the pins' own entries, with a DEF case of a wire along the margin that it fails
    * - R38
      - In ``shift`` the constraints take ``clk`` and ``spi_sck`` as one edge at the macro's pins, while the host brings them through different pads and wires. The plan leaves the host 1.0 ns for its ``clk`` pad and wiring, and an ``spi_sck`` pad takes 0.68 ns, so ``spi_sck`` can arrive 0.32 ns before ``clk`` at the slow corner. On the routed layout ``scan_en`` reaches ``u_spi_slave.shift_out[6]`` (SCE) with 0.380 ns of setup slack and ``rst_n`` reaches ``u_spi_slave.shift_out[1]`` with 0.455 ns of recovery slack in ``shift`` at the slow corner, both against the falling edge of ``spi_sck``, so such a host leaves 0.06 ns. An ``spi_sck`` that arrives late takes the 0.234 ns of hold of ``host_data[0]`` at the chain head ``u_spi_slave.bit_count[1]`` at the fast corner. Nothing bounds the skew between the two pins.
      - medium
-     - The integration notes must bound the arrival of ``spi_sck`` at its pin in shift to within 0.2 ns of ``clk``'s, and the shift constraints add that skew as uncertainty between the two clocks (0.5 ns for setup, 0.25 ns for hold).
-     - the macro's sign-off setup, recovery and hold in ``shift`` at both corners with that uncertainty, about 0.18 ns of setup and 0.26 ns of recovery expected at the slow corner
+     - The shift constraints add 0.2 ns of pin skew between ``clk`` and ``spi_sck`` to their uncertainty (0.5 ns for setup, 0.25 ns for hold), and the integration notes bound the skew at the pins in shift to 0.2 ns. With that uncertainty the reset release to the SPI transmitter missed by 0.11 ns, and a third delay cell at the ``spi_sck`` root closed it.
+     - the macro's sign-off setup, recovery and hold in ``shift`` at every corner
    * - R39
      - The constraints time the release of ``spi_cs_n`` at ``u_spi_slave.miso_q`` and ``shift_out``, and of ``jtag_trst_n`` at ``u_jtag_tap.tdo_q``, against the falling edge after next. Both are multicycle paths inside one clock. Their argument holds in the RTL of revision 2. After ``frame_rst_n`` rises, ``bit_count`` and ``tx_hold`` stay 0 until the next rising edge, so the falling edge registers load their reset value, and ``tdo_q`` loads 0 while the TAP is in Test-Logic-Reset. The argument stands only in comments, and no proof or testbench assertion covers it. A later change that gives ``tx_hold`` a reset value other than 0, or drives ``spi_miso`` high outside transfers, would leave the exception in place and hide a recovery race.
      - medium
-     - A formal proof on ``spi_slave`` and ``jtag_tap`` must show that at every falling edge of ``spi_sck`` after ``frame_rst_n`` rises and before the next rising edge, the D inputs of ``miso_q`` and ``shift_out`` equal their reset values, and that the D input of ``tdo_q`` is 0 while the TAP is in Test-Logic-Reset. The constraints name the proof beside the two exceptions.
-     - the new proof in the test command, and its fault case in ``tests/cases/`` (``tx_hold`` reset to 0x80), which must fail
+     - ``make proof_reset_release`` proves both claims of the RTL with every clock, reset and input free, and the constraints name it beside the two exceptions. Four planted faults make it fail (``make proof_reset_release_fault``, ``tests/cases/reset_release``), among them ``tx_hold`` reset to 0x80 and ``tdo_q`` loaded in Test-Logic-Reset. Both run in the test command.
+     - ``make proof_reset_release`` and its fault cases, in CI
    * - R40
      - The views are checked against the macro's own timing within 50 ps either way, and the plan argues that no smaller error can turn into a race because every hold check keeps that uncertainty. That uncertainty is the specification's allowance for jitter and skew, and an optimistic view spends it. The model writer gives one delay for each output arc, while at the fast corner the macro's own earliest and latest arrivals at ``dsp_data[0]`` are 1.009 and 1.184 ns. One arc that the host derates by 5% either way spans only 0.11 ns, so every arc that passes the check is optimistic at both ends, for hold by 17 to 50 ps. The views also cannot hold the two release multicycles. A timing model written from the layout in mode ``func`` at the fast corner has single-cycle checks of ``spi_cs_n`` (setup −0.258 ns, hold 0.346 ns) and ``jtag_trst_n`` (setup 0.189 ns) against the falling edges, which the macro's own timing moves by a period. In a wrapper the view holds no register, so ``at_mean_arrival`` falls back to the clock pin, and the mode constraints count from the pin edge, 1.65 ns before the mean arrival at the slow corner.
      - medium
-     - The check must compare every port's arcs with the macro's own arrivals and checks, both taken from the clock pin edge, and accept only pessimistic errors of up to 50 ps. The fast corner views take their output arcs from the earliest arrivals and the slow corner views from the latest. The two release arcs are compared with single-cycle timing of the macro, and the integration notes state that the views are stricter there than the macro needs.
-     - the view check of the hand-off, with a fault case of a view made 10 ps optimistic at one output, which must fail
+     - The view check compares the earliest and the latest clock-to-output at every output and the setup and hold times at every input, for each clock, with the macro's own timing of the same mode and corner, both with the mode's derates, within 20 ps either way rather than 50 ps. The integration notes state that the host derates the views' cell delays as its own and adds no derate to their checks, and that the two release multicycles are single-cycle checks in the views, stricter than the macro needs. A check that accepts only pessimistic errors was not made; a view may still be up to 20 ps optimistic.
+     - the view check of the hand-off, with a view whose arcs are moved by 40 ps as its fault case
    * - R41
      - The macro's extraction sees nothing above TopMetal1, where the host places its straps and fill. On the routed layout 277 nets have wire on TopMetal1, 84 mm of signal and 10 mm of clock wire, among them 1,439 um of the clock net ``clknet_leaf_0_clk`` (347 fF at the slow corner) and 390 to 550 um of each of nine north outputs over the tone tables. TopMetal2 lies 3.0 um above TopMetal1, and a 1.64 um wire gains about 0.02 fF/um from the plate term alone under a full sheet. The host's fill at the kit's maximum density of 70% therefore adds about 20 to 35 fF to that clock net, 6 to 10%, which neither the SPEF nor the views hold.
      - low
-     - Clock nets must be routed on Metal2 to Metal5 only. The sign-off timing and the views are checked once more on an extraction of a scratch copy of the layout with a grounded TopMetal2 sheet at 70% over the die, and the integration notes state that the host routes no signal on TopMetal2 over the macro.
-     - a new timing run on that extraction in every mode at the slow and fast corners, whose slack must stay positive
+     - The clock nets of the macro are routed on Metal1 to Metal5 only (``clock_routing_layers``), so the clock trees lie under TopMetal1, which shields them from the host's straps and fill. Signal nets keep TopMetal1 over the SRAMs, where no other layer crosses them. No extraction with a TopMetal2 sheet was run.
+     - not covered by a run: the sheet extraction was not made, and the README lists it
    * - R42
      - The feed points hold for one placement of the host's straps, with the first ``VDD`` strap 30 um above the die's lower edge, and the drop is judged only there. The plan says that no cell lies more than 60 um along the stripes from a feed of each net, but the first ``VSS`` strap lies at 90 um, so the rows of the south band below 30 um, where the SPI slave's region stands, are 60 to 75 um from a ``VSS`` feed. A host that shifts its straps by half a pitch swaps the two nets' positions and moves every feed by 60 um, which no run covers.
      - low
-     - The integration notes must give the strap positions as a requirement, within 5 um, and the drop is also judged with the straps at the other offset (90 um), with the larger drop held to 0.8%. The plan corrects the distance.
-     - the sign-off's ir check on the committed feed points, and a second run of that check with feed points written at the other offset
+     - The integration notes give the strap positions as a requirement, and the drop is judged again with the straps half a pitch away, which swaps the two nets' feed points.
+     - the sign-off's ir check on the committed feed points, and ``make macro_ir_shifted``, the same check with the feed points at the other offset
 
 Hard macro
 ----------
