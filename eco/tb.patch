@@ -25,7 +25,80 @@
      drive_slot_index = -1;
      next_strobe_slot = 16;
    endtask
-@@ -2404,6 +2408,547 @@
+@@ -2041,6 +2045,36 @@
+       error($sformatf("first boundary at edge %0d after the release in test mode", boundary0 - release_edge + 1));
+     test_mode = 0;
+ 
++    // rst_n in test mode acts at once, so it can come and go between two clk edges. A pulse just after spi_cs_n
++    // falls must still drop that transfer when test mode ends before its first spi_sck edge, because the SPI reset
++    // ends only with spi_cs_n high.
++    test_mode = 1;
++    wait_cycles(4);
++    u_spi.start_jitter = 0;
++    fork
++      spi_send({OP_WRITE_PARAM, 8'h02, 8'h09});
++      begin
++        wait (spi_cs_n === 1'b0);
++        @(negedge clk);
++        #(0.5);
++        core_reset(2.0, 0);
++        // no clk edge saw this reset, so the slot tracking starts over here
++        locked = 0;
++        release_edge = -1;
++        lock_warned = 0;
++        repeat (2)
++          @(posedge clk);
++        #(1.0);
++        test_mode = 0;
++      end
++    join
++    u_spi.start_jitter = 1;
++    wait_locked();
++    read_regs(REG_SWAP_COUNT, 3, regs);
++    if (regs[0] !== 8'h01 || regs[1] !== 8'h00 || regs[2] !== 8'h01)
++      error($sformatf("a transfer cut by rst_n in test mode left parameters %h %h %h", regs[0], regs[1], regs[2]));
++    check_errors("after rst_n between two clk edges");
++
+     // traffic again
+     base_table(2, 12'h0C4);
+     scatter_gains(3000, 16, 2);
+@@ -2304,6 +2338,25 @@
+     fault_macro = -1;
+   endtask
+ 
++  task automatic mbist_coupling_test(input int macro, input int aggressor, input int victim, input int bit_index,
++                                     input bit value);
++    logic [21:0] status;
++    logic [MACRO_COUNT-1:0] failing;
++    coupling_macro = macro;
++    coupling_aggressor = aggressor;
++    coupling_victim = victim;
++    coupling_bit = bit_index;
++    coupling_value = value;
++    mbist_full_test(status);
++    failing = MACRO_COUNT'(1) << macro;
++    note($sformatf("macro %0d word %0d bit %0d set to %0d by writes to word %0d: MBIST status %h", macro, victim,
++                   bit_index, value, aggressor, status));
++    if (status !== {failing, ~failing, 2'b10})
++      error($sformatf("macro %0d word %0d bit %0d set to %0d by writes to word %0d: MBIST status %h, expected a fail for macro %0d alone",
++                      macro, victim, bit_index, value, aggressor, status, macro));
++    coupling_macro = -1;
++  endtask
++
+   task automatic mbist_trst_at_start();
+     logic [63:0] data;
+     realtime update;
+@@ -2345,6 +2398,9 @@
+     foreach (FIRST_WORD_MACROS[i])
+       mbist_fault_test(FIRST_WORD_MACROS[i], 0, (11 * i + 2) % MACRO_WIDTHS[FIRST_WORD_MACROS[i]], i % 2 == 0);
+ 
++    // a coupling fault, which March C- finds only if its reads leave the cells as they are
++    mbist_coupling_test(2, 5, 200, 17, 1);
++
+     // start and abort together while idle keep the last result
+     mbist_status(previous);
+     mbist_control(2'b11);
+@@ -2404,6 +2460,547 @@
      finish_run(1);
    endtask
  
@@ -573,7 +646,7 @@
    initial begin
      string board;
      string window;
-@@ -2438,6 +2983,7 @@
+@@ -2438,6 +3035,7 @@
        "mbist":    run_mbist();
        "mbist_faults": run_mbist_faults();
        "mbist_abort": run_mbist_abort();
@@ -592,6 +665,20 @@
  
    localparam int KIND_BITSWAP = 1;
    localparam int KIND_SRA = 2;
+@@ -63,6 +63,13 @@
+   int fault_bit = 0;
+   bit fault_value = 0;
+ 
++  // coupling fault: a write to the aggressor word sets one bit of the victim word
++  int coupling_macro = -1;
++  int coupling_aggressor = 0;
++  int coupling_victim = 0;
++  int coupling_bit = 0;
++  bit coupling_value = 0;
++
+   // macro number of a model instance, found from its hierarchical name
+   function automatic int macro_of(input string path);
+     string name;
 --- a/tb/spi_master.sv
 +++ b/tb/spi_master.sv
 @@ -12,6 +12,7 @@
@@ -611,3 +698,164 @@
      spi_cs_n = 0;
      foreach (tx[i]) begin
        for (int b = 7; b >= 0; b--) begin
+--- a/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv
++++ b/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv
+@@ -24,6 +24,7 @@
+   logic [63:0] bm;
+   logic [63:0] bist_din;
+   logic [63:0] bist_bm;
++  logic [63:0] core_dout;
+ 
+   // stuck cell on both ports
+   sram_stuck_cell #(.WIDTH(64), .ADDRESS_BITS(10)) u_functional_fault (
+@@ -54,7 +55,7 @@
+     .A_ADDR      (A_ADDR),
+     .A_DLY       (A_DLY),
+     .A_DIN       (din),
+-    .A_DOUT      (A_DOUT),
++    .A_DOUT      (core_dout),
+     .A_BM        (bm),
+     .A_BIST_CLK  (A_BIST_CLK),
+     .A_BIST_EN   (A_BIST_EN),
+@@ -66,4 +67,15 @@
+     .A_BIST_BM   (bist_bm)
+   );
+ 
++  // coupling fault on the port that the core uses
++  sram_coupled_cell #(.WIDTH(64), .ADDRESS_BITS(10)) u_coupling_fault (
++    .clock    (A_BIST_EN ? A_BIST_CLK : A_CLK),
++    .enable   (A_BIST_EN ? A_BIST_MEN : A_MEN),
++    .write    (A_BIST_EN ? A_BIST_WEN : A_WEN),
++    .read     (A_BIST_EN ? A_BIST_REN : A_REN),
++    .address  (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
++    .data_in  (core_dout),
++    .data_out (A_DOUT)
++  );
++
+ endmodule
+--- a/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
++++ b/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+@@ -24,6 +24,7 @@
+   logic [31:0] bm;
+   logic [31:0] bist_din;
+   logic [31:0] bist_bm;
++  logic [31:0] core_dout;
+ 
+   // stuck cell on both ports
+   sram_stuck_cell #(.WIDTH(32), .ADDRESS_BITS(9)) u_functional_fault (
+@@ -54,7 +55,7 @@
+     .A_ADDR      (A_ADDR),
+     .A_DLY       (A_DLY),
+     .A_DIN       (din),
+-    .A_DOUT      (A_DOUT),
++    .A_DOUT      (core_dout),
+     .A_BM        (bm),
+     .A_BIST_CLK  (A_BIST_CLK),
+     .A_BIST_EN   (A_BIST_EN),
+@@ -66,4 +67,15 @@
+     .A_BIST_BM   (bist_bm)
+   );
+ 
++  // coupling fault on the port that the core uses
++  sram_coupled_cell #(.WIDTH(32), .ADDRESS_BITS(9)) u_coupling_fault (
++    .clock    (A_BIST_EN ? A_BIST_CLK : A_CLK),
++    .enable   (A_BIST_EN ? A_BIST_MEN : A_MEN),
++    .write    (A_BIST_EN ? A_BIST_WEN : A_WEN),
++    .read     (A_BIST_EN ? A_BIST_REN : A_REN),
++    .address  (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
++    .data_in  (core_dout),
++    .data_out (A_DOUT)
++  );
++
+ endmodule
+--- a/tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
++++ b/tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
+@@ -24,6 +24,7 @@
+   logic [31:0] bm;
+   logic [31:0] bist_din;
+   logic [31:0] bist_bm;
++  logic [31:0] core_dout;
+ 
+   // stuck cell on both ports
+   sram_stuck_cell #(.WIDTH(32), .ADDRESS_BITS(8)) u_functional_fault (
+@@ -54,7 +55,7 @@
+     .A_ADDR      (A_ADDR),
+     .A_DLY       (A_DLY),
+     .A_DIN       (din),
+-    .A_DOUT      (A_DOUT),
++    .A_DOUT      (core_dout),
+     .A_BM        (bm),
+     .A_BIST_CLK  (A_BIST_CLK),
+     .A_BIST_EN   (A_BIST_EN),
+@@ -66,4 +67,15 @@
+     .A_BIST_BM   (bist_bm)
+   );
+ 
++  // coupling fault on the port that the core uses
++  sram_coupled_cell #(.WIDTH(32), .ADDRESS_BITS(8)) u_coupling_fault (
++    .clock    (A_BIST_EN ? A_BIST_CLK : A_CLK),
++    .enable   (A_BIST_EN ? A_BIST_MEN : A_MEN),
++    .write    (A_BIST_EN ? A_BIST_WEN : A_WEN),
++    .read     (A_BIST_EN ? A_BIST_REN : A_REN),
++    .address  (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
++    .data_in  (core_dout),
++    .data_out (A_DOUT)
++  );
++
+ endmodule
+--- a/tb/models/sram_stuck_cell.sv
++++ b/tb/models/sram_stuck_cell.sv
+@@ -30,3 +30,53 @@
+   end
+ 
+ endmodule
++
++// a write to the aggressor word sets one bit of the victim word, which keeps that value until the victim is
++// written. A plain read of the victim shows it, and a write that reads its own data through does not.
++module sram_coupled_cell #(
++  parameter int WIDTH        = 32,
++  parameter int ADDRESS_BITS = 9
++) (
++  input  logic                    clock,
++  input  logic                    enable,
++  input  logic                    write,
++  input  logic                    read,
++  input  logic [ADDRESS_BITS-1:0] address,
++  input  logic [WIDTH-1:0]        data_in,
++  output logic [WIDTH-1:0]        data_out
++);
++
++  int   macro = -1;
++  logic planted;
++  logic victim;
++  logic disturbed = 1'b0;
++  logic shown = 1'b0;
++
++  initial
++    macro = olr_tb_pkg::macro_of($sformatf("%m"));
++
++  assign planted = macro >= 0 && macro == olr_tb_pkg::coupling_macro;
++  assign victim  = int'(address) == olr_tb_pkg::coupling_victim;
++
++  // the read data register changes only with a read, as in the kit's core
++  always @(posedge clock) begin
++    if (!planted) begin
++      disturbed <= 1'b0;
++      shown <= 1'b0;
++    end else if (enable) begin
++      if (write && victim)
++        disturbed <= 1'b0;
++      else if (write && int'(address) == olr_tb_pkg::coupling_aggressor)
++        disturbed <= 1'b1;
++      if (read)
++        shown <= !write && victim && disturbed;
++    end
++  end
++
++  always_comb begin
++    data_out = data_in;
++    if (shown)
++      data_out[olr_tb_pkg::coupling_bit] = olr_tb_pkg::coupling_value;
++  end
++
++endmodule
