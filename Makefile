@@ -150,3 +150,4 @@ include rev2.mk
 include macro.mk
 include macro_handoff.mk
 include macro_checks.mk
+include macro_margin.mk
