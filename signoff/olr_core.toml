@@ -1,4 +1,4 @@
-include = ["signoff/olr_core.limits.toml", "signoff/olr_core_feeds.toml"]
+include = ["signoff/olr_core.limits.toml", "$feeds"]
 design = "build/eco/src/olr_core.json"
 patience = 4
 
@@ -44,10 +44,13 @@ workload = "test=mbist,board=slow"
 power_mode = "mbist"
 power_from = "mbist_from_ns"
 power_to = "mbist_to_ns"
+feeds = "signoff/olr_core_feeds.toml"
 
 # each supply is fed only where the host's TopMetal2 straps cross its
 # TopMetal1 stripes; the included signoff/olr_core_feeds.toml lists the points,
-# written from the layout, and is held equal to the one built from it
+# written from the layout, and is held equal to the one built from it.
+# -D feeds=FILE includes other points in its place, such as those of the
+# host's straps at the other offset (make macro_ir_shifted).
 [power]
 workload = "$workload"
 mode = "$power_mode"
