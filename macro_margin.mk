@@ -1,4 +1,4 @@
-# the hard macro's margin between core and die edge
+# the hard macro's margin between core and die edge, and its supply feeds
 
 # Outside the core, a signal or clock wire may only run from its own pin to
 # the core edge, within pin_entry_window of the pin. Supply wires are not
@@ -23,3 +23,30 @@ macro_check_margin_fault:
 	      MARGIN_REPORT=$$run.rpt > $$run.log 2>&1 || status=$$?; \
 	    $(call expect_failure,$$run.log,$$case) ) || status=1; \
 	done; exit $$status
+
+# The host may place its straps at either offset that the integration notes
+# allow, which swaps the two nets' feed points, so the drop is judged at the
+# other one as well. The power check runs too, since the drop is taken at its
+# power.
+MACRO_FEEDS_SHIFTED := $(MACRO_FLOW)/feeds_shifted.toml
+MACRO_IR_SHIFTED_DIR := $(BUILD_DIR)/signoff/ir_shifted_macro
+MACRO_IR_FAULT_DIR := $(BUILD_DIR)/signoff/ir_one_point_macro
+MACRO_IR_FAULT_CASE := tests/cases/macro_feeds/one_point.py
+
+.PHONY: macro_feeds_shifted macro_ir_shifted macro_ir_shifted_fault
+
+macro_feeds_shifted: macro_route
+	FLOW_VARIANT=flow/macro python3 scripts/feed_points.py --def $(MACRO_FLOW)/final.def \
+	  --half-pitch-shift --output $(MACRO_FEEDS_SHIFTED)
+
+macro_ir_shifted: macro_feeds_shifted $(ECO_CORE_DESIGN)
+	signoff run signoff/olr_core.toml $(SIGNOFF_FLAGS) --only power,ir -D feeds=$(MACRO_FEEDS_SHIFTED) --out $(MACRO_IR_SHIFTED_DIR)
+
+# one of the shifted feed points of each net, which must fail the limit
+macro_ir_shifted_fault: macro_feeds_shifted $(ECO_CORE_DESIGN)
+	mkdir -p $(BUILD_DIR)/signoff
+	python3 $(MACRO_IR_FAULT_CASE) --feeds $(MACRO_FEEDS_SHIFTED) --output $(MACRO_FLOW)/feeds_one_point.toml
+	status=0; signoff run signoff/olr_core.toml $(SIGNOFF_FLAGS) --only power,ir -D feeds=$(MACRO_FLOW)/feeds_one_point.toml \
+	  --out $(MACRO_IR_FAULT_DIR) > $(MACRO_IR_FAULT_DIR).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR) +ir|^SIGNOFF' $(MACRO_IR_FAULT_DIR).log; \
+	$(call expect_failure,$(MACRO_IR_FAULT_DIR).log,$(MACRO_IR_FAULT_CASE))
