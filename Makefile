@@ -151,3 +151,4 @@ include macro.mk
 include macro_handoff.mk
 include macro_checks.mk
 include proofs.mk
+include macro_margin.mk
