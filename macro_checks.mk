@@ -19,7 +19,8 @@ MACRO_INSERTION_LIMIT := 2.5
 MACRO_CLOCK_CORNERS := slow typical fast
 
 MACRO_OWN_CHECKS := macro_sim_mbist macro_sim_shift macro_check_utilization macro_check_hold_buffers \
-  macro_check_clock_tree macro_check_density macro_check_top_metal macro_check_spares macro_check_antenna_strict
+  macro_check_clock_tree macro_check_density macro_check_top_metal macro_check_spares macro_check_margin \
+  macro_check_antenna_strict
 MACRO_OWN_CHECK_FAULTS := $(addsuffix _fault,$(MACRO_OWN_CHECKS))
 
 .PHONY: macro_own_checks macro_own_check_faults $(MACRO_OWN_CHECKS) $(MACRO_OWN_CHECK_FAULTS)

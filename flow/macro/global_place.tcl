@@ -75,11 +75,13 @@ foreach edge {top bottom} {
 foreach {side edge} {east right north top west left south bottom} {
   set_io_pin_constraint -pin_names [set pins_$side] -region $edge:*
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $pin_min_distance {*}$excluded
 
 # No signal wire in the margin but the pins' own entries, so that no wire of
-# the macro runs along its edge beside the host's wiring. TopMetal1 carries
-# the supply stripes out to the edge and is left open.
+# the macro runs along its edge beside the host's wiring. Each signal pin
+# opens a window on every layer, since a pin's wire may change layer on its
+# way in; TopMetal1 stays open where the supply stripes cross the margin.
 set tech [ord::get_db_tech]
 set window [expr {round($pin_entry_window * $db_units)}]
 set strips [dict create \
@@ -87,18 +89,35 @@ set strips [dict create \
   east [list [$core xMax] [$die yMin] [$die xMax] [$die yMax]] \
   south [list [$core xMin] [$die yMin] [$core xMax] [$core yMin]] \
   north [list [$core xMin] [$core yMax] [$core xMax] [$die yMax]]]
-set entries [dict create west {} east {} south {} north {}]
+set openings [dict create]
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
-    if {[$box xMin] <= [$die xMin]} {
-      dict lappend entries west [list [$box yMin] [$box yMax]]
-    } elseif {[$box xMax] >= [$die xMax]} {
-      dict lappend entries east [list [$box yMin] [$box yMax]]
-    } elseif {[$box yMin] <= [$die yMin]} {
-      dict lappend entries south [list [$box xMin] [$box xMax]]
-    } elseif {[$box yMax] >= [$die yMax]} {
-      dict lappend entries north [list [$box xMin] [$box xMax]]
+    foreach layer [concat $margin_blocked_layers TopMetal1] {
+      if {[$box xMin] <= [$die xMin]} {
+        dict lappend openings west,$layer [list [$box yMin] [$box yMax]]
+      } elseif {[$box xMax] >= [$die xMax]} {
+        dict lappend openings east,$layer [list [$box yMin] [$box yMax]]
+      } elseif {[$box yMin] <= [$die yMin]} {
+        dict lappend openings south,$layer [list [$box xMin] [$box xMax]]
+      } elseif {[$box yMax] >= [$die yMax]} {
+        dict lappend openings north,$layer [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1" || [$sbox dx] > [$sbox dy]} {
+        continue
+      }
+      foreach side {south north} {
+        dict lappend openings $side,TopMetal1 [list [$sbox xMin] [$sbox xMax]]
+      }
     }
   }
 }
@@ -106,23 +125,24 @@ set blockages 0
 dict for {side strip} $strips {
   lassign $strip x0 y0 x1 y1
   set along [expr {$side in {west east}}]
-  set start [expr {$along ? $y0 : $x0}]
-  set end [expr {$along ? $y1 : $x1}]
-  set spans {}
-  foreach entry [lsort -integer -index 0 [dict get $entries $side]] {
-    lassign $entry low high
-    if {$low - $window > $start} {
-      lappend spans [list $start [expr {$low - $window}]]
+  foreach layer_name [concat $margin_blocked_layers TopMetal1] {
+    set layer [$tech findLayer $layer_name]
+    set start [expr {$along ? $y0 : $x0}]
+    set end [expr {$along ? $y1 : $x1}]
+    set spans {}
+    set found [expr {[dict exists $openings $side,$layer_name] ? [dict get $openings $side,$layer_name] : {}}]
+    foreach opening [lsort -integer -index 0 $found] {
+      lassign $opening low high
+      if {$low - $window > $start} {
+        lappend spans [list $start [expr {$low - $window}]]
+      }
+      set start [expr {max($start, $high + $window)}]
     }
-    set start [expr {max($start, $high + $window)}]
-  }
-  if {$start < $end} {
-    lappend spans [list $start $end]
-  }
-  foreach span $spans {
-    lassign $span low high
-    foreach layer_name $margin_blocked_layers {
-      set layer [$tech findLayer $layer_name]
+    if {$start < $end} {
+      lappend spans [list $start $end]
+    }
+    foreach span $spans {
+      lassign $span low high
       if {$along} {
         odb::dbObstruction_create $block $layer $x0 $low $x1 $high
       } else {

@@ -69,6 +69,8 @@ set spi_region_height 110.0
 set clock_root_delays {spi_sck 3}
 set clock_delay_cell sg13g2_dlygate4sd3_1
 
-# the margin holds no signal wire but each pin's entry, this wide either side
+# the margin holds no signal wire but each pin's entry, this wide either
+# side of the pin; pins stand far enough apart that the entries stay apart
 set pin_entry_window 3.0
+set pin_min_distance 10.0
 set margin_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
