@@ -97,7 +97,7 @@ The kit's antenna deck counts a diode that only a higher metal joins, so the sig
 Revision 2
 ----------
 
-The bench of release 1.2 is locked, so revision 2's bench is a patched copy of it. ``eco/tb.patch`` changes the IDCODE constant to 0x20D50001, lets the SPI master start a transfer on a chosen ``clk`` cycle, and adds the run ``+test=rev2 +window=narrow``, the twelfth and last run that the sign-off allows. The patch also mends the bench's model, which kept a ``host_ready`` sample from before an ``rst_n``, so that a run with traffic at the reset could send a byte in slot 0 and see ``host_overflow``. The eleven runs of release 1.2 pass on the patched RTL with the patched bench.
+The bench of release 1.2 is locked, so revision 2's bench is a patched copy of it. ``eco/tb.patch`` changes the IDCODE constant to 0x20D50001, lets the SPI master start a transfer on a chosen ``clk`` cycle, and adds the run ``+test=rev2 +window=narrow``, the twelfth and last run that the sign-off allows. The patch also mends the bench's model, which kept a ``host_ready`` sample from before an ``rst_n``, so that a run with traffic at the reset could send a byte in slot 0 and see ``host_overflow``. It also adds two checks to runs of release 1.2, described below. The eleven runs of release 1.2 pass on the patched RTL with the patched bench.
 
 ``+test=rev2`` checks the new rules through the pins alone, as the sign-off requires.
 
@@ -123,8 +123,138 @@ The exact cycle of the set and the same-cycle meetings of CLEAR cannot be placed
 
 ``make rev2_bench_faults`` (in CI) plants three faults in a copy of the patched RTL, each a ``sed`` script in ``tests/cases/rev2_bench``, and requires ``+test=rev2`` to fail with the message that the case names: a CLEAR that wins over the set ("CLEAR in the cycle of the set left swap taken clear"), a CLEAR that clears REJECT bit 7 but not the reason ("REJECT 01, expected 00"), and the tie cells of revision 1 ("IDCODE 10d50001 after jtag_trst_n"). The patched bench run against the unpatched release 1.2 RTL also fails, with 12 errors.
 
-In run r018 the sign-off's mutants on the patched RTL catch 28 of 30 (19 of 20 in control logic), with the same survivors as release 1.2, and no mutant fell in the changed lines. Lines are 99.10% covered (1,758 of 1,774) and branches 98.75% (792 of 802), and the changed lines are all covered.
+The two checks added to runs of release 1.2 were written for mutants of the hard macro that no run caught (Hard macro, below). Each rests on rules of the interface specification that no run had tested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - rules (interface specification)
+   * - ``+test=mbist_faults``
+     - After the stuck cells, a coupling fault is planted in the model of macro 2 (RS buffer 0). A write to word 5 sets bit 17 of word 200, which keeps that value until word 200 is written. A plain read of word 200 shows the bit, and a write that passes its data through to the output does not. The full test through the TAP must fail macro 2 and pass the other nine.
+     - Each engine runs March C-, whose reads return the cells as they are, and each wrapper compares the read data of its macro (TAP and memory self-test).
+   * - ``+test=reset``
+     - With ``test_mode`` high, ``rst_n`` is pulsed low for 2 ns between two ``clk`` edges, 0.5 ns after the first falling ``clk`` edge that follows the fall of ``spi_cs_n`` for a WRITE_PARAM of swap count 9. ``test_mode`` falls 1 ns after the second rising ``clk`` edge that follows, before the first ``spi_sck`` edge of the transfer. The transfer must be dropped whole, so SWAP_COUNT, SHADOW_R and SHADOW_D read their reset values 1, 0 and 1.
+     - ``rst_n`` acts directly while ``test_mode`` is high (Test mode). After ``rst_n`` the SPI reset is released only once ``spi_cs_n`` is high, so a transfer cut by ``rst_n`` is dropped whole (Resets).
+
+The coupling model follows the kit's behavioural core, whose read data register changes only with a read. A stuck cell cannot take its place, because the stuck value also shows through a write that passes its data through, and an engine that wrote with each read still found it.
+
+In run r018 the sign-off's mutants on the patched RTL catch 28 of 30 (19 of 20 in control logic), with the same survivors as release 1.2, and no mutant fell in the changed lines. With the two checks above the same draw still catches 28 of 30 and 19 of 20, with the same survivors. Lines are 99.10% covered (1,758 of 1,774) and branches 98.75% (792 of 802), and the changed lines are all covered.
 
 The spare check reads the change's list of used spares (``--used``) and the version that the revision cells must give (``--revision 2``) and holds the changed layout against the release 1.2 database rather than the placed one, because the clock tree and repairs change every spare flop's nets after placement. A used spare must be joined exactly as the list says, and a used flop must keep its clock, scan enable and chain links. An unlisted spare must be as it was, and a listed spare left as it was fails. ``tests/test_check_spares.sh`` holds a good change and a case for each of these faults.
 
 ``make check_base`` holds the rebuilt base to release 1.2 (``scripts/check_base.py``): the SHA-256 of ``final.def``, and for the GDS one digest a layer and datatype, one for the structure references and one for the library header, each taken over the stream's records with the dates zeroed, against ``eco/base_release12.txt``. ``tests/test_check_base.py`` fails it on a moved shape, a lost layer, an added layer, a moved reference, a cut stream, a changed DEF byte and a missing file, and passes it on the same layout written at another date.
+
+Hard macro
+----------
+
+The hard macro ``olr_core`` of release 1.4 is the framer core of revision 2 without the pad ring. It has no bench of its own and is tested where it stands, by revision 2's bench on the chip's patched RTL with the macro in place of ``u_core``. Its instance names are the chip's without the ``u_core.`` prefix.
+
+``make eco_sources`` writes the design description of the macro, ``build/eco/src/olr_core.json``, beside that of revision 2, with ``scripts/eco_sources.py``. Its RTL is the patched file list less ``olr_chip.sv``. Its bench is the patched bench with the patched ``olr_chip.sv`` placed before the bench's files, and the macro stands at instance ``dut.u_core``. The sign-off (``signoff/olr_core.toml``) runs all bench runs on the RTL and on the synthesized and final netlists of the macro inside the chip's RTL, whose pads take their models from the pads' Liberty. A netlist takes no parameter, so ``olr_chip`` instantiates ``olr_core`` with no parameter override and ``MBIST_ENGINES`` keeps the core's default of 5. The SRAM models are the patched ones, with the stuck cell and the coupling fault. The bench, coverage and mutants of the macro run in its whole sign-off (``make macro_signoff``). CI checks the lock and the design description alone (``make signoff_core_design``), and runs the same bench on the chip's patched RTL (``make signoff_rev2_bench``).
+
+Mutants and coverage of the macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draws the mutants of the macro from names that lack the ``u_core.`` prefix, and the draw therefore differs from the chip's although the RTL is the same. With the bench of release 1.3 it caught 24 of 30 over all modules, under the bar of 26, and 18 of 20 in control logic (run r019). The two checks that revision 2's bench gained (Revision 2, above) catch two of the survivors, which brings the draw to 26 of 30 and 18 of 20:
+
+- ``sync_2ff.sv:13``, ``u_spi_slave.u_select_sync.stage2_q`` never reset, is caught by the ``rst_n`` pulse in ``+test=reset``. Without its reset the second stage still holds the high ``spi_cs_n`` from before the transfer, so the SPI reset ends at the next ``clk`` edge, in mid-transfer.
+- ``mbist_engine.sv:130``, ``!read`` stuck at 1 in the write enable of engine 2, is caught by the coupling fault in ``+test=mbist_faults``. The engine then writes the expected value with each read, and the write both clears the coupled bit and passes the written value through.
+
+One mutant of each draw is set aside by the sign-off as a change at an idle SRAM pin (``sram_1024x64.sv:61`` and ``sram_256x32.sv:58``, an enable register without reset), and 30 and 20 are counted. Lines are 99.10% covered and branches 98.75%, as in the chip's revision 2 run.
+
+Six mutants survive. Each is argued below to be out of reach of the pins. These are arguments, not proofs. A formal attempt on mutant 98 ran for 20 minutes without an answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no pin shows it
+   * - 6, ``tone_mapper.sv:350``
+     - ``fill_pending != 0`` stuck at 0 in ``owed``
+     - ``fill_pending`` is nonzero only after an underrun fill has topped up a short bit buffer with zero bytes. As for the unreached underrun branches of the chip, the line delivers a symbol's last byte before its last tone is launched, so no tone is short of bits and no fill is made.
+   * - 9, ``ingress_fifo.sv:193``
+     - ``pop_lane_stage`` never reset
+     - All five stages load at each ``clk`` edge, and the last is read only with ``pop_valid`` of that stage, five edges after a pop. By then all five have loaded since the reset.
+   * - 12, ``sram_256x32.sv:68``
+     - ``ren_q`` stuck at 1 in ``read_done`` of ``u_rs_buffer1``
+     - The read data register then loads at each edge instead of after reads alone. Because the output of the SRAM changes only with a read, the register still holds the last word read, except between a reset and the first read, where it holds the SRAM's output instead of 0. The encoder takes read data only three cycles after a read that it issued, and the self-test compares it only after a BIST read.
+   * - 23, ``sram_512x32.sv:146``
+     - ``reset_active`` inverted in the read gate enable of ``u_fifo_bank1``
+     - The read gate is then closed during reset, where ``rst_n`` clears the register anyway, and open at each edge from the second after the release. As for mutant 12, the register differs only before the first read after a reset, and the ingress FIFO takes read data only three cycles after a read that it issued.
+   * - 98, ``ra_derive.sv:189``
+     - the case match of ``search_value == 1`` inverted for ``u_ra_ctrl.u_derive.product``
+     - While ``search_value`` is 1, the mutant clears ``product`` in all phases but SEARCH and MULTIPLY, and no longer clears it at the match in SEARCH. ``product`` is used only in MULTIPLY. It is 0 after reset, and each multiply ends in FINISH with ``search_value`` still 1 from the match, where the mutant clears it. Each multiply therefore starts from 0, as in the RTL.
+   * - 100, ``mbist_ctrl.sv:275``
+     - ``u_mbist_ctrl.reset_active`` never reset
+     - The flag opens the engines' clock gate during a core reset and at the first edge after it. ``rst_n`` holds the engines during the reset, and at the first edge after it an idle engine loads the values that it already holds. The missing edges therefore change nothing.
+
+Reset-release proof
+~~~~~~~~~~~~~~~~~~~
+
+The macro's constraints time two reset releases against the falling edge after next, as multicycle paths inside one clock. They are the release of ``spi_cs_n`` at ``u_spi_slave.miso_q`` and ``shift_out``, and the release of ``jtag_trst_n`` at ``u_jtag_tap.tdo_q``. Both rest on the D input of the register being its reset value 0 at any falling edge between the release and the next rising edge, so that the register keeps 0 whether or not it meets that edge. ``make proof_reset_release`` proves this on the patched RTL for all depths, with all clocks, resets and inputs free, and must also reach a falling edge inside the window, so that a window that cannot open does not pass. ``make proof_reset_release_fault`` runs the proof on four faulty copies, where the named check must fail: ``tx_hold`` reset to 0x80 and ``miso_q`` reset to 1 (``transmit_reset_value``), ``tdo_q`` loaded from the instruction register in Test-Logic-Reset (``tdo_reset_value``), and ``jtag_trst_n`` taking the TAP to Run-Test/Idle (``reset_state_held``). Both targets run in CI. The model has no delays and reads the RTL. A netlist shares the result only through its proven equivalence with it. ``proofs/README.rst`` gives the checks and the model.
+
+Own checks of the macro
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the sign-off does not trace scan chains, measure the clock tree from the ``clk`` pin or look at the layers that the macro leaves to the host, the macro has checks of its own (``macro_checks.mk``), mostly the chip's checks with the macro's limits. ``make macro_own_checks`` runs all but the margin check on the routed macro, and ``make macro_own_check_faults`` runs each of them on its bad case, where it must fail with the messages that the case names. Both run in ``make macro_signoff``. The margin check and its bad cases run with ``make macro_check_margin`` and ``make macro_check_margin_fault``. Bad cases are kept in ``tests/cases/macro_checks`` unless the table names another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it holds
+     - bad case
+   * - ``macro_sim_mbist``
+     - The final-netlist MBIST simulation, with the macro's final netlist in place of ``u_core`` inside the chip's patched RTL and pads. It reads IDCODE 0x20D50001 and, after a full test through the TAP, a pass for all ten macros. Codes, lengths and duration come from the macro's MBIST description.
+     - read data bit 17 of interleaver bank 2 (macro 6) tied to 0, which must read a pass bit of 0 for macro 6 (``stuck_read_bit.txt``)
+   * - ``macro_sim_shift``
+     - The shift simulation through all eight chains of the macro's chain description, in the same setting. Each chain must carry its input pattern to ``dsp_data[i]`` after the described number of cycles.
+     - chains 2 and 5 with their tails traded, and chain 6 cut in the middle (``tests/cases/scan_fault``)
+   * - ``macro_check_utilization``
+     - Cells and SRAMs between 52.5% and 53.5% of the core, spares counted.
+     - a DEF at 51.4%
+   * - ``macro_check_hold_buffers``
+     - Hold buffers under 10% of the cell area.
+     - a DEF over the limit
+   * - ``macro_check_clock_tree``
+     - The ``clk`` tree from its pin, with extracted parasitics, with insertion at most 2.5 ns and skew within 0.8 ns at each of the slow, typical and fast corners. Both clock pins of each SRAM hang on one leaf net.
+     - a tree whose insertion exceeds 2.5 ns
+   * - ``macro_check_density``
+     - The density of each filled layer, over the die and in the kit's windows, at least one point inside the kit's limits. The die outline bounds the windows, since the macro has no seal ring. TopMetal2 is not measured because the host fills it around its straps.
+     - a 1 mm die whose Metal3 lies 0.5 points above the minimum
+   * - ``macro_check_top_metal``
+     - No shape of any datatype on TopMetal2 or TopVia2 in any cell of the GDS, the SRAMs' layouts included.
+     - planted in a copy of the macro's GDS: a pin label on TopMetal2 in the top cell, and a TopVia2 cut in the 1024 x 64 SRAM's cell, which its six instances repeat
+   * - ``macro_check_spares``
+     - The chip's spare check on the final DEF against the placed one, with version field 2 from the revision cells.
+     - the tie-high cell of version bit 29 (``u_bit_28``) made a tie-low cell
+   * - ``macro_check_antenna_strict``
+     - The stricter copy of the kit's antenna deck, with ``olr_core`` as its top cell. A marker of the cumulative metal ratio may stand up to 220 against the limit of 200.
+     - the chip's one-gate case over the ratio, with its top cell renamed, which gives seven markers
+   * - ``macro_check_margin``
+     - No signal or clock wire or via between the core and the die edge except the entries of the pins, each from its own pin to the core edge within the pin's entry window. Supply wires are not judged.
+     - ``host_valid`` running 60 um along the margin, and a net without a pin leaving the core through the entry of ``host_valid`` (``tests/cases/macro_margin``)
+
+In the macro a rising-edge flop heads chain 0 (run r019), and the shift constraints leave the host 60% of the 40 ns cycle at the DSP and host ports. A scan input may therefore change after the falling edge, and a scan output must be valid before the inputs change. The chain description gives both times from the shift constraints. The chain plan (``sim/chain_plan.py``) accepts inputs after the falling edge only where no chain starts at a falling-edge flop, and fails otherwise. Where the strobe comes first, the shift simulation reads the outputs before it changes the inputs in each cycle. A lockup latch between a rising-edge head and a falling-edge flop holds the head's bit of the cycle before, and the latency that the simulation expects counts that latch.
+
+The chip's four-state simulation of unknown outputs after reset, its TDO check and the faulty descriptions of its two simulations are not run on the macro.
+
+View checks
+~~~~~~~~~~~
+
+``make check_macro_views`` checks the views that ``make macro_handoff`` writes, and both run in ``make macro_signoff``. ``make check_macro_view_faults`` runs the bad cases of ``tests/cases/macro_views``. It is part of neither ``make macro_signoff`` nor CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what it is held to
+     - bad cases
+   * - LEF abstract (``check_macro_lef``)
+     - The GDS and the routed DEF. The name of the cell must match the database's, its origin and size must match the die, and the GDS must lie inside the die. The LEF has no shape above TopMetal1 and the GDS none on TopMetal2. Each pin has the database's layer, place and direction, reaches the die edge and carries its label on the same shapes in the GDS. ``VDD`` and ``VSS`` are supply pins on the TopMetal1 stripes alone. All metal shapes of the GDS lie in an obstruction or a pin of the LEF.
+     - The good abstract of a small case must pass first. A LEF 10 um wider than the die, a pin 2 um off, ``VSS`` left out, an obstruction on TopMetal2 and Metal2 obstructed over half the macro must each fail, as must a GDS with a TopMetal2 strap.
+   * - Liberty, each mode and corner (``check_macro_timing``)
+     - The macro's own timing of the routed layout in that mode and corner, with that corner's SPEF. The earliest and latest clock-to-output at each output, and the setup and hold times at each input, for each clock, both with the mode's derates, must agree within 20 ps either way.
+     - A copy of the ``func`` view at the slow corner with the clock-to-output arcs of ``dsp_data[0]`` and the setup time of ``host_data[3]`` moved by 40 ps. Good views came within 13 ps of the layout.
