@@ -198,7 +198,7 @@ The macro's constraints time two reset releases against the falling edge after n
 Own checks of the macro
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Because the sign-off does not trace scan chains, measure the clock tree from the ``clk`` pin or look at the layers that the macro leaves to the host, the macro has checks of its own (``macro_checks.mk``), mostly the chip's checks with the macro's limits. ``make macro_own_checks`` runs all but the margin check on the routed macro, and ``make macro_own_check_faults`` runs each of them on its bad case, where it must fail with the messages that the case names. Both run in ``make macro_signoff``. The margin check and its bad cases run with ``make macro_check_margin`` and ``make macro_check_margin_fault``. Bad cases are kept in ``tests/cases/macro_checks`` unless the table names another folder.
+Because the sign-off does not trace scan chains, measure the clock tree from the ``clk`` pin or look at the layers that the macro leaves to the host, the macro has checks of its own (``macro_checks.mk``), mostly the chip's checks with the macro's limits. ``make macro_own_checks`` runs all but the margin check on the routed macro, and ``make macro_own_check_faults`` runs each of them on its bad case, where it must fail with the messages that the case names. Both run in ``make macro_signoff``. The margin check stands apart. ``make macro_check_margin`` runs it on the final DEF and ``make macro_check_margin_fault`` on its bad cases, and neither is part of ``make macro_signoff``. ``tests/test_check_margin.py`` runs its good case and bad cases in CI. Bad cases are kept in ``tests/cases/macro_checks`` unless the table names another folder.
 
 .. list-table::
    :header-rows: 1
