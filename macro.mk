@@ -49,20 +49,24 @@ macro_feeds_built: macro_route
 macro_feeds: macro_feeds_built
 	cp $(MACRO_FLOW)/feeds.toml $(MACRO_FEEDS)
 
-# The macro's whole sign-off: its layout, own checks and their fault cases,
-# the command, the functional workload's power and the hand-off views. Every
-# step runs, and the target fails if any of them failed.
+# The macro's whole sign-off: its layout, own checks beside the command,
+# their fault cases, the functional workload's power, the drop with the
+# host's straps half a pitch away, and the hand-off views with their checks.
+# Every step runs, and the target fails if any of them failed.
 MACRO_SIGNOFF_POWER_FUNC_DIR := $(BUILD_DIR)/signoff/power_func_macro
 .PHONY: macro_signoff macro_power_func
 
 macro_signoff:
 	$(MAKE) macro_gds macro_feeds_built
 	status=0; \
-	$(MAKE) macro_own_checks || status=1; \
-	$(MAKE) macro_own_check_faults || status=1; \
+	$(MAKE) macro_own_checks > $(MACRO_DIR)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/olr_core.toml $(SIGNOFF_FLAGS) | tee $(BUILD_DIR)/signoff_macro.log || status=1; \
+	wait $$checks || status=1; \
+	grep -E '^macro_own_checks:|^FAIL' $(MACRO_DIR)/own_checks.log || status=1; \
+	$(MAKE) macro_own_check_faults || status=1; \
 	$(MAKE) macro_power_func || status=1; \
-	$(MAKE) macro_handoff check_macro_views || status=1; \
+	$(MAKE) macro_ir_shifted || status=1; \
+	$(MAKE) macro_handoff check_macro_views check_macro_view_faults || status=1; \
 	exit $$status
 
 macro_power_func:
