@@ -49,6 +49,13 @@ eco_sources: $(ECO_DESIGN) $(ECO_CORE_DESIGN)
 rev2_synth: eco_sources
 	$(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) RTL_LIST=$(ECO_RTL_LIST) synth
 
+# revision 2 made again on the rebuilt base must equal release 1.3's
+REV2_EXPECTED ?= eco/rev2_release13.txt
+.PHONY: check_rev2
+check_rev2:
+	python3 scripts/check_base.py --def $(REV2_DIR)/flow/final.def --gds $(REV2_DIR)/flow/final.gds \
+	  --expected $(REV2_EXPECTED) --report $(ECO_DIR)/rev2_check.rpt
+
 # the base layout is read as it stands: make gds builds it first
 check_base:
 	python3 scripts/check_base.py --def $(BASE_DEF) --gds $(BASE_GDS) \

@@ -2,8 +2,8 @@
 # hard macro beside it. Both start from the same patched sources.
 #
 # The chip's part is revision 2, the metal-only change of release 1.2: the
-# base layout rebuilt and held against release 1.2, the change applied to it,
-# then its own checks, the command on the changed layout, the functional
+# base layout rebuilt and held against release 1.2, the change applied to it
+# and held against release 1.3, then its own checks, the command on the changed layout, the functional
 # workload's power and the hand-off views of revision 2. Every step runs, and
 # the target fails if any of them failed. The strict antenna deck takes longer
 # than the rest and runs beside them.
@@ -45,6 +45,7 @@ signoff_chip: layout
 	status=0; \
 	$(MAKE) check_base || status=1; \
 	$(MAKE) eco_sources rev2_synth rev2_layout || exit 1; \
+	$(MAKE) check_rev2 || status=1; \
 	$(REV2_MAKE) check_antenna_strict > $(REV2_DIR)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) rev2_own_checks || status=1; \
 	$(MAKE) own_check_faults || status=1; \
