@@ -180,6 +180,103 @@ proc fill_rows {} {
     }
   }
   puts "fill cells: [expr {[llength $fillers] - $removed}] kept, $removed far from logic removed"
+  if {[info exists ::nwell_gap_reach]} {
+    close_nwell_gaps
+  }
+}
+
+# Where rows face each other's NWell, a run of cells that ends just before
+# the other row's run begins leaves the two NWells a diagonal gap under the
+# kit's NWell space (NW.b). Fill cells carry the shorter row's run on until
+# the two overlap.
+proc close_nwell_gaps {} {
+  global fill_cells
+  set block [ord::get_db_block]
+  set reach [expr {round($::nwell_gap_reach * [$block getDbUnitsPerMicron])}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$row getOrient] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set runs {}
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend runs [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  dict for {y spans} $runs {
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x0 x1
+      if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+      } else {
+        lappend merged [list $x0 $x1]
+      }
+    }
+    dict set runs $y $merged
+  }
+  set masters {}
+  foreach name $fill_cells {
+    set master [[ord::get_db] findMaster $name]
+    lappend masters [list [$master getWidth] $master]
+  }
+  set masters [lsort -integer -decreasing -index 0 $masters]
+  set added 0
+  set ys [lsort -integer [dict keys $rows]]
+  foreach lower $ys upper [lrange $ys 1 end] {
+    if {$upper eq "" || ![dict exists $runs $lower] || ![dict exists $runs $upper]} {
+      continue
+    }
+    if {[lindex [dict get $rows $lower] 0] ne "R0" || [lindex [dict get $rows $upper] 0] ne "MX"} {
+      continue
+    }
+    foreach {first second} [list $lower $upper $upper $lower] {
+      foreach end_span [dict get $runs $first] {
+        set end [lindex $end_span 1]
+        foreach start_span [dict get $runs $second] {
+          set start [lindex $start_span 0]
+          if {$start <= $end || $start - $end > $reach} {
+            continue
+          }
+          # the other row's run must not already cover the end
+          set covered 0
+          foreach span [dict get $runs $second] {
+            if {[lindex $span 0] <= $end && $end < [lindex $span 1]} {
+              set covered 1
+            }
+          }
+          if {$covered} {
+            continue
+          }
+          lassign [dict get $rows $first] orient row_x0 row_x1 site
+          set stop [expr {$start + 2 * $site}]
+          foreach span [dict get $runs $first] {
+            if {[lindex $span 0] > $end && [lindex $span 0] < $stop} {
+              set stop [lindex $span 0]
+            }
+          }
+          set stop [expr {min($stop, $row_x1)}]
+          set x $end
+          foreach entry $masters {
+            lassign $entry width master
+            while {$x + $width <= $stop} {
+              set inst [odb::dbInst_create $block $master "NWELL_FILL_$added"]
+              $inst setOrient $orient
+              $inst setLocation $x $first
+              $inst setPlacementStatus PLACED
+              incr x $width
+              incr added
+            }
+          }
+          dict set runs $first [lsort -integer -index 0 [concat [dict get $runs $first] [list [list $end $x]]]]
+        }
+      }
+    }
+  }
+  puts "fill cells added where facing NWells ended apart: $added"
 }
 
 # spare and metal revision cells, by name

@@ -178,3 +178,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 with the extra rules
      - die 8.084 mm2, utilization 53.26% routed, no cell added, removed, resized or moved
+   * - `r019 <r019_macro_layouts.rst>`_
+     - 10e0c28
+     - the hard macro ``olr_core``: six routed layouts judged by the sign-off's timing checks, the first whole run on layout 4 (FAIL on mutants and record)
+     - +0.515 worst of all modes on layout 4, +0.374 on layout 6
+     - 0.000
+     - +0.107
+     - 0
+     - 0 with the extra rules (layout 4)
+     - die 4.457 mm2, utilization 53.2% of the square core

@@ -44,3 +44,25 @@ olr_chip_rev2,setup_slack_ns,0.934977
 olr_chip_rev2,synth_cells,17898
 olr_chip_rev2,timed_endpoints,76901
 olr_chip_rev2,wire_length_um,1.76372e+06
+olr_core,bench_cycles,134276
+olr_core,bench_first_tone_cycles,6
+olr_core,bench_line_kbps,245760
+olr_core,bench_load_from_ns,349854
+olr_core,bench_load_to_ns,965893
+olr_core,bench_mbist_from_ns,165256
+olr_core,bench_mbist_to_ns,357441
+olr_core,bench_tone_burst_cycles,12288
+olr_core,cell_area_um2,462872
+olr_core,core_area_um2,3.7544e+06
+olr_core,die_area_um2,4.45674e+06
+olr_core,excepted_endpoints,828
+olr_core,exceptions,25
+olr_core,hold_slack_ns,0.072125
+olr_core,max_delays_ns,123.966
+olr_core,multicycles,3
+olr_core,period_ns,9.435
+olr_core,power_mw,38.0762
+olr_core,setup_slack_ns,0.270905
+olr_core,synth_cells,17721
+olr_core,timed_endpoints,76950
+olr_core,wire_length_um,1.7614e+06

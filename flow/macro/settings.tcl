@@ -52,6 +52,9 @@ set routing_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal1 0.15}
 # the chip's raster left Metal3 at 35.9% against the 35% floor.
 set fill_edge_margin 1.0
 set fill_pitch {Metal3 6.0 3.0 Metal4 6.0 3.0}
+# fill cells removed far from logic left two facing NWells 0.96 um apart
+# corner to corner (NW.b): rows are filled on where they end this close
+set nwell_gap_reach 2.0
 
 # scan: the host keeps 60% of the shift period for the scan inputs, more than
 # the half period before a falling edge flop

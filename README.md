@@ -35,7 +35,7 @@ All figures are revision 2's, from run r018 on commit 63950ab, unless the run co
 | spare cells | about 1.5% of the logic cells and 1% of the flops, a cluster within a stated distance of every register | 576 spares in 48 clusters (2.5% of 22,806 logic cells), 48 flops (1.1%), 145.5 um at most (150 um stated) | [r018](runs/r018_release.rst) |
 | IDCODE version | four tie cells beside the TAP; 0x10D50001 in revision 1, 0x20D50001 in revision 2 | 0x20D50001 in the final-netlist MBIST simulation; the two cells swapped nets, all four within 7 um of the TAP's registers | [r018](runs/r018_release.rst) |
 | fill density | every rule with a point of margin | 1.71 points at least (Metal1, global) | [r018](runs/r018_release.rst) |
-| cells | about 36,000 | 17,898 after synthesis of the patched RTL (release 1.2: 17,949), 24,109 placed, MBIST_ENGINES 5 | [r018](runs/r018_release.rst) |
+| cells | planned 17,700 after synthesis (the limits' 36,000 is twice that, a ceiling) | 17,898 after synthesis of the patched RTL (release 1.2: 17,949), 24,109 placed, MBIST_ENGINES 5 | [r018](runs/r018_release.rst) |
 | scan chains | 8, lengths within one flop | 8 chains of 526 to 527 flops, spare flops included | [r018](runs/r018_release.rst) |
 | DRC with the extra rules | no marker | 0 markers (863 rules; 1,446 Pad.fR markers where the kit's bond pad meets its I/O cell, not counted by the sign-off) | [r018](runs/r018_release.rst) |
 | LVS, antenna | clean | 25 of 25; clean, and 0 markers on the stricter antenna deck | [r018](runs/r018_release.rst) |
@@ -55,7 +55,7 @@ The chip is one flat level, so the sign-off's levels check and a flat timing run
 - The route of the changed nets held every other net as it was, so the changed nets were kept to the technology's spacing from the clock nets, not to the clock's non-default double spacing. One spare (`spare_36_aoi21`) could not be reached under a clock leaf's Metal2 wire, and the next aoi21 (cluster 31) took its place. The CLEAR term `_1014_` was routed again whole, about 750 um, for one new load (design review R31).
 - The spare count exceeds the 1.5% guide: every cluster keeps all twelve kinds, because a fix can only use what lies within its reach (plan, Spare cells). The SPI shift register and the TAP have no spare register in their own clock domains (design review R25).
 - The clock gates of release 1.1 are proved against release 1.0 for the controller and the interleaver (`make equiv_gating`). The proof of the MBIST control was undecided, and the memory wrappers differ from release 1.0 at the macro pins while idle by design, so both rest on the bench's MBIST runs and the final-netlist MBIST simulation. The locked bench sends no functional traffic after MBIST without a core reset ([doc/verification.rst](doc/verification.rst), design review R19 and R20).
-- The design holds about half of the planned cells, and the 36,000 estimate of the limits is twice the first count. Nothing was padded or cut to move the count.
+- The limits' cell count of 36,000 is twice the 17,700 of the first synthesis, a ceiling rather than a size; the design is at the planned size. Nothing was padded or cut to move the count.
 - The hand-off timing models cover mode `func` only, drop the output multicycles and the crossing bounds, and carry no parasitics on the port nets; the plan's Hand-off section states what they miss.
 
 ## RTL freeze
