@@ -105,12 +105,15 @@ $(MACRO_HANDOFF_DIR)/olr_core_mbist.txt: scripts/mbist_description.py $(ECO_DESI
 	python3 scripts/mbist_description.py --rtl $(ECO_SOURCES)/rtl --netlist $(MACRO_FLOW)/final.v \
 	  --design olr_core --prefix "" --output $@
 
-# spare list of the routed macro, held against its placement
+# spare list of the routed macro, held against its placement; the macro is
+# synthesized from revision 2's RTL, whose revision cells keep the names of the
+# metal change, so the version field is judged against the revision as in its
+# own check
 $(MACRO_HANDOFF_DIR)/olr_core_spare_cells.txt: scripts/check_spares.py $(MACRO_FLOW)/final.odb \
   $(MACRO_FLOW)/detail_place.odb $(MACRO_HANDOFF_COMMON)
 	mkdir -p $(MACRO_HANDOFF_LOGS)
 	FLOW_VARIANT=flow/macro python3 scripts/check_spares.py --def $(MACRO_FLOW)/final.def \
-	  --reference $(MACRO_FLOW)/detail_place.def --settings flow/settings.tcl --list $@ \
+	  --reference $(MACRO_FLOW)/detail_place.def --settings flow/settings.tcl --revision $(MACRO_REVISION) --list $@ \
 	  2>&1 | tee $(MACRO_HANDOFF_LOGS)/spare_cells.log
 
 # view checks: the abstract against the GDS and the database, and each
