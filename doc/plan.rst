@@ -487,7 +487,7 @@ The core is square and is sized as the chip's (see Floorplan). ``scripts/size_co
      - 2,112.96 x 2,109.24 um, 4,456,740 um2
      - the core with its margin on each side
 
-The margin holds the pins with their entry into the first rows, and the ends of the TopMetal1 stripes, which run on to the die edge. The specification allows at most 20 um on each side. Its die area limit of 4,540,000 um2 is the square of 2,130 um rounded up, the chip's largest core of 2,090 um with 20 um on each side. For a core side *s* the die is about (*s* + 30.7) x (*s* + 30.2) um, so the limit holds up to a side of about 2,100 um. That leaves the standard cells about 9% of growth over the present synthesis before the outline must change. The sign-off takes the die area from the final DEF.
+The cluster count is an estimate: the cover of the placed registers gave the release layout 55 clusters (run r020), 6 more than assumed, or about 1,300 um2 and 0.03 points of utilization, and the own check measured 53.2% with them. The margin holds the pins with their entry into the first rows, and the ends of the TopMetal1 stripes, which run on to the die edge. The specification allows at most 20 um on each side. Its die area limit of 4,540,000 um2 is the square of 2,130 um rounded up, the chip's largest core of 2,090 um with 20 um on each side. For a core side *s* the die is about (*s* + 30.7) x (*s* + 30.2) um, so the limit holds up to a side of about 2,100 um. That leaves the standard cells about 9% of growth over the present synthesis before the outline must change. The sign-off takes the die area from the final DEF.
 
 Arrangement
 ~~~~~~~~~~~

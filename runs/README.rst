@@ -187,3 +187,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 with the extra rules (layout 4)
      - die 4.457 mm2, utilization 53.2% of the square core
+   * - `r020 <r020_release.rst>`_
+     - e15914c
+     - release 1.4: the chip's revision 2 rebuilt equal to release 1.3 and the hard macro ``olr_core`` signed off beside it, from a clean checkout; SIGNOFF PASS for both with lock (a first try on 790fc74 passed both sign-offs but stopped in the macro's hand-off)
+     - chip +1.014 mission, +0.935 shift; macro +0.271 (reset recovery, ``shift``), +1.289 mission
+     - 0.000
+     - chip +0.105; macro +0.072
+     - 0
+     - 0 with the extra rules, both
+     - macro die 4.457 mm2, utilization 53.2% of the square core; chip as r018

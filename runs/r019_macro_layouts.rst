@@ -48,7 +48,7 @@ Layouts
      - a third delay cell at the ``spi_sck`` root, clock nets on Metal1 to Metal5
      - +0.374
      - +0.107
-     - the release layout's flow (``final.def`` SHA-256 ``b9488ab6…``)
+     - the last layout of this record (``final.def`` SHA-256 ``b9488ab6…``); the release layout of r020 came after the margin blockages, the 10 um pin spacing and the NWell gap fill
 
 The worst path of layout 5, in ``shift`` at the slow corner:
 

@@ -4,13 +4,20 @@
 
 <img src="runs/images/r018_routed.png" width="320" alt="routed olr_chip, release 1.3">
 
+**Release 1.4 is commit e15914c.** It keeps the chip of release 1.3 as it is and adds the framer core as a hard macro, `olr_core`, for a host SoC that puts the line DSP and the framer on one die (below, Hard macro olr_core). `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2 and revision 2 equal to releases 1.2 and 1.3 and signed off both levels side by side (run [r020](runs/r020_release.rst), 85 min):
+
+    SIGNOFF PASS olr_chip_rev2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS olr_core: 31 passed; not applicable: frozen, levels, faults
+
+`make` exited 0 with the lock checked in both configurations. Every own check of both levels passed and their fault cases failed as they should, and the hand-off views of revision 2 and of the macro were built and checked, each with a manifest that names the commit and the run. A first try on commit 790fc74 passed both sign-offs but stopped in the macro's hand-off, whose spare list judged the version field without the revision; commit e15914c fixed that (r020, The first try). `signoff/pending` is empty. Later commits change only documents, run records and the layout picture.
+
 **Release 1.3 is revision 2 of the chip, commit 63950ab.** It changes the function in the metal layers alone, on the release 1.2 base: STATE bit 7 is a sticky swap-taken flag, CLEAR also clears REJECT, and IDCODE reads 0x20D50001 ([doc/interface.rst](doc/interface.rst)). Nine spare cells of release 1.2 are wired in, two revision tie cells swap nets, and no cell is added, removed, sized or moved. `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2, found it equal to release 1.2, made the change and ended **SIGNOFF PASS** for revision 2 with the lock checked (run [r018](runs/r018_release.rst), 67 min): `SIGNOFF PASS olr_chip_rev2: 31 passed; not applicable: rebuilt, levels, faults`. Every own check passed on revision 2, the own checks' fault cases failed as they should, both power runs passed, and the hand-off views of revision 2 were built with a manifest that names the commit and the run. `signoff/pending` is empty. Later commits change only documents, run records and the generator of the integration notes' tables (`scripts/integration_tables.py`), which no build step uses.
 
 - **The change:** two spare flops (`swap_seen`, `swap_taken`), one xnor2, two nand2, one aoi21, one inv and two mux2 from clusters 36, 31 and 41, each the spare with the least wire to the nets that it joins; the flag is set from the SWAPS count, so neither the swap select nor the trigger net that fans the swap out over the top metal gains a load ([doc/plan.rst](doc/plan.rst), Revision 2).
 - **Routing:** 30 nets rerouted on Metal1 to Metal5, every other net held as it was. Metal1 to Metal5 and Via1 to Via4 changed, and their fill was made again; TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are unchanged, as the sign-off's `[frozen]` check found (base layers, outline, pins, pin order, ports, clock tree and the four top layers, 0 changes).
 - **Base:** release 1.2 is commit 2459669 (tag `release-1.2`). `make signoff` rebuilds it from the locked files and checks it first (`make check_base`): `final.def` has SHA-256 `bac84a21…`, and the GDS equals release 1.2 item by item, every layer and datatype with its dates set aside, since the GDS records carry the date of writing. `make signoff_base` is the whole sign-off of the base alone.
 
-**Release 1.2 is the tag `release-1.2`** (commit 2459669, run [r017](runs/r017_release.rst)), **release 1.1 the tag `release-1.1`** (commit 96a6b19, runs [r015](runs/r015_release.rst) and [r016](runs/r016_release_bars.rst)), and **release 1.0 the tag `release-1.0`** (commit 682fa18, runs [r011](runs/r011_release.rst) and [r012](runs/r012_release_bars.rst)). A clone without the tags gets them with `git tag release-1.3 63950ab`, `git tag release-1.2 2459669`, `git tag release-1.1 96a6b19` and `git tag release-1.0 682fa18`.
+**Release 1.3 is the tag `release-1.3`** (commit 63950ab, run [r018](runs/r018_release.rst)), **release 1.2 the tag `release-1.2`** (commit 2459669, run [r017](runs/r017_release.rst)), **release 1.1 the tag `release-1.1`** (commit 96a6b19, runs [r015](runs/r015_release.rst) and [r016](runs/r016_release_bars.rst)), and **release 1.0 the tag `release-1.0`** (commit 682fa18, runs [r011](runs/r011_release.rst) and [r012](runs/r012_release_bars.rst)). A clone without the tags gets them with `git tag release-1.4 e15914c`, `git tag release-1.3 63950ab`, `git tag release-1.2 2459669`, `git tag release-1.1 96a6b19` and `git tag release-1.0 682fa18`.
 
 ## Targets and results
 
@@ -48,9 +55,38 @@ The sign-off's own `utilisation_pct` (53.26%) now equals the check over the whol
 
 The chip is one flat level, so the sign-off's levels check and a flat timing run across a hierarchy do not apply.
 
+## Hard macro olr_core
+
+<img src="runs/images/r020_macro_routed.png" width="320" alt="routed olr_core, release 1.4 (run r020)">
+
+`olr_core` is revision 2 of the framer core without the pad ring, laid out on Metal1 to TopMetal1 in a square outline of its own, with nothing on TopMetal2, which the host uses for its straps and fill ([doc/plan.rst](doc/plan.rst), Hard macro). Its configuration is `signoff/olr_core.toml`, which includes the locked `signoff/olr_core.limits.toml`. It is tested where it stands, by the revision 2 bench on the chip's RTL with the macro in place of `u_core`. The SoC team's notes are the part Hard macro olr_core of [doc/integration.rst](doc/integration.rst), and the views are made by `make macro_handoff` into `build/macro/handoff`. All figures are from run r020 unless the run column says otherwise.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| function | every run of the revision 2 bench with the macro in place of `u_core`, the line-rate, first-tone and burst goals; IDCODE 0x20D50001 | 12 runs pass on the RTL, the synthesized and the final netlist (24 of 24 gate-level items); 245,760 kb/s, 6 cycles, 12,288 cycles; IDCODE 0x20D50001 and all ten SRAMs pass in the final-netlist MBIST simulation | [r020](runs/r020_release.rst) |
+| timing | five modes, three corners, 0 or more | setup +0.271 ns (reset recovery at an SPI register, `shift`, slow), +1.289 ns in the mission modes; hold +0.072 ns (`scan_en` at an SPI register, `shift`, fast), +0.106 ns in the mission modes | [r020](runs/r020_release.rst) |
+| port budgets | the limits, from the mean clock arrival; no multicycle path at the DSP and host ports | met in all five modes; the only multicycles are the two reset releases inside the macro, proved by `make proof_reset_release` | [r020](runs/r020_release.rst) |
+| clock | insertion from `clk` at most 2.5 ns slow; skew within 0.8 ns at every corner; macro clock pins balanced | insertion and skew 1.911 / 0.562 ns slow, 1.257 / 0.387 ns typical, 0.870 / 0.287 ns fast (own check); SRAM clock pins balanced | [r020](runs/r020_release.rst) |
+| hold buffers | under 10% of cell area | 4.35% | [r020](runs/r020_release.rst) |
+| outline | square core, 52.5% to 53.5% with spares (own script), at most 20 um a side, die at most 4,540,000 um2 | core 2,082.24 x 2,079.00 um, 53.2% (own script); margins 15.36 and 15.12 um; die 2,112.96 x 2,109.24 um, 4,456,740 um2 | [r020](runs/r020_release.rst) |
+| pins | by interface on the sides of the chip's pads, no higher than Metal5, placed where their logic sits | 19 east and 18 north (`clk`, DSP), 11 west (host), 12 south (SPI, JTAG, reset, test) on Metal3 and Metal4, after a first placement; none within 40 um of an SRAM at the core's edge; no signal wire in the margin but the pins' entries | [r020](runs/r020_release.rst) |
+| routing | Metal1 to TopMetal1, nothing on TopMetal2 | 0 router violations; 0 shapes on TopVia2 and TopMetal2 in the GDS (own check); clock nets on Metal1 to Metal5 | [r020](runs/r020_release.rst) |
+| grid and drop | Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 stripes as supply pins; drop at most 0.8% at the larger workload, fed only at the host's strap crossings | 0.030% (0.364 mV, VSS) at the MBIST workload, fed at 612 VDD and 595 VSS crossings of 10 um straps at a 120 um pitch; 0.030% with the host's straps half a pitch away | [r020](runs/r020_release.rst) |
+| power, both workloads | reported | MBIST 38.08 mW, functional 12.09 mW | [r020](runs/r020_release.rst) |
+| test | 8 chains within one flop on the chip's port pins, lockup latches, spares, revision tie cells, descriptions at the pins, MBIST and shift simulations on the final netlist in the chip's RTL | 8 chains of 527 to 528 flops; 660 spares in 55 clusters, version field 2; both simulations pass | [r020](runs/r020_release.rst) |
+| decks | DRC with the extra rules, LVS, antenna and the stricter antenna deck; no seal ring; fill on Metal1 to TopMetal1, Activ and GatPoly; the filled layers held to the kit's density rules with a point of margin (own check) | DRC 0 markers with the extra rules (862 rules; density not run, as specified); LVS 12 of 12; antenna pass; stricter antenna deck 0 markers; fill density margin 1.70 points at least (Metal5) | [r020](runs/r020_release.rst) |
+| verification | mutants and coverage no worse than the chip's | mutants 26 of 30 and 18 of 20 (the chip's 28 and 19, see Open items); lines 99.10%, branches 98.75%, as the chip's | [r020](runs/r020_release.rst) |
+| views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC, chain and MBIST descriptions, spare list, reports, manifest; the LEF and each Liberty view checked | all made, with a manifest naming the commit and the run; LEF check pass; 15 Liberty views within 20 ps of the layout's own timing (largest 19 ps, largest optimistic 16 ps); each check's bad cases fail | [r020](runs/r020_release.rst) |
+
+The sign-off measures the core by the extent of the placement rows, which stop below the north row of SRAMs and its 40 um channel, so its `core_area_um2` (2,082 x 1,803 um) and `utilisation_pct` (61.4%) are not those of the square core that the target names; the own script measures that core. [runs/r019](runs/r019_macro_layouts.rst) follows the layouts from the first route to the release.
+
 ## Open items
 
-- Nothing fails and nothing is pending. The clock skew from the pad grew by 14 ps at the slow corner in release 1.2 against release 1.1 and hold lost 3 ps; the spare flops lie inside the other sinks' arrivals and set neither end (r017). Revision 2 leaves both as they were.
+- Hard macro, mutants: the macro's draw differs from the chip's, because its names lack the `u_core.` prefix. Two bench checks added for it (a coupling fault in the SRAM models, and `rst_n` pulsed in test mode as an SPI transfer starts) took it from 24 to 26 of 30, which the sign-off passes, but the chip's own draw catches 28 of 30, so the target "no worse than the chip's" is not met by count. The six survivors are argued unreachable from the pins, without proof ([doc/verification.rst](doc/verification.rst), Hard macro).
+- Hard macro, views: the Liberty check holds every arc within 20 ps of the macro's own timing either way, so a view may be up to 20 ps optimistic; in run r020 the largest optimistic error was 16 ps (`dsp_strobe` hold, slow) and the largest error 19 ps, so the tolerance has 1 ps to spare. A check that accepts only pessimistic errors was not made (design review R40). The constraints call the sign-off tool's `at_mean_arrival`, which the hand-off names but does not copy; the integration notes say what a host's timer must use instead.
+- Hard macro, top metal: about 90 mm of signal wire lies on TopMetal1 under the host's TopMetal2 straps and fill, whose load no extraction of the macro holds; no extraction with a TopMetal2 sheet was run (design review R41). The clock nets keep to Metal1 to Metal5.
+- Hard macro, own checks: the four-state simulation after reset and the TDO check of the chip are not repeated on the macro.
+- The chip: nothing fails and nothing is pending. The clock skew from the pad grew by 14 ps at the slow corner in release 1.2 against release 1.1 and hold lost 3 ps; the spare flops lie inside the other sinks' arrivals and set neither end (r017). Revision 2 leaves both as they were.
 - Revision 2's own sign-off judges the new rules only through the pins. The cycle-exact checks of the swap-taken flag and of CLEAR meeting a set, a rejection or a passed check reach inside the design, so they run in `make rev2_controller_checks` and in CI, not in the sign-off's bench runs. The CLEAR sweeps over the end of a check run with no table active only ([doc/verification.rst](doc/verification.rst)).
 - The route of the changed nets held every other net as it was, so the changed nets were kept to the technology's spacing from the clock nets, not to the clock's non-default double spacing. One spare (`spare_36_aoi21`) could not be reached under a clock leaf's Metal2 wire, and the next aoi21 (cluster 31) took its place. The CLEAR term `_1014_` was routed again whole, about 750 um, for one new load (design review R31).
 - The spare count exceeds the 1.5% guide: every cluster keeps all twelve kinds, because a fix can only use what lies within its reach (plan, Spare cells). The SPI shift register and the TAP have no spare register in their own clock domains (design review R25).
@@ -72,6 +108,7 @@ Release 1.3 leaves `rtl/`, `constraints/`, `flow/`'s release 1.2 scripts and the
 - `tb/`: the self-checking top-level testbench and the SRAM models that plant faults; `model/`: the Python reference model and the generator of `tests/cases/vectors/`.
 - `constraints/`: one SDC per mode (`func`, `shift`, `capture`, `mbist`, `jtag`) and `flow.sdc` for the layout.
 - `eco/`: revision 2's RTL and bench patches, its extra bench run, and the digests of release 1.2 that the base check compares; `flow/rev2_*.tcl`, `rev2.mk` and `eco.mk`: the change on the release 1.2 database.
+- `flow/macro/`, `constraints/olr_core/`, `macro*.mk` and `proofs/`: the hard macro's floorplan, grid and pin placement with its settings (read after the chip's), its constraints by mode, its make targets, and the proof behind its reset-release exceptions.
 - `flow/`: one Tcl script per layout stage, the spare cells, the shift setup repair and the ECO of routed loads and timing among them; `flow/settings.tcl` holds the sizes and margins.
 - `scripts/` and `sim/`: the project's own checks, final-netlist simulations, sizing, fill, GDS merge and hand-off; `signoff/`: the sign-off configuration, the locked limits and the pending list.
 - `doc/`: the interface specification, the plan, the microarchitecture, the design review, the verification notes and the integration notes.
@@ -81,10 +118,11 @@ Release 1.3 leaves `rtl/`, `constraints/`, `flow/`'s release 1.2 scripts and the
 
 The project needs the `signoff` command, the four tools named in `tools/README.rst`, OpenROAD, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, with `$FLOW_HOME` pointing at OpenROAD-flow-scripts for the LEF views that the sign-off reads. Make `build/` a link to a folder outside the checkout.
 
-- Test command: `make test` (run by `.ci/run`): model and check tests, the bench, mutants and coverage through `signoff`, synthesis and the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and for revision 2 the patched sources with the sign-off's lock, design and bench checks, the bench run with its controller checks, and three planted faults that the bench must catch.
+- Test command: `make test` (run by `.ci/run`): model and check tests, the bench, mutants and coverage through `signoff`, synthesis and the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and for revision 2 the patched sources with the sign-off's lock, design and bench checks, the bench run with its controller checks, and three planted faults that the bench must catch; for the hard macro the sign-off's lock and design checks, its synthesis and flow through placement, and the reset-release proof with its fault cases.
 - `make place`: synthesis through detailed placement; `make layout`: through the routed, filled and sealed GDS.
-- `make signoff`: release 1.3. The base layout, its check against release 1.2 (`make check_base`), the patched sources and their synthesis, the change (`make rev2_layout`), the own checks of revision 2 (`make rev2_own_checks`) and the stricter antenna deck on its GDS, the whole `signoff run signoff/olr_chip_rev2.toml` with the kit's extra DRC rules, the second workload's power and the hand-off views of revision 2 in `build/rev2/handoff` (`make rev2_handoff`), about 67 minutes on 15 cores. Leave the checkout alone while it runs: a newer file date makes a later step rebuild the layout, and the manifest then refuses views of a layout that the sign-off did not judge.
+- `make signoff`: release 1.4, the chip's part and the macro's (`make macro_signoff`, logged to `build/macro_signoff.log`) side by side, about 85 minutes on 15 cores, ending with both verdict lines. The chip's part (`make signoff_chip`) is release 1.3's: the base layout, its check against release 1.2 (`make check_base`), the patched sources and their synthesis, the change (`make rev2_layout`) and its check against release 1.3 (`make check_rev2`), the own checks of revision 2 (`make rev2_own_checks`) and the stricter antenna deck on its GDS, the whole `signoff run signoff/olr_chip_rev2.toml` with the kit's extra DRC rules, the second workload's power and the hand-off views of revision 2 in `build/rev2/handoff` (`make rev2_handoff`). Leave the checkout alone while it runs: a newer file date makes a later step rebuild the layout, and the manifest then refuses views of a layout that the sign-off did not judge.
 - `make signoff_base`: release 1.2's own sign-off of the base: its layout, own checks, the proofs against release 1.0 and 1.1 (which need the repository's history), `signoff run signoff/olr_chip.toml`, both powers and its hand-off views in `build/handoff`.
+- `make macro_signoff`: the hard macro alone, about 75 (side by side with the chip's part in r020) minutes: its synthesis, layout, GDS and feed points, its own checks beside the whole `signoff run signoff/olr_core.toml`, the own checks' fault cases, the functional workload's power, the drop with the host's straps half a pitch away (`make macro_ir_shifted`) and the hand-off views with their checks (`make macro_handoff check_macro_views check_macro_view_faults`). `make macro_place` and `make macro_route` stop after placement and routing; `make proof_reset_release` proves the reset releases that the macro's constraints time a period late.
 - `make power_breakdown`: the full-load power of the last functional power run by class, unit and register group, and the enable duty of each register group in the same window.
 - `make equiv_gating`: the controller and the interleaver proved equal to release 1.0 from reset.
 - `make equiv_revision`: the TAP with its metal-programmable version proved equal to release 1.1 from reset.
