@@ -8,7 +8,7 @@ MACRO_SDC_DIR := constraints/olr_core
 MACRO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(MACRO_DIR) RTL_LIST=$(MACRO_RTL_LIST) \
   DESIGN_TOP=olr_core FUNC_SDC=$(MACRO_SDC_DIR)/func.sdc FLOW_SDC=$(MACRO_SDC_DIR)/flow.sdc \
   SHIFT_SDC=$(MACRO_SDC_DIR)/shift.sdc CORE_SIZE=flow/macro/core_size.tcl FLOW_VARIANT=flow/macro \
-  SEAL_RING=0 FILL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Activ"
+  SEAL_RING=0 FILL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Activ" FINAL_INPUT=shift_eco
 
 .PHONY: macro_sources macro_synth macro_core_size
 

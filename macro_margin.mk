@@ -24,6 +24,27 @@ macro_check_margin_fault:
 	    $(call expect_failure,$$run.log,$$case) ) || status=1; \
 	done; exit $$status
 
+# TopMetal1 holds signal and clock wire only in the corridor above the north
+# pins; the bad case adds a segment in the west column to a copy of the DEF
+TOP_LAYER_DEF ?= $(MACRO_FLOW)/final.def
+TOP_LAYER_REPORT ?= $(MACRO_CHECK_DIR)/top_layer.rpt
+TOP_LAYER_CASE := tests/cases/macro_checks/top_layer_case.py
+
+.PHONY: macro_check_top_layer macro_check_top_layer_fault
+
+macro_check_top_layer: export FLOW_VARIANT = flow/macro
+macro_check_top_layer:
+	mkdir -p $(dir $(TOP_LAYER_REPORT))
+	python3 scripts/check_top_layer.py --def $(TOP_LAYER_DEF) --settings flow/settings.tcl --report $(TOP_LAYER_REPORT)
+
+macro_check_top_layer_fault:
+	mkdir -p $(MACRO_FAULT_DIR)
+	python3 $(TOP_LAYER_CASE) --def $(TOP_LAYER_DEF) --output $(MACRO_FAULT_DIR)/top_layer_case.def
+	status=0; $(MAKE) --no-print-directory macro_check_top_layer TOP_LAYER_DEF=$(MACRO_FAULT_DIR)/top_layer_case.def \
+	  TOP_LAYER_REPORT=$(MACRO_FAULT_DIR)/top_layer_case.rpt > $(MACRO_FAULT_DIR)/top_layer_case.log 2>&1 || status=$$?; \
+	  grep -E '^FAIL|faults' $(MACRO_FAULT_DIR)/top_layer_case.log; \
+	  $(call expect_failure,$(MACRO_FAULT_DIR)/top_layer_case.log,$(TOP_LAYER_CASE))
+
 # The host may place its straps at either offset that the integration notes
 # allow, which swaps the two nets' feed points, so the drop is judged at the
 # other one as well. The power check runs too, since the drop is taken at its

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage eco $env(FUNC_SDC) {slow fast}
+load_stage $env(FINAL_INPUT) $env(FUNC_SDC) {slow fast}
 set report_dir $flow_build/reports
 file mkdir $report_dir
 set block [ord::get_db_block]

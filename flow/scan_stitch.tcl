@@ -107,6 +107,9 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [clock_source $inst] port edge
+  if {$port ni $scan_clock_ports && [string match ${spare_prefix}*_${port}_flop* $name]} {
+    continue
+  }
   if {$port ni $scan_clock_ports} {
     error "flop $name is clocked from $port, which no scan chain serves"
   }

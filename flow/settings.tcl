@@ -264,6 +264,9 @@ set spare_cover_radius 130.0
 # placements of release 1.2
 set spare_cluster_estimate 49
 set register_patterns {sg13g2_*dfrbp* sg13g2_dllrq_*}
+# spare flops on other clocks, each clock with the registers whose nearest
+# cluster takes them and their count
+set spare_clock_flops {}
 
 # metal revision: the IDCODE version field's tie cells, beside the TAP
 set revision_pattern {*u_revision*}

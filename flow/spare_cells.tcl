@@ -54,9 +54,49 @@ proc new_inst {master_name name x y} {
   return $inst
 }
 
+# spare flops of other clocks go to the cluster nearest their block's registers
+set clock_flops [dict create]
+foreach {clock pattern count} $spare_clock_flops {
+  set sum_x 0.0
+  set sum_y 0.0
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact [lmap p $register_patterns {string match $p $master}] 1] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+    incr registers
+  }
+  if {$registers == 0} {
+    error "no register matches $pattern for the spare flops of $clock"
+  }
+  set block_x [expr {$sum_x / $registers}]
+  set block_y [expr {$sum_y / $registers}]
+  set nearest ""
+  foreach {cluster x_um y_um} $centres {
+    set distance [expr {hypot($x_um - $block_x, $y_um - $block_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $cluster
+      set nearest_distance $distance
+    }
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    dict lappend clock_flops $nearest $clock $index
+  }
+  puts [format "spare flops of %s: %d in cluster %s, %.1f um from the centre of %d registers of %s" \
+    $clock $count $nearest $nearest_distance $registers $pattern]
+}
+
 # Each cluster sits in two rows at its centre, where the legalizer spreads
 # it among the logic. Inputs go to the cluster's own tie cells, at most
 # spare_tie_fanout pins each; outputs stay open.
+set flop_master [dict get $spare_kinds flop]
 set spares 0
 set ties 0
 foreach {cluster x_um y_um} $centres {
@@ -65,7 +105,15 @@ foreach {cluster x_um y_um} $centres {
   set row [expr {$row_height * $microns}]
   set offsets {0 0}
   set cells {}
-  foreach {kind master} $spare_kinds {
+  set cell_clocks [dict create]
+  set cluster_kinds $spare_kinds
+  if {[dict exists $clock_flops $cluster]} {
+    foreach {clock index} [dict get $clock_flops $cluster] {
+      lappend cluster_kinds ${clock}_flop$index $flop_master
+      dict set cell_clocks ${spare_prefix}${cluster}_${clock}_flop$index $clock
+    }
+  }
+  foreach {kind master} $cluster_kinds {
     set lane [expr {[llength $cells] % 2}]
     set inst [new_inst $master ${spare_prefix}${cluster}_$kind [expr {$x + [lindex $offsets $lane]}] [expr {$y + $lane * $row}]]
     lset offsets $lane [expr {[lindex $offsets $lane] + [[$inst getMaster] getWidth]}]
@@ -79,14 +127,25 @@ foreach {cluster x_um y_um} $centres {
   incr ties
   set low_nets {}
   set low_loads $spare_tie_fanout
+  # A flop of another clock takes that clock. It joins a chain only where
+  # scan serves the clock; otherwise its scan pins are tied as well.
   foreach inst $cells {
+    set flop_clock clk
+    if {[dict exists $cell_clocks [$inst getName]]} {
+      set flop_clock [dict get $cell_clocks [$inst getName]]
+    }
+    set scanned [expr {$flop_clock in $scan_clock_ports}]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
         continue
       }
-      switch [$mterm getName] {
-        CLK { $iterm connect $clock_net }
+      set pin [$mterm getName]
+      if {$pin in {SCE SCD} && !$scanned} {
+        set pin tied
+      }
+      switch $pin {
+        CLK { $iterm connect [expr {$flop_clock eq "clk" ? $clock_net : [pad_core_net $flop_clock]}] }
         SCE { $iterm connect $scan_en_net }
         SCD { }
         RESET_B { $iterm connect $high_net }
@@ -113,7 +172,6 @@ puts "spare cells: $spares in [expr {[llength $centres] / 3}] clusters, $ties ti
 # The repairs must neither size nor remove a spare gate, a tie cell or a
 # tie net. The flops stay free: the tree builder stops at a flop that may
 # not be touched, and their chain nets need hold repair like any other.
-set flop_master [dict get $spare_kinds flop]
 foreach inst [$block getInsts] {
   if {![string match ${spare_prefix}* [$inst getName]]} {
     continue

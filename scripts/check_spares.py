@@ -161,6 +161,11 @@ class Checker:
 
         words = settings["spare_kinds"].split()
         self.kinds = dict(zip(words[0::2], words[1::2]))
+        # spare flops of other clocks: kind <clock>_flop<n>, with the registers whose nearest cluster takes them
+        words = settings.get("spare_clock_flops", "").split()
+        self.clock_flops = {clock: (pattern, int(count))
+                            for clock, pattern, count in zip(words[0::3], words[1::3], words[2::3])}
+        self.clock_kinds = {}
         self.tie_low = settings["spare_tie_low"]
         self.tie_high = settings["spare_tie_high"]
         self.tie_pins = {self.tie_low: self.pins.get(self.tie_low, {}).get("outputs", []),
@@ -185,8 +190,11 @@ class Checker:
                 self.fault(f"{unescape(name)} does not follow {settings['spare_prefix']}<cluster>_<kind>")
                 continue
             cluster, kind = match.groups()
+            clock_kind = re.fullmatch(r"(\w+)_flop\d+", kind)
             if kind in self.kinds:
                 self.clusters[cluster][kind] = name
+            elif clock_kind and clock_kind.group(1) in self.clock_flops:
+                self.clock_kinds[name] = clock_kind.group(1)
             elif re.fullmatch(r"tielo\d+|tiehi", kind):
                 self.ties[cluster].append(name)
             else:
@@ -206,9 +214,15 @@ class Checker:
         if len(faults) > LISTED:
             self.fault(f"{len(faults)} {total} in all")
 
+    def is_spare_kind(self, kind):
+        clock_kind = re.fullmatch(r"(\w+)_flop\d+", kind or "")
+        return kind in self.kinds or (clock_kind is not None and clock_kind.group(1) in self.clock_flops)
+
     def expected_master(self, kind):
         if kind in self.kinds:
             return self.kinds[kind]
+        if self.is_spare_kind(kind):
+            return self.kinds["flop"]
         return self.tie_high if kind == "tiehi" else self.tie_low
 
     def placed(self, name):
@@ -358,6 +372,70 @@ class Checker:
             elif roots and inverted:
                 self.fault(f"{unescape(name)} SCE reaches the {SCAN_ENABLE_PORT} tree inverted")
 
+    def clock_path(self, instance, roots):
+        """Whether a clock pin reaches one of the root nets through buffers, delay cells and inverters."""
+        followed = (self.settings["buffer_pattern"], DELAY_PATTERN, self.settings["inverter_pattern"], "sg13g2_buf_*")
+        net = self.net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return False
+            if net in roots:
+                return True
+            driver = self.driver.get(net)
+            if driver is None:
+                return False
+            master = self.design.components[driver[0]]["master"]
+            inputs = self.pins.get(master, {}).get("inputs", [])
+            if not matches(master, followed) or len(inputs) != 1:
+                return False
+            net = self.net_of.get((driver[0], inputs[0]))
+        return False
+
+    def check_clock_flops(self):
+        scan_clocks = self.settings.get("scan_clock_ports", "").split()
+        roots = self.scan_enable_roots()
+        centres = self.cluster_centres()
+        for clock, (pattern, count) in sorted(self.clock_flops.items()):
+            names = sorted(name for name, owner in self.clock_kinds.items() if owner == clock)
+            if len(names) != count:
+                self.fault(f"{len(names)} spare flops of {clock}, not {count}")
+            registers = [self.centre(name) for name in self.registers()
+                         if fnmatch.fnmatchcase(unescape(name), pattern) and name not in self.spares]
+            if not registers:
+                self.fault(f"no register matches {pattern}, whose cluster takes the spare flops of {clock}")
+                continue
+            block = (sum(x for x, _ in registers) / len(registers), sum(y for _, y in registers) / len(registers))
+            nearest = min(centres, key=lambda c: math.hypot(centres[c][0] - block[0], centres[c][1] - block[1]))
+            port_net = self.design.pins.get(clock)
+            clock_roots = {port_net} if port_net else set()
+            if not clock_roots:
+                self.fault(f"the layout has no port {clock}")
+            for name in names:
+                cluster = self.spares[name][0]
+                if cluster != nearest:
+                    self.fault(f"{unescape(name)} is in cluster {cluster}, but cluster {nearest} lies nearest "
+                               f"the registers of {pattern}")
+                tied = [("D", self.tie_low), ("RESET_B", self.tie_high)]
+                if clock not in scan_clocks:
+                    tied += [("SCE", self.tie_low), ("SCD", self.tie_low)]
+                for pin, master in tied:
+                    tie = self.tie_of(name, pin)
+                    if tie is None or tie[1] != cluster or tie[2] != master:
+                        found = f"is tied by {unescape(tie[0])}" if tie else self.describe_driver(name, pin)
+                        self.fault(f"{unescape(name)} {pin} must be on a {master} of cluster {cluster} but {found}")
+                if clock_roots and not self.clock_path(name, clock_roots):
+                    self.fault(f"{unescape(name)} CLK must be on the {clock} tree but "
+                               f"{self.describe_driver(name, 'CLK')}")
+                if clock in scan_clocks:
+                    reached, inverted = self.scan_enable_path(name, "SCE", roots)
+                    if roots and (not reached or inverted):
+                        self.fault(f"{unescape(name)} SCE must be on the {SCAN_ENABLE_PORT} tree but "
+                                   f"{self.describe_driver(name, 'SCE')}")
+            if names:
+                self.notes.append(f"spare flops of {clock}: {len(names)} in cluster "
+                                  f"{', '.join(sorted({self.spares[n][0] for n in names}))}, nearest the "
+                                  f"{len(registers)} registers of {pattern}")
+
     def cluster_centres(self):
         centres = {}
         for cluster in self.clusters.keys() | self.ties.keys():
@@ -493,10 +571,16 @@ class Checker:
             return
         by_kind = ", ".join(f"{kind} {kinds[kind]}" for kind in self.kinds)
         ties = sum(len(names) for names in self.ties.values())
-        spares = sum(kinds.values())
+        clock_flops = len(self.clock_kinds)
+        spares = sum(kinds.values()) + clock_flops
+        if clock_flops:
+            by_kind += f", flops of other clocks {clock_flops}"
         self.notes.append(f"spare cells: {spares} in {len(self.clusters)} clusters ({by_kind}), "
                           f"and {ties} tie cells")
-        self.notes.append(f"spare flops: {kinds['flop']}")
+        if clock_flops:
+            self.notes.append(f"spare flops: {kinds['flop']} on clk and {clock_flops} on other clocks")
+        else:
+            self.notes.append(f"spare flops: {kinds['flop']}")
 
         # the rest of the logic: core cells without spare, revision, tie, fill, decap and antenna cells
         fill_pattern = self.settings["fill_pattern"]
@@ -580,7 +664,7 @@ class Checker:
                 self.fault(f"{where}: {plain} is not in the layout")
                 continue
             kind = self.spares.get(name, (None, None))[1]
-            if kind not in self.kinds:
+            if not self.is_spare_kind(kind):
                 self.fault(f"{where}: {plain} is no spare gate or flop")
                 continue
             if entry["kind"] != kind:
@@ -602,7 +686,7 @@ class Checker:
         path = self.reference_path
         unlisted = []
         for name, (cluster, kind) in sorted(self.spares.items()):
-            if kind not in self.kinds or name not in self.reference.design.components:
+            if not self.is_spare_kind(kind) or name not in self.reference.design.components:
                 continue
             changed = [pin for pin in self.wiring.signal_pins(name)
                        if self.wiring.state(name, pin) != self.reference.state(name, pin)]
@@ -619,7 +703,7 @@ class Checker:
                 if found is None or unescape(found) != net:
                     where = f"net {unescape(found)}" if found else "no net"
                     self.fault(f"{unescape(name)} {pin} is on {where}, but {entry['where']} gives {net}")
-            if kind == "flop":
+            if kind == "flop" or kind in self.clock_kind_names():
                 self.check_used_flop(name)
         self.faults_listed(unlisted, "unlisted spares changed")
 
@@ -634,8 +718,11 @@ class Checker:
             for instance, load in sorted(self.reference.state(name, pin) - self.wiring.state(name, pin)):
                 self.fault(f"{unescape(name)} {pin} no longer drives {unescape(instance)} {load} as in {path}")
 
+    def clock_kind_names(self):
+        return sorted({self.spares[name][1] for name in self.clock_kinds})
+
     def spare_list(self, source):
-        order = list(self.kinds) + ["tielo", "tiehi"]
+        order = list(self.kinds) + self.clock_kind_names() + ["tielo", "tiehi"]
         inputs = source
         if self.used_path:
             inputs += f" with the used spares of {self.used_path}"
@@ -713,7 +800,7 @@ def main():
         if args.used:
             checker.take_used(used, args.used)
         checks = [checker.report_counts, checker.check_clusters, checker.check_gates, checker.check_ties,
-                  checker.check_flops, checker.check_reach]
+                  checker.check_flops, checker.check_clock_flops, checker.check_reach]
         if reference is not None:
             checks += [checker.check_revision_wiring, checker.check_revision, checker.check_reference,
                        checker.check_tie_loads]

@@ -71,9 +71,31 @@ foreach edge {top bottom} {
   lappend excluded -exclude [format "%s:%.2f-%.2f" $edge [expr {$die_x - $pin_corner_clearance}] $die_x]
 }
 
+# the tone channel's span on the east edge: between the two upper rows of
+# macros that stand flush with it
+set east_rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] eq "BLOCK" && [$core xMax] - [$box xMax] < $clearance} {
+    lappend east_rows [list [$box yMin] [$box yMax]]
+  }
+}
+set east_rows [lsort -unique -integer -decreasing -index 1 $east_rows]
+if {[llength $east_rows] < 2} {
+  error "fewer than two rows of macros stand flush with the east edge"
+}
+set tone_low [expr {([lindex $east_rows 1 1] + $clearance) / double($db_units)}]
+set tone_high [expr {([lindex $east_rows 0 0] - $clearance) / double($db_units)}]
+puts [format "tone channel pins: %.2f to %.2f um on the east edge" $tone_low $tone_high]
+
 # each side's pins where their logic sits
 foreach {side edge} {east right north top west left south bottom} {
-  set_io_pin_constraint -pin_names [set pins_$side] -region $edge:*
+  set pins [set pins_$side]
+  if {$side eq "east"} {
+    set_io_pin_constraint -pin_names $pins_tone_channel -region [format "right:%.2f-%.2f" $tone_low $tone_high]
+    set pins [lmap name $pins {expr {$name in $pins_tone_channel ? [continue] : $name}}]
+  }
+  set_io_pin_constraint -pin_names $pins -region $edge:*
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_min_distance {*}$excluded
@@ -153,6 +175,81 @@ dict for {side strip} $strips {
   }
 }
 puts "routing blockages in the margin: $blockages"
+
+# TopMetal1 corridor: the north pins' span widened by the margin, from the
+# halo below the macros that it crosses first up to the north edge
+set pin_xs {}
+foreach name $top_layer_corridor_pins {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMax] < [$die yMax]} {
+      error "corridor pin $name is not on the north edge"
+    }
+    lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set margin [expr {round($top_layer_corridor_margin * $db_units)}]
+set corridor_x0 [expr {max([$core xMin], [tcl::mathfunc::min {*}$pin_xs] - $margin)}]
+set corridor_x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$pin_xs] + $margin)}]
+set first_top -1
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] ne "BLOCK" || [$box xMax] <= $corridor_x0 || [$box xMin] >= $corridor_x1} {
+    continue
+  }
+  if {[$box yMax] > $first_top} {
+    set first_top [$box yMax]
+    set first_bottom [$box yMin]
+  } elseif {[$box yMax] == $first_top} {
+    set first_bottom [expr {min($first_bottom, [$box yMin])}]
+  }
+}
+if {$first_top < 0} {
+  error "the TopMetal1 corridor crosses no macro"
+}
+set corridor_y0 [expr {max([$core yMin], $first_bottom - round($macro_halo * $db_units))}]
+puts [format "TopMetal1 corridor: %.2f to %.2f um, from %.2f um up" [expr {$corridor_x0 / double($db_units)}] \
+  [expr {$corridor_x1 / double($db_units)}] [expr {$corridor_y0 / double($db_units)}]]
+
+# TopMetal1 closed in the core outside the corridor, between the stripes
+set top_layer [$tech findLayer TopMetal1]
+set stripes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal1" && [$sbox dx] < [$sbox dy]} {
+        lappend stripes [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+}
+set stripes [lsort -unique -integer -index 0 $stripes]
+set closed 0
+foreach area [list [list [$core xMin] [$core yMin] $corridor_x0 [$core yMax]] \
+  [list $corridor_x1 [$core yMin] [$core xMax] [$core yMax]] \
+  [list $corridor_x0 [$core yMin] $corridor_x1 $corridor_y0]] {
+  lassign $area x0 y0 x1 y1
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    continue
+  }
+  set start $x0
+  foreach stripe $stripes {
+    lassign $stripe low high
+    if {$high <= $start || $low >= $x1} {
+      continue
+    }
+    if {$low > $start} {
+      odb::dbObstruction_create $block $top_layer $start $y0 $low $y1
+      incr closed
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $x1} {
+    odb::dbObstruction_create $block $top_layer $start $y0 $x1 $y1
+    incr closed
+  }
+}
+puts "TopMetal1 blockages outside the corridor: $closed"
 
 # a buffer at every port, since no pad stands between the host and the logic
 buffer_ports -inputs -outputs

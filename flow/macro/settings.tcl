@@ -39,12 +39,26 @@ set host_strap_offset 30.0
 # rows in a strip narrower than the stripes' pitch between halos are removed
 set row_strip_min_width $mesh_pitch
 
-# TopMetal2 is the host's. Its straps and fill over TopMetal1 would load a
-# clock wire there, which no extraction of the macro sees, so the clocks keep
-# to Metal5 and below.
+# TopMetal2 is the host's, and its straps and fill load any wire on
+# TopMetal1 below them, so the clocks keep to Metal5 and below. Signals may
+# use TopMetal1 only in a corridor above the north pins, widened by the
+# margin, down to the halo below the tone tables: their nets must cross the
+# tone tables, over which Metal5 runs east to west. Everywhere else routing
+# blockages between the supply stripes close TopMetal1, and every other net
+# goes round the SRAM rows through the west channel.
 set max_routing_layer TopMetal1
 set clock_routing_layers Metal1-Metal5
 set routing_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal1 0.15}
+set top_layer_corridor_pins $pins_north
+set top_layer_corridor_margin 40.0
+
+# The DSP pins stand beside the tone channel, between the two upper rows of
+# SRAMs on the east edge, where the DSP interface sits: from the interleaver
+# channel's span their nets would go round the middle row. clk may go
+# anywhere on the east side.
+set pins_tone_channel {dsp_strobe dsp_sync dsp_valid dsp_slot dsp_data[0] dsp_data[1] dsp_data[2]
+  dsp_data[3] dsp_data[4] dsp_data[5] dsp_data[6] dsp_data[7] dsp_data[8] dsp_data[9]
+  dsp_data[10] dsp_data[11] dsp_data[12] dsp_data[13]}
 
 # fill on Metal1 to TopMetal1, Activ and GatPoly, clear of the die's edge.
 # Metal3 and Metal4 fill a closer raster (1 um gaps against 1.2 um), because
@@ -55,6 +69,13 @@ set fill_pitch {Metal3 6.0 3.0 Metal4 6.0 3.0}
 # fill cells removed far from logic left two facing NWells 0.96 um apart
 # corner to corner (NW.b): rows are filled on where they end this close
 set nwell_gap_reach 2.0
+
+# spare flops on the SPI and TAP clocks, in the clusters nearest the SPI
+# slave's and the TAP's registers
+set spare_clock_flops {
+  spi_sck  u_spi_slave.* 2
+  jtag_tck u_jtag_tap.*  2
+}
 
 # scan: the host keeps 60% of the shift period for the scan inputs, more than
 # the half period before a falling edge flop
@@ -71,6 +92,11 @@ set spi_region_height 110.0
 # edge registers' clock nearer that arrival.
 set clock_root_delays {spi_sck 3}
 set clock_delay_cell sg13g2_dlygate4sd3_1
+
+# hold slack that the shift round after routing aims for at its misses
+set shift_eco_hold_margin 0.05
+# buffer for a weak driver that has no stronger twin
+set shift_eco_buffer sg13g2_buf_4
 
 # the margin holds no signal wire but each pin's entry, this wide either
 # side of the pin; pins stand far enough apart that the entries stay apart
