@@ -149,6 +149,7 @@ include tools/equiv_revision.mk
 include rev2.mk
 include macro.mk
 include macro_handoff.mk
+include macro_handoff_sdc.mk
 include macro_checks.mk
 include proofs.mk
 include macro_margin.mk
