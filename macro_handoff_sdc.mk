@@ -61,21 +61,29 @@ check_macro_sdc: scripts/check_macro_sdc.py $(MACRO_SDC_FILES)
 	$(macro_sdc_check)
 
 # each case edits a copy of the func SDC, and the check must fail on it at
-# the slow corner
+# the slow corner, after it passes the unchanged copy. The cases take the
+# sign-off's parasitics, on which the unchanged copy matches the sign-off, so
+# that only the edit can fail them.
 MACRO_SDC_FAULTS ?= $(sort $(wildcard tests/cases/macro_sdc/*.sed))
 MACRO_SDC_FAULT_DIR := $(MACRO_SDC_WORK)/faults
+macro_sdc_fault_check = $(MAKE) --no-print-directory check_macro_sdc MACRO_SDC_CHECK_MODES=func \
+  MACRO_SDC_CHECK_CORNERS=slow MACRO_SDC_CHECK_SPEF=$(MACRO_SDC_SIGNOFF)/parasitics/SIGNOFF_CORNER.spef \
+  MACRO_SDC_CHECK_SDC=$(1)/olr_core_MODE.sdc MACRO_SDC_CHECK_WORK=$(1) MACRO_SDC_CHECK_REPORT=$(1)/sdc.rpt
 
 check_macro_sdc_faults: scripts/check_macro_sdc.py $(MACRO_HANDOFF_DIR)/olr_core_func.sdc
 	[ -n "$(MACRO_SDC_FAULTS)" ] || { echo "no fault cases in tests/cases/macro_sdc"; exit 1; }
+	rm -rf $(MACRO_SDC_FAULT_DIR)
+	mkdir -p $(MACRO_SDC_FAULT_DIR)/unchanged
+	cp $(MACRO_HANDOFF_DIR)/olr_core_func.sdc $(MACRO_SDC_FAULT_DIR)/unchanged/
+	$(call macro_sdc_fault_check,$(MACRO_SDC_FAULT_DIR)/unchanged) > $(MACRO_SDC_FAULT_DIR)/unchanged.log 2>&1 \
+	  || { grep -E '^FAIL|^check_macro_sdc:' $(MACRO_SDC_FAULT_DIR)/unchanged.log; exit 1; }
+	echo "passed as expected: $(MACRO_HANDOFF_DIR)/olr_core_func.sdc"
 	for fault in $(MACRO_SDC_FAULTS); do \
 	  folder=$(MACRO_SDC_FAULT_DIR)/$$(basename $$fault .sed); \
-	  rm -rf $$folder; \
 	  mkdir -p $$folder; \
 	  sed -f $$fault $(MACRO_HANDOFF_DIR)/olr_core_func.sdc > $$folder/olr_core_func.sdc || exit 1; \
 	  if cmp -s $(MACRO_HANDOFF_DIR)/olr_core_func.sdc $$folder/olr_core_func.sdc; then echo "$$fault changes nothing"; exit 1; fi; \
-	  $(MAKE) --no-print-directory check_macro_sdc MACRO_SDC_CHECK_MODES=func MACRO_SDC_CHECK_CORNERS=slow \
-	    MACRO_SDC_CHECK_SDC=$$folder/olr_core_MODE.sdc MACRO_SDC_CHECK_WORK=$$folder \
-	    MACRO_SDC_CHECK_REPORT=$$folder/sdc.rpt > $$folder.log 2>&1; status=$$?; \
+	  $(call macro_sdc_fault_check,$$folder) > $$folder.log 2>&1; status=$$?; \
 	  grep -E '^FAIL|^check_macro_sdc:' $$folder.log; \
 	  ( $(call expect_failure,$$folder.log,$$fault) ) || exit 1; \
 	done
