@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Time the macro's hand-off netlist and parasitics with its hand-off SDCs in the installed timer, and
-hold each mode and corner to the sign-off: worst setup and hold slack, the constraints as read, and
-every endpoint that the sign-off timed."""
+"""Time the macro's hand-off views with its hand-off SDCs in the installed timer, against the sign-off."""
 
 import argparse
 import concurrent.futures
@@ -89,7 +87,11 @@ def endpoints(path, faults):
 
 
 def signoff_endpoints(path, faults):
-    """{side: {pin: worst slack}} from the sign-off's own records of its timing run."""
+    """{side: {pin: worst slack}} from the sign-off's own records of its timing run.
+
+    Its slack lines list every endpoint with a path, as the timer's report of
+    every endpoint does, so these are the endpoints that the sign-off constrained.
+    """
     found = {"max": {}, "min": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split("\t")
