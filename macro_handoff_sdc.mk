@@ -44,7 +44,11 @@ $(MACRO_HANDOFF_DIR)/olr_core_%.sdc: scripts/handoff_sdc.py $(foreach corner,$(M
 	  $(foreach corner,$(MACRO_HANDOFF_CORNERS),--corner $(corner)=$(MACRO_SDC_WORK)/$*_$(corner).sdc)
 
 # every mode and corner in the installed timer, with no script of the project
-# or of the sign-off; any miss fails
+# or of the sign-off; any miss fails. The sign-off's own timing run gives the
+# endpoints it constrained (the slack records in timing/MODE/CORNER/sta.tsv)
+# and its constraints as read (effective.sdc), which the check compares with
+# its own. MACRO_SDC_CHECK_SPEF=$(MACRO_SDC_SIGNOFF)/parasitics/SIGNOFF_CORNER.spef
+# times the sign-off's parasitics instead of the hand-off's.
 MACRO_SDC_CHECK_MODES ?= $(MACRO_SDC_MODES)
 MACRO_SDC_CHECK_CORNERS ?= $(MACRO_HANDOFF_CORNERS)
 MACRO_SDC_CHECK_SDC ?= $(MACRO_HANDOFF_DIR)/olr_core_MODE.sdc
