@@ -152,3 +152,4 @@ include macro_handoff.mk
 include macro_checks.mk
 include proofs.mk
 include macro_margin.mk
+include macro_host_metal.mk
