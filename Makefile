@@ -156,3 +156,4 @@ include macro_handoff_sdc.mk
 include macro_checks.mk
 include proofs.mk
 include macro_margin.mk
+include macro_host_metal.mk
