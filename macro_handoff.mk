@@ -10,6 +10,11 @@ MACRO_HANDOFF_CORNERS := $(HANDOFF_CORNERS)
 MACRO_HANDOFF_COMMON := flow/settings.tcl flow/common.tcl flow/macro/settings.tcl
 MACRO_HANDOFF_ENV := FLOW_BUILD=$(MACRO_FLOW) FLOW_VARIANT=flow/macro FLOW_CORE_SIZE=flow/macro/core_size.tcl
 MACRO_HANDOFF_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/olr_core/report.json
+# timing views: an early and a late one for each mode and corner, written
+# from the parasitics named here (CORNER stands for the corner)
+MACRO_HANDOFF_KINDS := early late
+MACRO_HANDOFF_MODEL_SPEF ?= $(MACRO_HANDOFF_DIR)/olr_core_CORNER.spef
+MACRO_HANDOFF_CLOCK_PORTS := clk spi_sck jtag_tck
 
 # the sign-off's modes, each with its own file in the macro's constraints
 MACRO_HANDOFF_MODES := $(shell sed -n '/^\[\[mode\]\]/,/^name/s/^name *= *"\(.*\)"$$/\1/p' $(MACRO_HANDOFF_CONFIG))
@@ -31,13 +36,15 @@ MACRO_HANDOFF_SOURCES := \
 MACRO_HANDOFF_VIEWS := \
   olr_core.lef=$(MACRO_FLOW)/final.odb \
   $(foreach corner,$(MACRO_HANDOFF_CORNERS),olr_core_$(corner).spef=$(MACRO_FLOW)/final.odb) \
-  $(foreach mode,$(MACRO_HANDOFF_MODES),$(foreach corner,$(MACRO_HANDOFF_CORNERS),olr_core_$(mode)_$(corner).lib=$(MACRO_FLOW)/final.odb)) \
+  $(foreach mode,$(MACRO_HANDOFF_MODES),$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(foreach kind,$(MACRO_HANDOFF_KINDS),\
+    olr_core_$(mode)_$(corner)_$(kind).lib=$(MACRO_FLOW)/final.odb))) \
   olr_core_scan_chains.txt=$(MACRO_FLOW)/final.odb \
   olr_core_mbist.txt=$(MACRO_FLOW)/final.v \
   olr_core_spare_cells.txt=$(MACRO_FLOW)/final.odb
 MACRO_HANDOFF_ENTRIES := $(MACRO_HANDOFF_SOURCES) $(MACRO_HANDOFF_VIEWS)
 MACRO_HANDOFF_FILES := $(addprefix $(MACRO_HANDOFF_DIR)/,$(foreach entry,$(MACRO_HANDOFF_ENTRIES),$(firstword $(subst =, ,$(entry)))))
-MACRO_HANDOFF_MODELS := $(foreach mode,$(MACRO_HANDOFF_MODES),$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(MACRO_HANDOFF_DIR)/olr_core_$(mode)_$(corner).lib))
+MACRO_HANDOFF_MODELS := $(foreach mode,$(MACRO_HANDOFF_MODES),$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(foreach kind,$(MACRO_HANDOFF_KINDS),\
+  $(MACRO_HANDOFF_DIR)/olr_core_$(mode)_$(corner)_$(kind).lib)))
 MACRO_HANDOFF_SPEFS := $(foreach corner,$(MACRO_HANDOFF_CORNERS),$(MACRO_HANDOFF_DIR)/olr_core_$(corner).spef)
 
 .PHONY: macro_handoff macro_handoff_views check_macro_views check_macro_lef check_macro_timing \
@@ -80,17 +87,36 @@ $(MACRO_HANDOFF_SPEFS) &: scripts/corner_spef.py $(MACRO_HANDOFF_WORK)/parasitic
 	$(MACRO_HANDOFF_ENV) python3 scripts/corner_spef.py --folder $(MACRO_HANDOFF_WORK)/parasitics --settings flow/settings.tcl \
 	  --output $(MACRO_HANDOFF_DIR)/olr_core_CORNER.spef --report $(MACRO_HANDOFF_LOGS)/corner_spef.rpt
 
-# timing models, one session for each mode and corner
-define macro_handoff_model
-$(MACRO_HANDOFF_DIR)/olr_core_$(1)_$(2).lib: flow/handoff.tcl $(MACRO_FLOW)/final.odb \
-  $(MACRO_HANDOFF_DIR)/olr_core_$(2).spef $(MACRO_SDC_DIR)/$(1).sdc $(MACRO_HANDOFF_SDCS) $(MACRO_HANDOFF_SOURCED) $(MACRO_HANDOFF_COMMON)
-	mkdir -p $(MACRO_HANDOFF_LOGS)
-	$(MACRO_HANDOFF_ENV) HANDOFF_VIEW=$(2) HANDOFF_OUTPUT=$$@ HANDOFF_SDC=$(MACRO_SDC_DIR)/$(1).sdc \
-	  HANDOFF_LIBRARY=olr_core_$(1)_$(2) HANDOFF_SPEF=$(MACRO_HANDOFF_DIR)/olr_core_$(2).spef \
-	  $(call layout,flow/handoff.tcl) > $(MACRO_HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
-	  || { tail -5 $(MACRO_HANDOFF_LOGS)/$(1)_$(2).log; exit 1; }
+# each corner's parasitics with the clock ports' nets lumped, and with the
+# other inputs' nets lumped
+MACRO_HANDOFF_LUMPED := $(MACRO_HANDOFF_WORK)/lumped
+define macro_handoff_lumped
+$(MACRO_HANDOFF_LUMPED)/olr_core_$(1)_clocks.spef: scripts/lump_port_nets.py $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF))
+	mkdir -p $$(dir $$@)
+	python3 scripts/lump_port_nets.py --spef $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF)) --output $$@ \
+	  $(MACRO_HANDOFF_CLOCK_PORTS) > $$@.log
+$(MACRO_HANDOFF_LUMPED)/olr_core_$(1)_inputs.spef: scripts/lump_port_nets.py $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF))
+	mkdir -p $$(dir $$@)
+	python3 scripts/lump_port_nets.py --spef $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF)) --output $$@ \
+	  --all-but $(MACRO_HANDOFF_CLOCK_PORTS) > $$@.log
 endef
-$(foreach mode,$(MACRO_HANDOFF_MODES),$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(eval $(call macro_handoff_model,$(mode),$(corner)))))
+$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(eval $(call macro_handoff_lumped,$(corner))))
+
+# timing views, one session for each mode, corner and kind
+define macro_handoff_model
+$(MACRO_HANDOFF_DIR)/olr_core_$(1)_$(2)_$(3).lib: flow/handoff.tcl scripts/timing_view.py $(MACRO_FLOW)/final.odb \
+  $(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_clocks.spef $(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_inputs.spef \
+  $(MACRO_SDC_DIR)/$(1).sdc $(MACRO_HANDOFF_SDCS) $(MACRO_HANDOFF_SOURCED) $(MACRO_HANDOFF_COMMON)
+	mkdir -p $(MACRO_HANDOFF_LOGS)
+	$(MACRO_HANDOFF_ENV) HANDOFF_VIEW=$(2) HANDOFF_KIND=$(3) HANDOFF_OUTPUT=$$@ HANDOFF_SDC=$(MACRO_SDC_DIR)/$(1).sdc \
+	  HANDOFF_LIBRARY=olr_core_$(1)_$(2)_$(3) HANDOFF_MODELS=$(MACRO_HANDOFF_WORK)/models/$(1)_$(2)_$(3) \
+	  HANDOFF_CLOCKS_LUMPED_SPEF=$(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_clocks.spef \
+	  HANDOFF_INPUTS_LUMPED_SPEF=$(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_inputs.spef \
+	  $(call layout,flow/handoff.tcl) > $(MACRO_HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -5 $(MACRO_HANDOFF_LOGS)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+$(foreach mode,$(MACRO_HANDOFF_MODES),$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(foreach kind,$(MACRO_HANDOFF_KINDS),\
+  $(eval $(call macro_handoff_model,$(mode),$(corner),$(kind))))))
 
 # chain and self-test descriptions at the macro's pins
 $(MACRO_HANDOFF_DIR)/olr_core_scan_chains.txt: scripts/scan_description.tcl $(MACRO_FLOW)/final.odb \
@@ -122,11 +148,13 @@ MACRO_VIEW_LEF ?= $(MACRO_HANDOFF_DIR)/olr_core.lef
 MACRO_VIEW_GDS ?= $(MACRO_HANDOFF_DIR)/olr_core.gds
 MACRO_VIEW_DEF ?= $(MACRO_FLOW)/final.def
 MACRO_VIEW_DATABASE ?= $(MACRO_FLOW)/final.odb
-MACRO_VIEW_MODEL ?= $(MACRO_HANDOFF_DIR)/olr_core_MODE_CORNER.lib
+MACRO_VIEW_MODEL ?= $(MACRO_HANDOFF_DIR)/olr_core_MODE_CORNER_KIND.lib
 MACRO_VIEW_SPEF ?= $(MACRO_HANDOFF_DIR)/olr_core_CORNER.spef
 MACRO_VIEW_MODES ?= $(MACRO_HANDOFF_MODES)
 MACRO_VIEW_CORNERS ?= $(MACRO_HANDOFF_CORNERS)
-MACRO_VIEW_TIMING := $(foreach mode,$(MACRO_VIEW_MODES),$(foreach corner,$(MACRO_VIEW_CORNERS),$(mode)_$(corner)))
+MACRO_VIEW_KINDS ?= $(MACRO_HANDOFF_KINDS)
+MACRO_VIEW_TIMING := $(foreach mode,$(MACRO_VIEW_MODES),$(foreach corner,$(MACRO_VIEW_CORNERS),$(foreach kind,$(MACRO_VIEW_KINDS),\
+  $(mode)_$(corner)_$(kind))))
 
 check_macro_views: $(MACRO_VIEW_CHECKS)/summary.rpt
 
@@ -142,37 +170,40 @@ check_macro_lef:
 	$(MACRO_HANDOFF_ENV) python3 scripts/check_macro_lef.py --lef $(MACRO_VIEW_LEF) --gds $(MACRO_VIEW_GDS) \
 	  --design $(MACRO_VIEW_DEF) --settings flow/settings.tcl --report $(MACRO_VIEW_CHECKS)/lef.rpt
 
-# every mode and corner runs, and any fails the check
+# every mode, corner and view kind runs, and any fails the check: the late
+# view on setup and latest clock-to-output, the early one on hold and earliest
+# clock-to-output
 check_macro_timing:
 	mkdir -p $(MACRO_VIEW_CHECKS)
 	$(if $(MACRO_VIEW_TIMING),,echo "FAIL: $(MACRO_HANDOFF_CONFIG) names no mode to check"; exit 1)
 	status=0; for check in $(MACRO_VIEW_TIMING); do \
-	  mode=$${check%_*}; corner=$${check##*_}; \
+	  kind=$${check##*_}; rest=$${check%_*}; mode=$${rest%_*}; corner=$${rest##*_}; \
 	  report=$(MACRO_VIEW_CHECKS)/timing_$$check.rpt; rm -f $$report; \
-	  model=$(MACRO_VIEW_MODEL); model=$${model/MODE/$$mode}; model=$${model/CORNER/$$corner}; \
+	  model=$(MACRO_VIEW_MODEL); model=$${model/MODE/$$mode}; model=$${model/CORNER/$$corner}; model=$${model/KIND/$$kind}; \
 	  spef=$(MACRO_VIEW_SPEF); spef=$${spef/CORNER/$$corner}; \
-	  $(MACRO_HANDOFF_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(MACRO_SDC_DIR)/$$mode.sdc \
+	  $(MACRO_HANDOFF_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_KIND=$$kind CHECK_SDC=$(MACRO_SDC_DIR)/$$mode.sdc \
 	    CHECK_DESIGN=$(MACRO_VIEW_DATABASE) CHECK_SPEF=$$spef CHECK_MODEL=$$model CHECK_LEF=$(MACRO_VIEW_LEF) \
 	    CHECK_REPORT=$$report $(call layout,scripts/check_macro_timing.tcl) > $(MACRO_VIEW_CHECKS)/timing_$$check.log 2>&1 \
 	    || status=1; \
-	  grep -E '^(FAIL|check_macro_timing|figures compared)' $$report 2>/dev/null \
+	  grep -E '^(FAIL|check_macro_timing|figures compared|largest)' $$report 2>/dev/null \
 	    || { tail -3 $(MACRO_VIEW_CHECKS)/timing_$$check.log; echo "FAIL: no report for $$check"; status=1; }; \
 	done; exit $$status
 
 # each view check is seen to fail: the abstract check on the small cases'
-# faulty abstracts and layout, after it passes their good one, and the model
-# check on a copy of the routed macro's func model at the slow corner with
-# arcs moved beyond the tolerance
+# faulty abstracts and layout, after it passes their good one, and the timing
+# check on copies of the routed macro's func views at the slow corner with
+# arcs moved towards optimism, or beyond the tolerance
 MACRO_VIEW_CASES := tests/cases/macro_views
 MACRO_VIEW_LEF_FAULTS ?= $(filter-out %/abstract.lef,$(wildcard $(MACRO_VIEW_CASES)/*.lef))
 MACRO_VIEW_GDS_FAULTS ?= $(MACRO_VIEW_CASES)/gds_topmetal2.txt
-MACRO_VIEW_MODEL_FAULTS ?= $(MACRO_VIEW_CASES)/arcs_moved.txt
+MACRO_VIEW_MODEL_FAULTS ?= $(addprefix $(MACRO_VIEW_CASES)/,late_optimistic.txt early_optimistic.txt arcs_pessimistic.txt)
 MACRO_VIEW_FAULT_DIR := $(MACRO_DIR)/view_faults
 macro_view_case_lef = $(MACRO_HANDOFF_ENV) python3 scripts/check_macro_lef.py --lef $(1) --gds $(2) \
   --design $(MACRO_VIEW_CASES)/design.def --settings flow/settings.tcl --report $(3)
 
 check_macro_view_faults: scripts/check_macro_lef.py scripts/check_macro_timing.tcl scripts/liberty_fault.py \
-  $(MACRO_HANDOFF_DIR)/olr_core_func_slow.lib $(MACRO_HANDOFF_DIR)/olr_core_slow.spef $(MACRO_HANDOFF_DIR)/olr_core.lef
+  $(MACRO_HANDOFF_DIR)/olr_core_func_slow_early.lib $(MACRO_HANDOFF_DIR)/olr_core_func_slow_late.lib \
+  $(MACRO_HANDOFF_DIR)/olr_core_slow.spef $(MACRO_HANDOFF_DIR)/olr_core.lef
 	rm -rf $(MACRO_VIEW_FAULT_DIR)
 	mkdir -p $(MACRO_VIEW_FAULT_DIR)
 	python3 $(MACRO_VIEW_CASES)/make_cases.py gds $(MACRO_VIEW_FAULT_DIR)/case.gds
@@ -192,9 +223,11 @@ check_macro_view_faults: scripts/check_macro_lef.py scripts/check_macro_timing.t
 	done
 	for case in $(MACRO_VIEW_MODEL_FAULTS); do \
 	  name=$(MACRO_VIEW_FAULT_DIR)/$$(basename $$case .txt); \
-	  python3 scripts/liberty_fault.py --liberty $(MACRO_HANDOFF_DIR)/olr_core_func_slow.lib --faults $$case \
-	    --output $$name/olr_core_func_slow.lib || exit 1; \
-	  $(MAKE) --no-print-directory check_macro_timing MACRO_VIEW_MODES=func MACRO_VIEW_CORNERS=slow \
-	    MACRO_VIEW_MODEL=$$name/olr_core_MODE_CORNER.lib MACRO_VIEW_CHECKS=$$name > $$name.log 2>&1; status=$$?; \
+	  kind=$$(sed -n 's/^view \(early\|late\)$$/\1/p' $$case); \
+	  [ -n "$$kind" ] || { echo "$$case names no view"; exit 1; }; \
+	  python3 scripts/liberty_fault.py --liberty $(MACRO_HANDOFF_DIR)/olr_core_func_slow_$$kind.lib --faults $$case \
+	    --output $$name/olr_core_func_slow_$$kind.lib || exit 1; \
+	  $(MAKE) --no-print-directory check_macro_timing MACRO_VIEW_MODES=func MACRO_VIEW_CORNERS=slow MACRO_VIEW_KINDS=$$kind \
+	    MACRO_VIEW_MODEL=$$name/olr_core_MODE_CORNER_KIND.lib MACRO_VIEW_CHECKS=$$name > $$name.log 2>&1; status=$$?; \
 	  ( $(call expect_failure,$$name.log,$$case) ) || exit 1; \
 	done

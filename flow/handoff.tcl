@@ -63,15 +63,60 @@ if {$view eq "lef"} {
     }
   }
 
-  if {$env(HANDOFF_SPEF) ne ""} {
-    read_spef $env(HANDOFF_SPEF)
-  }
-
   set library ${cell}_$view
   if {[info exists env(HANDOFF_LIBRARY)]} {
     set library $env(HANDOFF_LIBRARY)
   }
-  write_timing_model -library_name $library -cell_name $cell $output
+
+  # one model with early and late delays in pairs of groups
+  if {![info exists env(HANDOFF_KIND)]} {
+    if {$env(HANDOFF_SPEF) ne ""} {
+      read_spef $env(HANDOFF_SPEF)
+    }
+    write_timing_model -library_name $library -cell_name $cell $output
+
+  # The early or the late view. A host's driver charges the model's pin as one
+  # lumped capacitance, which is slower than the same driver into the port's
+  # RC net, so the port net's own wire delay is left out of the arcs that it
+  # starts on their early side: the clock ports' nets for setup and earliest
+  # clock-to-output, the other inputs' nets for hold. Two models are written
+  # and each pin of the view is taken from the one that lumps the right nets.
+  } else {
+    set kind $env(HANDOFF_KIND)
+    if {$kind ni {early late}} {
+      error "no view kind named $kind"
+    }
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set clock_ports [lsort -unique $clock_ports]
+    set other_inputs {}
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      if {[get_property $port direction] eq "input" && $name ni $clock_ports} {
+        lappend other_inputs $name
+      }
+    }
+    set models $env(HANDOFF_MODELS)
+    file mkdir $models
+    foreach {lumped spef expected} [list clocks $env(HANDOFF_CLOCKS_LUMPED_SPEF) $clock_ports \
+                                        inputs $env(HANDOFF_INPUTS_LUMPED_SPEF) [lsort $other_inputs]] {
+      set stream [open $spef]
+      set head [read $stream 4096]
+      close $stream
+      if {![regexp {// lumped port nets: ([^\n]*)} $head -> ports] || [lsort $ports] ne $expected} {
+        error "$spef does not lump the nets of exactly [join $expected {, }]"
+      }
+      read_spef $spef
+      write_timing_model -library_name $library -cell_name $cell $models/$lumped.lib
+      puts "model with the $lumped lumped: $models/$lumped.lib from $spef"
+    }
+    puts [exec python3 [file join [file dirname [info script]] .. scripts timing_view.py] --kind $kind \
+      --clocks-lumped $models/clocks.lib --inputs-lumped $models/inputs.lib --output $output]
+  }
 
   # The model writer gives every supply the core voltage of the corner. Take
   # the pads' own supply from the corner's I/O library. A design without pads

@@ -8,16 +8,23 @@ set mode_sdc $env(CHECK_SDC)
 set design $env(CHECK_DESIGN)
 set spef $env(CHECK_SPEF)
 set model $env(CHECK_MODEL)
+set kind $env(CHECK_KIND)
 set abstract $env(CHECK_LEF)
 set report_path $env(CHECK_REPORT)
-# Good views came within 0.013 ns of their layout, where the model reads a
-# pin's slew from its flop's own tables. A view written with another corner's
-# parasitics was up to 0.13 ns off.
-set tolerance 0.02
+# Figures are judged to the picosecond, so a view may be 0.5 ps optimistic.
+# Its pessimism is bounded by the late wire delays of the port nets that its
+# arcs count on one side and leave out on the other, 46 ps for dsp_strobe and
+# 6 ps for clk at the slow corner, plus 9 ps of table interpolation.
+set rounding 0.0005
+set tolerance 0.065
 
 file mkdir [file dirname $report_path]
-set report_lines [list "model $model" "design $design" "mode $mode ($mode_sdc)" "corner $corner"]
+set report_lines [list "model $model" "view $kind" "design $design" "mode $mode ($mode_sdc)" "corner $corner"]
 set faults {}
+
+# the figures that each view kind answers for, and the sign of a difference
+# (view minus layout) that is pessimistic
+set judged [dict create late {setup 1 latest 1} early {hold 1 earliest -1}]
 
 proc note {line} {
   lappend ::report_lines $line
@@ -48,6 +55,9 @@ foreach file [list $design $model $abstract $mode_sdc $spef] {
 }
 if {![dict exists $handoff_rc $corner]} {
   lappend faults "no corner named $corner"
+}
+if {![dict exists $judged $kind]} {
+  lappend faults "no view kind named $kind"
 }
 if {[llength $faults] > 0} {
   finish
@@ -241,32 +251,53 @@ foreach setting $model_settings {
 }
 set model_figures [port_figures]
 
-# compare
-note [format "%-16s %-9s %-14s %10s %10s %10s" "port" "figure" "clock" "layout" "model" "difference"]
+# compare the figures of the view's kind, one-sided
+set signs [dict get $judged $kind]
+proc kept {figures} {
+  dict filter $figures script {key value} {dict exists $::signs [lindex $key 1]}
+}
+set layout_figures [kept $layout_figures]
+set model_figures [kept $model_figures]
+note [format "%-16s %-9s %-14s %10s %10s %11s" "port" "figure" "clock" "layout" "view" "pessimism"]
 set compared 0
+set worst [dict create pessimism {} optimism {}]
 foreach key [lsort -dictionary -unique [concat [dict keys $layout_figures] [dict keys $model_figures]]] {
-  lassign $key port kind clock
+  lassign $key port figure clock
   if {![dict exists $model_figures $key]} {
-    lappend faults "the model has no $kind time of $port for $clock, the layout [format %.3f [dict get $layout_figures $key]] ns"
+    lappend faults "the view has no $figure time of $port for $clock, the layout [format %.3f [dict get $layout_figures $key]] ns"
     continue
   }
   if {![dict exists $layout_figures $key]} {
-    lappend faults "the model has a $kind time of $port for $clock, [format %.3f [dict get $model_figures $key]] ns, the layout none"
+    lappend faults "the view has a $figure time of $port for $clock, [format %.3f [dict get $model_figures $key]] ns, the layout none"
     continue
   }
   set ours [dict get $layout_figures $key]
   set theirs [dict get $model_figures $key]
-  set difference [expr {$theirs - $ours}]
-  note [format "%-16s %-9s %-14s %10.3f %10.3f %+10.3f" $port $kind $clock $ours $theirs $difference]
+  set pessimism [expr {[dict get $signs $figure] * ($theirs - $ours)}]
+  note [format "%-16s %-9s %-14s %10.4f %10.4f %+11.4f" $port $figure $clock $ours $theirs $pessimism]
   incr compared
-  if {abs($difference) > $tolerance} {
-    lappend faults [format "%s %s time for %s: the model gives %.3f ns, the layout %.3f ns, %.3f ns apart (limit %.3f)" \
-      $port $kind $clock $theirs $ours [expr {abs($difference)}] $tolerance]
+  foreach side {pessimism optimism} value [list $pessimism [expr {-$pessimism}]] {
+    set previous [dict get $worst $side]
+    if {$previous eq "" || $value > [lindex $previous 0]} {
+      dict set worst $side [list $value "$port $figure $clock"]
+    }
+  }
+  if {-$pessimism > $rounding} {
+    lappend faults [format "%s %s time for %s: the view gives %.4f ns, the layout %.4f ns, %.4f ns optimistic (limit %.4f)" \
+      $port $figure $clock $theirs $ours [expr {-$pessimism}] $rounding]
+  } elseif {$pessimism > $tolerance} {
+    lappend faults [format "%s %s time for %s: the view gives %.4f ns, the layout %.4f ns, %.4f ns pessimistic (limit %.4f)" \
+      $port $figure $clock $theirs $ours $pessimism $tolerance]
   }
 }
-note "figures compared: $compared, tolerance [format %.3f $tolerance] ns"
+note "figures compared: $compared, [join [dict keys $signs] { and }] of the $kind view, rounding [format %.4f $rounding] ns, tolerance [format %.4f $tolerance] ns"
 if {$compared == 0} {
   lappend faults "no figure to compare"
+} else {
+  dict for {side entry} $worst {
+    lassign $entry value where
+    note [format "largest %s: %+.4f ns (%s)" $side $value $where]
+  }
 }
 
 # supply of the corner

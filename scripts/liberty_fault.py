@@ -5,6 +5,8 @@ Each line of the case names one change:
   delay PIN CLOCK NS        every delay of PIN's arcs from CLOCK grows by NS
   constraint PIN CLOCK KIND NS
                             every setup or hold value (KIND) of PIN against CLOCK grows by NS
+A line "view early" or "view late" names the view that the case is made from,
+for the make target that runs it.
 """
 
 import argparse
@@ -76,6 +78,8 @@ def main():
     for number, line in enumerate(Path(args.faults).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "view" and len(words) == 2 and words[1] in ("early", "late"):
             continue
         if words[0] == "delay" and len(words) == 4:
             pin, clock, delta = words[1], words[2], float(words[3])
