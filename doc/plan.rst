@@ -625,7 +625,7 @@ Views
    * - LEF abstract
      - size, signal pins on Metal3 and Metal4, supply pins on the TopMetal1 stripes, obstructions by layer from Metal1 to TopMetal1, nothing on TopMetal2
    * - Liberty
-     - one view for each mode and corner, 15 in all, with the clock insertion inside the arcs
+     - an early and a late view for each mode and corner, 30 in all, with the clock insertion inside the arcs
    * - netlist
      - the final netlist
    * - SPEF
@@ -641,7 +641,31 @@ Views
 
 Each Liberty view is written in a session that loads only its corner's libraries and parasitics. With several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold misses at the host. The views are written from the mode's constraints without the driving cell, because the model writer counts the clock port's driving cell into every arc, and the host's own driver replaces it. A view for each mode is needed because the case values of ``test_mode``, ``scan_en`` and the macros' BIST select decide which arcs exist. As in the chip's models, a crossing from a port into another clock's domain (``spi_cs_n`` into ``clk``) appears as a plain setup and hold arc, and the integration notes state its bound.
 
-Every view is opened once after it is built. The timer reads each Liberty view in a wrapper and times it with the derates of the constraints against the macro's own timing of the same mode and corner, from the final netlist and that corner's parasitics. The latest and earliest clock-to-output at every output and the setup and hold times at every input, for each clock, must agree within 20 ps. A good view differs from the layout by its rounding, by the interpolation of its output tables on the load axis (up to 9 ps) and by setup and hold tables read at the pin's slew (up to 13 ps at the slow corner), 13 ps at most over the 15 views of the first layout. The bound is 1.5 times that, and about a sixth of what a view written with another corner's parasitics shows (up to 129 ps). It is tighter than the 50 ps hold uncertainty, so a view that passes cannot turn a hold check that the host passes on it into a race at the macro's pins. The model writer keeps the mode's 5% derates inside the setup and hold arcs and writes the clock-to-output arcs without them, so the host derates the macro's cell delays as its own and adds no derate to its checks. The router reads the LEF, whose outline, pin names, layers and shapes are compared with the GDS and the netlist's ports. Its supply pins must be the TopMetal1 stripes, and neither the LEF nor the GDS may hold a shape on TopMetal2.
+Every view is opened once after it is built. The router reads the LEF, whose outline, pin names, layers and shapes are compared with the GDS and the netlist's ports. Its supply pins must be the TopMetal1 stripes, and neither the LEF nor the GDS may hold a shape on TopMetal2. The Liberty views are checked as the next section describes.
+
+Timing views
+~~~~~~~~~~~~
+
+A Liberty arc holds one table for each edge, so each mode and corner has a pair of views, ``olr_core_MODE_CORNER_early.lib`` and ``_late.lib``, which the host reads as its min and max libraries. The late view answers for setup times and the latest clock-to-output, the early view for hold times and the earliest clock-to-output, and each holds every arc so that either links on its own. The setup and hold arcs carry the mode's 5% derates, and the clock-to-output arcs are written without them, so the host derates the macro's cell delays as its own.
+
+A view's pin is one lumped capacitance, which the host's driver charges more slowly than the port's RC net, whose resistance shields part of it. The signal therefore reaches the net's first cell no earlier than the driver's delay into the lumped pin and no later than that delay plus the net's wire delay. Each arc counts a port net's wire delay on its late side and leaves it out on its early side: the clock ports' nets are lumped for setup and the earliest clock-to-output, the other inputs' nets for hold. The writer makes one model with each set lumped, and each pin of a view comes from the model that lumps the right nets. The single views of release 1.4 counted the wire twice. ``dsp_strobe``, whose input buffer stands 1.17 mm from its pin (0.15 pF, 46 ps late wire delay at the slow corner behind the board's ``sg13g2_buf_2``), came out 16 ps optimistic in hold and 19 ps pessimistic in setup.
+
+``make check_macro_views`` times each view in a wrapper, with the mode's derates, driving cells and loads, against the macro's own timing of the same mode and corner. A figure fails when it is more optimistic than the layout's by more than the rounding, or more pessimistic by more than the tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value
+     - derivation
+   * - rounding
+     - 0.5 ps
+     - figures are judged to the picosecond, and the tables hold 0.01 ps
+   * - tolerance
+     - 65 ps
+     - the late wire delays at the slow corner of the longest data and clock port nets, 46 ps (``dsp_strobe``) and 6 ps (``clk``), plus 9 ps of table interpolation on the load axis, rounded up
+
+A view leaves out at most a port net's wire delay on the early side of an arc and counts at most that much in excess on the late side, and a figure has one port net on each side. Input buffers at their pins in a later layout would shrink the bound.
 
 Effect on the chip
 ~~~~~~~~~~~~~~~~~~
