@@ -51,8 +51,9 @@ macro_feeds: macro_feeds_built
 
 # The macro's whole sign-off: its layout, own checks beside the command,
 # their fault cases, the functional workload's power, the drop with the
-# host's straps half a pitch away, and the hand-off views with their checks.
-# Every step runs, and the target fails if any of them failed.
+# host's straps half a pitch away, the timing with the host's TopMetal2 over
+# the macro, and the hand-off views and constraints with their checks. Every
+# step runs, and the target fails if any of them failed.
 MACRO_SIGNOFF_POWER_FUNC_DIR := $(BUILD_DIR)/signoff/power_func_macro
 .PHONY: macro_signoff macro_power_func
 
@@ -66,7 +67,8 @@ macro_signoff:
 	$(MAKE) macro_own_check_faults || status=1; \
 	$(MAKE) macro_power_func || status=1; \
 	$(MAKE) macro_ir_shifted || status=1; \
-	$(MAKE) macro_handoff check_macro_views check_macro_view_faults || status=1; \
+	$(MAKE) check_macro_host_metal check_macro_host_metal_fault || status=1; \
+	$(MAKE) macro_handoff check_macro_views check_macro_view_faults check_macro_sdc_faults || status=1; \
 	exit $$status
 
 macro_power_func:

@@ -10,10 +10,21 @@ MACRO_HANDOFF_CORNERS := $(HANDOFF_CORNERS)
 MACRO_HANDOFF_COMMON := flow/settings.tcl flow/common.tcl flow/macro/settings.tcl
 MACRO_HANDOFF_ENV := FLOW_BUILD=$(MACRO_FLOW) FLOW_VARIANT=flow/macro FLOW_CORE_SIZE=flow/macro/core_size.tcl
 MACRO_HANDOFF_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/olr_core/report.json
-# timing views: an early and a late one for each mode and corner, written
-# from the parasitics named here (CORNER stands for the corner)
+# each hand-off corner and the sign-off's name of it
+MACRO_SIGNOFF_CORNERS := slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
+macro_signoff_corner = $(patsubst $(1)=%,%,$(filter $(1)=%,$(MACRO_SIGNOFF_CORNERS)))
+MACRO_SIGNOFF_PARASITICS ?= $(BUILD_DIR)/signoff/olr_core/parasitics
+# the host's straps and fill over the macro, extracted by macro_host_metal.mk
+MACRO_HANDOFF_HOST_CASE ?= $(MACRO_DIR)/host_metal/straps
+
+# Two sets of parasitics: the sign-off's own, with nothing on TopMetal2, and
+# those with the host's straps and fill at the densest raster. The early
+# views hold the first and the late views the second, so that a host whose
+# TopMetal2 lies anywhere between the two is covered at both ends. CORNER
+# stands for the corner.
 MACRO_HANDOFF_KINDS := early late
-MACRO_HANDOFF_MODEL_SPEF ?= $(MACRO_HANDOFF_DIR)/olr_core_CORNER.spef
+MACRO_HANDOFF_MODEL_SPEF_early ?= $(MACRO_HANDOFF_DIR)/olr_core_CORNER.spef
+MACRO_HANDOFF_MODEL_SPEF_late ?= $(MACRO_HANDOFF_DIR)/olr_core_CORNER_host.spef
 MACRO_HANDOFF_CLOCK_PORTS := clk spi_sck jtag_tck
 
 # the sign-off's modes, each with its own file in the macro's constraints
@@ -21,9 +32,6 @@ MACRO_HANDOFF_MODES := $(shell sed -n '/^\[\[mode\]\]/,/^name/s/^name *= *"\(.*\
 MACRO_HANDOFF_SDCS := $(sort $(wildcard $(MACRO_SDC_DIR)/*.sdc))
 MACRO_HANDOFF_SOURCED_ALL := $(sort $(shell sed -n 's/^source  *//p' $(MACRO_HANDOFF_SDCS) 2>/dev/null))
 MACRO_HANDOFF_SOURCED := $(filter-out /% $(MACRO_HANDOFF_SDCS),$(MACRO_HANDOFF_SOURCED_ALL))
-# files outside the checkout, such as the sign-off's procedures for port budgets,
-# are named in the manifest and not copied
-MACRO_HANDOFF_EXTERNAL := $(filter /%,$(MACRO_HANDOFF_SOURCED_ALL))
 
 MACRO_HANDOFF_MBIST_RTL := $(addprefix $(ECO_SOURCES)/rtl/,olr_core.sv jtag_tap.sv mbist_ctrl.sv mbist_engine.sv revision_bits.sv)
 
@@ -31,11 +39,12 @@ MACRO_HANDOFF_MBIST_RTL := $(addprefix $(ECO_SOURCES)/rtl/,olr_core.sv jtag_tap.
 MACRO_HANDOFF_SOURCES := \
   olr_core.gds=$(MACRO_FLOW)/final.gds \
   olr_core.v=$(MACRO_FLOW)/final.v \
-  $(foreach sdc,$(MACRO_HANDOFF_SDCS) $(MACRO_HANDOFF_SOURCED),$(sdc)=$(sdc)) \
+  $(foreach corner,$(MACRO_HANDOFF_CORNERS),olr_core_$(corner).spef=$(MACRO_SIGNOFF_PARASITICS)/$(call macro_signoff_corner,$(corner)).spef \
+    olr_core_$(corner)_host.spef=$(MACRO_HANDOFF_HOST_CASE)/olr_core_$(corner).spef) \
   $(if $(wildcard $(MACRO_HANDOFF_SIGNOFF_REPORT)),olr_core_signoff.json=$(MACRO_HANDOFF_SIGNOFF_REPORT))
 MACRO_HANDOFF_VIEWS := \
   olr_core.lef=$(MACRO_FLOW)/final.odb \
-  $(foreach corner,$(MACRO_HANDOFF_CORNERS),olr_core_$(corner).spef=$(MACRO_FLOW)/final.odb) \
+  $(foreach mode,$(MACRO_HANDOFF_MODES),olr_core_$(mode).sdc=$(MACRO_FLOW)/final.def) \
   $(foreach mode,$(MACRO_HANDOFF_MODES),$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(foreach kind,$(MACRO_HANDOFF_KINDS),\
     olr_core_$(mode)_$(corner)_$(kind).lib=$(MACRO_FLOW)/final.odb))) \
   olr_core_scan_chains.txt=$(MACRO_FLOW)/final.odb \
@@ -45,7 +54,8 @@ MACRO_HANDOFF_ENTRIES := $(MACRO_HANDOFF_SOURCES) $(MACRO_HANDOFF_VIEWS)
 MACRO_HANDOFF_FILES := $(addprefix $(MACRO_HANDOFF_DIR)/,$(foreach entry,$(MACRO_HANDOFF_ENTRIES),$(firstword $(subst =, ,$(entry)))))
 MACRO_HANDOFF_MODELS := $(foreach mode,$(MACRO_HANDOFF_MODES),$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(foreach kind,$(MACRO_HANDOFF_KINDS),\
   $(MACRO_HANDOFF_DIR)/olr_core_$(mode)_$(corner)_$(kind).lib)))
-MACRO_HANDOFF_SPEFS := $(foreach corner,$(MACRO_HANDOFF_CORNERS),$(MACRO_HANDOFF_DIR)/olr_core_$(corner).spef)
+MACRO_HANDOFF_SPEFS := $(foreach corner,$(MACRO_HANDOFF_CORNERS),$(MACRO_HANDOFF_DIR)/olr_core_$(corner).spef \
+  $(MACRO_HANDOFF_DIR)/olr_core_$(corner)_host.spef)
 
 .PHONY: macro_handoff macro_handoff_views check_macro_views check_macro_lef check_macro_timing \
   check_macro_view_faults
@@ -60,7 +70,6 @@ $(MACRO_HANDOFF_DIR)/manifest.txt: scripts/handoff_manifest.py $(MACRO_HANDOFF_F
 	python3 scripts/handoff_manifest.py --design olr_core --folder $(MACRO_HANDOFF_DIR) --output $@ \
 	  --signoff-report $(MACRO_HANDOFF_SIGNOFF_REPORT) --check-report $(MACRO_VIEW_CHECKS)/summary.rpt \
 	  --verdict-prefix check_macro_ --database $(MACRO_FLOW)/final.def \
-	  $(foreach path,$(MACRO_HANDOFF_EXTERNAL),--external $(path)) \
 	  $(MACRO_HANDOFF_ENTRIES)
 
 # copies
@@ -77,41 +86,31 @@ $(MACRO_HANDOFF_DIR)/olr_core.lef: flow/handoff.tcl $(MACRO_FLOW)/final.odb $(MA
 	$(MACRO_HANDOFF_ENV) HANDOFF_VIEW=lef HANDOFF_OUTPUT=$@ $(call layout,flow/handoff.tcl) > $(MACRO_HANDOFF_LOGS)/lef.log 2>&1 \
 	  || { tail -5 $(MACRO_HANDOFF_LOGS)/lef.log; exit 1; }
 
-# parasitics: the flow's rules and the kit's three sets, then one file a corner
-$(MACRO_HANDOFF_WORK)/parasitics/flow.spef: flow/handoff.tcl $(MACRO_FLOW)/final.odb $(MACRO_HANDOFF_COMMON)
-	mkdir -p $(MACRO_HANDOFF_LOGS)
-	$(MACRO_HANDOFF_ENV) HANDOFF_VIEW=parasitics HANDOFF_OUTPUT=$(dir $@) $(call layout,flow/handoff.tcl) \
-	  > $(MACRO_HANDOFF_LOGS)/parasitics.log 2>&1 || { tail -5 $(MACRO_HANDOFF_LOGS)/parasitics.log; exit 1; }
-
-$(MACRO_HANDOFF_SPEFS) &: scripts/corner_spef.py $(MACRO_HANDOFF_WORK)/parasitics/flow.spef $(MACRO_HANDOFF_COMMON)
-	$(MACRO_HANDOFF_ENV) python3 scripts/corner_spef.py --folder $(MACRO_HANDOFF_WORK)/parasitics --settings flow/settings.tcl \
-	  --output $(MACRO_HANDOFF_DIR)/olr_core_CORNER.spef --report $(MACRO_HANDOFF_LOGS)/corner_spef.rpt
-
 # each corner's parasitics with the clock ports' nets lumped, and with the
 # other inputs' nets lumped
 MACRO_HANDOFF_LUMPED := $(MACRO_HANDOFF_WORK)/lumped
 define macro_handoff_lumped
-$(MACRO_HANDOFF_LUMPED)/olr_core_$(1)_clocks.spef: scripts/lump_port_nets.py $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF))
+$(MACRO_HANDOFF_LUMPED)/olr_core_$(1)_$(2)_clocks.spef: scripts/lump_port_nets.py $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF_$(2)))
 	mkdir -p $$(dir $$@)
-	python3 scripts/lump_port_nets.py --spef $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF)) --output $$@ \
+	python3 scripts/lump_port_nets.py --spef $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF_$(2))) --output $$@ \
 	  $(MACRO_HANDOFF_CLOCK_PORTS) > $$@.log
-$(MACRO_HANDOFF_LUMPED)/olr_core_$(1)_inputs.spef: scripts/lump_port_nets.py $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF))
+$(MACRO_HANDOFF_LUMPED)/olr_core_$(1)_$(2)_inputs.spef: scripts/lump_port_nets.py $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF_$(2)))
 	mkdir -p $$(dir $$@)
-	python3 scripts/lump_port_nets.py --spef $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF)) --output $$@ \
+	python3 scripts/lump_port_nets.py --spef $(subst CORNER,$(1),$(MACRO_HANDOFF_MODEL_SPEF_$(2))) --output $$@ \
 	  --all-but $(MACRO_HANDOFF_CLOCK_PORTS) > $$@.log
 endef
-$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(eval $(call macro_handoff_lumped,$(corner))))
+$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(foreach kind,$(MACRO_HANDOFF_KINDS),$(eval $(call macro_handoff_lumped,$(corner),$(kind)))))
 
 # timing views, one session for each mode, corner and kind
 define macro_handoff_model
 $(MACRO_HANDOFF_DIR)/olr_core_$(1)_$(2)_$(3).lib: flow/handoff.tcl scripts/timing_view.py $(MACRO_FLOW)/final.odb \
-  $(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_clocks.spef $(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_inputs.spef \
+  $(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_$(3)_clocks.spef $(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_$(3)_inputs.spef \
   $(MACRO_SDC_DIR)/$(1).sdc $(MACRO_HANDOFF_SDCS) $(MACRO_HANDOFF_SOURCED) $(MACRO_HANDOFF_COMMON)
 	mkdir -p $(MACRO_HANDOFF_LOGS)
 	$(MACRO_HANDOFF_ENV) HANDOFF_VIEW=$(2) HANDOFF_KIND=$(3) HANDOFF_OUTPUT=$$@ HANDOFF_SDC=$(MACRO_SDC_DIR)/$(1).sdc \
 	  HANDOFF_LIBRARY=olr_core_$(1)_$(2)_$(3) HANDOFF_MODELS=$(MACRO_HANDOFF_WORK)/models/$(1)_$(2)_$(3) \
-	  HANDOFF_CLOCKS_LUMPED_SPEF=$(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_clocks.spef \
-	  HANDOFF_INPUTS_LUMPED_SPEF=$(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_inputs.spef \
+	  HANDOFF_CLOCKS_LUMPED_SPEF=$(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_$(3)_clocks.spef \
+	  HANDOFF_INPUTS_LUMPED_SPEF=$(MACRO_HANDOFF_LUMPED)/olr_core_$(2)_$(3)_inputs.spef \
 	  $(call layout,flow/handoff.tcl) > $(MACRO_HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -5 $(MACRO_HANDOFF_LOGS)/$(1)_$(2)_$(3).log; exit 1; }
 endef
@@ -149,7 +148,9 @@ MACRO_VIEW_GDS ?= $(MACRO_HANDOFF_DIR)/olr_core.gds
 MACRO_VIEW_DEF ?= $(MACRO_FLOW)/final.def
 MACRO_VIEW_DATABASE ?= $(MACRO_FLOW)/final.odb
 MACRO_VIEW_MODEL ?= $(MACRO_HANDOFF_DIR)/olr_core_MODE_CORNER_KIND.lib
-MACRO_VIEW_SPEF ?= $(MACRO_HANDOFF_DIR)/olr_core_CORNER.spef
+# each view kind is held to the layout timed with its own parasitics
+MACRO_VIEW_SPEF_early ?= $(MACRO_HANDOFF_MODEL_SPEF_early)
+MACRO_VIEW_SPEF_late ?= $(MACRO_HANDOFF_MODEL_SPEF_late)
 MACRO_VIEW_MODES ?= $(MACRO_HANDOFF_MODES)
 MACRO_VIEW_CORNERS ?= $(MACRO_HANDOFF_CORNERS)
 MACRO_VIEW_KINDS ?= $(MACRO_HANDOFF_KINDS)
@@ -158,11 +159,13 @@ MACRO_VIEW_TIMING := $(foreach mode,$(MACRO_VIEW_MODES),$(foreach corner,$(MACRO
 
 check_macro_views: $(MACRO_VIEW_CHECKS)/summary.rpt
 
-$(MACRO_VIEW_CHECKS)/summary.rpt: scripts/check_macro_lef.py scripts/check_macro_timing.tcl \
-  $(MACRO_HANDOFF_DIR)/olr_core.lef $(MACRO_HANDOFF_DIR)/olr_core.gds $(MACRO_HANDOFF_MODELS) $(MACRO_HANDOFF_SPEFS)
+$(MACRO_VIEW_CHECKS)/summary.rpt: scripts/check_macro_lef.py scripts/check_macro_timing.tcl scripts/check_macro_sdc.py \
+  $(MACRO_HANDOFF_DIR)/olr_core.lef $(MACRO_HANDOFF_DIR)/olr_core.gds $(MACRO_HANDOFF_MODELS) $(MACRO_HANDOFF_SPEFS) \
+  $(foreach mode,$(MACRO_HANDOFF_MODES),$(MACRO_HANDOFF_DIR)/olr_core_$(mode).sdc)
 	rm -f $@
-	$(MAKE) --no-print-directory check_macro_lef check_macro_timing
-	cat $(MACRO_VIEW_CHECKS)/lef.rpt $(foreach check,$(MACRO_VIEW_TIMING),$(MACRO_VIEW_CHECKS)/timing_$(check).rpt) > $@
+	$(MAKE) --no-print-directory check_macro_lef check_macro_timing check_macro_sdc
+	cat $(MACRO_VIEW_CHECKS)/lef.rpt $(foreach check,$(MACRO_VIEW_TIMING),$(MACRO_VIEW_CHECKS)/timing_$(check).rpt) \
+	  $(MACRO_VIEW_CHECKS)/sdc.rpt > $@
 
 check_macro_lef:
 	mkdir -p $(MACRO_VIEW_CHECKS)
@@ -180,7 +183,7 @@ check_macro_timing:
 	  kind=$${check##*_}; rest=$${check%_*}; mode=$${rest%_*}; corner=$${rest##*_}; \
 	  report=$(MACRO_VIEW_CHECKS)/timing_$$check.rpt; rm -f $$report; \
 	  model=$(MACRO_VIEW_MODEL); model=$${model/MODE/$$mode}; model=$${model/CORNER/$$corner}; model=$${model/KIND/$$kind}; \
-	  spef=$(MACRO_VIEW_SPEF); spef=$${spef/CORNER/$$corner}; \
+	  if [ $$kind = early ]; then spef=$(MACRO_VIEW_SPEF_early); else spef=$(MACRO_VIEW_SPEF_late); fi; spef=$${spef/CORNER/$$corner}; \
 	  $(MACRO_HANDOFF_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_KIND=$$kind CHECK_SDC=$(MACRO_SDC_DIR)/$$mode.sdc \
 	    CHECK_DESIGN=$(MACRO_VIEW_DATABASE) CHECK_SPEF=$$spef CHECK_MODEL=$$model CHECK_LEF=$(MACRO_VIEW_LEF) \
 	    CHECK_REPORT=$$report $(call layout,scripts/check_macro_timing.tcl) > $(MACRO_VIEW_CHECKS)/timing_$$check.log 2>&1 \
@@ -203,7 +206,7 @@ macro_view_case_lef = $(MACRO_HANDOFF_ENV) python3 scripts/check_macro_lef.py --
 
 check_macro_view_faults: scripts/check_macro_lef.py scripts/check_macro_timing.tcl scripts/liberty_fault.py \
   $(MACRO_HANDOFF_DIR)/olr_core_func_slow_early.lib $(MACRO_HANDOFF_DIR)/olr_core_func_slow_late.lib \
-  $(MACRO_HANDOFF_DIR)/olr_core_slow.spef $(MACRO_HANDOFF_DIR)/olr_core.lef
+  $(MACRO_HANDOFF_DIR)/olr_core_slow.spef $(MACRO_HANDOFF_DIR)/olr_core_slow_host.spef $(MACRO_HANDOFF_DIR)/olr_core.lef
 	rm -rf $(MACRO_VIEW_FAULT_DIR)
 	mkdir -p $(MACRO_VIEW_FAULT_DIR)
 	python3 $(MACRO_VIEW_CASES)/make_cases.py gds $(MACRO_VIEW_FAULT_DIR)/case.gds

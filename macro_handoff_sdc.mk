@@ -8,12 +8,10 @@ MACRO_SDC_SIGNOFF := $(BUILD_DIR)/signoff/olr_core
 MACRO_SDC_MODES := $(MACRO_HANDOFF_MODES)
 MACRO_SDC_FILES := $(foreach mode,$(MACRO_SDC_MODES),$(MACRO_HANDOFF_DIR)/olr_core_$(mode).sdc)
 
-# each hand-off corner and the sign-off's name of it, and the libraries that
-# the sign-off times it with: the flow platform's cells, whose timing differs
-# from the kit's newer Liberty, and the kit's SRAMs
-MACRO_SDC_CORNERS := slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
+# the libraries that the sign-off times each corner with: the flow
+# platform's cells, whose timing differs from the kit's newer Liberty, and
+# the kit's SRAMs
 MACRO_SDC_SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-macro_sdc_signoff_corner = $(patsubst $(1)=%,%,$(filter $(1)=%,$(MACRO_SDC_CORNERS)))
 macro_sdc_sram_corner = $(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1))
 macro_sdc_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
   $(foreach master,$(MACRO_SDC_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_$(call macro_sdc_sram_corner,$(1)).lib)
@@ -28,12 +26,12 @@ macro_handoff_sdc: $(MACRO_SDC_FILES)
 # because with the hand-off's parasitics the register nearest the mean moves.
 define macro_sdc_session
 $(MACRO_SDC_WORK)/$(1)_$(2).sdc: scripts/handoff_sdc.tcl $(MACRO_FLOW)/final.def \
-  $(MACRO_SDC_SIGNOFF)/parasitics/$(call macro_sdc_signoff_corner,$(2)).spef $(MACRO_SDC_DIR)/$(1).sdc \
+  $(MACRO_SDC_SIGNOFF)/parasitics/$(call macro_signoff_corner,$(2)).spef $(MACRO_SDC_DIR)/$(1).sdc \
   $(MACRO_HANDOFF_SDCS) flow/settings.tcl
 	mkdir -p $(MACRO_SDC_WORK)
 	SDC_MODE_FILE=$(MACRO_SDC_DIR)/$(1).sdc SDC_OUTPUT=$$@ SDC_DEF=$(MACRO_FLOW)/final.def \
-	  SDC_SPEF=$(MACRO_SDC_SIGNOFF)/parasitics/$(call macro_sdc_signoff_corner,$(2)).spef \
-	  SDC_LIBERTY="$(call macro_sdc_liberty,$(call macro_sdc_signoff_corner,$(2)))" \
+	  SDC_SPEF=$(MACRO_SDC_SIGNOFF)/parasitics/$(call macro_signoff_corner,$(2)).spef \
+	  SDC_LIBERTY="$(call macro_sdc_liberty,$(call macro_signoff_corner,$(2)))" \
 	  openroad -no_splash -threads 4 -exit scripts/handoff_sdc.tcl > $(MACRO_SDC_WORK)/$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(MACRO_SDC_WORK)/$(1)_$(2).log; exit 1; }
 endef
@@ -56,8 +54,8 @@ MACRO_SDC_CHECK_SPEF ?= $(MACRO_HANDOFF_DIR)/olr_core_CORNER.spef
 MACRO_SDC_CHECK_REPORT ?= $(MACRO_SDC_CHECKS)/sdc.rpt
 MACRO_SDC_CHECK_WORK ?= $(MACRO_SDC_WORK)/check
 macro_sdc_check = python3 scripts/check_macro_sdc.py --modes $(MACRO_SDC_CHECK_MODES) \
-  $(foreach corner,$(MACRO_SDC_CHECK_CORNERS),--corner $(corner)=$(call macro_sdc_signoff_corner,$(corner)) \
-    $(foreach lib,$(call macro_sdc_liberty,$(call macro_sdc_signoff_corner,$(corner))),--liberty $(corner)=$(lib))) \
+  $(foreach corner,$(MACRO_SDC_CHECK_CORNERS),--corner $(corner)=$(call macro_signoff_corner,$(corner)) \
+    $(foreach lib,$(call macro_sdc_liberty,$(call macro_signoff_corner,$(corner))),--liberty $(corner)=$(lib))) \
   --netlist $(MACRO_HANDOFF_DIR)/olr_core.v --spef $(MACRO_SDC_CHECK_SPEF) --sdc $(MACRO_SDC_CHECK_SDC) \
   --signoff $(MACRO_SDC_SIGNOFF) --work $(MACRO_SDC_CHECK_WORK) --report $(MACRO_SDC_CHECK_REPORT) --jobs 4
 

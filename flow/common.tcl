@@ -17,6 +17,17 @@ proc read_libraries {{corners slow}} {
   }
 }
 
+# the hand-off's libraries of a corner, where the variant names its own
+proc read_handoff_libraries {corner} {
+  if {![info exists ::handoff_${corner}_libs]} {
+    read_libraries $corner
+    return
+  }
+  foreach lib [set ::handoff_${corner}_libs] {
+    read_liberty $lib
+  }
+}
+
 # fail on a constraint whose object list matches nothing
 proc read_constraints {sdc} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}

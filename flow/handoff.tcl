@@ -39,7 +39,7 @@ if {$view eq "lef"} {
 # timing model of one corner, with only that corner's views loaded
 } elseif {[dict exists $handoff_rc $view]} {
   file mkdir [file dirname $output]
-  read_libraries $view
+  read_handoff_libraries $view
   read_liberty [file join [file dirname [info script]] views bondpad_70x70.lib]
   read_db $design
   set cell [[ord::get_db_block] getName]

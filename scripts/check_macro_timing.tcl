@@ -118,7 +118,7 @@ foreach command $narrowed {
   interp alias {} $command {} drop_narrowed $command
 }
 
-read_libraries $corner
+read_handoff_libraries $corner
 read_db $design
 set ::clock_tree_built 1
 set status [catch {read_constraints $mode_sdc} message]

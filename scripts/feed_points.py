@@ -7,6 +7,7 @@ the settings.
 """
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -71,8 +72,10 @@ def main():
     ]
     for index, net in enumerate(NETS):
         points = []
-        first = die[1] / units + offset + index * pitch / 2
-        strap = first
+        # the net's lowest strap that lies whole on the die
+        first = offset + index * pitch / 2
+        first -= pitch * math.floor((first - width / 2) / pitch)
+        strap = die[1] / units + first
         while strap + width / 2 <= die[3] / units:
             for x, y0, y1, stripe_width in sorted(stripes[net]):
                 if y0 / units <= strap - width / 2 and strap + width / 2 <= y1 / units:

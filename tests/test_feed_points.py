@@ -33,7 +33,7 @@ def test_half_pitch_shift(tmp_path):
     shifted_text = feed_points(tmp_path / "shifted.toml", "--half-pitch-shift")
     shifted = heights(shifted_text)
     assert committed == {"VDD": [30.0, 150.0], "VSS": [90.0]}
-    assert shifted == {"VDD": [90.0], "VSS": [150.0]}
+    assert shifted == {"VDD": [90.0], "VSS": [30.0, 150.0]}
     assert shifted["VDD"] == committed["VSS"]
-    assert set(shifted["VSS"]) <= set(committed["VDD"])
+    assert shifted["VSS"] == committed["VDD"]
     assert "from 90 um above the die's lower edge" in shifted_text

@@ -93,6 +93,18 @@ set spi_region_height 110.0
 set clock_root_delays {spi_sck 3}
 set clock_delay_cell sg13g2_dlygate4sd3_1
 
+# The hand-off's timing views take the sign-off's cell libraries, the flow
+# platform's, whose tables differ from the kit's newer ones that the layout
+# is repaired with. The SRAMs and pads keep the kit's.
+set platform_lib $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+foreach corner {slow typical fast} name {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
+  set libs [set ${corner}_libs]
+  if {![string match */sg13g2_stdcell_* [lindex $libs 0]]} {
+    error "the first $corner library is not the standard cells'"
+  }
+  set handoff_${corner}_libs [lreplace $libs 0 0 $platform_lib/sg13g2_stdcell_$name.lib]
+}
+
 # hold slack that the shift round after routing aims for at its misses
 set shift_eco_hold_margin 0.05
 # buffer for a weak driver that has no stronger twin
