@@ -1,6 +1,18 @@
 source [file join [file dirname [info script]] check_load.tcl]
 
 set valid_limit 12.0
+if {[info exists env(CHECK_TDO_LIMIT)] && $env(CHECK_TDO_LIMIT) ne ""} {
+  set valid_limit $env(CHECK_TDO_LIMIT)
+}
+# the chip counts from the edge at its pins, a hard macro from the edge at its
+# registers' mean arrival, where the host's share of the period begins
+set reference pins
+if {[info exists env(CHECK_TDO_FROM)] && $env(CHECK_TDO_FROM) ne ""} {
+  set reference $env(CHECK_TDO_FROM)
+}
+if {$reference ni {pins registers}} {
+  error "unknown reference $reference"
+}
 set faults {}
 
 # the falling edge of jtag_tck as it crosses the pin, after the board's driver
@@ -21,9 +33,38 @@ foreach point [get_property $path points] {
   note [format "  %9.3f ns  %s" [get_property $point arrival] [get_full_name [get_property $point pin]]]
 }
 
-set delay [expr {$tdo_arrival - $tck_fall}]
-note [format "jtag_tdo valid %.3f ns after the falling edge of jtag_tck at the pins (limit %.1f ns)" $delay $valid_limit]
-note [format "%.3f ns after the ideal edge, before the board's driver" [expr {$tdo_arrival - $tck_edge}]]
+if {$reference eq "pins"} {
+  set delay [expr {$tdo_arrival - $tck_fall}]
+  note [format "jtag_tdo valid %.3f ns after the falling edge of jtag_tck at the pins (limit %.1f ns)" $delay $valid_limit]
+  note [format "%.3f ns after the ideal edge, before the board's driver" [expr {$tdo_arrival - $tck_edge}]]
+} else {
+  # Only registers of the rising edge count, because at their clock pins the
+  # falling edge arrives as a fall. Each stands midway between early and late.
+  set sinks [all_registers -rise_clock [get_clocks jtag_tck] -edge_triggered -clock_pins]
+  set arrivals {}
+  foreach pin $sinks {
+    set early [get_property $pin arrival_min_fall]
+    set late [get_property $pin arrival_max_fall]
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    } else {
+      lappend faults "no falling edge of jtag_tck at [get_full_name $pin]"
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    lappend faults "no register clocked by the rising edge of jtag_tck"
+    finish check_tdo $faults
+    return
+  }
+  set register_fall [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set delay [expr {$tdo_arrival - $register_fall}]
+  note [format "falling edge of jtag_tck at %.3f ns at the pin, %.3f ns at the mean of %d registers" \
+    $tck_fall $register_fall [llength $arrivals]]
+  note [format "jtag_tdo valid %.3f ns after the falling edge of jtag_tck at the registers (limit %.1f ns)" \
+    $delay $valid_limit]
+  note [format "%.3f ns after the edge at the pin" [expr {$tdo_arrival - $tck_fall}]]
+}
+
 if {$delay > $valid_limit} {
   lappend faults [format "jtag_tdo is valid %.3f ns after the falling edge, beyond %.1f ns" $delay $valid_limit]
 }
