@@ -18,7 +18,7 @@ MACRO_CHAINS := 8
 MACRO_INSERTION_LIMIT := 2.5
 MACRO_CLOCK_CORNERS := slow typical fast
 
-MACRO_OWN_CHECKS := macro_sim_mbist macro_sim_shift macro_check_utilization \
+MACRO_OWN_CHECKS := macro_sim_mbist macro_sim_shift macro_sim_xcheck macro_check_utilization \
   macro_check_hold_buffers macro_check_clock_tree macro_check_tdo macro_check_density macro_check_top_metal \
   macro_check_spares macro_check_margin macro_check_antenna_strict
 MACRO_OWN_CHECK_FAULTS := $(addsuffix _fault,$(MACRO_OWN_CHECKS))
@@ -71,6 +71,18 @@ macro_sim_shift: $(ECO_DESIGN) $(MACRO_SCAN_CHAINS)
 	$(MACRO_SIM_MAKE) sim_shift
 	grep -q 'shift_tb: PASS, $(MACRO_CHAINS) chains' $(MACRO_CHECK_DIR)/sim_shift.log || \
 	  { echo "FAIL: not $(MACRO_CHAINS) chains"; exit 1; }
+
+# Revision 2's RTL runs first, its chip top taken from the models, and then
+# the chip top with the macro's netlist in place of u_core. A run that stops
+# early prints no pass line.
+MACRO_XCHECK_RTL = $(filter-out %/olr_chip.sv,$(shell cat $(ECO_RTL_LIST)))
+
+macro_sim_xcheck: $(ECO_DESIGN)
+	$(MACRO_SIM_MAKE) sim_xcheck RTL_FILES="$(MACRO_XCHECK_RTL)"
+	for level in rtl netlist; do \
+	  grep -q '^xcheck_tb: PASS' $(MACRO_CHECK_DIR)/sim_xcheck_$$level.log || \
+	    { echo "FAIL: no pass line in sim_xcheck_$$level.log"; exit 1; }; \
+	done
 
 macro_sim_mbist_fault: $(ECO_DESIGN) $(MACRO_MBIST_DESCRIPTION)
 	$(MACRO_SIM_MAKE) sim_mbist_fault
@@ -140,7 +152,7 @@ MACRO_FAULT_DIR := $(MACRO_CHECK_DIR)/faults
 macro_fault = mkdir -p $(MACRO_FAULT_DIR); \
   run=$(MACRO_FAULT_DIR)/$$(basename $(2) | cut -d. -f1); \
   status=0; $(MAKE) --no-print-directory $(1) MACRO_CHECK_DIR=$$run $(3) > $$run.log 2>&1 || status=$$?; \
-  grep -E '^FAIL|: [0-9]+ faults|^antenna_report' $$run.log; \
+  grep -E '^FAIL|: [0-9]+ faults|^antenna_report|unknown in' $$run.log; \
   $(call expect_failure,$$run.log,$(2))
 
 MACRO_CASES := tests/cases/macro_checks
@@ -158,6 +170,17 @@ macro_check_clock_tree_fault:
 macro_check_tdo_fault:
 	$(call macro_fault,macro_check_tdo,$(MACRO_CASES)/tdo_slow.def,MACRO_CHECK_DEF=$(MACRO_CASES)/tdo_slow.def \
 	  MACRO_CHECK_SDC=$(MACRO_CASES)/tdo.sdc MACRO_CHECK_SPEF=)
+
+# The bad case plants an unknown on the net of the macro's dsp_valid pin in a
+# copy of its netlist. Only the copy differs from the good run's files, so the
+# unknown reaches the chip's pin through the macro's netlist or not at all.
+MACRO_XCHECK_FAULT ?= $(MACRO_CASES)/unknown_valid.txt
+MACRO_XCHECK_NETLIST = $(MACRO_FAULT_DIR)/$(notdir $(basename $(MACRO_XCHECK_FAULT))).v
+
+macro_sim_xcheck_fault: $(ECO_DESIGN)
+	mkdir -p $(MACRO_FAULT_DIR)
+	python3 sim/netlist_fault.py --netlist $(MACRO_NETLIST) --faults $(MACRO_XCHECK_FAULT) --output $(MACRO_XCHECK_NETLIST)
+	$(call macro_fault,macro_sim_xcheck,$(MACRO_XCHECK_FAULT),MACRO_NETLIST=$(MACRO_XCHECK_NETLIST))
 
 macro_check_density_fault:
 	mkdir -p $(MACRO_FAULT_DIR)
