@@ -212,6 +212,9 @@ Because the sign-off does not trace scan chains, measure the clock tree from the
    * - ``macro_sim_shift``
      - The shift simulation through all eight chains of the macro's chain description, in the same setting. Each chain must carry its input pattern to ``dsp_data[i]`` after the described number of cycles.
      - chains 2 and 5 with their tails traded, and chain 6 cut in the middle (``tests/cases/scan_fault``)
+   * - ``macro_sim_xcheck``
+     - The four-state simulation after reset, first on revision 2's RTL and then with the macro's final netlist in place of ``u_core``, in the same setting. No control output may be unknown at any mid-cycle sample from the first ``clk`` edge in reset over 3,016 cycles, and each run must print its pass line.
+     - an unknown on the net of the macro's ``dsp_valid`` pin, planted in a copy of the final netlist, which must read ``dsp_valid`` unknown at the chip's pin (``unknown_valid.txt``)
    * - ``macro_check_utilization``
      - Cells and SRAMs between 52.5% and 53.5% of the core, spares counted.
      - a DEF at 51.4%
@@ -221,6 +224,9 @@ Because the sign-off does not trace scan chains, measure the clock tree from the
    * - ``macro_check_clock_tree``
      - The ``clk`` tree from its pin, with extracted parasitics, with insertion at most 2.5 ns and skew within 0.8 ns at each of the slow, typical and fast corners. Both clock pins of each SRAM hang on one leaf net.
      - a tree whose insertion exceeds 2.5 ns
+   * - ``macro_check_tdo``
+     - The chip's TDO check on the final DEF and SPEF with the ``func`` constraints at the slow corner. ``jtag_tdo`` must be valid within 12.5 ns of the falling edge of ``jtag_tck`` at its mean arrival at the registers of the rising edge, each taken midway between early and late.
+     - a TDO path 13.8 ns long from the registers (``tdo_slow.def``)
    * - ``macro_check_density``
      - The density of each filled layer, over the die and in the kit's windows, at least one point inside the kit's limits. The die outline bounds the windows, since the macro has no seal ring. TopMetal2 is not measured because the host fills it around its straps.
      - a 1 mm die whose Metal3 lies 0.5 points above the minimum
@@ -239,7 +245,9 @@ Because the sign-off does not trace scan chains, measure the clock tree from the
 
 In the macro a rising-edge flop heads chain 0 (run r019), and the shift constraints leave the host 60% of the 40 ns cycle at the DSP and host ports. A scan input may therefore change after the falling edge, and a scan output must be valid before the inputs change. The chain description gives both times from the shift constraints. The chain plan (``sim/chain_plan.py``) accepts inputs after the falling edge only where no chain starts at a falling-edge flop, and fails otherwise. Where the strobe comes first, the shift simulation reads the outputs before it changes the inputs in each cycle. A lockup latch between a rising-edge head and a falling-edge flop holds the head's bit of the cycle before, and the latency that the simulation expects counts that latch.
 
-The chip's four-state simulation of unknown outputs after reset, its TDO check and the faulty descriptions of its two simulations are not run on the macro.
+The chip's bad case of the four-state simulation is a stand-in for the whole chip, which would fail as well if the simulation read no netlist at all. The macro's bad case therefore changes only the macro's netlist and keeps every other file of the good run. On release 1.4's layout both runs of ``macro_sim_xcheck`` passed with no unknown sample. As in the chip's runs, neither ``dsp_valid`` nor the parity of ``dsp_data`` changes after the first sample (the one change that the bench counts for each), so for these outputs the run shows only that they are known. On the same layout ``macro_check_tdo`` gave 0.697 ns from the falling edge at the mean of 91 registers (25.777 ns) and 1.430 ns from the edge at the ``jtag_tck`` pin. The constraints of the ``jtag``, ``mbist``, ``shift`` and ``capture`` modes gave the same path and figures, because the path from ``u_jtag_tap.tdo_q`` to the port buffer and the ``jtag_tck`` tree hold no cell that their case analysis sets. ``tests/test_macro_checks.py`` runs the TDO check's bad case in CI, together with a good case whose 5 ns tree would miss the limit if the delay were counted from the pin.
+
+The faulty descriptions of the chip's two simulations are not run on the macro.
 
 View checks
 ~~~~~~~~~~~

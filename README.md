@@ -85,7 +85,7 @@ The sign-off measures the core by the extent of the placement rows, which stop b
 - Hard macro, mutants: the macro's draw differs from the chip's, because its names lack the `u_core.` prefix. Two bench checks added for it (a coupling fault in the SRAM models, and `rst_n` pulsed in test mode as an SPI transfer starts) took it from 24 to 26 of 30, which the sign-off passes, but the chip's own draw catches 28 of 30, so the target "no worse than the chip's" is not met by count. The six survivors are argued unreachable from the pins, without proof ([doc/verification.rst](doc/verification.rst), Hard macro).
 - Hard macro, views: the Liberty check holds every arc within 20 ps of the macro's own timing either way, so a view may be up to 20 ps optimistic; in run r020 the largest optimistic error was 16 ps (`dsp_strobe` hold, slow) and the largest error 19 ps, so the tolerance has 1 ps to spare. A check that accepts only pessimistic errors was not made (design review R40). The constraints call the sign-off tool's `at_mean_arrival`, which the hand-off names but does not copy; the integration notes say what a host's timer must use instead.
 - Hard macro, top metal: about 90 mm of signal wire lies on TopMetal1 under the host's TopMetal2 straps and fill, whose load no extraction of the macro holds; no extraction with a TopMetal2 sheet was run (design review R41). The clock nets keep to Metal1 to Metal5.
-- Hard macro, own checks: the four-state simulation after reset and the TDO check of the chip are not repeated on the macro.
+- Hard macro, own checks: the four-state simulation after reset and the TDO check were added to the macro's own checks after release 1.4 and passed on its layout, outside a `make macro_signoff` run. The faulty descriptions of the chip's two simulations are not repeated on the macro.
 - The chip: nothing fails and nothing is pending. The clock skew from the pad grew by 14 ps at the slow corner in release 1.2 against release 1.1 and hold lost 3 ps; the spare flops lie inside the other sinks' arrivals and set neither end (r017). Revision 2 leaves both as they were.
 - Revision 2's own sign-off judges the new rules only through the pins. The cycle-exact checks of the swap-taken flag and of CLEAR meeting a set, a rejection or a passed check reach inside the design, so they run in `make rev2_controller_checks` and in CI, not in the sign-off's bench runs. The CLEAR sweeps over the end of a check run with no table active only ([doc/verification.rst](doc/verification.rst)).
 - The route of the changed nets held every other net as it was, so the changed nets were kept to the technology's spacing from the clock nets, not to the clock's non-default double spacing. One spare (`spare_36_aoi21`) could not be reached under a clock leaf's Metal2 wire, and the next aoi21 (cluster 31) took its place. The CLEAR term `_1014_` was routed again whole, about 750 um, for one new load (design review R31).
