@@ -152,7 +152,7 @@ MACRO_FAULT_DIR := $(MACRO_CHECK_DIR)/faults
 macro_fault = mkdir -p $(MACRO_FAULT_DIR); \
   run=$(MACRO_FAULT_DIR)/$$(basename $(2) | cut -d. -f1); \
   status=0; $(MAKE) --no-print-directory $(1) MACRO_CHECK_DIR=$$run $(3) > $$run.log 2>&1 || status=$$?; \
-  grep -E '^FAIL|: [0-9]+ faults|^antenna_report|unknown in' $$run.log; \
+  grep -E '^FAIL|: [0-9]+ faults|^antenna_report|unknown in [0-9]+ samples' $$run.log; \
   $(call expect_failure,$$run.log,$(2))
 
 MACRO_CASES := tests/cases/macro_checks
