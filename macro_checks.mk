@@ -20,7 +20,7 @@ MACRO_CLOCK_CORNERS := slow typical fast
 
 MACRO_OWN_CHECKS := macro_sim_mbist macro_sim_shift macro_sim_xcheck macro_check_utilization \
   macro_check_hold_buffers macro_check_clock_tree macro_check_tdo macro_check_density macro_check_top_metal \
-  macro_check_spares macro_check_margin macro_check_antenna_strict
+  macro_check_spares macro_check_margin macro_check_top_layer macro_check_antenna_strict
 MACRO_OWN_CHECK_FAULTS := $(addsuffix _fault,$(MACRO_OWN_CHECKS))
 
 .PHONY: macro_own_checks macro_own_check_faults $(MACRO_OWN_CHECKS) $(MACRO_OWN_CHECK_FAULTS)
@@ -199,12 +199,18 @@ macro_check_top_metal_fault:
 	  ( $(call macro_fault,macro_check_top_metal,$$case,MACRO_CHECK_GDS=$(MACRO_FAULT_DIR)/$$name.gds) ) || status=1; \
 	done; exit $$status
 
-# a revision cell of the other kind in a copy of the macro's DEF
+# a revision cell of the other kind, and spare flops of spi_sck and jtag_tck
+# taken off their reset tie and their clock, each in a copy of the macro's DEF
+MACRO_SPARE_FAULTS := $(MACRO_CASES)/revision_1.sed $(MACRO_CASES)/clock_flop_unclocked.sed
+
 macro_check_spares_fault:
 	mkdir -p $(MACRO_FAULT_DIR)
-	sed -f $(MACRO_CASES)/revision_1.sed $(MACRO_CHECK_DEF) > $(MACRO_FAULT_DIR)/revision_1.def
-	! cmp -s $(MACRO_CHECK_DEF) $(MACRO_FAULT_DIR)/revision_1.def || { echo "revision_1.sed changes nothing"; exit 1; }
-	$(call macro_fault,macro_check_spares,$(MACRO_CASES)/revision_1.sed,MACRO_CHECK_DEF=$(MACRO_FAULT_DIR)/revision_1.def)
+	status=0; for case in $(MACRO_SPARE_FAULTS); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(MACRO_CHECK_DEF) > $(MACRO_FAULT_DIR)/$$name.def; \
+	  if cmp -s $(MACRO_CHECK_DEF) $(MACRO_FAULT_DIR)/$$name.def; then echo "$$case changes nothing"; status=1; continue; fi; \
+	  ( $(call macro_fault,macro_check_spares,$$case,MACRO_CHECK_DEF=$(MACRO_FAULT_DIR)/$$name.def) ) || status=1; \
+	done; exit $$status
 
 macro_check_antenna_strict_fault:
 	mkdir -p $(MACRO_FAULT_DIR)
