@@ -20,11 +20,12 @@ report() {
   fi
 }
 
-# run_case label pass|fail pattern def [reference [more options]]
+# run_case label pass|fail pattern def [reference [more options]], with the
+# cases' settings or those named by $settings, and exactly $faults faults if set
 run_case() {
   local label=$1 expect=$2 pattern=$3 def=$4 reference=${5:-}
   shift $(($# < 5 ? $# : 5))
-  local command=(python3 scripts/check_spares.py --def "$cases/$def.def" --settings "$cases/settings.tcl")
+  local command=(python3 scripts/check_spares.py --def "$cases/$def.def" --settings "$cases/${settings:-settings}.tcl")
   [[ -n $reference ]] && command+=(--reference "$cases/$reference.def")
   command+=("$@")
   local output status ok=no
@@ -32,6 +33,9 @@ run_case() {
   status=$?
   if [[ $expect == pass && $status -eq 0 && $output == *"$pattern"* ]] || [[ $expect == fail && $status -eq 1 && $output == *"$pattern"* ]]; then
     ok=yes
+  fi
+  if [[ -n ${faults:-} && $(grep -c '^FAIL' <<< "$output") -ne $faults ]]; then
+    ok=no
   fi
   report "$label (exit $status)" $ok "$output"
 }
@@ -70,6 +74,27 @@ run_case "removed spare fails against the reference" fail "spare_01_mux2 was rem
 run_case "new spare fails against the reference" fail "spare_01_mux2 is not in" good missing_kind
 run_case "tie that changed its loads fails against the reference" fail \
   "spare_00_tielo0 no longer drives spare_00_inv A as in" tie_moved good
+
+# spare flops of spi_sck, a scan clock, and of jtag_tck, two of each
+settings=settings_clock_flops run_case "clock flops pass" pass \
+  "spare flops of jtag_tck: 2 in cluster 01, nearest the 2 registers of u_jtag_tap.*" clock_flops
+settings=settings_clock_flops run_case "clock flops pass in the SPI clock's cluster" pass \
+  "spare flops of spi_sck: 2 in cluster 00, nearest the 2 registers of u_spi_slave.*" clock_flops
+settings=settings_clock_flops faults=1 run_case "spi_sck flop on clk fails" fail \
+  "spare_00_spi_sck_flop1 CLK must be on the spi_sck tree but is driven by clkbuf_0 X" clock_flop_off_clock
+settings=settings_clock_flops faults=1 run_case "jtag_tck flop with its enable on scan_en fails" fail \
+  "spare_01_jtag_tck_flop0 SCE must be on a sg13g2_tielo of cluster 01 but is driven by rebuffer_1 Y" \
+  clock_flop_scan_enable
+settings=settings_clock_flops faults=1 run_case "spi_sck flop with its enable tied fails" fail \
+  "spare_00_spi_sck_flop0 SCE must be on the scan_en tree but is driven by spare_00_tielo2 L_LO" clock_flop_unscanned
+settings=settings_clock_flops faults=1 run_case "missing jtag_tck flop fails" fail "1 spare flops of jtag_tck, not 2" \
+  clock_flop_missing
+settings=settings_clock_flops faults=1 run_case "jtag_tck flop in the wrong cluster fails" fail \
+  "spare_00_jtag_tck_flop1 is in cluster 00, but cluster 01 lies nearest the registers of u_jtag_tap.*" \
+  clock_flop_cluster
+settings=settings_clock_flops run_case "layout without clock flops fails settings that ask for them" fail \
+  "0 spare flops of spi_sck, not 2" good
+run_case "clock flops fail settings without them" fail "spare_01_jtag_tck_flop1 is of no spare kind" clock_flops
 
 # a metal change: the spares it used and the version it set
 run_case "change passes with its used spares and version 2" pass "version field: 2 (bits 31 to 28: 0010)" \

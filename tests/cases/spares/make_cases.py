@@ -5,7 +5,9 @@ Two clusters of spare cells, a few registers within reach of them and the four
 revision cells beside a register of the TAP. Each bad case differs from the
 good one in one fault. The change case uses three spares and sets version 2
 as a metal change would, with the used-spare file that its script writes, and
-its bad cases differ from it in one fault each.
+its bad cases differ from it in one fault each. The clock flop case adds the
+spare flops of spi_sck and jtag_tck with the registers of those clocks, and is
+checked with settings_clock_flops.tcl, as are its bad cases.
 """
 
 import copy
@@ -38,6 +40,16 @@ REGISTERS = {
     "u_core.data_q\\[1\\]$_DFF_PP0_": (460.32, 41.58),
     "u_core.data_q\\[2\\]$_DFF_PP0_": (250.08, 151.2),
 }
+# spare flops of the SPI and TAP clocks by cluster, with the registers whose
+# nearest cluster takes them; spi_sck is a scan clock, jtag_tck is not
+CLOCK_FLOPS = {"00": [("spi_sck", 0), ("spi_sck", 1)], "01": [("jtag_tck", 0), ("jtag_tck", 1)]}
+CLOCK_REGISTERS = {
+    "u_spi_slave.shift_q\\[0\\]$_DFF_PN0_": ("spi_sck", (60.0, 41.58)),
+    "u_spi_slave.shift_q\\[1\\]$_DFF_PN0_": ("spi_sck", (80.16, 41.58)),
+    "u_jtag_tap.state_q\\[0\\]$_DFF_PN0_": ("jtag_tck", (400.32, 151.2)),
+    "u_jtag_tap.state_q\\[1\\]$_DFF_PN0_": ("jtag_tck", (420.48, 151.2)),
+}
+SCAN_CLOCKS = {"clk", "spi_sck"}
 TAP_REGISTER = ("u_core.u_jtag_tap.ir_q\\[0\\]$_DFF_PN0_", (230.4, 162.54))
 REVISION = {
     28: ("u_core.u_jtag_tap.u_revision.u_bit_28", "sg13g2_tiehi", (250.08, 170.1)),
@@ -112,7 +124,7 @@ def dbu(value):
     return int(round(value * UNITS))
 
 
-def good():
+def good(clock_flops=None):
     layout = Layout()
 
     # ports through their pads
@@ -144,6 +156,24 @@ def good():
     layout.connect("scan_en_inverted", "rebuffer_1", "A")
     layout.connect("scan_en_tree_2", "rebuffer_1", "Y")
 
+    # the SPI clock through a root delay cell, the TAP clock through an inverter
+    if clock_flops:
+        layout.add("spi_sck_delay_0", "sg13g2_dlygate4sd3_1", 40.32, 30.24)
+        layout.add("spi_sck_buffer_0", "sg13g2_buf_4", 44.64, 30.24)
+        layout.add("jtag_tck_inverter_0", "sg13g2_inv_2", 440.16, 30.24)
+        layout.add("jtag_tck_buffer_0", "sg13g2_buf_4", 442.08, 30.24)
+        for clock in ("spi_sck", "jtag_tck"):
+            layout.ports[clock] = clock
+            layout.connect(clock, "PIN", clock)
+        layout.connect("spi_sck", "spi_sck_delay_0", "A")
+        layout.connect("spi_sck_delayed", "spi_sck_delay_0", "X")
+        layout.connect("spi_sck_delayed", "spi_sck_buffer_0", "A")
+        layout.connect("spi_sck_tree_0", "spi_sck_buffer_0", "X")
+        layout.connect("jtag_tck", "jtag_tck_inverter_0", "A")
+        layout.connect("jtag_tck_inverted", "jtag_tck_inverter_0", "Y")
+        layout.connect("jtag_tck_inverted", "jtag_tck_buffer_0", "A")
+        layout.connect("jtag_tck_tree_0", "jtag_tck_buffer_0", "X")
+
     # spare clusters with their own tie cells
     for cluster, (x0, y0) in CLUSTERS.items():
         x = x0
@@ -158,6 +188,18 @@ def good():
             else:
                 tied += [(name, pin) for pin in inputs]
         tied.append((f"spare_{cluster}_flop", "D"))
+        reset = [f"spare_{cluster}_flop"]
+        for clock, index in (clock_flops or {}).get(cluster, []):
+            name = f"spare_{cluster}_{clock}_flop{index}"
+            layout.add(name, "sg13g2_sdfrbpq_1", x, y0)
+            x += KINDS[0][2]
+            layout.connect(f"{clock}_tree_0", name, "CLK")
+            tied.append((name, "D"))
+            if clock in SCAN_CLOCKS:
+                layout.connect("scan_en_tree_1", name, "SCE")
+            else:
+                tied += [(name, "SCE"), (name, "SCD")]
+            reset.append(name)
         layout.connect(f"spare_{cluster}_buf8_open", f"spare_{cluster}_buf8", "X")
         x = x0
         for index in range(0, len(tied), TIE_FANOUT):
@@ -170,7 +212,8 @@ def good():
         tie = f"spare_{cluster}_tiehi"
         layout.add(tie, "sg13g2_tiehi", x, y0 + ROW, "FS")
         layout.connect(f"{tie}_net", tie, "L_HI")
-        layout.connect(f"{tie}_net", f"spare_{cluster}_flop", "RESET_B")
+        for name in reset:
+            layout.connect(f"{tie}_net", name, "RESET_B")
     # a routed net keeps its wire points out of the connections
     layout.routes["spare_00_tielo0_net"] = (
         f"\n      + ROUTED Metal1 ( {dbu(101.0)} {dbu(102.0)} ) ( {dbu(110.0)} * )"
@@ -192,6 +235,18 @@ def good():
     for index, (source, sink) in enumerate(zip(order, order[1:])):
         layout.connect(f"chain_{index}", source, "Q")
         layout.connect(f"chain_{index}", sink, "D" if sink.startswith("scan_lockup") else "SCD")
+
+    # registers of the other clocks, and the chain on through the SPI clock's spare flops
+    if clock_flops:
+        for name, (clock, (x, y)) in CLOCK_REGISTERS.items():
+            layout.add(name, "sg13g2_dfrbpq_1", x, y)
+            layout.connect(f"{clock}_tree_0", name, "CLK")
+            layout.connect("rst_core", name, "RESET_B")
+        chain = order[-1:] + [f"spare_{cluster}_{clock}_flop{index}" for cluster, flops in clock_flops.items()
+                              for clock, index in flops if clock in SCAN_CLOCKS]
+        for index, (source, sink) in enumerate(zip(chain, chain[1:]), len(order) - 1):
+            layout.connect(f"chain_{index}", source, "Q")
+            layout.connect(f"chain_{index}", sink, "SCD")
 
     # revision cells feed the TAP
     layout.add("u_core.u_jtag_tap._200_", "sg13g2_nand2_1", 244.32, 166.32)
@@ -351,6 +406,32 @@ CHANGE_FAULTS = [change_flop_clock, change_flop_scan_enable, change_flop_chain, 
 USED_FAULTS = [used_wrong_net, used_unchanged, used_wrong_kind]
 
 
+def clock_flop_off_clock(layout):
+    layout.connect("clk_tree_0", "spare_00_spi_sck_flop1", "CLK")
+
+
+def clock_flop_scan_enable(layout):
+    layout.connect("scan_en_tree_2", "spare_01_jtag_tck_flop0", "SCE")
+
+
+def clock_flop_unscanned(layout):
+    layout.connect("spare_00_tielo2_net", "spare_00_spi_sck_flop0", "SCE")
+
+
+def clock_flop_missing(layout):
+    layout.remove("spare_01_jtag_tck_flop1")
+
+
+CLOCK_FAULTS = [clock_flop_off_clock, clock_flop_scan_enable, clock_flop_unscanned, clock_flop_missing]
+
+
+def clock_flop_cluster():
+    # the second TAP clock flop goes to the SPI clock's cluster, with that cluster's ties
+    flops = {cluster: list(entries) for cluster, entries in CLOCK_FLOPS.items()}
+    flops["00"].append(flops["01"].pop())
+    return good(flops)
+
+
 def main():
     (HERE / "settings.tcl").write_text(
         "# generated by make_cases.py\n"
@@ -376,6 +457,22 @@ def main():
         fault(layout)
         layout.write(HERE / f"{fault.__name__}.def")
         layout.write_used(HERE / f"{fault.__name__}_used.txt", USED)
+    # spare flops of other clocks, checked with their own settings
+    (HERE / "settings_clock_flops.tcl").write_text(
+        "# generated by make_cases.py\n"
+        "source [file join [file dirname [info script]] settings.tcl]\n"
+        "set spare_clock_flops {\n"
+        "  spi_sck  u_spi_slave.* 2\n"
+        "  jtag_tck u_jtag_tap.*  2\n"
+        "}\n")
+    clocked = good(CLOCK_FLOPS)
+    clocked.write(HERE / "clock_flops.def")
+    for fault in CLOCK_FAULTS:
+        layout = copy.deepcopy(clocked)
+        fault(layout)
+        layout.write(HERE / f"{fault.__name__}.def")
+    clock_flop_cluster().write(HERE / "clock_flop_cluster.def")
+
     used = (HERE / "change_used.txt").read_text()
     for fault in USED_FAULTS:
         (HERE / f"{fault.__name__}.txt").write_text(fault(used))
