@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added the cases R13 to R18. Release 1.1 put 38 clock gates in front of idle register groups to cut full-load power, which changed the clock structure, so the changed plan was read again in the same way by a reviewer who had no part in it; its findings are R19 to R22. Release 1.2 added spare cells, a metal-programmable IDCODE version and the way a metal-only change is made, and the changed plan was read once more in the same way; its findings are R23 to R30. Revision 2, the metal-only change of release 1.3, changed the specification, and its change plan was read in the same way by a reviewer who had no part in it; its findings are R31 to R33. The plan of the hard macro of release 1.4 was read in the same way before its limits were fixed, by a reviewer who had no part in it, and its findings are H1 and H2 in a table of their own. The change plan of release 1.4, the hard macro, was read in the same way by a reviewer who had no part in it, and its findings are R34 to R42. Each row gives the failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench. Rows whose covering run does not pass yet are listed in ``tb/pending`` or ``signoff/pending``.
+The plan was reviewed against the statement of work before design work started, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan added the cases R13 to R18. Release 1.1 put 38 clock gates in front of idle register groups to cut full-load power, which changed the clock structure, so the changed plan was read again in the same way by a reviewer who had no part in it; its findings are R19 to R22. Release 1.2 added spare cells, a metal-programmable IDCODE version and the way a metal-only change is made, and the changed plan was read once more in the same way; its findings are R23 to R30. Revision 2, the metal-only change of release 1.3, changed the specification, and its change plan was read in the same way by a reviewer who had no part in it; its findings are R31 to R33. The plan of the hard macro of release 1.4 was read in the same way before its limits were fixed, by a reviewer who had no part in it, and its findings are H1 and H2 in a table of their own. The change plan of release 1.4, the hard macro, was read in the same way by a reviewer who had no part in it, and its findings are R34 to R42. Release 1.5 lays the macro out anew to close five gaps in its hand-off, which are listed in a table of their own (Hand-off of release 1.4), and its change plan, which changed the routing layers, the DSP pins and the spare cells, was read in the same way before the layout by a reviewer who had no part in it; its findings are R43 to R49. Each row gives the failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench. Rows whose covering run does not pass yet are listed in ``tb/pending`` or ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -216,12 +216,47 @@ The plan was reviewed against the statement of work before design work started, 
      - The macro's extraction sees nothing above TopMetal1, where the host places its straps and fill. On the routed layout 277 nets have wire on TopMetal1, 84 mm of signal and 10 mm of clock wire, among them 1,439 um of the clock net ``clknet_leaf_0_clk`` (347 fF at the slow corner) and 390 to 550 um of each of nine north outputs over the tone tables. TopMetal2 lies 3.0 um above TopMetal1, and a 1.64 um wire gains about 0.02 fF/um from the plate term alone under a full sheet. The host's fill at the kit's maximum density of 70% therefore adds about 20 to 35 fF to that clock net, 6 to 10%, which neither the SPEF nor the views hold.
      - low
      - The clock nets of the macro are routed on Metal1 to Metal5 only (``clock_routing_layers``), so the clock trees lie under TopMetal1, which shields them from the host's straps and fill. Signal nets keep TopMetal1 over the SRAMs, where no other layer crosses them. No extraction with a TopMetal2 sheet was run.
-     - not covered by a run: the sheet extraction was not made, and the README lists it
+     - release 1.4: not covered by a run. Release 1.5: V3 of the table Hand-off of release 1.4
    * - R42
      - The feed points hold for one placement of the host's straps, with the first ``VDD`` strap 30 um above the die's lower edge, and the drop is judged only there. The plan says that no cell lies more than 60 um along the stripes from a feed of each net, but the first ``VSS`` strap lies at 90 um, so the rows of the south band below 30 um, where the SPI slave's region stands, are 60 to 75 um from a ``VSS`` feed. A host that shifts its straps by half a pitch swaps the two nets' positions and moves every feed by 60 um, which no run covers.
      - low
      - The integration notes give the strap positions as a requirement, and the drop is judged again with the straps half a pitch away, which swaps the two nets' feed points.
      - the sign-off's ir check on the committed feed points, and ``make macro_ir_shifted``, the same check with the feed points at the other offset
+   * - R43
+     - The first layout of the change gave TopMetal1 no capacity outside the corridor above the north pins by global-routing adjustments alone. The global router still overflowed onto it, and the detailed router followed: 15.8 mm of TopMetal1 on 41 nets, 10.9 mm of it on 30 nets outside the corridor, among them ``u_interleaver_bank1.bist_addr_q[1,3,4,7]`` straight over interleaver bank 1 and ``_1085_`` with 1,162 um. No check saw it, and judging the layout at global route missed it.
+     - high
+     - Routing blockages on TopMetal1 between the supply stripes close the layer outside the corridor in every stage that routes (``flow/macro/global_place.tcl``). The routed layout is judged, not the global route.
+     - ``make macro_check_top_layer`` on the final DEF, with a copy of it that has one segment added in the west column as its bad case
+   * - R44
+     - In ``shift`` the reset release and ``scan_en`` reach the SPI slave's falling edge registers half a period after ``clk``'s edge and its rising edge ones after the ``spi_sck`` edge. With the other nets going round the SRAM rows, the first layout of the change missed recovery from ``rst_n`` at ``u_spi_slave.miso_q`` by 0.42 ns at the slow corner on the flow's extraction, where the SPI slave's reset hung behind the trunk's buffers in the interleaver channel. The next layout missed removal from ``rst_n`` at ``u_spi_slave.tx_seen`` by 0.153 ns at the fast corner in the sign-off, and setup from ``scan_en`` at ``u_spi_slave.shift_out[6]`` came to 0.014 ns at the slow corner behind a 0.64 ns delay cell of the scan enable tree. The stages that repair shift worked on estimates that missed these paths by up to 0.25 ns, and the ECO after routing repairs ``func`` only.
+     - high
+     - A round of repair in ``shift`` after the ECO (``flow/macro/shift_eco.tcl``), on the extracted wires: hold misses are repaired, the falling edge registers' scan enables take a buffer of their own on the port buffer's net, and drivers over the slew limit get a stronger cell or a buffer.
+     - the macro's sign-off setup, recovery and removal in ``shift`` at every corner
+   * - R45
+     - ``dsp_sync`` and ``dsp_strobe`` stood in the interleaver channel's span on the east edge while their registers stand in the tone channel. Without TopMetal1 their nets went round the middle row through the west channel, 3,208 um against 1,081 um, and setup in ``func`` at the slow corner fell from 2.09 to 1.19 ns on them.
+     - medium
+     - The DSP pins are placed only beside the tone channel, between the two upper rows of SRAMs on the east edge. This changes the LEF, and the integration notes give the new places.
+     - the macro's sign-off setup and hold on the DSP inputs, and the pin table of the integration notes
+   * - R46
+     - The two columns of 1024 x 64 SRAMs stand 5 um apart, and the plan said that no channel runs between them. The global router used the gap as one, with 16 nets across the middle row, two clock nets among them, and 47 global-routing cells at capacity 6 and use 10. The west channel carries 172 nets at the height of ``u_rs_buffer0``, 76 on Metal2, which is all of its derated capacity.
+     - medium
+     - The plan counts the gap as a channel of about ten tracks a layer. The detailed router routes the layout with 0 violations, and the run record gives the use of the gap and of the west channel on the routed DEF.
+     - router and DRC violations of the macro's sign-off, and the channel use in the run record
+   * - R47
+     - The spare flops on ``spi_sck`` are rising edge registers on the scan chains. Made a falling edge register on the SPI slave's inverted clock, a spare is timed single-cycle from ``spi_cs_n``, because the release multicycle names the transmit registers alone, and as the last flop before a lockup latch it would shorten its chain by one stage. The integration notes also say that every flop outside the TAP is on a chain, which the ``jtag_tck`` spares are not.
+     - medium
+     - The plan states that a fix which takes a spare as a falling edge register extends the release multicycle and its proof to it and keeps it off a chain's last place before a lockup latch, and the integration notes say that the ``jtag_tck`` spares stay off the chains like the TAP's own flops. The chains were not reordered.
+     - not covered by a run: no fix has used the spares, and the plan carries the rule
+   * - R48
+     - One set of parasitics cannot bound a host whose TopMetal2 over the macro lies anywhere between none and fill at the densest raster at either strap offset. Fill without a net is seen by the extractor as floating and reduced to ground, a third of what the same shapes add when grounded.
+     - medium
+     - The hand-off carries the sign-off's parasitics (nothing on TopMetal2) and those with the host's straps and grounded fill at the densest raster; the early views take the first and the late views the second, and the integration notes say so.
+     - ``make check_macro_host_metal`` (every mode and corner with no TopMetal2 and with the straps at both offsets and fill), and the view check at both ends
+   * - R49
+     - The hand-off SDC names internal register clock pins with ``-reference_pin``, chosen anew for each layout and each corner, which mean something only with the macro's netlist and parasitics. A host that times the views needs the bounds in port terms, the 0.2 ns ``clk`` to ``spi_sck`` skew in ``shift`` and the choice of view per mode, and it must know which arcs of the early and late views already hold the derates.
+     - low
+     - The integration notes give the port budgets, the skew and the views to use in each mode. They tell the host to derate the views' clock-to-output arcs as its own cells, which the view check does with the mode's 5%, and to add no derate to their setup and hold arcs, which hold it already. A host SDC in port terms alone was not written.
+     - not covered by a run
 
 Hard macro
 ----------
@@ -245,3 +280,43 @@ Hard macro
      - low
      - 45% of the period outside, which leaves the macro's reset tree 4.89 ns after uncertainty, about what the chip's tree had behind its pad.
      - the macro's sign-off recovery slack in ``capture``
+
+Hand-off of release 1.4
+-----------------------
+
+Read as a host team would take it into its own timer, extractor and router, the hand-off of release 1.4 (run r020) left five gaps, which release 1.5 closes on a new layout of the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Every mode's SDC sources the sign-off tool's procedure file from outside the checkout to get ``at_mean_arrival``. The hand-off names that file and does not carry it, so another timer cannot read the SDCs, and the register from whose clock arrival each port budget counts is written nowhere. The sign-off takes another register at each corner for ``clk`` and ``jtag_tck``.
+     - high
+     - One SDC a mode, written by the timer from a session of the routed macro with the sign-off's libraries and parasitics of each corner. Every port delay names its reference register's clock pin with ``-reference_pin``, from a table by corner that the host selects with ``olr_core_corner``. The two reset-release multicycles carry a comment naming their proof.
+     - ``make check_macro_sdc``: the installed timer alone, with no script of the project or of the sign-off, on the hand-off's netlist, parasitics and SDC of every mode and corner against the sign-off's worst slacks within 5 ps and its constrained endpoints; bad cases of an SDC that sources the procedures and of one with a port delay left out
+   * - V2
+     - Each Liberty view gives one figure per arc and is held to the macro's own timing within 20 ps either way, so a view may be optimistic. In r020 ``dsp_strobe`` hold at the slow corner was 16 ps optimistic. Its input buffer stood 1.17 mm from its pin, and a host's driver charges that RC net as one lumped capacitance, about 25 ps slower than the real net, while the view's tables counted the wire's own delay as well.
+     - medium
+     - An early and a late view for each mode and corner. Each arc counts a port net's wire delay on its late side and leaves it out on its early side. The check is one-sided, with 0.5 ps of rounding and a pessimism bound of 65 ps derived in the plan (Hand-off models). The DSP pins of release 1.5 stand beside their logic (R45).
+     - ``make check_macro_views`` on all 30 views, with bad cases of an early and a late view moved 5 ps towards optimism and of arcs moved 70 ps towards pessimism
+   * - V3
+     - About 90 mm of signal wire on 265 nets lies on TopMetal1 under the host's TopMetal2 straps and fill, and no extraction of the macro holds them (R41).
+     - medium
+     - Signal wire keeps off TopMetal1 but in a corridor above the north pins, whose nets must cross the tone tables (R43). The routed macro is timed with the host's straps at both offsets and grounded fill at the densest raster that the kit's fill rules allow, drawn into a copy of the database, and the late views carry that case.
+     - ``make macro_check_top_layer`` and ``make check_macro_host_metal``, each with its bad cases
+   * - V4
+     - The macro's mutants caught 26 of 30 and 18 of 20, and the survivors were argued unreachable from the pins without proof.
+     - medium
+     - MUTANT_FIX
+     - MUTANT_COVER
+   * - V5
+     - The chip's four-state simulation after reset and its TDO check were not repeated on the macro.
+     - low
+     - Both run on the macro's final netlist inside the chip's revision 2 RTL and on its final DEF, inside ``make macro_signoff``. The TDO check counts from the mean arrival of ``jtag_tck`` at the macro's registers, where its promise of 12.5 ns stands.
+     - ``make macro_sim_xcheck`` and ``make macro_check_tdo`` with their bad cases (an unknown on the register behind ``dsp_valid`` in a copy of the netlist, and a DEF case whose TDO path is too slow)

@@ -13,13 +13,13 @@ from check_margin import (SUPPLY_USES, intersect, net_routing, path_shapes, read
 
 
 def macro_sizes(paths, units):
-    """Outline of each macro of the LEF files, in DEF units."""
+    """Outline of each block of the LEF files, in DEF units; standard cells are left out."""
     sizes = {}
     for path in paths:
         text = Path(path).read_text()
         for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
-            if size:
+            if size and re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
                 sizes[name] = (round(float(size.group(1)) * units), round(float(size.group(2)) * units))
     return sizes
 
