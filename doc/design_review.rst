@@ -135,8 +135,8 @@ The plan was reviewed against the statement of work before design work started, 
    * - R25
      - No spare register serves the ``spi_sck`` or ``jtag_tck`` logic. A clk spare flop moved to ``jtag_tck`` sits on a chain without a lockup latch, and one used as a TAP flag is an unsynchronized crossing. Moving a spare's clock or reset to a full leaf of the tree overloads it.
      - medium
-     - Not fixed in release 1.2: the plan states that the SPI shift register and the TAP can take gate-only fixes. A register behind a clock gate is made from a free spare flop with the mux2 spare as its hold path, and a spare's reset moves only to a net whose driver has a free load.
-     - the Spare cells and Engineering changes sections; no test
+     - Not fixed in release 1.2: the plan states that the SPI shift register and the TAP can take gate-only fixes. A register behind a clock gate is made from a free spare flop with the mux2 spare as its hold path, and a spare's reset moves only to a net whose driver has a free load. The hard macro of release 1.5 has two spare flops on each of ``spi_sck`` and ``jtag_tck`` (plan, Hard macro); the chip's layout is not changed.
+     - the Spare cells and Engineering changes sections; for the macro, its spare check with a bad case of such flops off their clock and reset tie
    * - R26
      - A clk spare flop stitched by location just before a falling-edge ``spi_sck`` flop races its lockup latch, or, without one, makes the chain one stage short of its flop count.
      - medium

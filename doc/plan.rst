@@ -498,6 +498,41 @@ The 1024 x 64 macros have no pins on their east edges, so they may stand flush w
 
 The grid has no ring, so a row's rails are joined only where a TopMetal1 stripe crosses them. A strip of rows narrower than the 60 um pitch of one net's stripes, between two halos or between a halo and the core's edge, can miss every stripe of one net and leave its rails floating. Such strips are removed before placement.
 
+The DSP pins stand only beside the tone channel, between the tone tables and the middle row on the east edge, where the DSP interface sits. In release 1.4 the pin placer put ``dsp_sync`` and ``dsp_strobe`` beside the interleaver channel, so that their nets crossed the middle row (design review, R45). ``clk`` may stand anywhere on the east side that the halo rule leaves.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The host runs its supply straps and fill on TopMetal2, 3 um above TopMetal1, so every signal wire on TopMetal1 takes load from them that no extraction of the macro alone holds. Signals may use TopMetal1 only in a corridor above the north pins: the span of ``dsp_data[31:14]`` widened by 40 um on each side (980 to 1,352 um), from the halo below the tone tables (1,676 um) up to the north edge. Their nets must cross the tone tables, over which Metal5 runs east to west and the SRAMs block Metal1 to Metal4. Elsewhere routing blockages between the supply stripes close TopMetal1 in every stage that routes. Capacity adjustments alone did not, because the global router still overflowed onto the layer and the detailed router followed (design review, R43). The clocks keep to Metal1 to Metal5 as before.
+
+Every other net that crosses a row of SRAMs goes round it. The vertical traffic between the tone and interleaver channels takes the west channel between the west column and the 1024 x 64 macros, 91 um wide with the two halos, and the south band reaches the interleaver channel through the open south-west part of the core. The two columns of 1024 x 64 macros stand 5 um apart, which is a channel of about ten tracks on each vertical layer, and the router uses it (design review, R46). The cost is wire: the global routes grew from 2.29 to 2.45 m, and the paths from ``rst_n`` and ``scan_en`` to the SPI slave lost their slack in ``shift`` until the repair after routing (Test timing). The figures of the routed layout are in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.4 (r020)
+     - release 1.5
+   * - signal wire on TopMetal1
+     - 90.2 mm on 265 nets
+     - TM1_NEW
+   * - nets across the middle row in the 5 um gap
+     - 13, three of them clock nets
+     - GAP_MID
+   * - nets across the south row in the 5 um gap
+     - 2
+     - GAP_SOUTH
+   * - nets across the west channel at 1,170 um
+     - 34 (6 on Metal2, 28 on Metal4)
+     - WEST_CHANNEL
+
+Spare flops of the SPI and TAP clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's spare flops are all on ``clk`` (design review, R25). The macro adds two ``sg13g2_sdfrbpq_1`` on ``spi_sck`` in the spare cluster whose centre lies nearest the SPI slave's registers, and two on ``jtag_tck`` in the one nearest the TAP's. Each takes its clock from the clock port's net before the tree is built, so the tree builder makes it a sink, and its D and reset from the cluster's tie-low and tie-high. The ``spi_sck`` flops are on the scan chains, as every clk spare is, since the tester drives ``spi_sck`` with ``clk`` in shift. The ``jtag_tck`` flops stay off the chains, like the TAP's own flops, with their scan enable and scan input tied low. The spare check holds their count, cluster, ties, clock and scan enable, and the hand-off's spare list names them.
+
+The spares are rising edge registers. A fix that needs a register on the falling edge of ``spi_sck`` takes one onto the SPI slave's inverted clock. The release multicycle of ``spi_cs_n`` then has to name it, with the reset-release proof extended to it, and it must not be the last flop of a chain before a lockup latch, where it would take the latch's bit in the same cycle and shorten the chain by one stage (design review, R47). A flag from the TAP read in ``clk`` needs two ``clk`` spares as a synchronizer.
+
 Pins
 ~~~~
 
@@ -609,6 +644,8 @@ Test timing
 The 60% of the host and 45% of the reset and test pins hold in shift too, where ``clk`` and ``spi_sck`` run together at 40 ns. The chip opens chain 0 with the falling edge registers of the SPI transmitter, so that they take their bit half a cycle before the rising edge registers behind them. At the macro a scan input arrives 24 ns after the rising edge, later than that falling edge at 20 ns. Chain 0 therefore starts at a rising edge register, and a lockup latch, open while its clock is low, leads from it to the falling edge registers. The latch holds the head's bit of the cycle before, so the falling edge registers remain stages of their own and the chain's length counts flops alone, as the shift simulation's latency count expects.
 
 ``scan_en`` and ``rst_n`` reach the eight falling edge SPI registers in shift with 18 ns outside, 2 ns before their falling edge. The two inputs count from ``clk``'s mean arrival, about 1.7 ns at the slow corner, while the stock ``spi_sck`` tree reached those registers in 0.5 ns, which left nothing for the wires. Three ``sg13g2_dlygate4sd3_1`` at the ``spi_sck`` root (about 0.6 ns each at the slow corner) bring that tree's insertion past ``clk``'s, and hold repair in shift takes care of the paths from ``clk`` into ``spi_sck``. The host drives the two clocks within 0.2 ns of each other at the pins in shift, so the shift constraints add that to the uncertainty between them (0.5 ns for setup, 0.25 ns for hold), and the integration notes state it (design review, R38). With two delay cells and that uncertainty the reset release still missed by 0.11 ns. The SPI slave stands in a region of the south band beside its pins (400 x 110 um, a twelfth full), so that ``scan_en`` and ``rst_n`` have short wires to it. The ``spi_sck`` insertion does not count against the 2.5 ns of ``clk``, and the SPI inputs and ``spi_miso`` count from ``spi_sck``'s own mean arrival.
+
+Once the other nets go round the SRAM rows, the estimates that the stages before routing repair on missed these paths by up to 0.25 ns, and the ECO after routing repairs ``func`` only. A round of repair in ``shift`` follows the ECO on the extracted wires (design review, R44). It repairs the hold misses, which were removals from ``rst_n`` at the SPI slave's rising edge registers, and gives the falling edge registers' scan enables a buffer of their own on the port buffer's net, clear of the scan enable tree's delay cells, which hold ``scan_en`` back for the other registers' hold. Drivers over the slew limit on the long nets round the SRAM rows take a stronger cell or a buffer in the same round.
 
 With 50% of the period outside, ``spi_cs_n`` and ``jtag_trst_n`` release their registers' resets at the falling edge itself, and the falling edge registers among them (the SPI transmitter and ``tdo_q``) would have no time for recovery. Their D inputs equal their reset values at every falling edge before the first rising edge after the release: ``bit_count`` and ``tx_hold`` hold their reset values until that rising edge, and the TAP stays in test-logic-reset, where ``tdo_q`` loads 0. A release close to a falling edge therefore cannot change them, and the constraints time these releases against the next falling edge (a multicycle of 2 on those paths alone), with this argument beside them.
 
