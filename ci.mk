@@ -2,7 +2,8 @@
 # the flow through placement with its checks, equivalence of the placed
 # netlist, the early sign-off of the placed design, revision 2's bench on
 # its patched sources, the hard macro's design description and its flow
-# through placement, and the proof behind the macro's reset-release exceptions
+# through placement, the proof behind the macro's reset-release exceptions, and
+# the proofs of the macro's surviving mutants
 
 SIGNOFF_CI_DIR := $(BUILD_DIR)/signoff_ci
 SIGNOFF_EARLY_DIR := $(BUILD_DIR)/signoff_early
@@ -13,7 +14,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: test unit_tests signoff_bench signoff_early signoff_rev2_bench signoff_core_design
 
 test: unit_tests signoff_bench place equiv signoff_early signoff_rev2_bench rev2_controller_checks rev2_bench_faults \
-  signoff_core_design macro_place proof_reset_release proof_reset_release_fault
+  signoff_core_design macro_place proof_reset_release proof_reset_release_fault proof_mutants proof_mutants_fault
 
 unit_tests:
 	python3 -m pytest -q tests
