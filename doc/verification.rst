@@ -163,32 +163,41 @@ The sign-off draws the mutants of the macro from names that lack the ``u_core.``
 
 One mutant of each draw is set aside by the sign-off as a change at an idle SRAM pin (``sram_1024x64.sv:61`` and ``sram_256x32.sv:58``, an enable register without reset), and 30 and 20 are counted. Lines are 99.10% covered and branches 98.75%, as in the chip's revision 2 run.
 
-Six mutants survive. Each is argued below to be out of reach of the pins. These are arguments, not proofs. A formal attempt on mutant 98 ran for 20 minutes without an answer.
+Six mutants survive the bench. ``make proof_mutants`` proves that five of them change no pin of the macro, and that the sixth changes none before an underrun (``proofs/README.rst`` gives the model). Each proof compares every output of a unit of the patched RTL with its mutated copy, from reset and with all inputs, ``scan_en`` and ``test_mode`` included, free in every cycle. Modules that the proof cuts out are compared at their inputs and give the same free values to both copies, and the SRAM arrays are cut out in the same way behind the output register of the kit's model. A bench cannot catch a mutant that is proved equal from reset, so the draw keeps 26 of 30 and 18 of 20. Each proof fails, as it must, on a mutant of the same unit that the bench catches (``make proof_mutants_fault``).
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why no pin shows it
-   * - 6, ``tone_mapper.sv:350``
-     - ``fill_pending != 0`` stuck at 0 in ``owed``
-     - ``fill_pending`` is nonzero only after an underrun fill has topped up a short bit buffer with zero bytes. As for the unreached underrun branches of the chip, the line delivers a symbol's last byte before its last tone is launched, so no tone is short of bits and no fill is made.
+     - proof
+     - result
    * - 9, ``ingress_fifo.sv:193``
      - ``pop_lane_stage`` never reset
-     - All five stages load at each ``clk`` edge, and the last is read only with ``pop_valid`` of that stage, five edges after a pop. By then all five have loaded since the reset.
-   * - 12, ``sram_256x32.sv:68``
-     - ``ren_q`` stuck at 1 in ``read_done`` of ``u_rs_buffer1``
-     - The read data register then loads at each edge instead of after reads alone. Because the output of the SRAM changes only with a read, the register still holds the last word read, except between a reset and the first read, where it holds the SRAM's output instead of 0. The encoder takes read data only three cycles after a read that it issued, and the self-test compares it only after a BIST read.
-   * - 23, ``sram_512x32.sv:146``
-     - ``reset_active`` inverted in the read gate enable of ``u_fifo_bank1``
-     - The read gate is then closed during reset, where ``rst_n`` clears the register anyway, and open at each edge from the second after the release. As for mutant 12, the register differs only before the first read after a reset, and the ingress FIFO takes read data only three cycles after a read that it issued.
+     - ``ingress_fifo``
+     - equal from reset, under 1 s
    * - 98, ``ra_derive.sv:189``
-     - the case match of ``search_value == 1`` inverted for ``u_ra_ctrl.u_derive.product``
-     - While ``search_value`` is 1, the mutant clears ``product`` in all phases but SEARCH and MULTIPLY, and no longer clears it at the match in SEARCH. ``product`` is used only in MULTIPLY. It is 0 after reset, and each multiply ends in FINISH with ``search_value`` still 1 from the match, where the mutant clears it. Each multiply therefore starts from 0, as in the RTL.
+     - the SEARCH match inverted in the logic of ``u_ra_ctrl.u_derive.product``
+     - ``ra_derive``
+     - equal from reset, 1 s
    * - 100, ``mbist_ctrl.sv:275``
      - ``u_mbist_ctrl.reset_active`` never reset
-     - The flag opens the engines' clock gate during a core reset and at the first edge after it. ``rst_n`` holds the engines during the reset, and at the first edge after it an idle engine loads the values that it already holds. The missing edges therefore change nothing.
+     - ``mbist_ctrl`` with its engines
+     - equal from reset, 3 s
+   * - 12, ``sram_256x32.sv:68``
+     - ``ren_q`` stuck at 1 in ``read_done`` of ``u_rs_buffer1``
+     - ``olr_core`` with ``rs_encoder``, ``mbist_ctrl`` and both ``sram_256x32`` wrappers, the other units cut out
+     - equal from reset, 2 s
+   * - 23, ``sram_512x32.sv:146``
+     - ``reset_active`` inverted in the read gate enable of ``u_fifo_bank1``
+     - ``olr_core`` with ``ingress_fifo``, ``mbist_ctrl`` and both ``sram_512x32`` wrappers, the other units cut out
+     - equal from reset, 4 s
+   * - 6, ``tone_mapper.sv:350``
+     - ``fill_pending != 0`` stuck at 0 in ``owed``
+     - ``tone_mapper``
+     - equal from reset until ``underrun`` is first high, 15 s
+
+Mutant 6 is left as a survivor. It changes the outputs only from the cycle in which ``underrun`` rises, and with free inputs the tone mapper can be starved, so the proof holds only up to that cycle. That no underrun occurs at a permitted load and strobe period is a rule of the interface specification. The bench reads the sticky ``underrun`` flag in its error checks, among them the run at full load and the shortest strobe period, but the rule itself is not proved. A run that reaches an underrun is outside the specification, so no bench check that rests on it can catch this mutant either. The time limit of each proof is 300 s, and an undecided proof fails the target. The proofs read the RTL, and the netlists share the result through their proven equivalence with it.
 
 Reset-release proof
 ~~~~~~~~~~~~~~~~~~~
