@@ -126,9 +126,12 @@ def main():
         print((out / "gated_to_enable.log").read_text())
         sys.exit(f"mutant proof {name}: the clock gates were not turned into enables")
     print((out / "gated_to_enable.log").read_text().strip())
-    clocks = set(re.findall(r"^    connect \\CLK (.+)$", (out / "miter_sync.il").read_text(), re.M))
+    model = (out / "miter_sync.il").read_text()
+    clocks = set(re.findall(r"^    connect \\CLK (.+)$", model, re.M))
     if clocks != {"\\in_clk"}:
         sys.exit(f"mutant proof {name}: flip-flops on clocks other than clk: {sorted(clocks)}")
+    if "parameter \\CLK_POLARITY 0" in model:
+        sys.exit(f"mutant proof {name}: flip-flops on the falling edge of clk")
 
     # the reset of the unit is low in the first step, and every input is free
     ports = json.loads((out / "miter.json").read_text())["modules"]["miter"]["ports"]
