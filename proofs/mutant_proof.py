@@ -138,6 +138,7 @@ def main():
     inputs = [(port, len(info["bits"])) for port, info in ports.items() if info["direction"] == "input"]
     if ("in_rst_n", 1) not in inputs:
         sys.exit(f"mutant proof {name}: the unit has no rst_n input")
+
     def escaped(port):
         return port if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", port) else f"\\{port} "
 
