@@ -313,8 +313,8 @@ Read as a host team would take it into its own timer, extractor and router, the 
    * - V4
      - The macro's mutants caught 26 of 30 and 18 of 20, and the survivors were argued unreachable from the pins without proof.
      - medium
-     - MUTANT_FIX
-     - MUTANT_COVER
+     - Five survivors (9, 12, 23, 98 and 100) are proved to change no pin of the macro: a miter of revision 2's RTL and its mutated copy, with reset held in the first cycle and every input free after it, so that every mode is covered, the clock gates as enables and the SRAM arrays cut at their pins, proved for all depths within 300 s each (``proofs/README.rst``). Mutant 6 is proved equal only up to the first underrun, which the interface specification rules out, so it stays a survivor. Neither the design nor the draw changed, and the sign-off's count stays 26 of 30 and 18 of 20.
+     - ``make proof_mutants``, and ``make proof_mutants_fault``, in which six mutants that the bench catches each fail one proof; both run in CI and in ``make macro_signoff``
    * - V5
      - The chip's four-state simulation after reset and its TDO check were not repeated on the macro.
      - low
