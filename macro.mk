@@ -69,7 +69,7 @@ macro_signoff:
 	$(MAKE) macro_ir_shifted || status=1; \
 	$(MAKE) check_macro_host_metal check_macro_host_metal_fault || status=1; \
 	$(MAKE) proof_mutants proof_mutants_fault || status=1; \
-	$(MAKE) macro_handoff check_macro_views check_macro_view_faults check_macro_sdc_faults || status=1; \
+	$(MAKE) -j3 macro_handoff && $(MAKE) check_macro_views check_macro_view_faults check_macro_sdc_faults || status=1; \
 	exit $$status
 
 macro_power_func:

@@ -44,7 +44,7 @@ MACRO_HANDOFF_SOURCES := \
   $(if $(wildcard $(MACRO_HANDOFF_SIGNOFF_REPORT)),olr_core_signoff.json=$(MACRO_HANDOFF_SIGNOFF_REPORT))
 MACRO_HANDOFF_VIEWS := \
   olr_core.lef=$(MACRO_FLOW)/final.odb \
-  $(foreach mode,$(MACRO_HANDOFF_MODES),olr_core_$(mode).sdc=$(MACRO_FLOW)/final.def) \
+  $(foreach mode,$(MACRO_HANDOFF_MODES),olr_core_$(mode).sdc=$(MACRO_FLOW)/final.odb) \
   $(foreach mode,$(MACRO_HANDOFF_MODES),$(foreach corner,$(MACRO_HANDOFF_CORNERS),$(foreach kind,$(MACRO_HANDOFF_KINDS),\
     olr_core_$(mode)_$(corner)_$(kind).lib=$(MACRO_FLOW)/final.odb))) \
   olr_core_scan_chains.txt=$(MACRO_FLOW)/final.odb \

@@ -683,7 +683,7 @@ Every view is opened once after it is built. The router reads the LEF, whose out
 Timing views
 ~~~~~~~~~~~~
 
-A Liberty arc holds one table for each edge, so each mode and corner has a pair of views, ``olr_core_MODE_CORNER_early.lib`` and ``_late.lib``, which the host reads as its min and max libraries. The late view answers for setup times and the latest clock-to-output, the early view for hold times and the earliest clock-to-output, and each holds every arc so that either links on its own. The setup and hold arcs carry the mode's 5% derates, and the clock-to-output arcs are written without them, so the host derates the macro's cell delays as its own.
+A Liberty arc holds one table for each edge, so each mode and corner has a pair of views, ``olr_core_MODE_CORNER_early.lib`` and ``_late.lib``, which the host reads as its min and max libraries. Both are written with the sign-off's cell libraries, the flow platform's, whose tables differ from the kit's newer ones that the layout is repaired with. The early view is written from the sign-off's own parasitics, with nothing on TopMetal2, and the late view from those with the host's straps and grounded fill (Routing layers, and the integration notes), so that a host's TopMetal2 anywhere between the two is covered at both ends. The late view answers for setup times and the latest clock-to-output, the early view for hold times and the earliest clock-to-output, and each holds every arc so that either links on its own. The setup and hold arcs carry the mode's 5% derates, and the clock-to-output arcs are written without them, so the host derates the macro's cell delays as its own.
 
 A view's pin is one lumped capacitance, which the host's driver charges more slowly than the port's RC net, whose resistance shields part of it. The signal therefore reaches the net's first cell no earlier than the driver's delay into the lumped pin and no later than that delay plus the net's wire delay. Each arc counts a port net's wire delay on its late side and leaves it out on its early side: the clock ports' nets are lumped for setup and the earliest clock-to-output, the other inputs' nets for hold. The writer makes one model with each set lumped, and each pin of a view comes from the model that lumps the right nets. The single views of release 1.4 counted the wire twice. ``dsp_strobe``, whose input buffer stands 1.17 mm from its pin (0.15 pF, 46 ps late wire delay at the slow corner behind the board's ``sg13g2_buf_2``), came out 16 ps optimistic in hold and 19 ps pessimistic in setup.
 
@@ -695,12 +695,15 @@ A view's pin is one lumped capacitance, which the host's driver charges more slo
    * - limit
      - value
      - derivation
+   * - guard band
+     - 2 ps
+     - every table of the arcs that a view answers for moves this far towards pessimism, which covers the interpolation between the tables' points: unguarded early views of the release layout came up to 0.7 ps optimistic at the 200 fF of the constraints
    * - rounding
      - 0.5 ps
      - figures are judged to the picosecond, and the tables hold 0.01 ps
    * - tolerance
      - 65 ps
-     - the late wire delays at the slow corner of the longest data and clock port nets, 46 ps (``dsp_strobe``) and 6 ps (``clk``), plus 9 ps of table interpolation on the load axis, rounded up
+     - the late wire delays at the slow corner of the longest data and clock port nets of release 1.4's layout, 46 ps (``dsp_strobe``) and 6 ps (``clk``), 9 ps of table interpolation on the load axis and the 2 ps guard band, rounded up; the release layout puts the DSP pins beside their logic, so its port nets are shorter and the bound holds with room
 
 A view leaves out at most a port net's wire delay on the early side of an arc and counts at most that much in excess on the late side, and a figure has one port net on each side. Input buffers at their pins in a later layout would shrink the bound.
 

@@ -261,7 +261,7 @@ The faulty descriptions of the chip's two simulations are not run on the macro.
 View checks
 ~~~~~~~~~~~
 
-``make check_macro_views`` checks the views that ``make macro_handoff`` writes, and both run in ``make macro_signoff``. ``make check_macro_view_faults`` runs the bad cases of ``tests/cases/macro_views``. It is part of neither ``make macro_signoff`` nor CI.
+``make check_macro_views`` checks the views that ``make macro_handoff`` writes, and both run in ``make macro_signoff``, as do ``make check_macro_view_faults`` with the bad cases of ``tests/cases/macro_views`` and ``make check_macro_sdc_faults`` with those of ``tests/cases/macro_sdc``. CI runs the SDC check's text rules and the check of the TopMetal1 corridor on small cases, since the others need the routed macro.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +272,12 @@ View checks
    * - LEF abstract (``check_macro_lef``)
      - The GDS and the routed DEF. The name of the cell must match the database's, its origin and size must match the die, and the GDS must lie inside the die. The LEF has no shape above TopMetal1 and the GDS none on TopMetal2. Each pin has the database's layer, place and direction, reaches the die edge and carries its label on the same shapes in the GDS. ``VDD`` and ``VSS`` are supply pins on the TopMetal1 stripes alone. All metal shapes of the GDS lie in an obstruction or a pin of the LEF.
      - The good abstract of a small case must pass first. A LEF 10 um wider than the die, a pin 2 um off, ``VSS`` left out, an obstruction on TopMetal2 and Metal2 obstructed over half the macro must each fail, as must a GDS with a TopMetal2 strap.
-   * - Liberty, each mode and corner (``check_macro_timing``)
-     - The macro's own timing of the routed layout in that mode and corner, with that corner's SPEF. The earliest and latest clock-to-output at each output, and the setup and hold times at each input, for each clock, both with the mode's derates, must agree within 20 ps either way.
-     - A copy of the ``func`` view at the slow corner with the clock-to-output arcs of ``dsp_data[0]`` and the setup time of ``host_data[3]`` moved by 40 ps. Good views came within 13 ps of the layout.
+   * - Liberty, each mode, corner and kind (``check_macro_timing``)
+     - The macro's own timing of the routed layout in that mode and corner, with the parasitics that the view was written from (the sign-off's for the early view, those with the host's TopMetal2 for the late one) and the sign-off's cell libraries. The late view is held on the setup times and the latest clock-to-output, the early view on the hold times and the earliest clock-to-output, at each pin and for each clock, with the mode's derates. No figure may be more optimistic than the layout's by more than 0.5 ps, nor more pessimistic by more than 65 ps (plan, Timing views).
+     - Copies of the ``func`` views at the slow corner: the late view with the ``jtag_tdi`` setup and the ``jtag_tdo`` and ``spi_miso`` delays moved 5 ps towards optimism, the early view with the ``jtag_tdi`` hold and the ``jtag_tdo`` and ``dsp_data[0]`` delays moved 5 ps towards optimism, and two late arcs moved 70 ps towards pessimism.
+   * - SDC, each mode (``check_macro_sdc``)
+     - The installed timer alone, with no script of the project or of the sign-off, reads the hand-off's netlist, each corner's SPEF and the mode's SDC with the sign-off's cell libraries. Its worst setup and hold slack at each corner must equal the sign-off's within 5 ps, its constraints as read must equal the sign-off's own, and every endpoint that the sign-off timed must be constrained. An SDC line that sources a file or calls ``at_mean_arrival`` fails before any timing.
+     - The ``func`` SDC with the sign-off's procedure file sourced again, and with one port delay left out, each timed at the slow corner after the unchanged copy has passed; in CI, small SDCs with a ``source`` line and with ``at_mean_arrival``.
+   * - TopMetal2 over the macro (``check_macro_host_metal``)
+     - Every mode at every corner, timed with nothing on TopMetal2 and with the host's straps at either offset and grounded fill drawn into a copy of the routed database: setup and hold slack 0 or more.
+     - Two tightened SDCs, one with 1.5 ns of setup uncertainty on ``clk`` and one with 0.3 ns of hold uncertainty.

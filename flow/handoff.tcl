@@ -114,8 +114,12 @@ if {$view eq "lef"} {
       write_timing_model -library_name $library -cell_name $cell $models/$lumped.lib
       puts "model with the $lumped lumped: $models/$lumped.lib from $spef"
     }
+    set guard 0.0
+    if {[info exists handoff_view_guard]} {
+      set guard $handoff_view_guard
+    }
     puts [exec python3 [file join [file dirname [info script]] .. scripts timing_view.py] --kind $kind \
-      --clocks-lumped $models/clocks.lib --inputs-lumped $models/inputs.lib --output $output]
+      --clocks-lumped $models/clocks.lib --inputs-lumped $models/inputs.lib --guard $guard --output $output]
   }
 
   # The model writer gives every supply the core voltage of the corner. Take

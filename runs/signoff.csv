@@ -57,12 +57,12 @@ olr_core,core_area_um2,3.7544e+06
 olr_core,die_area_um2,4.45674e+06
 olr_core,excepted_endpoints,828
 olr_core,exceptions,25
-olr_core,hold_slack_ns,0.072125
+olr_core,hold_slack_ns,0.104975
 olr_core,max_delays_ns,123.966
 olr_core,multicycles,3
 olr_core,period_ns,9.435
 olr_core,power_mw,38.0762
-olr_core,setup_slack_ns,0.270905
+olr_core,setup_slack_ns,0.762755
 olr_core,synth_cells,17721
 olr_core,timed_endpoints,76950
-olr_core,wire_length_um,1.7614e+06
+olr_core,wire_length_um,1.91186e+06

@@ -91,13 +91,28 @@ proc clock_source {net} {
   return {none rise}
 }
 
-# scan cells: flops outside the TAP and the lockup latches
+# scan cells: flops outside the TAP and the lockup latches. Spare flops of
+# a clock that no chain serves stay off the chains, as the TAP's flops do.
 set scan_masters [dict values $scan_flop_twins]
+set off_chain [list $scan_exclude_pattern]
+foreach {clock pattern count} $spare_clock_flops {
+  if {$clock ni $scan_clock_ports} {
+    lappend off_chain ${spare_prefix}*_${clock}_flop*
+  }
+}
+proc off_chain {name} {
+  foreach pattern $::off_chain {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc scan_kind {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   set pin [[$iterm getMTerm] getName]
-  if {$master in $::scan_masters && $pin eq $::scan_data_pin && ![string match $::scan_exclude_pattern [$inst getName]]} {
+  if {$master in $::scan_masters && $pin eq $::scan_data_pin && ![off_chain [$inst getName]]} {
     return flop
   }
   if {$master eq $::lockup_latch && $pin eq "D"} {
@@ -157,7 +172,7 @@ proc output_port {pad} {
 # every scan flop once
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters && ![string match $scan_exclude_pattern [$inst getName]]} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![off_chain [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }

@@ -116,12 +116,53 @@ def keep_delay_groups(pin_text, pin, kind):
     return kept
 
 
+# the arcs and tables that each view answers for, and the sign that moves them towards pessimism
+GUARDED = {
+    "early": {"delay": -1, "hold": +1},
+    "late": {"delay": +1, "setup": +1},
+}
+ARC_KINDS = {"rising_edge": "delay", "falling_edge": "delay", "combinational": "delay",
+             "three_state_enable": "delay", "three_state_disable": "delay",
+             "hold_rising": "hold", "hold_falling": "hold", "setup_rising": "setup", "setup_falling": "setup"}
+TABLES = {"delay": ("cell_rise", "cell_fall"), "hold": ("rise_constraint", "fall_constraint"),
+          "setup": ("rise_constraint", "fall_constraint")}
+
+
+def guard_band(text, kind, guard):
+    """Move every table of the arcs that the view answers for by the guard, towards pessimism."""
+    pieces = []
+    cursor = 0
+    moved = 0
+    for _, start, end in find_groups(text, r"\btiming\s*\(()\s*\)\s*\{"):
+        body = text[start:end]
+        arc = re.search(r"timing_type\s*:\s*(\w+)\s*;", body)
+        sign = GUARDED[kind].get(ARC_KINDS.get(arc.group(1) if arc else "", ""))
+        if sign is None:
+            continue
+        tables = "|".join(TABLES[ARC_KINDS[arc.group(1)]])
+
+        def shift(match):
+            return re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
+                          lambda number: f"{float(number.group(0)) + sign * guard:.5f}", match.group(0))
+
+        changed, count = re.subn(rf"(?:{tables})\s*\(\s*\w+\s*\)\s*\{{\s*values\s*\((?:[^;]*)\);", 
+                                 lambda match: re.sub(r"values\s*\((?:[^;]*)\);", shift, match.group(0)), body)
+        moved += count
+        pieces.append(text[cursor:start])
+        pieces.append(changed)
+        cursor = end
+    pieces.append(text[cursor:])
+    return "".join(pieces), moved
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--kind", required=True, choices=("early", "late"))
     parser.add_argument("--clocks-lumped", required=True, help="model written with the clock ports' nets lumped")
     parser.add_argument("--inputs-lumped", required=True, help="model written with the other inputs' nets lumped")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--guard", type=float, default=0.0,
+                        help="time (ns) by which each table of the arcs that the view answers for moves towards pessimism")
     args = parser.parse_args()
 
     try:
@@ -180,13 +221,19 @@ def main():
             cursor = end
         pieces.append(renamed(base, base.text[cursor:]))
         text = "".join(pieces)
+        guarded = 0
+        if args.guard > 0:
+            text, guarded = guard_band(text, args.kind, args.guard)
+            if guarded == 0:
+                raise ValueError("the guard band found no table to move")
     except ValueError as error:
         sys.exit(f"timing_view: {error}")
 
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text(text)
     print(f"{args.kind} view {args.output}: {len(data_inputs)} data inputs from "
-          f"{other.path}, clock pins and outputs from {base.path}, {len(bodies)} templates")
+          f"{other.path}, clock pins and outputs from {base.path}, {len(bodies)} templates, "
+          f"{guarded} tables moved {args.guard * 1000:g} ps towards pessimism")
 
 
 if __name__ == "__main__":

@@ -309,3 +309,19 @@ def test_view_refuses_an_arc_without_its_pair(tmp_path):
     result, output = view(tmp_path, "early", lonely, model(7))
     assert result.returncode != 0 and "no single pair" in result.stderr
     assert not output.exists()
+
+
+@pytest.mark.parametrize("kind, hold, delays", [("early", "7.102,7.202", "1.298,1.398"), ("late", "1.1,1.2", "7.502,7.602")])
+def test_guard_band_moves_the_arcs_of_its_view_towards_pessimism(tmp_path, kind, hold, delays):
+    (tmp_path / "clocks.lib").write_text(model(1))
+    (tmp_path / "inputs.lib").write_text(model(7))
+    output = tmp_path / f"{kind}.lib"
+    result = subprocess.run([sys.executable, "scripts/timing_view.py", "--kind", kind,
+                             "--clocks-lumped", str(tmp_path / "clocks.lib"),
+                             "--inputs-lumped", str(tmp_path / "inputs.lib"), "--guard", "0.002",
+                             "--output", str(output)], cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    text = output.read_text()
+    # the early view moves hold up and delays down, the late view delays up and leaves hold alone
+    assert f'values("{",".join(f"{float(v):.5f}" if kind == "early" else v for v in hold.split(","))}")' in text
+    assert f'values("{",".join(f"{float(v):.5f}" for v in delays.split(","))}")' in text

@@ -61,11 +61,13 @@ set pins_tone_channel {dsp_strobe dsp_sync dsp_valid dsp_slot dsp_data[0] dsp_da
   dsp_data[10] dsp_data[11] dsp_data[12] dsp_data[13]}
 
 # fill on Metal1 to TopMetal1, Activ and GatPoly, clear of the die's edge.
-# Metal3 and Metal4 fill a closer raster (1 um gaps against 1.2 um), because
-# more of the macro lies under SRAMs, which draw less of both than the fill:
-# the chip's raster left Metal3 at 35.9% against the 35% floor.
+# Metal3 to Metal5 fill a closer raster (1 um gaps against 1.2 um, 0.9 um
+# across Metal3), because more of the macro lies under SRAMs, which draw less
+# of them than the fill: the chip's raster left Metal3 at 35.9% against the
+# 35% floor, and with the signals off TopMetal1 the 1 um raster left Metal3 and
+# Metal5 at 36.0%, under the point of margin.
 set fill_edge_margin 1.0
-set fill_pitch {Metal3 6.0 3.0 Metal4 6.0 3.0}
+set fill_pitch {Metal3 6.0 2.9 Metal4 6.0 3.0 Metal5 6.0 3.0}
 # fill cells removed far from logic left two facing NWells 0.96 um apart
 # corner to corner (NW.b): rows are filled on where they end this close
 set nwell_gap_reach 2.0
@@ -104,6 +106,11 @@ foreach corner {slow typical fast} name {slow_1p08V_125C typ_1p20V_25C fast_1p32
   }
   set handoff_${corner}_libs [lreplace $libs 0 0 $platform_lib/sg13g2_stdcell_$name.lib]
 }
+
+# Each timing view moves the tables of the arcs that it answers for by this
+# much towards pessimism, which covers the interpolation between the tables'
+# points: unguarded early views came up to 0.7 ps optimistic at 200 fF.
+set handoff_view_guard 0.002
 
 # hold slack that the shift round after routing aims for at its misses
 set shift_eco_hold_margin 0.05
