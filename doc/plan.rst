@@ -443,7 +443,7 @@ The changed nets are routed on Metal1 to Metal5 in a scratch database read from 
 Hard macro
 ----------
 
-Release 1.4 delivers the framer core of revision 2 as a hard macro, for a host SoC that puts the line DSP and the framer on one die. The macro is ``olr_core`` built from the RTL with revision 2's patch applied, without the pad ring, and laid out on every layer up to TopMetal1 in a square outline of its own. It is signed off at its own level against its own limits. Its ports are the chip's, its instance names are the chip's without the ``u_core.`` prefix, and its only supplies are ``VDD`` and ``VSS``. The chip's layout stages build it, with the floorplan, pins and grid below and with settings that are read after the chip's and replace them. TopMetal2 carries no shape of the macro, because the host runs its supply straps and its fill there. The macro has no seal ring, and its fill covers Metal1 to TopMetal1, Activ and GatPoly. It keeps the chip's eight scan chains on the same port pins, the lockup latches, the spare cells, the revision tie cells and the TAP.
+Release 1.4 delivers the framer core of revision 2 as a hard macro, for a host SoC that puts the line DSP and the framer on one die. The macro is ``olr_core`` built from the RTL with revision 2's patch applied, without the pad ring, and laid out on every layer up to TopMetal1 in a square outline of its own. It is signed off at its own level against its own limits. Its ports are the chip's, its instance names are the chip's without the ``u_core.`` prefix, and its only supplies are ``VDD`` and ``VSS``. The chip's layout stages build it, with the floorplan, pins and grid below and with settings that are read after the chip's and replace them. TopMetal2 carries no shape of the macro, because the host runs its supply straps and its fill there. The macro has no seal ring, and its fill covers Metal1 to TopMetal1, Activ and GatPoly. It keeps the chip's eight scan chains on the same port pins, the lockup latches, the spare cells, the revision tie cells and the TAP. Release 1.5 lays it out anew with its signal wire off TopMetal1 but above the north pins, spare flops on ``spi_sck`` and ``jtag_tck``, and a hand-off that another team's timer, extractor and router can take as it is.
 
 Outline
 ~~~~~~~
@@ -515,16 +515,16 @@ Every other net that crosses a row of SRAMs goes round it. The vertical traffic 
      - release 1.5
    * - signal wire on TopMetal1
      - 90.2 mm on 265 nets
-     - TM1_NEW
+     - 5.7 mm on 16 nets, all in the corridor
    * - nets across the middle row in the 5 um gap
      - 13, three of them clock nets
-     - GAP_MID
+     - 17, the same three clock nets
    * - nets across the south row in the 5 um gap
      - 2
-     - GAP_SOUTH
+     - 7
    * - nets across the west channel at 1,170 um
      - 34 (6 on Metal2, 28 on Metal4)
-     - WEST_CHANNEL
+     - 173 (82 on Metal2, 91 on Metal4)
 
 Spare flops of the SPI and TAP clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,9 +666,9 @@ Views
    * - netlist
      - the final netlist
    * - SPEF
-     - parasitics of each corner
+     - parasitics of each corner as the sign-off extracted them, and with the host's TopMetal2 straps and fill
    * - SDC
-     - the constraints of each mode and the files that they source
+     - one file for each mode that a timer reads alone, written by the timer from a session of the routed macro, with each port delay's reference register by corner
    * - scan chains, MBIST, spare cells
      - the chip's descriptions and spare list, with the macro's pins and instance names
    * - sign-off reports
@@ -677,6 +677,8 @@ Views
      - the host's clock, strap, budget and mode requirements
 
 Each Liberty view is written in a session that loads only its corner's libraries and parasitics. With several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold misses at the host. The views are written from the mode's constraints without the driving cell, because the model writer counts the clock port's driving cell into every arc, and the host's own driver replaces it. A view for each mode is needed because the case values of ``test_mode``, ``scan_en`` and the macros' BIST select decide which arcs exist. As in the chip's models, a crossing from a port into another clock's domain (``spi_cs_n`` into ``clk``) appears as a plain setup and hold arc, and the integration notes state its bound.
+
+The hand-off SDC of each mode is written by the timer from a session of the routed macro, one for each corner with the sign-off's libraries and parasitics, once the tree is built, so that each port delay names its reference register's clock pin with ``-reference_pin``. The sign-off takes that register anew at each corner, and for ``clk`` and ``jtag_tck`` the three differ, so the file lists them by corner and the host selects one with ``olr_core_corner``. The files of the corners must agree in everything else. The two reset-release multicycles keep a comment that names their proof.
 
 Every view is opened once after it is built. The router reads the LEF, whose outline, pin names, layers and shapes are compared with the GDS and the netlist's ports. Its supply pins must be the TopMetal1 stripes, and neither the LEF nor the GDS may hold a shape on TopMetal2. The Liberty views are checked as the next section describes.
 

@@ -57,35 +57,37 @@ The chip is one flat level, so the sign-off's levels check and a flat timing run
 
 ## Hard macro olr_core
 
-<img src="runs/images/r020_macro_routed.png" width="320" alt="routed olr_core, release 1.4 (run r020)">
+<img src="runs/images/r022_macro_routed.png" width="320" alt="routed olr_core, release 1.5 (run r022)">
 
-`olr_core` is revision 2 of the framer core without the pad ring, laid out on Metal1 to TopMetal1 in a square outline of its own, with nothing on TopMetal2, which the host uses for its straps and fill ([doc/plan.rst](doc/plan.rst), Hard macro). Its configuration is `signoff/olr_core.toml`, which includes the locked `signoff/olr_core.limits.toml`. It is tested where it stands, by the revision 2 bench on the chip's RTL with the macro in place of `u_core`. The SoC team's notes are the part Hard macro olr_core of [doc/integration.rst](doc/integration.rst), and the views are made by `make macro_handoff` into `build/macro/handoff`. All figures are from run r020 unless the run column says otherwise.
+`olr_core` is revision 2 of the framer core without the pad ring, laid out on Metal1 to TopMetal1 in a square outline of its own, with nothing on TopMetal2, which the host uses for its straps and fill, and with signal wire on TopMetal1 only above the north pins ([doc/plan.rst](doc/plan.rst), Hard macro). Its configuration is `signoff/olr_core.toml`, which includes the locked `signoff/olr_core.limits.toml`. It is tested where it stands, by the revision 2 bench on the chip's RTL with the macro in place of `u_core`. The SoC team's notes are the part Hard macro olr_core of [doc/integration.rst](doc/integration.rst), and the views are made by `make macro_handoff` into `build/macro/handoff`. All figures are from run r022 unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function | every run of the revision 2 bench with the macro in place of `u_core`, the line-rate, first-tone and burst goals; IDCODE 0x20D50001 | 12 runs pass on the RTL, the synthesized and the final netlist (24 of 24 gate-level items); 245,760 kb/s, 6 cycles, 12,288 cycles; IDCODE 0x20D50001 and all ten SRAMs pass in the final-netlist MBIST simulation | [r020](runs/r020_release.rst) |
-| timing | five modes, three corners, 0 or more | setup +0.271 ns (reset recovery at an SPI register, `shift`, slow), +1.289 ns in the mission modes; hold +0.072 ns (`scan_en` at an SPI register, `shift`, fast), +0.106 ns in the mission modes | [r020](runs/r020_release.rst) |
-| port budgets | the limits, from the mean clock arrival; no multicycle path at the DSP and host ports | met in all five modes; the only multicycles are the two reset releases inside the macro, proved by `make proof_reset_release` | [r020](runs/r020_release.rst) |
-| clock | insertion from `clk` at most 2.5 ns slow; skew within 0.8 ns at every corner; macro clock pins balanced | insertion and skew 1.911 / 0.562 ns slow, 1.257 / 0.387 ns typical, 0.870 / 0.287 ns fast (own check); SRAM clock pins balanced | [r020](runs/r020_release.rst) |
-| hold buffers | under 10% of cell area | 4.35% | [r020](runs/r020_release.rst) |
-| outline | square core, 52.5% to 53.5% with spares (own script), at most 20 um a side, die at most 4,540,000 um2 | core 2,082.24 x 2,079.00 um, 53.2% (own script); margins 15.36 and 15.12 um; die 2,112.96 x 2,109.24 um, 4,456,740 um2 | [r020](runs/r020_release.rst) |
-| pins | by interface on the sides of the chip's pads, no higher than Metal5, placed where their logic sits | 19 east and 18 north (`clk`, DSP), 11 west (host), 12 south (SPI, JTAG, reset, test) on Metal3 and Metal4, after a first placement; none within 40 um of an SRAM at the core's edge; no signal wire in the margin but the pins' entries | [r020](runs/r020_release.rst) |
-| routing | Metal1 to TopMetal1, nothing on TopMetal2 | 0 router violations; 0 shapes on TopVia2 and TopMetal2 in the GDS (own check); clock nets on Metal1 to Metal5 | [r020](runs/r020_release.rst) |
-| grid and drop | Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 stripes as supply pins; drop at most 0.8% at the larger workload, fed only at the host's strap crossings | 0.030% (0.364 mV, VSS) at the MBIST workload, fed at 612 VDD and 595 VSS crossings of 10 um straps at a 120 um pitch; 0.030% with the host's straps half a pitch away | [r020](runs/r020_release.rst) |
-| power, both workloads | reported | MBIST 38.08 mW, functional 12.09 mW | [r020](runs/r020_release.rst) |
-| test | 8 chains within one flop on the chip's port pins, lockup latches, spares, revision tie cells, descriptions at the pins, MBIST and shift simulations on the final netlist in the chip's RTL | 8 chains of 527 to 528 flops; 660 spares in 55 clusters, version field 2; both simulations pass | [r020](runs/r020_release.rst) |
-| decks | DRC with the extra rules, LVS, antenna and the stricter antenna deck; no seal ring; fill on Metal1 to TopMetal1, Activ and GatPoly; the filled layers held to the kit's density rules with a point of margin (own check) | DRC 0 markers with the extra rules (862 rules; density not run, as specified); LVS 12 of 12; antenna pass; stricter antenna deck 0 markers; fill density margin 1.70 points at least (Metal5) | [r020](runs/r020_release.rst) |
-| verification | mutants and coverage no worse than the chip's | mutants 26 of 30 and 18 of 20 (the chip's 28 and 19, see Open items); lines 99.10%, branches 98.75%, as the chip's | [r020](runs/r020_release.rst) |
-| views | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC, chain and MBIST descriptions, spare list, reports, manifest; the LEF and each Liberty view checked | all made, with a manifest naming the commit and the run; LEF check pass; 15 Liberty views within 20 ps of the layout's own timing (largest 19 ps, largest optimistic 16 ps); each check's bad cases fail | [r020](runs/r020_release.rst) |
+| function | every run of the revision 2 bench with the macro in place of `u_core`, the line-rate, first-tone and burst goals; IDCODE 0x20D50001 | 12 runs pass on the RTL, the synthesized and the final netlist (24 of 24 gate-level items); 245,760 kb/s, 6 cycles, 12,288 cycles; IDCODE 0x20D50001 and all ten SRAMs pass in the final-netlist MBIST simulation; the four-state simulation after reset passes on the final netlist | [r022](runs/r022_release.rst) |
+| timing | five modes, three corners, 0 or more | setup +0.763 ns (reset recovery at an SPI register, `shift`, slow); hold +0.105 ns (removal from `rst_n` at an SPI register, `shift`, fast), +0.106 ns in the mission modes | [r022](runs/r022_release.rst) |
+| TopMetal2 of the host | every mode and corner 0 or more with the host's straps at both offsets and fill at the densest raster | met; the straps and grounded fill move no slack by more than 3.5 ps (own check, flow's extraction) | [r022](runs/r022_release.rst) |
+| port budgets | the limits, from the mean clock arrival; no multicycle path at the DSP and host ports | met in all five modes; the only multicycles are the two reset releases inside the macro, proved by `make proof_reset_release`; `jtag_tdo` valid 0.819 ns after the falling edge at the registers (own check) | [r022](runs/r022_release.rst) |
+| clock | insertion from `clk` at most 2.5 ns slow; skew within 0.8 ns at every corner; macro clock pins balanced | insertion and skew 1.725 / 0.492 ns slow, 1.185 / 0.363 ns typical, 0.870 / 0.286 ns fast (own check); SRAM clock pins balanced | [r022](runs/r022_release.rst) |
+| hold buffers | under 10% of cell area | 4.68% | [r022](runs/r022_release.rst) |
+| outline | square core, 52.5% to 53.5% with spares (own script), at most 20 um a side, die at most 4,540,000 um2 | core 2,082.24 x 2,079.00 um, 53.2% (own script); margins 15.36 and 15.12 um; die 2,112.96 x 2,109.24 um, 4,456,740 um2 | [r022](runs/r022_release.rst) |
+| pins | by interface on the sides of the chip's pads, no higher than Metal5, placed where their logic sits | 19 east (the DSP pins beside the tone channel, `clk`) and 18 north (DSP), 11 west (host), 12 south (SPI, JTAG, reset, test) on Metal3 and Metal4, after a first placement; none within 40 um of an SRAM at the core's edge; no signal wire in the margin but the pins' entries | [r022](runs/r022_release.rst) |
+| routing | Metal1 to TopMetal1, nothing on TopMetal2; signal wire on TopMetal1 only where the floorplan needs it | 0 router violations; 0 shapes on TopVia2 and TopMetal2 in the GDS (own check); clock nets on Metal1 to Metal5; signal wire on TopMetal1 5.7 mm on 16 nets, all in the corridor above the north pins (own check; 90.2 mm on 265 nets in r020) | [r022](runs/r022_release.rst) |
+| grid and drop | Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 stripes as supply pins; drop at most 0.8% at the larger workload, fed only at the host's strap crossings | 0.039% (0.462 mV, VDD) at the MBIST workload, fed at 612 VDD and 595 VSS crossings of 10 um straps at a 120 um pitch; 0.039% with the host's straps half a pitch away (578 VDD and 630 VSS crossings) | [r022](runs/r022_release.rst) |
+| power, both workloads | reported | MBIST 38.24 mW, functional 12.17 mW | [r022](runs/r022_release.rst) |
+| test | 8 chains within one flop on the chip's port pins, lockup latches, spares, revision tie cells, descriptions at the pins, MBIST and shift simulations on the final netlist in the chip's RTL | 8 chains of 527 to 528 flops; 616 spares in 51 clusters and 4 spare flops on `spi_sck` and `jtag_tck`, version field 2; both simulations pass | [r022](runs/r022_release.rst) |
+| decks | DRC with the extra rules, LVS, antenna and the stricter antenna deck; no seal ring; fill on Metal1 to TopMetal1, Activ and GatPoly; the filled layers held to the kit's density rules with a point of margin (own check) | DECKS_RESULT | [r022](runs/r022_release.rst) |
+| verification | mutants and coverage no worse than the chip's | mutants 26 of 30 and 18 of 20 (the chip's 28 and 19, see Open items), five of the six survivors proved to change no pin (`make proof_mutants`); lines 99.10%, branches 98.75%, as the chip's | [r022](runs/r022_release.rst) |
+| views | GDS, LEF, early and late Liberty for each mode and corner, netlist, SPEF, self-contained SDC, chain and MBIST descriptions, spare list, reports, manifest; the LEF, each Liberty view and each SDC checked | all made, with a manifest naming the commit and the run; LEF check pass; 30 Liberty views never optimistic, every figure 1.2 to 11.9 ps pessimistic (3,444 figures); SDCs read alone by the timer equal the sign-off's slacks within 0.00 ps; each check's bad cases fail | [r022](runs/r022_release.rst) |
 
 The sign-off measures the core by the extent of the placement rows, which stop below the north row of SRAMs and its 40 um channel, so its `core_area_um2` (2,082 x 1,803 um) and `utilisation_pct` (61.4%) are not those of the square core that the target names; the own script measures that core. [runs/r019](runs/r019_macro_layouts.rst) follows the layouts from the first route to the release.
 
 ## Open items
 
-- Hard macro, mutants: the macro's draw differs from the chip's, because its names lack the `u_core.` prefix. Two bench checks added for it (a coupling fault in the SRAM models, and `rst_n` pulsed in test mode as an SPI transfer starts) took it from 24 to 26 of 30, which the sign-off passes, but the chip's own draw catches 28 of 30, so the target "no worse than the chip's" is not met by count. The six survivors are argued unreachable from the pins, without proof ([doc/verification.rst](doc/verification.rst), Hard macro).
-- Hard macro, views: the Liberty check holds every arc within 20 ps of the macro's own timing either way, so a view may be up to 20 ps optimistic; in run r020 the largest optimistic error was 16 ps (`dsp_strobe` hold, slow) and the largest error 19 ps, so the tolerance has 1 ps to spare. A check that accepts only pessimistic errors was not made (design review R40). The constraints call the sign-off tool's `at_mean_arrival`, which the hand-off names but does not copy; the integration notes say what a host's timer must use instead.
-- Hard macro, top metal: about 90 mm of signal wire lies on TopMetal1 under the host's TopMetal2 straps and fill, whose load no extraction of the macro holds; no extraction with a TopMetal2 sheet was run (design review R41). The clock nets keep to Metal1 to Metal5.
-- Hard macro, own checks: the four-state simulation after reset and the TDO check were added to the macro's own checks after release 1.4 and passed on its layout, outside a `make macro_signoff` run. The faulty descriptions of the chip's two simulations are not repeated on the macro.
+- Hard macro, mutants: the macro's draw differs from the chip's, because its names lack the `u_core.` prefix, and it catches 26 of 30 and 18 of 20, which the sign-off passes, against the chip's 28 and 19. Five of the six survivors (9, 12, 23, 98 and 100) are proved to change no pin of the macro from reset in any mode (`make proof_mutants`, [proofs/README.rst](proofs/README.rst)). Mutant 6 (`tone_mapper.sv:350`) is proved equal only up to the first underrun, which the interface specification rules out, so it stays a survivor. The proofs of 12 and 23 hold for SRAMs whose output changes only with a read, as in the kit's model.
+- Hard macro, views: the early and late views are checked one-sided, with a 2 ps guard band and 0.5 ps of rounding; the pessimism bound of 65 ps was derived on release 1.4's layout and is loose for the release layout (at most 11.9 ps seen). Behind a driver much stronger than the constraints' `sg13g2_buf_2`, a late view's setup at a port with a long net could still read optimistic (7 ps at `dsp_strobe` on release 1.4's layout with an ideal driver); the release layout's DSP pins stand beside their logic. The hand-off SDCs need `olr_core_corner` set before they are read, because the sign-off takes another reference register at each corner for `clk` and `jtag_tck`. No host SDC in port terms alone was written (design review, R49).
+- Hard macro, TopMetal2: the host's straps and fill were timed with the flow's extraction, which gives 3.9% more capacitance than the sign-off's, and the kit's cell libraries; the sign-off's own extraction holds no TopMetal2. The fill is drawn grounded, the conservative case for setup; the extractor reduces fill without a net to ground as floating.
+- Hard macro, spare flops: the `spi_sck` spares are rising edge registers; a fix that makes one a falling edge register must extend the `spi_cs_n` release multicycle and its proof to it and keep it off a chain's last place before a lockup latch (design review, R47). The chip still has no spare register on `spi_sck` or `jtag_tck` (R25).
+- Hard macro, own checks: the faulty descriptions of the chip's two simulations are not repeated on the macro. The corridor check judges wires and patches on TopMetal1, not vias. The spare check does not judge the scan input of a spare flop on a scan clock, nor that a spare flop's output stays open.
 - The chip: nothing fails and nothing is pending. The clock skew from the pad grew by 14 ps at the slow corner in release 1.2 against release 1.1 and hold lost 3 ps; the spare flops lie inside the other sinks' arrivals and set neither end (r017). Revision 2 leaves both as they were.
 - Revision 2's own sign-off judges the new rules only through the pins. The cycle-exact checks of the swap-taken flag and of CLEAR meeting a set, a rejection or a passed check reach inside the design, so they run in `make rev2_controller_checks` and in CI, not in the sign-off's bench runs. The CLEAR sweeps over the end of a check run with no table active only ([doc/verification.rst](doc/verification.rst)).
 - The route of the changed nets held every other net as it was, so the changed nets were kept to the technology's spacing from the clock nets, not to the clock's non-default double spacing. One spare (`spare_36_aoi21`) could not be reached under a clock leaf's Metal2 wire, and the next aoi21 (cluster 31) took its place. The CLEAR term `_1014_` was routed again whole, about 750 um, for one new load (design review R31).
@@ -118,11 +120,11 @@ Release 1.3 leaves `rtl/`, `constraints/`, `flow/`'s release 1.2 scripts and the
 
 The project needs the `signoff` command, the four tools named in `tools/README.rst`, OpenROAD, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, with `$FLOW_HOME` pointing at OpenROAD-flow-scripts for the LEF views that the sign-off reads. Make `build/` a link to a folder outside the checkout.
 
-- Test command: `make test` (run by `.ci/run`): model and check tests, the bench, mutants and coverage through `signoff`, synthesis and the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and for revision 2 the patched sources with the sign-off's lock, design and bench checks, the bench run with its controller checks, and three planted faults that the bench must catch; for the hard macro the sign-off's lock and design checks, its synthesis and flow through placement, and the reset-release proof with its fault cases.
+- Test command: `make test` (run by `.ci/run`): model and check tests, the bench, mutants and coverage through `signoff`, synthesis and the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and for revision 2 the patched sources with the sign-off's lock, design and bench checks, the bench run with its controller checks, and three planted faults that the bench must catch; for the hard macro the sign-off's lock and design checks, its synthesis and flow through placement, the reset-release proof and the proofs of its surviving mutants with their fault cases, and the small cases of its new checks (the TopMetal1 corridor, the spare flops of other clocks, the SDC text rules, the TDO check).
 - `make place`: synthesis through detailed placement; `make layout`: through the routed, filled and sealed GDS.
-- `make signoff`: release 1.4, the chip's part and the macro's (`make macro_signoff`, logged to `build/macro_signoff.log`) side by side, about 85 minutes on 15 cores, ending with both verdict lines. The chip's part (`make signoff_chip`) is release 1.3's: the base layout, its check against release 1.2 (`make check_base`), the patched sources and their synthesis, the change (`make rev2_layout`) and its check against release 1.3 (`make check_rev2`), the own checks of revision 2 (`make rev2_own_checks`) and the stricter antenna deck on its GDS, the whole `signoff run signoff/olr_chip_rev2.toml` with the kit's extra DRC rules, the second workload's power and the hand-off views of revision 2 in `build/rev2/handoff` (`make rev2_handoff`). Leave the checkout alone while it runs: a newer file date makes a later step rebuild the layout, and the manifest then refuses views of a layout that the sign-off did not judge.
+- `make signoff`: release 1.5, the chip's part and the macro's (`make macro_signoff`, logged to `build/macro_signoff.log`) side by side, about 85 minutes on 15 cores, ending with both verdict lines. The chip's part (`make signoff_chip`) is release 1.3's: the base layout, its check against release 1.2 (`make check_base`), the patched sources and their synthesis, the change (`make rev2_layout`) and its check against release 1.3 (`make check_rev2`), the own checks of revision 2 (`make rev2_own_checks`) and the stricter antenna deck on its GDS, the whole `signoff run signoff/olr_chip_rev2.toml` with the kit's extra DRC rules, the second workload's power and the hand-off views of revision 2 in `build/rev2/handoff` (`make rev2_handoff`). Leave the checkout alone while it runs: a newer file date makes a later step rebuild the layout, and the manifest then refuses views of a layout that the sign-off did not judge.
 - `make signoff_base`: release 1.2's own sign-off of the base: its layout, own checks, the proofs against release 1.0 and 1.1 (which need the repository's history), `signoff run signoff/olr_chip.toml`, both powers and its hand-off views in `build/handoff`.
-- `make macro_signoff`: the hard macro alone, about 75 (side by side with the chip's part in r020) minutes: its synthesis, layout, GDS and feed points, its own checks beside the whole `signoff run signoff/olr_core.toml`, the own checks' fault cases, the functional workload's power, the drop with the host's straps half a pitch away (`make macro_ir_shifted`) and the hand-off views with their checks (`make macro_handoff check_macro_views check_macro_view_faults`). `make macro_place` and `make macro_route` stop after placement and routing; `make proof_reset_release` proves the reset releases that the macro's constraints time a period late.
+- `make macro_signoff`: the hard macro alone: its synthesis, layout, GDS and feed points, its own checks beside the whole `signoff run signoff/olr_core.toml`, the own checks' fault cases, the functional workload's power, the drop with the host's straps half a pitch away (`make macro_ir_shifted`), the timing with the host's TopMetal2 over the macro (`make check_macro_host_metal`), the proofs of the surviving mutants (`make proof_mutants`) and the hand-off views and SDCs with their checks and bad cases (`make macro_handoff check_macro_views check_macro_view_faults check_macro_sdc_faults`). `make macro_place` and `make macro_route` stop after placement and routing; `make proof_reset_release` proves the reset releases that the macro's constraints time a period late.
 - `make power_breakdown`: the full-load power of the last functional power run by class, unit and register group, and the enable duty of each register group in the same window.
 - `make equiv_gating`: the controller and the interleaver proved equal to release 1.0 from reset.
 - `make equiv_revision`: the TAP with its metal-programmable version proved equal to release 1.1 from reset.
