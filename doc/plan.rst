@@ -487,7 +487,7 @@ The core is square and is sized as the chip's (see Floorplan). ``scripts/size_co
      - 2,112.96 x 2,109.24 um, 4,456,740 um2
      - the core with its margin on each side
 
-The cluster count is an estimate: the cover of the placed registers gave the release layout 55 clusters (run r020), 6 more than assumed, or about 1,300 um2 and 0.03 points of utilization, and the own check measured 53.2% with them. The margin holds the pins with their entry into the first rows, and the ends of the TopMetal1 stripes, which run on to the die edge. The specification allows at most 20 um on each side. Its die area limit of 4,540,000 um2 is the square of 2,130 um rounded up, the chip's largest core of 2,090 um with 20 um on each side. For a core side *s* the die is about (*s* + 30.7) x (*s* + 30.2) um, so the limit holds up to a side of about 2,100 um. That leaves the standard cells about 9% of growth over the present synthesis before the outline must change. The sign-off takes the die area from the final DEF.
+The cluster count is an estimate: the cover of the placed registers gave release 1.4's layout 55 clusters (run r020) and release 1.5's 51 (run r022), up to 6 more than assumed, or about 1,300 um2 and 0.03 points of utilization, and the own check measured 53.2% with them. The margin holds the pins with their entry into the first rows, and the ends of the TopMetal1 stripes, which run on to the die edge. The specification allows at most 20 um on each side. Its die area limit of 4,540,000 um2 is the square of 2,130 um rounded up, the chip's largest core of 2,090 um with 20 um on each side. For a core side *s* the die is about (*s* + 30.7) x (*s* + 30.2) um, so the limit holds up to a side of about 2,100 um. That leaves the standard cells about 9% of growth over the present synthesis before the outline must change. The sign-off takes the die area from the final DEF.
 
 Arrangement
 ~~~~~~~~~~~
@@ -634,7 +634,7 @@ The DSP and host ports carry no multicycle path at the macro's boundary, because
 
 The host's data may change at the mean arrival, since the input hold outside the macro is 0. At the fast corner the input buffer takes 0.05 ns and the register's hold time is −0.085 ns, so a register clocked up to 0.14 − 0.05 = 0.09 ns after the mean holds without help. The sign-off allows port registers up to 0.5 ns from the mean where a design has macros, and the 5% derate takes about 0.1 ns more at the fast corner, so hold repair adds up to about 0.5 ns (design review, R36), one or two ``sg13g2_dlygate4sd3_1`` (0.27 to 0.40 ns each at the fast corner) on each of the eleven DSP and host inputs, and on the eight chain heads that ``host_data`` also feeds. The slow corner has 0.30 ns before any lateness and needs no more. The outputs hold at the host's registers because the port register and buffer take 0.39 ns at the fast corner, more than the 0.05 ns uncertainty and a lead on the mean of up to 0.34 ns. The sign-off's hold and clock checks cover both, whatever the registers' places.
 
-The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and timed to the next falling edge, as in the chip. The chip also promises it valid 12 ns after the falling edge at its pins, for test equipment that samples on the rising edge (design review, R18). The macro promises it valid 12.5 ns after the falling edge at its registers' mean arrival, a quarter of the period, which is 75% of the period outside against the next falling edge. A host that samples on the rising edge keeps the other 12.5 ns for its clock path to the macro, its wiring, pad and board. The TDO register sits in the interleaver channel beside the TAP, about 665 um from its pin, and the macro takes about 1.6 ns from the ``jtag_tck`` pin to the ``jtag_tdo`` pin at the slow corner, which the integration notes give with the other pin-to-pin figures (design review, R35).
+The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and timed to the next falling edge, as in the chip. The chip also promises it valid 12 ns after the falling edge at its pins, for test equipment that samples on the rising edge (design review, R18). The macro promises it valid 12.5 ns after the falling edge at its registers' mean arrival, a quarter of the period, which is 75% of the period outside against the next falling edge. A host that samples on the rising edge keeps the other 12.5 ns for its clock path to the macro, its wiring, pad and board. The TDO register sits in the interleaver channel beside the TAP, about 670 um above the south edge, and the macro takes about 1.5 ns from the ``jtag_tck`` pin to the ``jtag_tdo`` pin at the slow corner (1.549 ns in run r022), which the integration notes give with the other pin-to-pin figures (design review, R35).
 
 ``rst_n``, ``test_mode`` and ``scan_en`` have 45% of the ``clk`` period outside, the chip's 40% and 0.47 ns more for the host's input pad and wiring. In capture ``rst_n`` reaches every register's reset straight from its pin, past the bypassed reset synchronizer, so the macro's reset tree and the registers' recovery time share 9.435 − 4.246 − 0.3 = 4.89 ns. That is about what the chip's tree had behind its pad, 5.36 ns less the input pad (design review, H2).
 

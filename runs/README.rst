@@ -196,3 +196,21 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 with the extra rules, both
      - macro die 4.457 mm2, utilization 53.2% of the square core; chip as r018
+   * - `r021 <r021_macro_layouts.rst>`_
+     - e0a56df to 8d0e14c
+     - the hard macro's layouts of release 1.5: signal wire off TopMetal1 but in a corridor above the north pins, the DSP pins beside the tone channel, spare flops on ``spi_sck`` and ``jtag_tck``, a round of repair in ``shift`` after the ECO
+     - macro +0.763 (reset recovery, ``shift``), layout 8c
+     - 0.000
+     - macro +0.105
+     - 1 track at global route (8b, 8c)
+     - 0 router violations
+     - macro TopMetal1 signal wire 5.7 mm (90.2 mm in r020)
+   * - `r022 <r022_release.rst>`_
+     - 8d0e14c
+     - release 1.5: the chip of release 1.3 rebuilt equal to it and the hard macro laid out anew with its hand-off for a host team's own tools, from a clean checkout; SIGNOFF PASS for both with lock
+     - chip as r020; macro +0.763 (reset recovery, ``shift``), +1.164 in the other modes
+     - 0.000
+     - chip as r020; macro +0.105
+     - 0
+     - 0 with the extra rules, both
+     - macro die 4.457 mm2, utilization 53.2% of the square core

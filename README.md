@@ -4,12 +4,12 @@
 
 <img src="runs/images/r018_routed.png" width="320" alt="routed olr_chip, release 1.3">
 
-**Release 1.4 is commit e15914c.** It keeps the chip of release 1.3 as it is and adds the framer core as a hard macro, `olr_core`, for a host SoC that puts the line DSP and the framer on one die (below, Hard macro olr_core). `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2 and revision 2 equal to releases 1.2 and 1.3 and signed off both levels side by side (run [r020](runs/r020_release.rst), 85 min):
+**Release 1.5 is commit 8d0e14c.** It keeps the chip of release 1.3 as it is and lays the hard macro `olr_core` out anew, for a host SoC that puts the line DSP and the framer on one die (below, Hard macro olr_core). Its signal wire keeps off TopMetal1, under the host's TopMetal2, except in a corridor above the north pins (90.2 mm on 265 nets fell to 5.7 mm on 16), it has spare flops on `spi_sck` and `jtag_tck`, and its hand-off carries SDCs that a timer reads alone, early and late Liberty views that are never optimistic, and parasitics with and without the host's TopMetal2. `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2 and revision 2 equal to releases 1.2 and 1.3 and signed off both levels side by side (run [r022](runs/r022_release.rst), 78 min):
 
     SIGNOFF PASS olr_chip_rev2: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS olr_core: 31 passed; not applicable: frozen, levels, faults
 
-`make` exited 0 with the lock checked in both configurations. Every own check of both levels passed and their fault cases failed as they should, and the hand-off views of revision 2 and of the macro were built and checked, each with a manifest that names the commit and the run. A first try on commit 790fc74 passed both sign-offs but stopped in the macro's hand-off, whose spare list judged the version field without the revision; commit e15914c fixed that (r020, The first try). `signoff/pending` is empty. Later commits change only documents, run records and the layout picture.
+`make` exited 0 with the lock checked in both configurations. Every own check of both levels passed and their fault cases failed as they should, and the hand-off views of revision 2 and of the macro were built and checked, each with a manifest that names the commit and the run. `signoff/pending` is empty. Later commits change only documents, run records and the layout picture. Release 1.4 was commit e15914c (run [r020](runs/r020_release.rst)).
 
 **Release 1.3 is revision 2 of the chip, commit 63950ab.** It changes the function in the metal layers alone, on the release 1.2 base: STATE bit 7 is a sticky swap-taken flag, CLEAR also clears REJECT, and IDCODE reads 0x20D50001 ([doc/interface.rst](doc/interface.rst)). Nine spare cells of release 1.2 are wired in, two revision tie cells swap nets, and no cell is added, removed, sized or moved. `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2, found it equal to release 1.2, made the change and ended **SIGNOFF PASS** for revision 2 with the lock checked (run [r018](runs/r018_release.rst), 67 min): `SIGNOFF PASS olr_chip_rev2: 31 passed; not applicable: rebuilt, levels, faults`. Every own check passed on revision 2, the own checks' fault cases failed as they should, both power runs passed, and the hand-off views of revision 2 were built with a manifest that names the commit and the run. `signoff/pending` is empty. Later commits change only documents, run records and the generator of the integration notes' tables (`scripts/integration_tables.py`), which no build step uses.
 
@@ -64,7 +64,7 @@ The chip is one flat level, so the sign-off's levels check and a flat timing run
 | target | specification | measured | run |
 |---|---|---|---|
 | function | every run of the revision 2 bench with the macro in place of `u_core`, the line-rate, first-tone and burst goals; IDCODE 0x20D50001 | 12 runs pass on the RTL, the synthesized and the final netlist (24 of 24 gate-level items); 245,760 kb/s, 6 cycles, 12,288 cycles; IDCODE 0x20D50001 and all ten SRAMs pass in the final-netlist MBIST simulation; the four-state simulation after reset passes on the final netlist | [r022](runs/r022_release.rst) |
-| timing | five modes, three corners, 0 or more | setup +0.763 ns (reset recovery at an SPI register, `shift`, slow); hold +0.105 ns (removal from `rst_n` at an SPI register, `shift`, fast), +0.106 ns in the mission modes | [r022](runs/r022_release.rst) |
+| timing | five modes, three corners, 0 or more | setup +0.763 ns (reset recovery at an SPI register, `shift`, slow), +1.164 ns in the mission modes; hold +0.105 ns (removal from `rst_n` at an SPI register, `shift`, fast), +0.106 ns in the mission modes | [r022](runs/r022_release.rst) |
 | TopMetal2 of the host | every mode and corner 0 or more with the host's straps at both offsets and fill at the densest raster | met; the straps and grounded fill move no slack by more than 3.5 ps (own check, flow's extraction) | [r022](runs/r022_release.rst) |
 | port budgets | the limits, from the mean clock arrival; no multicycle path at the DSP and host ports | met in all five modes; the only multicycles are the two reset releases inside the macro, proved by `make proof_reset_release`; `jtag_tdo` valid 0.819 ns after the falling edge at the registers (own check) | [r022](runs/r022_release.rst) |
 | clock | insertion from `clk` at most 2.5 ns slow; skew within 0.8 ns at every corner; macro clock pins balanced | insertion and skew 1.725 / 0.492 ns slow, 1.185 / 0.363 ns typical, 0.870 / 0.286 ns fast (own check); SRAM clock pins balanced | [r022](runs/r022_release.rst) |
@@ -75,9 +75,9 @@ The chip is one flat level, so the sign-off's levels check and a flat timing run
 | grid and drop | Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 stripes as supply pins; drop at most 0.8% at the larger workload, fed only at the host's strap crossings | 0.039% (0.462 mV, VDD) at the MBIST workload, fed at 612 VDD and 595 VSS crossings of 10 um straps at a 120 um pitch; 0.039% with the host's straps half a pitch away (578 VDD and 630 VSS crossings) | [r022](runs/r022_release.rst) |
 | power, both workloads | reported | MBIST 38.24 mW, functional 12.17 mW | [r022](runs/r022_release.rst) |
 | test | 8 chains within one flop on the chip's port pins, lockup latches, spares, revision tie cells, descriptions at the pins, MBIST and shift simulations on the final netlist in the chip's RTL | 8 chains of 527 to 528 flops; 616 spares in 51 clusters and 4 spare flops on `spi_sck` and `jtag_tck`, version field 2; both simulations pass | [r022](runs/r022_release.rst) |
-| decks | DRC with the extra rules, LVS, antenna and the stricter antenna deck; no seal ring; fill on Metal1 to TopMetal1, Activ and GatPoly; the filled layers held to the kit's density rules with a point of margin (own check) | DECKS_RESULT | [r022](runs/r022_release.rst) |
+| decks | DRC with the extra rules, LVS, antenna and the stricter antenna deck; no seal ring; fill on Metal1 to TopMetal1, Activ and GatPoly; the filled layers held to the kit's density rules with a point of margin (own check) | DRC 0 markers with the extra rules (862 rules; density not run, as specified); LVS 12 of 12; antenna pass; stricter antenna deck 0 markers; fill density margin 1.64 points at least (Metal3) | [r022](runs/r022_release.rst) |
 | verification | mutants and coverage no worse than the chip's | mutants 26 of 30 and 18 of 20 (the chip's 28 and 19, see Open items), five of the six survivors proved to change no pin (`make proof_mutants`); lines 99.10%, branches 98.75%, as the chip's | [r022](runs/r022_release.rst) |
-| views | GDS, LEF, early and late Liberty for each mode and corner, netlist, SPEF, self-contained SDC, chain and MBIST descriptions, spare list, reports, manifest; the LEF, each Liberty view and each SDC checked | all made, with a manifest naming the commit and the run; LEF check pass; 30 Liberty views never optimistic, every figure 1.2 to 11.9 ps pessimistic (3,444 figures); SDCs read alone by the timer equal the sign-off's slacks within 0.00 ps; each check's bad cases fail | [r022](runs/r022_release.rst) |
+| views | GDS, LEF, early and late Liberty for each mode and corner, netlist, SPEF, self-contained SDC, chain and MBIST descriptions, spare list, reports, manifest; the LEF, each Liberty view and each SDC checked | all made, with a manifest naming the commit and the run; LEF check pass; 30 Liberty views never optimistic, every figure 1.2 to 11.9 ps pessimistic (1,722 figures); SDCs read alone by the timer equal the sign-off's slacks within 0.00 ps; each check's bad cases fail | [r022](runs/r022_release.rst) |
 
 The sign-off measures the core by the extent of the placement rows, which stop below the north row of SRAMs and its 40 um channel, so its `core_area_um2` (2,082 x 1,803 um) and `utilisation_pct` (61.4%) are not those of the square core that the target names; the own script measures that core. [runs/r019](runs/r019_macro_layouts.rst) follows the layouts from the first route to the release.
 
