@@ -303,7 +303,7 @@ Read as a host team would take it into its own timer, extractor and router, the 
    * - V2
      - Each Liberty view gives one figure per arc and is held to the macro's own timing within 20 ps either way, so a view may be optimistic. In r020 ``dsp_strobe`` hold at the slow corner was 16 ps optimistic. Its input buffer stood 1.17 mm from its pin, and a host's driver charges that RC net as one lumped capacitance, about 25 ps slower than the real net, while the view's tables counted the wire's own delay as well.
      - medium
-     - An early and a late view for each mode and corner. Each arc counts a port net's wire delay on its late side and leaves it out on its early side. The check is one-sided, with 0.5 ps of rounding and a pessimism bound of 65 ps derived in the plan (Hand-off models). The DSP pins of release 1.5 stand beside their logic (R45).
+     - An early and a late view for each mode and corner. Each arc counts a port net's wire delay on its late side and leaves it out on its early side. Each view moves the tables of the arcs that it answers for 2 ps towards pessimism. The check is one-sided, with 0.5 ps of rounding and a pessimism bound of 65 ps derived in the plan (Hard macro, Timing views). The DSP pins of release 1.5 stand beside their logic (R45).
      - ``make check_macro_views`` on all 30 views, with bad cases of an early and a late view moved 5 ps towards optimism and of arcs moved 70 ps towards pessimism
    * - V3
      - About 90 mm of signal wire on 265 nets lies on TopMetal1 under the host's TopMetal2 straps and fill, and no extraction of the macro holds them (R41).
