@@ -88,9 +88,13 @@ def um(value):
 area = pya.Region(top.bbox().enlarged(-um(ring), -um(ring)))
 
 filler_pattern = flow_settings.words(values, "fill_pattern")[0]
+# a hard macro carries its own fill on every layer but those left open to the top
+block_patterns = flow_settings.words(values, "fill_block_pattern") if values.get("fill_block_pattern") else []
+block_open_layers = flow_settings.words(values, "fill_block_open_layers") if values.get("fill_block_open_layers") else []
 outlines = pya.Region()
 cell_outlines = pya.Region()
 macros = pya.Region()
+blocks = pya.Region()
 for instance in top.each_inst():
     box = instance.bbox()
     name = layout.cell(instance.cell_index).name
@@ -99,12 +103,17 @@ for instance in top.each_inst():
         cell_outlines.insert(box)
     if name.startswith("RM_IHPSG13"):
         macros.insert(box)
+    if any(fnmatch.fnmatch(name, pattern) for pattern in block_patterns):
+        blocks.insert(box)
 outlines.merge()
 cell_outlines.merge()
 macros.merge()
+blocks.merge()
+if block_patterns and blocks.is_empty():
+    sys.exit(f"metal_fill: no instance of {' '.join(block_patterns)}")
 
 
-def drawn(number, inside_macros=True):
+def drawn(number, inside_macros=True, inside_blocks=True):
     shapes = pya.Region()
     for datatype in (0, 2):
         index = layout.find_layer(number, datatype)
@@ -112,6 +121,9 @@ def drawn(number, inside_macros=True):
             shapes_below = top.begin_shapes_rec(index)
             if not inside_macros:
                 shapes_below.unselect_cells("RM_IHPSG13*")
+            if not inside_blocks:
+                for pattern in block_patterns:
+                    shapes_below.unselect_cells(pattern)
             shapes.insert(shapes_below)
     return shapes.merged()
 
@@ -154,11 +166,15 @@ for name, (number, width, height, pitch_x, pitch_y, distance) in LAYERS.items():
     if name not in chosen:
         continue
     pitch_x, pitch_y = pitch_override.get(name, (pitch_x, pitch_y))
+    # the outlines of the macros, and of the blocks where they keep the
+    # layer, cover the metal drawn inside them
+    inside_blocks = name in block_open_layers
     if name in MACRO_METALS:
-        # the macro outlines cover the metal drawn inside them
-        blocked = drawn(number, inside_macros=False).sized(um(distance)) + macros.sized(um(distance))
+        blocked = drawn(number, inside_macros=False, inside_blocks=inside_blocks).sized(um(distance)) + macros.sized(um(distance))
     else:
-        blocked = drawn(number).sized(um(distance))
+        blocked = drawn(number, inside_blocks=inside_blocks).sized(um(distance))
+    if not inside_blocks:
+        blocked += blocks.sized(um(distance))
     # One raster for the whole layer. Left to choose an origin for each free
     # polygon, the fill put squares of polygons that meet at a corner closer
     # than the filler space rule (31 markers of M2Fil.b to TM2Fil.b on the

@@ -1,0 +1,68 @@
+# the chip on the hard macro: the pad ring around the macro of release 1.5,
+# with the top's own few cells in the rows between them
+
+HIER_DIR := $(BUILD_DIR)/hier
+HIER_FLOW := $(HIER_DIR)/flow
+HIER_NETLIST := $(HIER_DIR)/synth/olr_chip.v
+HIER_SDC ?= constraints/olr_chip_hier/flow.sdc
+HIER_VIEWS := $(foreach corner,slow typical fast,$(HIER_DIR)/views/olr_core_$(corner).lib)
+HIER_STAGES := floorplan pdn place route final
+HIER_COMMON := flow/settings.tcl flow/common.tcl flow/hier/settings.tcl
+HIER_ENV = FLOW_VARIANT=flow/hier FLOW_BUILD=$(HIER_FLOW) SYNTH_NETLIST=$(HIER_NETLIST) FLOW_SDC=$(HIER_SDC)
+
+.PHONY: hier_synth $(addprefix hier_,$(HIER_STAGES))
+
+# the top's netlist: revision 2's chip RTL with the macro as a cell of its views
+hier_synth: $(HIER_NETLIST)
+$(HIER_NETLIST): $(ECO_DESIGN) $(MACRO_HANDOFF_DIR)/olr_core.lef $(HIER_VIEWS)
+	mkdir -p $(dir $@)
+	$(call synthesize_top,olr_chip,$(firstword $(HIER_VIEWS)),$(ECO_DIR)/src/rtl/olr_chip.sv,$@) 2>&1 | tee $(HIER_DIR)/synth/synth.log
+
+$(HIER_FLOW)/floorplan.odb: flow/hier/floorplan.tcl $(HIER_NETLIST) $(HIER_COMMON)
+$(HIER_FLOW)/pdn.odb: flow/hier/pdn.tcl $(HIER_FLOW)/floorplan.odb $(HIER_COMMON)
+$(HIER_FLOW)/place.odb: flow/hier/place.tcl $(HIER_FLOW)/pdn.odb $(HIER_SDC) $(HIER_COMMON)
+$(HIER_FLOW)/route.odb: flow/hier/route.tcl $(HIER_FLOW)/place.odb $(HIER_SDC) $(HIER_COMMON)
+$(HIER_FLOW)/final.odb: flow/hier/final.tcl $(HIER_FLOW)/route.odb $(HIER_SDC) $(HIER_COMMON)
+
+$(HIER_FLOW)/%.odb:
+	mkdir -p $(HIER_FLOW)
+	$(HIER_ENV) $(call layout,flow/hier/$*.tcl) 2>&1 | tee $(HIER_FLOW)/$*.log
+
+$(addprefix hier_,$(HIER_STAGES)): hier_%: $(HIER_FLOW)/%.odb
+
+# gds: the routed top with the layouts of its cells, pads and the macro, fill
+# by layer, then the seal ring
+HIER_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Activ
+HIER_FILL_GDS := $(foreach layer,$(HIER_FILL_LAYERS),$(HIER_FLOW)/fill/$(layer).gds)
+.PHONY: hier_gds hier_image hier_layout
+
+$(HIER_FLOW)/streamed.gds: scripts/merge_gds.py $(HIER_FLOW)/final.odb $(HIER_COMMON) $(MACRO_HANDOFF_DIR)/olr_core.gds
+	FLOW_VARIANT=flow/hier klayout -zz -r scripts/merge_gds.py -rd design_def=$(HIER_FLOW)/final.def \
+	  -rd settings=flow/settings.tcl -rd output=$@ 2>&1 | tee $(HIER_FLOW)/streamed.log
+
+$(HIER_FLOW)/fill/%.gds: scripts/metal_fill.py $(HIER_FLOW)/streamed.gds
+	mkdir -p $(dir $@)
+	FLOW_VARIANT=flow/hier klayout -zz -r scripts/metal_fill.py -rd input=$(HIER_FLOW)/streamed.gds -rd output=$@ \
+	  -rd design_def=$(HIER_FLOW)/final.def -rd settings=flow/settings.tcl \
+	  -rd layers=$* > $(HIER_FLOW)/fill/$*.log 2>&1
+
+$(HIER_FLOW)/filled.gds: scripts/join_gds.py $(HIER_FLOW)/streamed.gds $(HIER_FILL_GDS)
+	klayout -zz -r scripts/join_gds.py -rd base=$(HIER_FLOW)/streamed.gds \
+	  -rd extra="$(HIER_FILL_GDS)" -rd output=$@
+
+# the seal ring's cell takes its width along y and its height along x
+$(HIER_FLOW)/final.gds: $(HIER_FLOW)/filled.gds
+	die_x=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(HIER_FLOW)/final.def); \
+	die_y=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(HIER_FLOW)/final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
+	  -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$die_y -rd height=$$die_x \
+	  -rd input=$< -rd output=$@ 2>&1 | grep -v 'already destroyed' | tee $(HIER_FLOW)/sealring.log
+
+hier_gds: $(HIER_FLOW)/final.gds
+
+hier_image: $(HIER_FLOW)/final.png
+$(HIER_FLOW)/final.png: flow/image.tcl $(HIER_FLOW)/final.odb
+	FLOW_VARIANT=flow/hier QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(HIER_FLOW)/final.def \
+	  openroad -exit flow/image.tcl 2>&1 | tee $(HIER_FLOW)/final_image.log
+
+hier_layout: hier_gds hier_image
