@@ -22,18 +22,19 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a spot just outside the macro's edge nearest the pin, clear of the halo
+# a spot just outside the macro's edge that holds the pin, clear of the halo
 proc beside_macro {iterm step} {
   global macro_box macro_halo units row_height
   lassign [pin_centre $iterm] x y
   set gap [expr {round(($macro_halo + 0.5) * $units) + $step}]
   set row [expr {round($row_height * $units)}]
-  if {$x <= [$macro_box xMin]} {
-    return [list [expr {[$macro_box xMin] - $gap - 5 * $units}] $y]
-  } elseif {$x >= [$macro_box xMax]} {
-    return [list [expr {[$macro_box xMax] + $gap}] $y]
-  } elseif {$y <= [$macro_box yMin]} {
-    return [list $x [expr {[$macro_box yMin] - $gap - $row}]]
+  set edges [list \
+    [list west [expr {$x - [$macro_box xMin]}]] [list east [expr {[$macro_box xMax] - $x}]] \
+    [list south [expr {$y - [$macro_box yMin]}]] [list north [expr {[$macro_box yMax] - $y}]]]
+  switch [lindex [lsort -integer -index 1 $edges] 0 0] {
+    west {return [list [expr {[$macro_box xMin] - $gap - 5 * $units}] $y]}
+    east {return [list [expr {[$macro_box xMax] + $gap}] $y]}
+    south {return [list $x [expr {[$macro_box yMin] - $gap - $row}]]}
   }
   return [list $x [expr {[$macro_box yMax] + $gap}]]
 }

@@ -44,13 +44,13 @@ set fill_block_open_layers TopMetal2
 set pin_delay_cell sg13g2_dlygate4sd3_1
 set pin_driver_cell sg13g2_buf_2
 set pin_delay_cells {
-  spi_mosi 4
-  spi_cs_n 4
+  spi_mosi 3
+  spi_cs_n 1
   rst_n 2
-  scan_en 3
-  jtag_tms 2
-  jtag_tdi 2
-  jtag_trst_n 2
+  scan_en 1
+  jtag_tms 1
+  jtag_tdi 1
+  jtag_trst_n 0
 }
 # outputs whose pad lies farther than this from the macro's pin get a
 # buffer at the pin, so that the macro drives no more than its views assume
