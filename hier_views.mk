@@ -1,0 +1,45 @@
+# the macro's timing views as the chip on the hard macro reads them: one view
+# a corner, which the sign-off takes in every mode
+
+HIER_VIEWS_DIR := $(BUILD_DIR)/hier/views
+HIER_VIEW_MODES := $(MACRO_HANDOFF_MODES)
+HIER_VIEW_CORNERS := $(MACRO_HANDOFF_CORNERS)
+HIER_VIEWS := $(foreach corner,$(HIER_VIEW_CORNERS),$(HIER_VIEWS_DIR)/olr_core_$(corner).lib)
+# a second argument stands in for the func late view
+hier_view_file = $(MACRO_HANDOFF_DIR)/olr_core_$(1)_$(2)_$(3).lib
+hier_view_sources = $(foreach mode,$(HIER_VIEW_MODES),$(foreach kind,early late,--$(kind) $(mode)=$(if \
+  $(and $(2),$(filter func_late,$(mode)_$(kind))),$(2),$(call hier_view_file,$(mode),$(1),$(kind)))))
+hier_view_read = sta -no_splash -exit <(echo "read_liberty $(1)")
+
+.PHONY: hier_views hier_views_fault
+
+hier_views: $(HIER_VIEWS)
+
+# the merged view must also read in the timer
+define hier_view_rule
+$(HIER_VIEWS_DIR)/olr_core_$(1).lib: scripts/union_views.py \
+  $(foreach mode,$(HIER_VIEW_MODES),$(foreach kind,early late,$(call hier_view_file,$(mode),$(1),$(kind))))
+	mkdir -p $(HIER_VIEWS_DIR)
+	python3 scripts/union_views.py $(call hier_view_sources,$(1)) --name olr_core_$(1) --output $$@
+	$(call hier_view_read,$$@) || { rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(HIER_VIEW_CORNERS),$(eval $(call hier_view_rule,$(corner))))
+
+# each case edits a copy of the func late view at the slow corner, and the
+# slow view made with it must fail
+HIER_VIEW_FAULTS ?= $(sort $(wildcard tests/cases/hier_views/*.sed))
+HIER_VIEW_FAULT_DIR := $(HIER_VIEWS_DIR)/faults
+HIER_VIEW_FAULT_SOURCE := $(MACRO_HANDOFF_DIR)/olr_core_func_slow_late.lib
+
+hier_views_fault: scripts/union_views.py $(HIER_VIEW_FAULT_SOURCE)
+	[ -n "$(HIER_VIEW_FAULTS)" ] || { echo "no fault cases in tests/cases/hier_views"; exit 1; }
+	mkdir -p $(HIER_VIEW_FAULT_DIR)
+	for fault in $(HIER_VIEW_FAULTS); do \
+	  name=$(HIER_VIEW_FAULT_DIR)/$$(basename $$fault .sed); \
+	  sed -f $$fault $(HIER_VIEW_FAULT_SOURCE) > $$name.lib || exit 1; \
+	  if cmp -s $(HIER_VIEW_FAULT_SOURCE) $$name.lib; then echo "$$fault changes nothing"; exit 1; fi; \
+	  python3 scripts/union_views.py $(call hier_view_sources,slow,$$name.lib) --name olr_core_slow \
+	    --output $$name.union.lib > $$name.log 2>&1; status=$$?; \
+	  grep -E 'FAIL' $$name.log; \
+	  ( $(call expect_failure,$$name.log,$$fault) ) || exit 1; \
+	done
