@@ -43,3 +43,18 @@ hier_views_fault: scripts/union_views.py $(HIER_VIEW_FAULT_SOURCE)
 	  grep -E 'FAIL' $$name.log; \
 	  ( $(call expect_failure,$$name.log,$$fault) ) || exit 1; \
 	done
+
+# revision 2's design description with the macro among its macros, and the
+# top's own flow constraints
+HIER_DESIGN := $(BUILD_DIR)/hier/design.json
+HIER_FLOW_SDC := constraints/olr_chip_hier/flow.sdc
+
+.PHONY: hier_design
+
+hier_design: $(HIER_DESIGN)
+
+$(HIER_DESIGN): $(ECO_DESIGN)
+	mkdir -p $(dir $@)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["macros"] = sorted(set(design["macros"]) | {"olr_core"}); design["flow"]["sdc"] = [sys.argv[3]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@ $(HIER_FLOW_SDC)
