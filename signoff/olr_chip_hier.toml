@@ -24,13 +24,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # The hand-off's views are per mode and corner, and the sign-off takes one
 # view a corner in every mode, so each is merged from the five modes by make
 # hier_views: setup from the late views, hold from the early, delays the
-# largest late. The macro's own sign-off must pass on this GDS and RTL.
+# largest late. The macro's own sign-off must pass on this GDS and RTL, and
+# its drc and lvs there stand for its GDS here. No netlist is named, since
+# that key takes a SPICE netlist and would make the macro a cell of its own
+# rather than a hardened block.
 [[macro]]
 name = "olr_core"
 lef = "build/macro/handoff/olr_core.lef"
 gds = "build/macro/handoff/olr_core.gds"
 lib = { slow = "build/hier/views/olr_core_slow.lib", typical = "build/hier/views/olr_core_typical.lib", fast = "build/hier/views/olr_core_fast.lib" }
-netlist = "build/macro/handoff/olr_core.v"
 report = "build/signoff/olr_core/report.json"
 
 # the SRAMs inside the macro; their models wrap the kit's behavioural core
@@ -119,3 +121,8 @@ reason = "the macro's final netlist holds the scan flops, chains and lockup latc
 scheme = "other"
 from = ["spi_cs_n", "rst_n"]
 reason = "outside pins that pass through their pads and delay cells into the macro, where spi_cs_n meets sync_2ff and rst_n the reset synchronizer and the spi_sck registers' reset, as the macro's sign-off verified"
+
+[[crossing]]
+scheme = "other"
+from = ["host_data[0]"]
+reason = "scan input of a chain whose head is an spi_sck register inside the macro; it shifts only in shift mode, with both clocks on one edge and timed together, and in the other modes scan_en holds that register on its functional input"
