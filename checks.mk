@@ -45,6 +45,9 @@ SHIFT_FAULTS ?= tests/cases/scan_fault/swapped_inputs.txt tests/cases/scan_fault
 XCHECK_FAULT ?= tests/cases/xcheck/unreset_register.sv
 MBIST_DESCRIPTION_FAULT ?= tests/cases/mbist_fault/three_engine_duration.txt
 SHIFT_DESCRIPTION_FAULT ?= tests/cases/scan_fault/swapped_outputs_described.txt
+# the instance whose netlist SIM_NETLIST is, where the descriptions name cells by their path below it
+SIM_FAULT_SCOPE ?=
+fault_scope = $(if $(SIM_FAULT_SCOPE),--scope $(SIM_FAULT_SCOPE))
 
 .PHONY: own_checks own_check_faults sim_mbist sim_shift sim_xcheck sim_mbist_fault sim_shift_fault \
   sim_mbist_description_fault sim_shift_description_fault sim_xcheck_fault check_utilization \
@@ -84,7 +87,7 @@ sim_mbist: $(SIM_NETLIST) $(CHECK_DIR)/sim_mbist/mbist_plan.sv
 sim_mbist_fault: $(SIM_NETLIST) $(CHECK_DIR)/sim_mbist/mbist_plan.sv
 	$(call file_list,$(CHECK_DIR)/sim_mbist_fault/files.f,$(SIM_MODELS) $(CHECK_DIR)/sim_mbist_fault/netlist.v \
 	  $(CHECK_DIR)/sim_mbist/mbist_plan.sv sim/mbist_tb.sv)
-	python3 sim/netlist_fault.py --netlist $(SIM_NETLIST) --faults $(MBIST_FAULTS) \
+	python3 sim/netlist_fault.py --netlist $(SIM_NETLIST) --faults $(MBIST_FAULTS) $(fault_scope) \
 	  --output $(CHECK_DIR)/sim_mbist_fault/netlist.v
 	$(call simulate,$(CHECK_DIR)/sim_mbist_fault/files.f,mbist_tb,$(SIM_SEED)) \
 	  > $(CHECK_DIR)/sim_mbist_fault.log 2>&1; status=$$?; grep -E 'MBIST_STATUS|macro [0-9]+:|mbist_tb:' $(CHECK_DIR)/sim_mbist_fault.log; \
@@ -117,7 +120,7 @@ sim_shift_fault: $(SIM_NETLIST) $(CHECK_DIR)/sim_shift/scan_plan.sv
 	  name=$$(basename $$faults .txt); \
 	  folder=$(CHECK_DIR)/sim_shift_fault/$$name; \
 	  $(call file_list,$$folder/files.f,$(SIM_MODELS) $$folder/netlist.v $(CHECK_DIR)/sim_shift/scan_plan.sv sim/shift_tb.sv); \
-	  python3 sim/netlist_fault.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS) --faults $$faults \
+	  python3 sim/netlist_fault.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS) --faults $$faults $(fault_scope) \
 	    --output $$folder/netlist.v || exit 1; \
 	  $(call simulate,$$folder/files.f,shift_tb,$(SIM_SEED)) > $$folder.log 2>&1; status=$$?; \
 	  grep -E 'chain [0-9]+: dsp_data|shift_tb:' $$folder.log; \

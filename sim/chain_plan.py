@@ -23,6 +23,8 @@ def read_description(path):
             if SHIFT_KEYS[words[1]] not in (None, len(values)):
                 raise ValueError(f"{where}: shift {words[1]} takes {SHIFT_KEYS[words[1]]} values")
             shift[words[1]] = values
+        elif words[0] == "port" and len(words) >= 7:
+            continue
         elif words[0] == "chains" and len(words) == 2:
             count = int(words[1])
         elif words[0] == "chain":

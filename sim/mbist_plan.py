@@ -29,7 +29,7 @@ def read_description(path):
             facts[key] = int(words[1])
         elif key in ("ir_capture", "ir_reset", "idcode") and len(words) == 2:
             facts[key] = words[1]
-        elif key in ("algorithm", "elements", "engine"):
+        elif key in ("algorithm", "elements", "engine", "port"):
             continue
         else:
             raise ValueError(f"{where}: cannot read '{line.strip()}'")

@@ -5,7 +5,10 @@ Description lines:
   tie INSTANCE PIN BIT VALUE          output bit PIN[BIT] no longer drives its net, which is tied to VALUE
   swap CHAIN POSITION CHAIN POSITION  the scan inputs of two chain cells trade their nets
   cut CHAIN POSITION                  the scan input of a chain cell is left open
+  exchange INSTANCE PIN INSTANCE PIN  two pins trade their nets
 Chain positions count from 0 at the scan input, in the chain description.
+With --scope, the netlist is that of one instance of a larger one, and the
+description and chains name cells by their path below it (u_core/...).
 """
 
 import argparse
@@ -73,13 +76,20 @@ def bits(expression):
     return [part.strip() for part in expression[1:-1].split(",")]
 
 
-def chain_cell(chains, chain, position):
+def chain_cell(chains, chain, position, local):
     cells = chains[int(chain)]["cells"]
     name, kind = cells[int(position)]
-    return name, "D" if kind == "lockup" else "SCD"
+    return local(name), "D" if kind == "lockup" else "SCD"
 
 
-def apply(netlist, description, chains):
+def apply(netlist, description, chains, scope=None):
+    def local(name):
+        if scope is None:
+            return name
+        if not name.startswith(f"{scope}/"):
+            raise ValueError(f"{name} is not inside {scope}")
+        return name[len(scope) + 1:]
+
     faults = 0
     for number, line in enumerate(Path(description).read_text().splitlines(), 1):
         words = line.split("#")[0].split()
@@ -87,7 +97,7 @@ def apply(netlist, description, chains):
             continue
         where = f"{description}:{number}"
         if words[0] == "tie" and len(words) == 5:
-            instance, pin, bit, value = words[1], words[2], int(words[3]), words[4]
+            instance, pin, bit, value = local(words[1]), words[2], int(words[3]), words[4]
             nets = bits(netlist.get(instance, pin))
             index = len(nets) - 1 - bit
             if not 0 <= index < len(nets):
@@ -100,19 +110,27 @@ def apply(netlist, description, chains):
             netlist.put(instance, pin, "{" + " , ".join(nets) + " }" if len(nets) > 1 else nets[0])
             print(f"tie: {plain(instance)}/{pin}[{bit}] left open, net {plain(tied)} tied to {value}")
         elif words[0] == "swap" and len(words) == 5 and chains is not None:
-            first = chain_cell(chains, words[1], words[2])
-            second = chain_cell(chains, words[3], words[4])
+            first = chain_cell(chains, words[1], words[2], local)
+            second = chain_cell(chains, words[3], words[4], local)
             first_net = netlist.get(*first)
             second_net = netlist.get(*second)
             netlist.put(*first, second_net)
             netlist.put(*second, first_net)
             print(f"swap: scan inputs of {plain(first[0])} and {plain(second[0])}")
         elif words[0] == "cut" and len(words) == 3 and chains is not None:
-            cell = chain_cell(chains, words[1], words[2])
+            cell = chain_cell(chains, words[1], words[2], local)
             open_net = f"fault_open_{faults}"
             netlist.declare(f"wire {open_net};")
             netlist.put(*cell, open_net)
             print(f"cut: scan input of {plain(cell[0])} left open")
+        elif words[0] == "exchange" and len(words) == 5:
+            first = (local(words[1]), words[2])
+            second = (local(words[3]), words[4])
+            first_net = netlist.get(*first)
+            second_net = netlist.get(*second)
+            netlist.put(*first, second_net)
+            netlist.put(*second, first_net)
+            print(f"exchange: {plain(first[0])}/{first[1]} and {plain(second[0])}/{second[1]} trade nets")
         else:
             raise ValueError(f"{where}: cannot read '{line.strip()}' (chain faults need --chains)")
         faults += 1
@@ -125,13 +143,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--faults", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--scope", help="the instance whose netlist this is")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
         chains = chain_plan.read_chains(args.chains) if args.chains else None
         netlist = Netlist(Path(args.netlist).read_text())
-        apply(netlist, args.faults, chains)
+        apply(netlist, args.faults, chains, args.scope)
     except (OSError, ValueError, IndexError) as error:
         sys.exit(f"netlist_fault: {error}")
     Path(args.output).write_text(netlist.result())
