@@ -258,6 +258,34 @@ The chip's bad case of the four-state simulation is a stand-in for the whole chi
 
 The faulty descriptions of the chip's two simulations are not run on the macro.
 
+Simulations of the chip on the macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip on the hard macro has no chain or MBIST logic of its own, so its descriptions at the chip's pins are derived from the macro's (``scripts/hier_descriptions.py``). Every macro pin that a description uses is traced through the top's netlist to its chip port, back from an input pin and forward from an output pin. Only the pad, buffers and delay cells may lie on the way, and antenna diodes and bond pads may hang on it. The trace fails on a pin that reaches another port, no pad or an inverted path. Each chain cell and each SRAM of the descriptions must be an instance of the macro's netlist, and they are named by their path in the linked netlist (``u_core/...``). A chain's listed flops must equal its length, and no two chains may differ by more than one flop. The shift window is the chip's own, from its limits: scan inputs change between 2 ns and 14 ns after the ``clk`` edge at the chip's pin, and scan outputs are valid at 23.395 ns (40 − 16.305 − 0.3 ns), as in the flat chip's description. Each description lists its traced pins as ``port`` lines, which the chain and MBIST plans read past.
+
+``hier_sim.mk`` runs the chip's testbenches on the top's routed netlist (``HIER_SIM_NETLIST``, by default ``build/hier/flow/final.v``) with the macro's final netlist from its hand-off in place of ``u_core``. ``make hier_sim_checks`` runs the three simulations, and ``make hier_sim_check_faults`` runs every bad case of ``tests/cases/hier_sim``, each of which must fail with the messages that it names. A bad case edits a copy of one of the two netlists. A case of the macro's netlist names its cells by their path below ``u_core`` (``netlist_fault.py --scope``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it holds
+     - bad case
+   * - ``hier_sim_mbist``
+     - IDCODE 0x20D50001 through the chip's JTAG pins and, after a full test, a pass for all ten SRAMs, with codes, lengths and duration from the MBIST description at the chip's pins.
+     - the net from the macro's ``jtag_tdo`` pin stuck at 1 in the top's netlist (``tdo_stuck.txt``), and read data bit 17 of macro 6 tied to 0 in the macro's netlist (``stuck_read_bit.txt``)
+   * - ``hier_sim_shift``
+     - Shift through all eight chains from ``host_data[i]`` to ``dsp_data[i]`` at the chip's pins, with the chain description's window and latencies.
+     - the ``host_data[5]`` pad cut off from the macro's pin (``pad_open.txt``), and chain 6 cut in the middle inside the macro (``cut_chain.txt``)
+   * - ``hier_sim_xcheck``
+     - The four-state simulation after reset on the linked netlists. No control output may be unknown at any mid-cycle sample over 3,016 cycles. Revision 2's RTL under the chip's pads runs in ``macro_sim_xcheck``.
+     - an unknown on the net from the macro's ``dsp_valid`` pin to its pad (``unknown_valid.txt``)
+   * - ``hier_descriptions_fault``
+     - The derivation of the two descriptions.
+     - the ``host_data[2]`` and ``host_data[3]`` pads exchanged at the macro's pins (``swapped_pads.txt``), chain 7 two flops shorter than chains 0 to 3 (``short_chain.txt``), and a macro description with a cell that the macro lacks, a length that its cells do not add up to and a 20 ns shift period (``wrong_description.txt``)
+
+The simulations have no delays, so the top's delay cells pass their bit at once and the runs show connection and function alone. The hold and setup of the chain ports at the chip's pins are left to the top's timing.
+
 View checks
 ~~~~~~~~~~~
 
