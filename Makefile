@@ -159,3 +159,4 @@ include macro_margin.mk
 include macro_host_metal.mk
 include hier_views.mk
 include hier.mk
+include hier_sim.mk
