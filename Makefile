@@ -157,3 +157,5 @@ include macro_checks.mk
 include proofs.mk
 include macro_margin.mk
 include macro_host_metal.mk
+include hier_checks.mk
+include hier_ci.mk
