@@ -298,11 +298,14 @@ class Def:
                 x = previous[0] if values[0] == "*" else self.um(values[0])
                 y = previous[1] if values[1] == "*" else self.um(values[1])
                 if previous is not None and (x, y) != previous:
-                    extend = half
+                    # special wires end at their points, ordinary ones half a width beyond
+                    extend = 0.0 if special else half
+                    horizontal = y == previous[1]
+                    along, across = (extend, half) if horizontal else (half, extend)
                     self.shapes.append({"layer": layer, "net": net, "kind": "wire", "special": special,
-                                        "box": (min(previous[0], x) - extend, min(previous[1], y) - extend,
-                                                max(previous[0], x) + extend, max(previous[1], y) + extend),
-                                        "width": width, "horizontal": y == previous[1]})
+                                        "box": (min(previous[0], x) - along, min(previous[1], y) - across,
+                                                max(previous[0], x) + along, max(previous[1], y) + across),
+                                        "width": width, "horizontal": horizontal})
                 previous = (x, y)
             elif token.startswith("DO") or re.fullmatch(r"-?\d+", token) or token in ("BY", "STEP"):
                 raise ReadError(f"via arrays (DO ... BY ... STEP) in {net} are not read by this check")

@@ -89,7 +89,6 @@ def main():
         lines += [f'  type ("{bus}") {{', "    base_type : array;", "    data_type : bit;",
                   f"    bit_width : {len(bits)};", f"    bit_from : {len(bits) - 1};", "    bit_to : 0;", "  }"]
     lines += [f'  cell ("{args.macro}") {{', f"    area : {width * height:.3f};", "    is_macro_cell : true;",
-              "    dont_touch : true;", "    dont_use : true;",
               f'    pg_pin("{power}") {{', "      pg_type : primary_power;", f'      voltage_name : "{power}";', "    }",
               f'    pg_pin("{ground}") {{', "      pg_type : primary_ground;", f'      voltage_name : "{ground}";', "    }"]
     for name in sorted(singles):
