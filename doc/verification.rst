@@ -281,3 +281,26 @@ View checks
    * - TopMetal2 over the macro (``check_macro_host_metal``)
      - Every mode at every corner, timed with nothing on TopMetal2 and with the host's straps at either offset and grounded fill drawn into a copy of the routed database: setup and hold slack 0 or more.
      - Two tightened SDCs, one with 1.5 ns of setup uncertainty on ``clk`` and one with 0.3 ns of hold uncertainty.
+
+Chip on the hard macro
+----------------------
+
+The top of the chip on the hard macro has layout checks of its own (``hier_checks.mk``), because the sign-off does not know the pad lists, the integration notes' straps or the fill raster under which the macro was timed. ``make hier_checks`` runs them on the top's layout, and ``make hier_check_cases`` runs their small cases, in which every good case must pass and every bad case must fail with the messages that it names. The small cases run in CI. ``make check_hier_top_metal_fault`` writes each bad case of the TopMetal2 check into a copy of the chip's GDS as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it holds
+     - bad cases
+   * - ``check_hier_floorplan``
+     - Every pad of the four pad lists on its side and in the lists' order, and no pad outside them. ``u_core`` placed in R0, its centre within one site and one row of the core's, and between 0 and 30 um from each edge of the core. Over the macro one TopMetal2 strap of each net at every position of Power hookup (integration notes, Hard macro olr_core), or at every position of the half-pitch offset with the nets swapped, within 5 um, at least 10 um wide and across the macro's whole width. Where a strap crosses a TopMetal1 stripe of its own net, a TopVia2 array inside the overlap with as many rows and columns of cuts as the kit's cut width, spacing and enclosure let the overlap hold. Nothing else on TopMetal2 over the macro, and no TopVia2 cut away from such a crossing. The report says which offset was found.
+     - a pad out of order, the macro 10 um off centre, the macro in R180, a strap 6 um off its position, a missing via array, an array of too few cuts, a signal wire on TopMetal2 over the macro (``tests/cases/hier_floorplan``, written by its ``make_cases.py``)
+   * - ``check_hier_top_metal``
+     - On the chip's GDS, drawn TopMetal2 over the macro's outline equal to the DEF's straps and via landings, no other datatype of TopMetal2 there, and fill no denser than the raster of ``flow/host_metal.tcl`` at the offset found. The fill is compared in windows of 100 um stepped by 50 um and over the whole macro. A window of 100 um holds about eight periods of the 13 um raster, so another phase of the same raster differs from it by at most a row and a column of squares, and the window is still short against the macro's wires that the fill loads. Each window's limit is therefore the raster's densest phase within half a period either way.
+     - fill of 10 um squares 2 um apart added over the macro, and a stray 20 um square of drawn TopMetal2 between two straps (``tests/cases/hier_top_metal``)
+   * - ``hier_drop_sum``
+     - The top's drop on each rail from its sign-off report, which must agree with the worst node of its ``ir`` folder within 0.001%, plus the macro's from its own sign-off for straps at the integration notes' positions or from ``make macro_ir_shifted`` for the half-pitch offset, as the top's DEF shows. Each sum must be at most 1.6%, and a missing figure fails.
+     - a report without the VSS figure, a figure that its nodes contradict, and a sum of 1.6186% on VDD (``tests/cases/hier_drop``)
+
+CI lays the top out through placement (``hier_ci.mk``) without the macro's hand-off. It writes the macro's abstract from the placed macro, which CI builds anyway, and this abstract equals the hand-off's except in the pins' antenna figures, which only routing sets. The hand-off's timing views need the macro's own sign-off extraction, so the top's flow reads views that hold the macro's pins and no arcs, and the early sign-off of the placed top runs without any view of the macro.
