@@ -288,12 +288,18 @@ class Def:
         text = re.sub(r"\+ (SHAPE|STYLE|MASK) \S+", " ", text)
         text = re.sub(r"\bTAPER(RULE \S+)?\b|\bVIRTUAL\b", " ", text)
         text = re.sub(r"\bMASK \d+\b", " ", text)
-        text = re.sub(r"\bRECT \( -?\d+ -?\d+ -?\d+ -?\d+ \)", " ", text)
-        tokens = re.findall(r"\( [-\d*]+ [-\d*]+(?: -?\d+)? \)|\S+", text)
+        tokens = re.findall(r"RECT \( -?\d+ -?\d+ -?\d+ -?\d+ \)|\( [-\d*]+ [-\d*]+(?: -?\d+)? \)|\S+", text)
         previous = None
         half = width / 2.0
         for token in tokens:
-            if token.startswith("("):
+            if token.startswith("RECT"):
+                if previous is None:
+                    raise ReadError(f"a patch of {net} on {layer} has no point to stand on")
+                dx0, dy0, dx1, dy1 = (self.um(v) for v in token[6:-2].split())
+                self.shapes.append({"layer": layer, "net": net, "kind": "patch", "special": special,
+                                    "box": normal([previous[0] + dx0, previous[1] + dy0,
+                                                   previous[0] + dx1, previous[1] + dy1])})
+            elif token.startswith("("):
                 values = token[1:-1].split()
                 x = previous[0] if values[0] == "*" else self.um(values[0])
                 y = previous[1] if values[1] == "*" else self.um(values[1])
