@@ -160,3 +160,5 @@ include macro_host_metal.mk
 include hier_views.mk
 include hier.mk
 include hier_sim.mk
+include hier_checks.mk
+include hier_ci.mk
