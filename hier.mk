@@ -5,7 +5,6 @@ HIER_DIR := $(BUILD_DIR)/hier
 HIER_FLOW := $(HIER_DIR)/flow
 HIER_NETLIST := $(HIER_DIR)/synth/olr_chip.v
 HIER_SDC ?= constraints/olr_chip_hier/flow.sdc
-HIER_VIEWS := $(foreach corner,slow typical fast,$(HIER_DIR)/views/olr_core_$(corner).lib)
 HIER_STAGES := floorplan pdn place route final
 HIER_COMMON := flow/settings.tcl flow/common.tcl flow/hier/settings.tcl
 HIER_ENV = FLOW_VARIANT=flow/hier FLOW_BUILD=$(HIER_FLOW) SYNTH_NETLIST=$(HIER_NETLIST) FLOW_SDC=$(HIER_SDC)

@@ -191,25 +191,9 @@ puts "supply pads joined to the ring by straps of their own: $joins"
 
 # Where pdngen met a pad's join to the ring, it cut the strap back to the
 # macro's first stripe of its net. Each end is drawn on to its own ring
-# wherever it keeps the spacing to every shape of the other net there.
+# wherever it keeps the spacing to every shape of the other net there, and
+# else to the core's edge, so that every strap spans the whole macro.
 set strap_width [expr {round($host_strap_width * $units)}]
-set strap_space [expr {round(5.0 * $units)}]
-proc other_net_clear {net layer x0 y0 x1 y1} {
-  foreach other {VDD VSS} {
-    set other_net [[ord::get_db_block] findNet $other]
-    if {$other_net eq $net} {
-      continue
-    }
-    foreach swire [$other_net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia] && [$sbox getTechLayer] eq $layer && [$sbox xMin] < $x1 && $x0 < [$sbox xMax] && [$sbox yMin] < $y1 && $y0 < [$sbox yMax]} {
-          return 0
-        }
-      }
-    }
-  }
-  return 1
-}
 proc ring_side {net side} {
   set best NULL
   foreach swire [$net getSWires] {
@@ -224,34 +208,114 @@ proc ring_side {net side} {
   }
   return $best
 }
-# on: a via of the net overlaps the crossing; near: one lies within the space
-proc via_at {net x0 y0 x1 y1 space} {
-  set state none
-  foreach swire [$net getSWires] {
+# The ring generator joined every pad on the east and west sides to the ring,
+# many of them at the height of a strap of the other net, where it then cut
+# the strap back to the macro's first stripe of its net. The joins within
+# the spacing of a strap are taken out, and each strap runs on to its ring,
+# with a via, and on to the pads' rail of its net where a join of its own
+# net had found the rail.
+proc outside_side {sbox} {
+  global core_box
+  if {[$sbox xMax] <= [$core_box xMin]} {
+    return west
+  } elseif {[$sbox xMin] >= [$core_box xMax]} {
+    return east
+  }
+  return ""
+}
+proc via_top {sbox} {
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  return [[$via getTopLayer] getName]
+}
+set strap_space [expr {round(5.0 * $units)}]
+set strap_rows {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} {
-        continue
-      }
-      set via [$sbox getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$sbox getTechVia]
-      }
-      if {[[$via getTopLayer] getName] ne "TopMetal2"} {
-        continue
-      }
-      set box [$sbox getBox]
-      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-        return on
-      }
-      if {[$box xMin] < $x1 + $space && $x0 - $space < [$box xMax] && [$box yMin] < $y1 + $space && $y0 - $space < [$box yMax]} {
-        set state near
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $top2 && [$sbox getWireShapeType] eq "STRIPE" && [$sbox dy] == $strap_width
+          && [$sbox yMin] >= [$macro_box yMin] && [$sbox yMax] <= [$macro_box yMax]} {
+        lappend strap_rows [list $name [$sbox yMin] [$sbox yMax]]
       }
     }
   }
-  return $state
 }
-set extended 0
-set ends_open 0
+set joins_removed 0
+set taken_joins {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set reach($name,west) ""
+  set reach($name,east) ""
+  set doomed {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $top2 || [$sbox getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      set side [outside_side $sbox]
+      if {$side eq ""} {
+        continue
+      }
+      if {$side eq "west" && ($reach($name,west) eq "" || [$sbox xMin] < $reach($name,west))} {
+        set reach($name,west) [$sbox xMin]
+      }
+      if {$side eq "east" && ($reach($name,east) eq "" || [$sbox xMax] > $reach($name,east))} {
+        set reach($name,east) [$sbox xMax]
+      }
+      set clash 0
+      foreach row $strap_rows {
+        lassign $row other row_y0 row_y1
+        if {[$sbox yMin] < $row_y1 + $strap_space && $row_y0 - $strap_space < [$sbox yMax]} {
+          set clash 1
+        }
+      }
+      if {$clash} {
+        lappend doomed $sbox
+      }
+      lappend taken_joins [list $name $side [$sbox yMin] [$sbox yMax] [$sbox xMin] [$sbox xMax]]
+    }
+  }
+  foreach sbox $doomed {
+    set x0 [$sbox xMin]
+    set y0 [$sbox yMin]
+    set x1 [$sbox xMax]
+    set y1 [$sbox yMax]
+    odb::dbSBox_destroy $sbox
+    incr joins_removed
+    foreach swire [$net getSWires] {
+      foreach via [$swire getWires] {
+        if {[$via isVia] && [via_top $via] eq "TopMetal2"
+            && [$via xMin] < $x1 && $x0 < [$via xMax] && [$via yMin] < $y1 && $y0 < [$via yMax]} {
+          odb::dbSBox_destroy $via
+        }
+      }
+    }
+  }
+  if {$reach($name,west) eq "" || $reach($name,east) eq ""} {
+    error "the ring generator joined no pad to the $name ring on the east or west side"
+  }
+}
+puts "pad joins on the east and west sides taken out: $joins_removed"
+
+proc ring_side {net side} {
+  set best NULL
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getWireShapeType] ne "RING" || [[$sbox getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      if {$best eq "NULL" || ($side eq "east" && [$sbox xMax] > [$best xMax]) || ($side eq "west" && [$sbox xMin] < [$best xMin])} {
+        set best $sbox
+      }
+    }
+  }
+  return $best
+}
+set strap_joins 0
+set rail_links 0
+set min_join [expr {round(3.0 * $units)}]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set straps {}
@@ -269,39 +333,37 @@ foreach name {VDD VSS} {
       set y0 [$sbox yMin]
       set y1 [$sbox yMax]
       if {$side eq "west"} {
-        if {[$sbox xMin] <= [$ring xMin]} {
-          continue
-        }
         set x0 [$ring xMin]
         set x1 [$sbox xMin]
       } else {
-        if {[$sbox xMax] >= [$ring xMax]} {
-          continue
-        }
         set x0 [$sbox xMax]
         set x1 [$ring xMax]
       }
-      if {![other_net_clear $net $top2 [expr {$x0 - $strap_space}] [expr {$y0 - $strap_space}] [expr {$x1 + $strap_space}] [expr {$y1 + $strap_space}]]} {
-        incr ends_open
-        continue
-      }
-      # a via of the pad's join may stand on the crossing already
-      set crossing [list [$ring xMin] $y0 [$ring xMax] $y1]
-      set via_state [via_at $net {*}$crossing $strap_space]
-      if {$via_state eq "near"} {
-        incr ends_open
-        continue
-      }
       set swire [odb::dbSWire_create $net ROUTED]
-      odb::dbSBox_create $swire $top2 $x0 $y0 $x1 $y1 STRIPE
-      if {$via_state eq "none"} {
+      if {$x0 < $x1} {
+        odb::dbSBox_create $swire $top2 $x0 $y0 $x1 $y1 STRIPE
         odb::dbSBox_create $swire $ring_via [expr {([$ring xMin] + [$ring xMax]) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
       }
-      incr extended
+      # beyond the ring only where a taken join lay, which found the pads' rail
+      foreach join $taken_joins {
+        lassign $join join_net join_side join_y0 join_y1 join_x0 join_x1
+        set top [expr {min($y1, $join_y1)}]
+        set bottom [expr {max($y0, $join_y0)}]
+        if {$join_net ne $name || $join_side ne $side || $top - $bottom < $min_join} {
+          continue
+        }
+        if {$side eq "west"} {
+          odb::dbSBox_create $swire $top2 $join_x0 $bottom [$ring xMin] $top STRIPE
+        } else {
+          odb::dbSBox_create $swire $top2 [$ring xMax] $bottom $join_x1 $top STRIPE
+        }
+        incr rail_links
+      }
+      incr strap_joins
     }
   }
 }
-puts "strap ends drawn on to their ring: $extended, left short of a pad's join: $ends_open"
+puts "strap ends drawn on to their ring: $strap_joins, with $rail_links links on to the pads' rail"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals

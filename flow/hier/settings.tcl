@@ -5,10 +5,18 @@
 set macro_master olr_core
 set macro_instance u_core
 set macro_handoff [file normalize build/macro/handoff]
-lappend lef_files $macro_handoff/olr_core.lef
+set macro_views [file normalize build/hier/views]
+# CI, which makes no hand-off, gives an abstract and views of its own
+if {[info exists env(HIER_MACRO_LEF)] && $env(HIER_MACRO_LEF) ne ""} {
+  lappend lef_files [file normalize $env(HIER_MACRO_LEF)]
+} else {
+  lappend lef_files $macro_handoff/olr_core.lef
+}
+if {[info exists env(HIER_MACRO_VIEWS)] && $env(HIER_MACRO_VIEWS) ne ""} {
+  set macro_views [file normalize $env(HIER_MACRO_VIEWS)]
+}
 lappend gds_files $macro_handoff/olr_core.gds
 # one timing view a corner, the worst of the macro's five modes
-set macro_views [file normalize build/hier/views]
 lappend slow_libs $macro_views/olr_core_slow.lib
 lappend typical_libs $macro_views/olr_core_typical.lib
 lappend fast_libs $macro_views/olr_core_fast.lib
@@ -44,10 +52,10 @@ set fill_block_open_layers TopMetal2
 set pin_delay_cell sg13g2_dlygate4sd3_1
 set pin_driver_cell sg13g2_buf_2
 set pin_delay_cells {
-  spi_mosi 3
-  spi_cs_n 1
-  rst_n 2
-  scan_en 1
+  spi_mosi 4
+  spi_cs_n 3
+  rst_n 3
+  scan_en 2
   jtag_tms 1
   jtag_tdi 1
   jtag_trst_n 0
