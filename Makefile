@@ -162,3 +162,4 @@ include hier.mk
 include hier_sim.mk
 include hier_checks.mk
 include hier_ci.mk
+include hier_handoff.mk

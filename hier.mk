@@ -65,3 +65,46 @@ $(HIER_FLOW)/final.png: flow/image.tcl $(HIER_FLOW)/final.odb
 	  openroad -exit flow/image.tcl 2>&1 | tee $(HIER_FLOW)/final_image.log
 
 hier_layout: hier_gds hier_image
+
+# the macro of release 1.5, which the top takes as it is
+MACRO_EXPECTED ?= eco/macro_release15.txt
+.PHONY: check_macro_release hier_antenna_strict chip_hier_signoff
+
+check_macro_release:
+	mkdir -p $(HIER_DIR)
+	python3 scripts/check_base.py --def $(MACRO_FLOW)/final.def --gds $(MACRO_FLOW)/final.gds \
+	  --expected $(MACRO_EXPECTED) --report $(HIER_DIR)/macro_check.rpt
+
+hier_antenna_strict: $(HIER_FLOW)/final.gds
+	$(call antenna_strict,$(HIER_FLOW)/final.gds,$(HIER_DIR)/checks/antenna_strict)
+
+# The top's whole sign-off, after the macro's, whose PASS on the same GDS and
+# RTL its levels check reads: the layout, the sign-off, the project's own
+# checks and their fault cases, each recorded in the summary that the
+# hand-off's manifest requires to pass, then the hand-off.
+HIER_OWN_CHECKS ?= check_macro_release check_hier_floorplan check_hier_top_metal hier_drop_sum \
+  hier_flat_timing hier_clock_tree hier_hold_buffers hier_sim_checks hier_antenna_strict
+HIER_OWN_FAULTS ?= hier_views_fault hier_check_cases check_hier_top_metal_fault hier_flat_timing_fault \
+  hier_clock_tree_fault hier_hold_buffers_fault hier_sim_check_faults
+HIER_CHECKS_DIR := $(HIER_DIR)/checks
+
+chip_hier_signoff:
+	$(MAKE) check_macro_release hier_views hier_design hier_layout
+	mkdir -p $(HIER_CHECKS_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory hier_antenna_strict > $(HIER_CHECKS_DIR)/hier_antenna_strict.log 2>&1 & antenna=$$!; \
+	signoff run signoff/olr_chip_hier.toml $(SIGNOFF_FLAGS) | tee $(BUILD_DIR)/signoff_hier.log || status=1; \
+	: > $(HIER_OWN_SUMMARY); \
+	for check in $(filter-out hier_antenna_strict,$(HIER_OWN_CHECKS)) $(HIER_OWN_FAULTS); do \
+	  if $(MAKE) --no-print-directory HIER_FLOORPLAN_DEF=$(HIER_FLOW)/final.def $$check > $(HIER_CHECKS_DIR)/$$check.log 2>	  if $(MAKE) --no-print-directory $$check > $(HIER_CHECKS_DIR)/$$check.log 2>&1; then \1; then \
+	    echo "check_hier $$check: pass" >> $(HIER_OWN_SUMMARY); \
+	  else \
+	    echo "check_hier $$check: fail" >> $(HIER_OWN_SUMMARY); status=1; \
+	  fi; \
+	done; \
+	if wait $$antenna; then echo "check_hier hier_antenna_strict: pass" >> $(HIER_OWN_SUMMARY); \
+	else echo "check_hier hier_antenna_strict: fail" >> $(HIER_OWN_SUMMARY); status=1; fi; \
+	cat $(HIER_OWN_SUMMARY); \
+	$(MAKE) --no-print-directory hier_handoff || status=1; \
+	grep -h '^SIGNOFF ' $(BUILD_DIR)/signoff_hier.log || status=1; \
+	exit $$status

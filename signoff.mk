@@ -30,7 +30,8 @@ rev2_own_checks:
 rev2_handoff:
 	$(REV2_MAKE) handoff
 
-# the macro's part logs to its own file; both verdict lines come last
+# the macro's part logs to its own file, the chip on the macro follows the
+# macro's sign-off, and the three verdict lines come last
 signoff: layout
 	$(MAKE) eco_sources
 	status=0; \
@@ -38,7 +39,12 @@ signoff: layout
 	$(MAKE) signoff_chip || status=1; \
 	wait $$macro || status=1; \
 	tail -n 40 $(BUILD_DIR)/macro_signoff.log; \
-	grep -h '^SIGNOFF ' $(BUILD_DIR)/signoff_rev2.log $(BUILD_DIR)/signoff_macro.log || status=1; \
+	$(MAKE) chip_hier_signoff > $(BUILD_DIR)/chip_hier_signoff.log 2>&1 || status=1; \
+	tail -n 40 $(BUILD_DIR)/chip_hier_signoff.log; \
+	grep -h '^SIGNOFF ' $(BUILD_DIR)/signoff_rev2.log $(BUILD_DIR)/signoff_macro.log $(BUILD_DIR)/signoff_hier.log \
+	  || status=1; \
+	[ $$(grep -h '^SIGNOFF ' $(BUILD_DIR)/signoff_rev2.log $(BUILD_DIR)/signoff_macro.log $(BUILD_DIR)/signoff_hier.log \
+	  | wc -l) -eq 3 ] || status=1; \
 	exit $$status
 
 signoff_chip: layout
