@@ -96,7 +96,7 @@ chip_hier_signoff:
 	signoff run signoff/olr_chip_hier.toml $(SIGNOFF_FLAGS) | tee $(BUILD_DIR)/signoff_hier.log || status=1; \
 	: > $(HIER_OWN_SUMMARY); \
 	for check in $(filter-out hier_antenna_strict,$(HIER_OWN_CHECKS)) $(HIER_OWN_FAULTS); do \
-	  if $(MAKE) --no-print-directory HIER_FLOORPLAN_DEF=$(HIER_FLOW)/final.def $$check > $(HIER_CHECKS_DIR)/$$check.log 2>	  if $(MAKE) --no-print-directory $$check > $(HIER_CHECKS_DIR)/$$check.log 2>&1; then \1; then \
+	  if $(MAKE) --no-print-directory HIER_FLOORPLAN_DEF=$(HIER_FLOW)/final.def $$check > $(HIER_CHECKS_DIR)/$$check.log 2>&1; then \
 	    echo "check_hier $$check: pass" >> $(HIER_OWN_SUMMARY); \
 	  else \
 	    echo "check_hier $$check: fail" >> $(HIER_OWN_SUMMARY); status=1; \
