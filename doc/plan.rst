@@ -713,3 +713,154 @@ Effect on the chip
 ~~~~~~~~~~~~~~~~~~
 
 The macro's targets call the chip's stages with the macro's build folder, top, constraints and settings. The chip's settings read the macro's only when the environment names the macro's variant, and synthesis takes its top from the environment. Nothing that the chip's targets do changes, so the base must still rebuild byte-identical to release 1.2 (``final.def`` SHA-256 ``bac84a21…``, which ``make check_base`` compares) and revision 2 to release 1.3 (``573752a3…``). ``olr_chip`` instantiates ``olr_core`` with no parameter override, so ``MBIST_ENGINES`` stays at the core's default of 5. The chip's synthesized netlist with that instantiation is byte-identical to release 1.3's. A netlist takes no parameter, so the macro's netlist can stand in for ``u_core``. The macro is tested where it stands, by the revision 2 bench on the chip's RTL with the macro's netlist in place of ``u_core``, and its power is that of the chip's workloads at that instance.
+
+Chip on the hard macro
+----------------------
+
+Release 1.6 builds a second die of the standalone chip, ``olr_chip_hier``, around the hard macro of release 1.5, so that one signed-off core serves both the SoC and the chip. The macro is taken as it is: its layout is rebuilt by its own stages and held to release 1.5's ``final.def`` and GDS digests (``eco/macro_release15.txt``, ``make check_macro_release``), and its whole sign-off runs in the same ``make signoff``. The top is revision 2's ``olr_chip`` with ``u_core`` as a hardened block. It keeps the chip's 96 pads in the same order on each side, so that package and board stay as they are, and adds only what the pads and the macro need between them: delay cells on the inputs that change at their clock's edge, buffers on the long outputs, and antenna diodes. The chip of release 1.3 stays the product of record and builds as before. The top's stages are ``flow/hier/*.tcl`` with the settings ``flow/hier/settings.tcl``, which are read after the chip's.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - macro
+     - 2,112.96 x 2,109.24 um
+     - the hand-off LEF of release 1.5
+   * - clearance north and south
+     - 3 rows, 11.34 um
+     - a halo of 2 um, which keeps the top's cells clear of the macro's fill (it comes within 1 um of the macro's edge) and removes the row beside the macro, and two rows for the pin cells
+   * - clearance east and west
+     - 9.60 um
+     - what squaring the core leaves; two sites of halo and strips of 7.6 um, enough for one delay cell or buffer with its diode in each row
+   * - core
+     - 2,132.16 x 2,131.92 um
+     - square within one site and one row
+   * - ring gap, pads, bond pads, seal-ring clearance
+     - 380 um a side
+     - the chip's (see Floorplan), rounded up to the site and row grid at the core's origin (380.16, 381.78 um)
+   * - die
+     - 2,895.48 x 2,895.48 um, 8,383,804 um2
+     - the specification's limit is 8,600,000 um2 (a clearance of 30 um a side)
+
+The die is 3.7% larger than the flat chip's 8,084,061 um2, because the macro's own margins and the clearance replace the flat core's tighter fit. The macro's utilization is its own (53.2%); the top adds about 1,400 um2 of cells. The east side's 27 pads need 2,160 um and the I/O row is about 2,252 um long, so every side keeps its pads at the flat chip's order with I/O fillers between them.
+
+Macro place and wiring
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macro is placed by query: the floorplan reads its size from the LEF and centres it in the core, snapped to the site and row grid, in R0. Its pins then face their pads, ``clk`` and the DSP port east and north, the host port west, and SPI, JTAG, reset and test south (integration notes, Hard macro olr_core, Outline and pins). ``clk`` stands 106 um from its pad's row position, and ``spi_sck`` and ``jtag_tck`` lie within 300 um of theirs. The DSP outputs spread from their pins (east 1,367 to 1,676 um, north 1,020 to 1,312 um) to pads along the whole east and north sides, and the host port's pins to pads along the west.
+
+Signals are routed on Metal2 to Metal5 only, so that TopMetal1 and TopMetal2 stay the grid's. The macro's abstract obstructs Metal1 to TopMetal1 over its whole area, so each net runs round it in the clearance and the 60 um ring gap, where the lower metals are free under the ring. Every cell that the top adds stands in the clearance row beside the edge that holds its pin, and the router's checker and the antenna check run on the routed top.
+
+An output whose pad lies more than 600 um from the macro's pin gets an ``sg13g2_buf_4`` beside the pin. The macro's views assume at most 200 fF on an output (design review 17). At about 0.2 fF a micron on Metal2 to Metal4, 600 um of wire and the pad's input stay near 160 fF, so the rule keeps every output under the views' load; 19 of the 38 outputs take a buffer. The inputs get no buffer of their own, because the pad's ``p2c`` drives them, except where a delay chain ends in one (see below).
+
+The macro's abstract gives its input pins antenna areas, but not the gates that the top's wires reach through the pads, and the pads' own LEF gives none. An ``sg13g2_antennanp`` stands beside each macro input and beside each cell that the macro drives, and the router repairs the rest. The stricter antenna deck runs on the whole GDS.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+   * - TopMetal1 and TopMetal2
+     - the chip's core ring in the ring gap, 10 um wide, 5 um apart and 5 um off the core
+   * - TopMetal2
+     - straps of 10 um across the core, ``VDD`` centred 30 um above the macro's lower edge and every 120 um (18), ``VSS`` 60 um above each (17), each run on across its ring
+   * - TopVia2
+     - an array over each crossing of a strap with a macro stripe of its net, 4 x 10 um, 612 for ``VDD`` and 595 for ``VSS``
+   * - Metal1
+     - cell rails in the clearance rows, joined to the ring
+
+The straps lie at the first offset of the macro's integration notes (Power hookup), at which the macro's feed points and its signed-off drop were taken, so every feed point of ``signoff/olr_core_feeds.toml`` is a via array of the top. The ring generator joins every pad of the east and west sides to the ring, and many of those joins lay at the height of a strap of the other net, where it then cut the strap back to the macro's first stripe of its net. Those joins within 5 um of a strap are taken out, and every strap is drawn on to its ring, and beyond it to the pads' rail where a join of its own net lay. Every strap then spans the macro and is fed from both rings; the pads' rails, which run through every pad and filler, join the remaining pads. The north and south pads are joined as in the chip.
+
+Over the macro TopMetal2 holds only the straps and the fill. The top's fill is the chip's raster (5 x 10 um at 8 x 13 um, 3 um from drawn metal, about 48% of the free area), less dense than the raster under which the macro's host-metal timing was judged (10 um squares 3 um apart and 3 um from the straps, about 61% with the straps). The macro carries its own fill on every other layer, so the top's fill script leaves its outline free on those layers (``fill_block_pattern``).
+
+Hold at the macro's pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip lets the SPI, JTAG, reset and test inputs change at their clock's edge at its pins, and the DSP and host inputs 2 ns after it. The macro's hold repair assumed that no input changes before its clock's mean arrival at its registers: ``clk`` 1.544 ns after its pin at the slow corner and 0.683 ns at the fast, ``spi_sck`` 2.295 and 0.977 ns, ``jtag_tck`` 0.784 and 0.354 ns (design review 15). The data and clock pads are the same cell, so the pads cancel, and what is left is the macro's hold arc against the top's wiring. Each input that misses gets a chain of ``sg13g2_dlygate4sd3_1`` (about 0.70 ns at the slow corner and 0.32 ns at the fast, each) and then an ``sg13g2_buf_2`` beside the macro's pin, the driver that the macro's views assume. The chains were sized on the first routed layout, from the hold slack of each input without delay cells, with the macro's early view of every mode, and then from the top's sign-off timing with the merged views; each keeps at least 0.1 ns of hold at every corner and leaves its setup room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - clock, worst mode
+     - hold without delay cells, slow / fast (ns)
+     - delay cells
+     - setup room at the slow corner
+   * - ``spi_mosi``
+     - ``spi_sck``, every mode
+     - −1.51 / −0.69
+     - 4
+     - over 20 ns
+   * - ``spi_cs_n``
+     - ``clk`` in ``shift``, where the two clocks run together and the select synchronizer's first stage is timed
+     - −1.28 / −0.67
+     - 3
+     - over 20 ns
+   * - ``rst_n``
+     - ``clk``, removal at the reset synchronizer and in ``shift``
+     - −0.78 / −0.42
+     - 3
+     - about 1 ns, recovery in ``capture``, the tightest
+   * - ``scan_en``
+     - ``clk`` and ``spi_sck`` in ``shift``
+     - −0.05 / −0.04
+     - 2
+     - over 28 ns
+   * - ``jtag_tms``, ``jtag_tdi``
+     - ``jtag_tck``
+     - +0.52 / +0.08, +0.28 / −0.01
+     - 1
+     - over 35 ns
+   * - ``jtag_trst_n``
+     - ``jtag_tck``
+     - +0.76 / +0.23
+     - 0 (its ``sg13g2_buf_2`` only)
+     - over 11 ns
+   * - DSP and host inputs
+     - ``clk``, 2 ns after the edge
+     - over +0.9 / +1.4
+     - none
+     -
+
+``test_mode`` is held by case analysis in every mode and has no hold check. The flat run (see Timing) confirms each figure with the macro's netlist and parasitics.
+
+Constraints and views
+~~~~~~~~~~~~~~~~~~~~~
+
+The top has its own SDC for each mode in ``constraints/olr_chip_hier``, in port terms: the clocks at their ports, the case values on ``test_mode`` and ``scan_en``, the chip's port budgets against the clock edge at the pin, the DSP and host multicycles of the chip (three cycles for setup, two for hold, not in ``shift``), and only the crossing bounds that have a path at this level, where the macro's views keep arcs between its asynchronous clocks (``spi_cs_n`` into ``clk``, ``host_data`` into the ``spi_sck`` chain heads, and ``rst_n`` into the ``spi_sck`` registers). The chip's own SDCs name pins inside the macro (the SRAMs' BIST selects, the ``clk`` to ``jtag_tck`` bounds) and match nothing at the top (design review 16); they stay as they are for the flat chip and the flat run.
+
+The sign-off reads a macro's Liberty by corner, for every mode, before it reads the mode's SDC, so no mode can name a view of its own. The top therefore reads one view a corner, ``build/hier/views/olr_core_CORNER.lib``, merged by ``scripts/union_views.py`` from the hand-off's ten views of that corner. Each setup and recovery check is the largest of the five late views, each hold and removal check the largest of the five early views, and each clock-to-output arc the largest of the late views; an arc that any mode has is kept. Each check is then at least as strict as in any one mode, and in a mode the top's case values remove the arcs of the pins that they hold, so the view is safe in every mode for every check but output hold. Output hold takes the late clock-to-output arcs, about 30 ps later than the early ones, against more than 0.9 ns of output hold slack; the flat run times it with the macro's netlist.
+
+The merged view times the top's ``shift``, ``capture``, ``mbist`` and ``jtag`` modes with every mode's arcs at once. Paths inside the macro, the shift and capture arcs of its registers and its own clock tree, are not in any view; they rest on the macro's own sign-off and on the flat run.
+
+Timing
+~~~~~~
+
+The top's sign-off times the five modes at the three corners with the merged views, the top's parasitics, 0.3 ns of setup and 0.05 ns of hold uncertainty and 5% derates, against the chip's port budgets at its pins.
+
+The flat run (``make hier_flat_timing``) links the top's and the macro's final netlists, reads the top's sign-off extraction and the macro's (``read_spef -path u_core``), and times the chip's own SDCs of each mode, with the names inside the macro as the linked netlist holds them (``u_core/...``), at each corner in a session of its own. It is a failing step of ``make signoff``, because only it sees the macro's shift and capture arcs and its tree behind the top's pads.
+
+Clock
+~~~~~
+
+``clk`` runs from its pad on the east side over about 250 um of wire to the macro's pin, and the macro's tree takes it to every register and SRAM clock pin. The requirements allow 3.5 ns of insertion from the pad and 0.8 ns of skew. The macro's tree takes 1.725 ns from its pin at the slow corner, and its notes leave the host 1.0 ns for the pad and wiring. ``make hier_clock_tree`` measures both levels together on the flat timing, from the ``clk`` port to every register and SRAM clock pin at every corner, and the host's share from the port to the macro's pin.
+
+In ``shift`` the tester drives ``clk`` and ``spi_sck`` together, and the macro asks that they reach its pins within 0.2 ns of each other. Their pads stand on different sides (east and south), but both are ``sg13g2_IOPadIn`` with wires of about 250 and 370 um to the pins, so they differ by a few picoseconds, which the clock check measures at each corner.
+
+Drop
+~~~~
+
+The requirements' 2% of static drop at 1.25 times the larger workload power is shared by the two levels, since their drops add. The macro keeps 0.8% at its workload's own power (its limit), and the top's grid from the supply pads to the straps over the macro keeps the other 0.8% (the specification's limit for this level). The top's sign-off takes the macro's power from the macro's own run (38.24 mW in MBIST) and draws it at the macro's supply pins. ``make hier_drop_sum`` adds the top's drop to the macro's at the strap offset that the top uses, which the macro's sign-off judged, and holds the sum to 1.6% on each rail.
+
+Test
+~~~~
+
+The macro's eight chains run through the chip's scan pins, chain *i* from ``host_data[i]`` to ``dsp_data[i]``, through the pads and the top's buffers and delay cells, which change no logic. The chain and MBIST descriptions of the hand-off are written from the macro's by tracing each macro pin through the top's netlist to its port (``scripts/hier_descriptions.py``). The final-netlist MBIST and shift simulations and the four-state simulation after reset run on the top's final netlist with the macro's final netlist in place.
