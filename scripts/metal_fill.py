@@ -91,6 +91,8 @@ filler_pattern = flow_settings.words(values, "fill_pattern")[0]
 # a hard macro carries its own fill on every layer but those left open to the top
 block_patterns = flow_settings.words(values, "fill_block_pattern") if values.get("fill_block_pattern") else []
 block_open_layers = flow_settings.words(values, "fill_block_open_layers") if values.get("fill_block_open_layers") else []
+# a top over a hard macro names its fill cells apart from the macro's own
+fill_prefix = values.get("fill_cell_prefix") or "fill_"
 outlines = pya.Region()
 cell_outlines = pya.Region()
 macros = pya.Region()
@@ -138,7 +140,7 @@ def top_level(number):
 
 
 def fill(name, number, free, width, height, pitch_x, pitch_y, origin=None):
-    cell = result.create_cell(f"fill_{name}")
+    cell = result.create_cell(f"{fill_prefix}{name}")
     shape = pya.Box(0, 0, um(width), um(height))
     cell.shapes(result.layer(number, FILL_DATATYPE)).insert(shape)
     result_top.fill_region(free, cell.cell_index(), shape, pya.Vector(um(pitch_x), 0),
@@ -187,7 +189,7 @@ for name, (number, width, height, pitch_x, pitch_y, distance) in LAYERS.items():
         fill(f"{name}_small", number, free, *SMALL_FILL[name], origin)
 
 def front_end_fill(index, free, activ_width, activ_length, gatpoly_width, pitch_x, pitch_y, origin):
-    cell = result.create_cell(f"fill_front_end_{index}")
+    cell = result.create_cell(f"{fill_prefix}front_end_{index}")
     cell.shapes(result.layer(ACTIV, FILL_DATATYPE)).insert(
         pya.Box(0, um(END_CAP), um(activ_width), um(END_CAP + activ_length)))
     cell.shapes(result.layer(GATPOLY, FILL_DATATYPE)).insert(

@@ -44,6 +44,9 @@ set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 # the top's to fill at the raster that the macro was timed under
 set fill_block_pattern olr_core
 set fill_block_open_layers TopMetal2
+# the top's fill cells are named apart from the macro's, which the GDS merge
+# would otherwise join by name
+set fill_cell_prefix olr_chip_fill_
 
 # pin delay cells: a chain of delay cells on each input that the chip lets
 # change at its clock's edge, ahead of a buffer of the drive that the
