@@ -320,3 +320,78 @@ Read as a host team would take it into its own timer, extractor and router, the 
      - low
      - Both run on the macro's final netlist inside the chip's revision 2 RTL and on its final DEF, inside ``make macro_signoff``. The TDO check counts from the mean arrival of ``jtag_tck`` at the macro's registers, where its promise of 12.5 ns stands.
      - ``make macro_sim_xcheck`` and ``make macro_check_tdo`` with their bad cases (an unknown on the register behind ``dsp_valid`` in a copy of the netlist, and a DEF case whose TDO path is too slow)
+
+Chip on the hard macro
+----------------------
+
+The plan's decisions for the chip on the hard macro were reviewed against the statement of work before the layout (D1 to D3). The change plan of the first layout was then read by a reviewer who had no part in it, who timed that layout with the macro's views and flat (R50 to R58).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The chip lets ``spi_mosi`` and ``spi_cs_n`` change at the ``spi_sck`` edge at its pins, through the same pad cell as ``spi_sck``, while the macro's hold repair assumed no change before the clock's mean arrival at its registers (2.295 ns after the pin at slow, 0.977 ns at fast). ``rst_n`` and ``scan_en`` against ``clk`` and the JTAG inputs against ``jtag_tck`` fail the same way by less.
+     - high
+     - Delay cells between each such pad and the macro's pin, in rows of the clearance, sized against each path's setup room (plan, Chip on the hard macro, Hold at the macro's pins).
+     - the flat run's hold at every corner in every mode, and the top's sign-off hold
+   * - D2
+     - The chip's SDCs set case values on the SRAMs' BIST select pins and bound ``clk`` to ``jtag_tck``. At the top the SRAMs are inside one Liberty cell, so these match nothing, and one view a corner has no arc of ``scan_en`` or the chain heads in ``func``.
+     - medium
+     - The top has its own SDC for each mode in port terms. The top reads one view a corner merged from all five modes, and the checks of the macro's own shift and capture paths rest on the flat run, a failing step of the release run.
+     - the top's sdc and exceptions checks; the flat run in five modes at three corners
+   * - D3
+     - ``dsp_data[0]`` to ``dsp_data[3]`` run 1.30 to 1.71 mm to east pads, 203 to 256 fF with the pad's input, over the 200 fF that the macro's views assume.
+     - low
+     - An output whose pad lies over 600 um from its pin gets an ``sg13g2_buf_4`` beside the pin, 19 of 38 outputs; the longest unbuffered net is 571 um (``jtag_tdo``), about 53 fF of wire and 40 fF of pad.
+     - the flat run against the top's sign-off at the ports; the plan's table of the macro's assumptions
+   * - R50
+     - Hold at the macro's input pins with the first chains (``spi_mosi`` 3, ``spi_cs_n`` 1, ``rst_n`` 2, ``scan_en`` 1): in ``shift`` the view checks ``spi_cs_n`` against ``clk`` (the select synchronizer's first stage), −0.59 ns at slow and −0.35 ns at fast from the views and −0.61 and −0.36 ns flat; ``spi_mosi`` at fast +0.007 ns from the view and just under 0 flat; ``scan_en`` into the ``spi_sck`` registers in ``shift`` at slow −0.07 ns flat.
+     - high
+     - Every chain sized on the worst mode's merged view and kept at 0.1 ns or more: ``spi_mosi`` 4, ``spi_cs_n`` 3, ``rst_n`` 3, ``scan_en`` 2.
+     - the top's sign-off hold and the flat run's hold in five modes at three corners
+   * - R51
+     - Six ``VDD`` straps of the first layout reached neither ring and twelve only one, because the ring generator had joined pads to the ring at their height; 204 of the 612 ``VDD`` crossings hung on straps fed only through the macro's stripes.
+     - high
+     - The pads' joins within 5 um of a strap are taken out, and every strap is drawn on to its ring at both ends and to the pads' rail where its net's join lay.
+     - the top's floorplan check (every strap across the macro, every crossing's via array) and the top's sign-off drop
+   * - R52
+     - The merged view carries ``shift``'s arcs from ``rst_n`` to the ``spi_sck`` registers into every mode, where ``clk`` and ``spi_sck`` are unrelated, so the timer met them at an arbitrary pair of edges (−4.75 ns at slow). Bounds with ``-ignore_clock_latency`` are also looser on views than flat by the macro's capture clock insertion, which lies inside the arc.
+     - medium
+     - The top bounds ``clk`` to ``spi_sck`` by one ``clk`` period with no hold check in every mode but ``shift``. The flat run times the crossings with the chip's own bounds, and the run record's table lists the difference.
+     - the top's sdc and exceptions checks, and the flat against hierarchical table
+   * - R53
+     - The views are optimistic against flat on a few port paths: ``scan_en`` into the ``spi_sck`` scan enables in ``shift`` at slow by 80 ps, ``spi_mosi`` at fast by about 10 ps.
+     - medium
+     - The run record's table lists every port path on which the views are optimistic against flat or more than 20 ps pessimistic; the delay cells keep 0.1 ns at the top, more than the optimism seen.
+     - the flat run, a failing step, and its table
+   * - R54
+     - The first placement put every delay cell, driver and diode in the north rows, so that the ``spi_sck`` net ran 4.05 mm and the drivers 3.6 to 4.1 mm back to the south pins. No check would have seen it.
+     - medium
+     - Each cell beside the macro takes the side of the edge that holds its pin.
+     - the top's timing with the views, whose driver is the views' ``sg13g2_buf_2``; not covered by a check of distances
+   * - R55
+     - The pads' LEF gives no antenna area on ``c2p``, so the router does not check the nets into the output pads, and several run over 1 mm on one layer (``dsp_data[0]`` 1,608 um on Metal2).
+     - medium
+     - The stricter antenna deck runs on the whole GDS, which holds the pads' gates.
+     - ``make hier_antenna_strict`` in ``make signoff``
+   * - R56
+     - The top's fill cells had the names of the macro's, so the GDS merge joined them by name into cells that both levels use.
+     - low
+     - The top's fill cells are named apart (``fill_cell_prefix``).
+     - the whole chip's LVS and DRC, and the levels check on the macro's GDS
+   * - R57
+     - The 600 um rule leaves ``jtag_tdo`` at 571 um unbuffered; a check of the net's total capacitance would count the view's own pin capacitance and fail wrongly.
+     - low
+     - The plan's table of the macro's assumptions gives the outside load of each output.
+     - the flat run against the top's sign-off at the ports
+   * - R58
+     - ``clk`` and ``spi_sck`` reach the macro's pins within a few picoseconds of each other in ``shift``, but the pad's falling edge takes 0.854 ns at slow, so the host's share on the falling edge is about 1.1 ns, over the macro's 1.0 ns.
+     - low
+     - The share is stated for the rising edge, which clocks the macro's registers; the falling edge of ``clk`` opens the clock gates' latches, whose checks the flat run makes.
+     - ``make hier_clock_tree`` at every corner
