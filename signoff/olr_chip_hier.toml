@@ -34,6 +34,12 @@ lef = "build/macro/handoff/olr_core.lef"
 gds = "build/macro/handoff/olr_core.gds"
 lib = { slow = "build/hier/views/olr_core_slow.lib", typical = "build/hier/views/olr_core_typical.lib", fast = "build/hier/views/olr_core_fast.lib" }
 report = "build/signoff/olr_core/report.json"
+# The gate-level runs take the macro's final netlist in its place, and the
+# RTL runs its RTL. From a random start the RTL's reset branches never act:
+# the bench holds jtag_trst_n low from time 0 and gives spi_sck no edge
+# before rst_n rises, and an RTL flop resets only on an edge, while the
+# sign-off gives a netlist's flops their reset level at power-on.
+model = ["build/macro/handoff/olr_core.v"]
 
 # the SRAMs inside the macro; their models wrap the kit's behavioural core
 # with a stuck cell that the bench plants through olr_tb_pkg, so that MBIST
