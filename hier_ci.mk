@@ -15,8 +15,12 @@ test: hier_ci
 
 hier_ci: hier_check_cases signoff_hier_design hier_ci_place signoff_hier_early
 
-signoff_hier_design: hier_design
-	signoff run $(HIER_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_HIER_CI_DIR)
+# the macro's synthesized netlist stands for the final one that CI does not make
+HIER_CI_MACRO_NETLIST := $(MACRO_DIR)/synth/olr_core.v
+
+signoff_hier_design: hier_design macro_synth
+	signoff run $(HIER_SIGNOFF_CONFIG) --only lock,design -D macro_netlist=$(HIER_CI_MACRO_NETLIST) \
+	  --out $(SIGNOFF_HIER_CI_DIR)
 
 # CI makes no hand-off of the macro. The abstract is written from the placed
 # macro that CI builds anyway, because pins and stripes are final from the
@@ -43,4 +47,5 @@ hier_ci_place: hier_ci_macro eco_sources
 # without the macro's views the early run judges the top's constraints with
 # the macro's RTL ports and no arcs ('signoff help early')
 signoff_hier_early: hier_ci_place
-	signoff run $(HIER_SIGNOFF_CONFIG) --early $(HIER_CHECK_FLOW)/place.def --out $(SIGNOFF_HIER_EARLY_DIR)
+	signoff run $(HIER_SIGNOFF_CONFIG) --early $(HIER_CHECK_FLOW)/place.def -D macro_netlist=$(HIER_CI_MACRO_NETLIST) \
+	  --out $(SIGNOFF_HIER_EARLY_DIR)

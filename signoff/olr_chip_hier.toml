@@ -39,7 +39,7 @@ report = "build/signoff/olr_core/report.json"
 # the bench holds jtag_trst_n low from time 0 and gives spi_sck no edge
 # before rst_n rises, and an RTL flop resets only on an edge, while the
 # sign-off gives a netlist's flops their reset level at power-on.
-model = ["build/macro/handoff/olr_core.v"]
+model = ["$macro_netlist"]
 
 # the SRAMs inside the macro; their models wrap the kit's behavioural core
 # with a stuck cell that the bench plants through olr_tb_pkg, so that MBIST
@@ -73,6 +73,8 @@ model = ["sim/bondpad.v"]
 # over its three full symbols with -D workload=test=workload -D power_mode=func
 # -D power_from=load_from_ns -D power_to=load_to_ns
 [vars]
+# CI, which makes no hand-off, names the macro's synthesized netlist with -D
+macro_netlist = "build/macro/handoff/olr_core.v"
 workload = "test=mbist,board=slow"
 power_mode = "mbist"
 power_from = "mbist_from_ns"
