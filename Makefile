@@ -157,3 +157,4 @@ include macro_checks.mk
 include proofs.mk
 include macro_margin.mk
 include macro_host_metal.mk
+include hier_flat.mk

@@ -1,0 +1,71 @@
+# timing of the chip on the hard macro with both levels linked: the top's and
+# the macro's final netlists, each level's SPEF and the chip's own constraints,
+# in every mode at every corner
+
+HIER_FLAT_DIR := $(BUILD_DIR)/hier/flat
+HIER_FLAT_TOP_NETLIST ?= $(BUILD_DIR)/hier/flow/final.v
+HIER_FLAT_MACRO_NETLIST ?= $(BUILD_DIR)/macro/handoff/olr_core.v
+HIER_FLAT_MACRO_SPEF_DIR ?= $(BUILD_DIR)/signoff/olr_core/parasitics
+HIER_FLAT_TOP_SPEF_DIR ?= $(BUILD_DIR)/signoff/olr_chip_hier/parasitics
+HIER_FLAT_MODES := func shift capture mbist jtag
+HIER_FLAT_CORNERS := slow typical fast
+HIER_FLAT_JOBS ?= 3
+# a run on the synthesized top, before its layout is extracted, sets this to 1
+HIER_FLAT_ALLOW_NO_TOP_SPEF ?= 0
+HIER_FLAT_TIMER := sta -no_init -no_splash -threads 4 -exit
+
+hier_signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typical,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
+# the sign-off's extraction of the top, else the layout's own
+hier_top_spef = $(firstword $(wildcard $(HIER_FLAT_TOP_SPEF_DIR)/$(call hier_signoff_corner,$(1)).spef \
+  $(BUILD_DIR)/hier/flow/final_$(1).spef))
+
+HIER_FLAT_SESSIONS := $(foreach mode,$(HIER_FLAT_MODES),$(foreach corner,$(HIER_FLAT_CORNERS),hier_flat_$(mode)_$(corner)))
+
+.PHONY: hier_flat_timing hier_flat_sessions hier_flat_sdc $(HIER_FLAT_SESSIONS) hier_clock_tree hier_flat_table \
+  hier_flat_timing_fault hier_clock_tree_fault hier_flat_faults
+
+# the chip's constraints with the macro's inner names as the linked netlist holds them
+hier_flat_sdc:
+	for mode in $(HIER_FLAT_MODES); do \
+	  python3 scripts/hier_flat_sdc.py --sdc constraints/$$mode.sdc --output $(HIER_FLAT_DIR)/sdc/$$mode || exit 1; \
+	done
+
+# $(call hier_flat_session,MODE,CORNER,SDC,OUT,MACRO VARIABLES): one session; its result file tells
+# how it ended, so the summary judges a failed session too
+hier_flat_session = mkdir -p $(4); \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT=$(4) \
+  FLAT_TOP_NETLIST=$(HIER_FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call hier_top_spef,$(2)) $(5) \
+  $(HIER_FLAT_TIMER) scripts/hier_flat_timing.tcl > $(4)/session.log 2>&1 || tail -3 $(4)/session.log
+
+hier_flat_macro = FLAT_MACRO_NETLIST=$(HIER_FLAT_MACRO_NETLIST) \
+  FLAT_MACRO_SPEF=$(HIER_FLAT_MACRO_SPEF_DIR)/$(call hier_signoff_corner,$(1)).spef
+
+$(HIER_FLAT_SESSIONS): hier_flat_sdc
+	$(eval mode := $(word 3,$(subst _, ,$@)))
+	$(eval corner := $(word 4,$(subst _, ,$@)))
+	rm -f $(HIER_FLAT_DIR)/$(mode)_$(corner)/result.tsv
+	$(call hier_flat_session,$(mode),$(corner),$(HIER_FLAT_DIR)/sdc/$(mode)/$(mode).sdc,$(HIER_FLAT_DIR)/$(mode)_$(corner),$(call hier_flat_macro,$(corner)))
+
+hier_flat_sessions:
+	$(MAKE) --no-print-directory -j$(HIER_FLAT_JOBS) $(HIER_FLAT_SESSIONS)
+
+hier_flat_timing: hier_flat_sessions
+	python3 scripts/hier_flat_summary.py --folder $(HIER_FLAT_DIR) --modes $(HIER_FLAT_MODES) \
+	  --corners $(HIER_FLAT_CORNERS) --output $(HIER_FLAT_DIR)/summary.txt \
+	  $(if $(filter 1,$(HIER_FLAT_ALLOW_NO_TOP_SPEF)),--allow-no-top-spef)
+
+# Bad cases: each check, run on its case, must fail with every message that
+# the case expects.
+HIER_FLAT_CASES := tests/cases/hier_flat
+HIER_FLAT_FAULT_DIR := $(HIER_FLAT_DIR)/faults
+
+# an SDC whose name inside the macro was not moved under u_core/, against a
+# good session otherwise
+hier_flat_timing_fault:
+	rm -rf $(HIER_FLAT_FAULT_DIR)/unmatched_pin
+	$(call hier_flat_session,func,slow,$(HIER_FLAT_CASES)/unmatched_pin.sdc,$(HIER_FLAT_FAULT_DIR)/unmatched_pin/func_slow,$(call hier_flat_macro,slow))
+	status=0; python3 scripts/hier_flat_summary.py --folder $(HIER_FLAT_FAULT_DIR)/unmatched_pin --modes func \
+	  --corners slow --output $(HIER_FLAT_FAULT_DIR)/unmatched_pin/summary.txt --allow-no-top-spef \
+	  > $(HIER_FLAT_FAULT_DIR)/unmatched_pin.log 2>&1 || status=$$?; \
+	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/unmatched_pin.log; \
+	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/unmatched_pin.log,$(HIER_FLAT_CASES)/unmatched_pin.sdc)
