@@ -30,11 +30,11 @@ hier_flat_sdc:
 	  python3 scripts/hier_flat_sdc.py --sdc constraints/$$mode.sdc --output $(HIER_FLAT_DIR)/sdc/$$mode || exit 1; \
 	done
 
-# $(call hier_flat_session,MODE,CORNER,SDC,OUT,MACRO VARIABLES): one session; its result file tells
-# how it ended, so the summary judges a failed session too
+# $(call hier_flat_session,MODE,CORNER,SDC,OUT,MACRO VARIABLES[,TOP NETLIST]): one session; its
+# result file tells how it ended, so the summary judges a failed session too
 hier_flat_session = mkdir -p $(4); \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT=$(4) \
-  FLAT_TOP_NETLIST=$(HIER_FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call hier_top_spef,$(2)) $(5) \
+  FLAT_TOP_NETLIST=$(or $(6),$(HIER_FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(call hier_top_spef,$(2)) $(5) \
   $(HIER_FLAT_TIMER) scripts/hier_flat_timing.tcl > $(4)/session.log 2>&1 || tail -3 $(4)/session.log
 
 hier_flat_macro = FLAT_MACRO_NETLIST=$(HIER_FLAT_MACRO_NETLIST) \
@@ -69,3 +69,29 @@ hier_flat_timing_fault:
 	  > $(HIER_FLAT_FAULT_DIR)/unmatched_pin.log 2>&1 || status=$$?; \
 	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/unmatched_pin.log; \
 	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/unmatched_pin.log,$(HIER_FLAT_CASES)/unmatched_pin.sdc)
+
+# insertion and skew from the clk port across both levels, the host's share,
+# and the two shift clocks at the macro's pins, on the flat sessions
+HIER_CLOCK_ARGS ?=
+hier_clock_tree: hier_flat_sessions
+	python3 scripts/hier_clock_tree.py --folder $(HIER_FLAT_DIR) --corners $(HIER_FLAT_CORNERS) \
+	  --report $(HIER_FLAT_DIR)/clock_tree.txt $(HIER_CLOCK_ARGS)
+
+# a copy of the good top with delay cells on its clock, and limits under the
+# good run's own figures
+hier_clock_tree_fault: hier_flat_sessions hier_flat_sdc
+	rm -rf $(HIER_FLAT_FAULT_DIR)/clock_delay
+	python3 $(HIER_FLAT_CASES)/clock_delay_case.py --netlist $(HIER_FLAT_TOP_NETLIST) \
+	  --output $(HIER_FLAT_FAULT_DIR)/clock_delay/olr_chip.v
+	for mode in func shift; do \
+	  $(call hier_flat_session,$$mode,slow,$(HIER_FLAT_DIR)/sdc/$$mode/$$mode.sdc,$(HIER_FLAT_FAULT_DIR)/clock_delay/$${mode}_slow,$(call hier_flat_macro,slow),$(HIER_FLAT_FAULT_DIR)/clock_delay/olr_chip.v); \
+	done
+	status=0; python3 scripts/hier_clock_tree.py --folder $(HIER_FLAT_FAULT_DIR)/clock_delay --corners slow --modes func \
+	  --report $(HIER_FLAT_FAULT_DIR)/clock_delay/clock_tree.txt > $(HIER_FLAT_FAULT_DIR)/clock_delay.log 2>&1 || status=$$?; \
+	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/clock_delay.log; \
+	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/clock_delay.log,$(HIER_FLAT_CASES)/clock_delay_case.py)
+	status=0; python3 scripts/hier_clock_tree.py --folder $(HIER_FLAT_DIR) --corners $(HIER_FLAT_CORNERS) \
+	  --report $(HIER_FLAT_FAULT_DIR)/clock_tight_limits.txt $$(grep -v '^#' $(HIER_FLAT_CASES)/clock_tight_limits.txt) \
+	  > $(HIER_FLAT_FAULT_DIR)/clock_tight_limits.log 2>&1 || status=$$?; \
+	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/clock_tight_limits.log; \
+	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/clock_tight_limits.log,$(HIER_FLAT_CASES)/clock_tight_limits.txt)

@@ -270,14 +270,29 @@ foreach clock [all_clocks] {
     incr reached
   }
   emit sinks $label $reached
+  # A hierarchical pin is no timing node, so the clock counts at the macro's
+  # pin where it reaches the first cells behind it. That charges the host with
+  # the macro's own wire from its pin to those cells.
   foreach port {clk spi_sck jtag_tck} {
-    set pins [get_pins -quiet u_core/$port]
-    if {[llength $pins] == 0} {
-      continue
+    set early ""
+    set late ""
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_core/$port]] {
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set pin_late [arrival $pin $label max]
+      set pin_early [arrival $pin $label min]
+      if {$pin_late eq "" || $pin_early eq ""} {
+        continue
+      }
+      if {$late eq "" || $pin_late > $late} {
+        set late $pin_late
+      }
+      if {$early eq "" || $pin_early < $early} {
+        set early $pin_early
+      }
     }
-    set late [arrival $pins $label max]
-    set early [arrival $pins $label min]
-    if {$late ne "" && $early ne ""} {
+    if {$late ne ""} {
       emit macro_pin $label u_core/$port [format %.4f $early] [format %.4f $late]
     }
   }
