@@ -22,7 +22,8 @@ hier_top_spef = $(firstword $(wildcard $(HIER_FLAT_TOP_SPEF_DIR)/$(call hier_sig
 HIER_FLAT_SESSIONS := $(foreach mode,$(HIER_FLAT_MODES),$(foreach corner,$(HIER_FLAT_CORNERS),hier_flat_$(mode)_$(corner)))
 
 .PHONY: hier_flat_timing hier_flat_sessions hier_flat_sdc $(HIER_FLAT_SESSIONS) hier_clock_tree hier_flat_table \
-  hier_flat_timing_fault hier_clock_tree_fault hier_flat_faults
+  hier_view_sdc hier_view_sessions $(HIER_VIEW_SESSIONS) \
+  hier_flat_timing_fault hier_flat_spef_fault hier_clock_tree_fault hier_flat_faults
 
 # the chip's constraints with the macro's inner names as the linked netlist holds them
 hier_flat_sdc:
@@ -48,6 +49,29 @@ $(HIER_FLAT_SESSIONS): hier_flat_sdc
 
 hier_flat_sessions:
 	$(MAKE) --no-print-directory -j$(HIER_FLAT_JOBS) $(HIER_FLAT_SESSIONS)
+
+# The top timed with the macro's merged view, as the top's sign-off times it,
+# for the port paths of the table. The top's SDCs source one another by the
+# project's paths, so copies that source each other are made the same way.
+HIER_VIEW_DIR ?= $(BUILD_DIR)/hier/views
+HIER_TOP_SDC_ROOT ?= .
+HIER_TOP_SDC_DIR ?= constraints/olr_chip_hier
+HIER_VIEW_SESSIONS := $(foreach mode,$(HIER_FLAT_MODES),$(foreach corner,$(HIER_FLAT_CORNERS),hier_view_$(mode)_$(corner)))
+
+hier_view_sdc:
+	for mode in $(HIER_FLAT_MODES); do \
+	  python3 scripts/hier_flat_sdc.py --root $(HIER_TOP_SDC_ROOT) --sdc $(HIER_TOP_SDC_ROOT)/$(HIER_TOP_SDC_DIR)/$$mode.sdc \
+	    --output $(HIER_FLAT_DIR)/view/sdc/$$mode || exit 1; \
+	done
+
+$(HIER_VIEW_SESSIONS): hier_view_sdc
+	$(eval mode := $(word 3,$(subst _, ,$@)))
+	$(eval corner := $(word 4,$(subst _, ,$@)))
+	rm -f $(HIER_FLAT_DIR)/view/$(mode)_$(corner)/result.tsv
+	$(call hier_flat_session,$(mode),$(corner),$(HIER_FLAT_DIR)/view/sdc/$(mode)/$(mode).sdc,$(HIER_FLAT_DIR)/view/$(mode)_$(corner),FLAT_MACRO_VIEW=$(HIER_VIEW_DIR)/olr_core_$(corner).lib)
+
+hier_view_sessions:
+	$(MAKE) --no-print-directory -j$(HIER_FLAT_JOBS) $(HIER_VIEW_SESSIONS)
 
 hier_flat_timing: hier_flat_sessions
 	python3 scripts/hier_flat_summary.py --folder $(HIER_FLAT_DIR) --modes $(HIER_FLAT_MODES) \
@@ -76,6 +100,17 @@ HIER_CLOCK_ARGS ?=
 hier_clock_tree: hier_flat_sessions
 	python3 scripts/hier_clock_tree.py --folder $(HIER_FLAT_DIR) --corners $(HIER_FLAT_CORNERS) \
 	  --report $(HIER_FLAT_DIR)/clock_tree.txt $(HIER_CLOCK_ARGS)
+
+# the top's SPEF against its synthesis netlist, as a SPEF left from an older layout would be read
+HIER_SYNTH_NETLIST ?= $(BUILD_DIR)/hier/synth/olr_chip.v
+hier_flat_spef_fault: hier_flat_sdc
+	rm -rf $(HIER_FLAT_FAULT_DIR)/stale_spef
+	$(call hier_flat_session,func,slow,$(HIER_FLAT_DIR)/sdc/func/func.sdc,$(HIER_FLAT_FAULT_DIR)/stale_spef/func_slow,$(call hier_flat_macro,slow),$(HIER_SYNTH_NETLIST))
+	status=0; python3 scripts/hier_flat_summary.py --folder $(HIER_FLAT_FAULT_DIR)/stale_spef --modes func \
+	  --corners slow --output $(HIER_FLAT_FAULT_DIR)/stale_spef/summary.txt \
+	  > $(HIER_FLAT_FAULT_DIR)/stale_spef.log 2>&1 || status=$$?; \
+	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/stale_spef.log | cut -c1-200; \
+	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/stale_spef.log,$(HIER_FLAT_CASES)/stale_spef.txt)
 
 # a copy of the good top with delay cells on its clock, and limits under the
 # good run's own figures

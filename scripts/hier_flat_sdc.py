@@ -16,7 +16,7 @@ SOURCE = re.compile(r"^(\s*source\s+)(\S+\.sdc)(\s*)$", re.M)
 FLAT_PREFIX = re.compile(r"(?<![\w.$/])u_core\.")
 
 
-def translate(path, output, written):
+def translate(path, output, written, root):
     if path in written:
         return
     try:
@@ -37,17 +37,18 @@ def translate(path, output, written):
     written[path].write_text(text)
     print(f"{path} -> {written[path]}: {renamed} names moved under u_core/")
     for sourced in sources:
-        translate(sourced, output, written)
+        translate(root / sourced, output, written, root)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--sdc", required=True, type=Path, help="the mode's constraints, as the sign-off reads them")
     parser.add_argument("--output", required=True, type=Path, help="folder of the copies, relative to the project root")
+    parser.add_argument("--root", default=Path("."), type=Path, help="the folder that sourced names count from")
     args = parser.parse_args()
 
     written = {}
-    translate(args.sdc, args.output, written)
+    translate(args.sdc, args.output, written, args.root)
     names = [copy.name for copy in written.values()]
     if len(names) != len(set(names)):
         sys.exit(f"hier_flat_sdc: two sourced files share a name: {' '.join(sorted(names))}")

@@ -152,14 +152,56 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# parasitics of each level, the macro's below its instance
-if {$macro_view eq ""} {
-  read_spef -path u_core $macro_spef
+# Parasitics of each level, the top's first. The timer adds the macro's
+# part of a net that crosses its boundary to the network of the top's net,
+# while reading the top's SPEF starts that network afresh, so the other order
+# would drop the macro's wire from every boundary net.
+proc read_parasitics {args} {
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    fault "read_spef $args: $message"
+  }
+  set warnings [regexp -all -line {^Warning} $text]
+  if {$warnings > 0} {
+    set first [lindex [regexp -all -inline -line {^Warning.*$} $text] 0]
+    fault "[lindex $args end] does not match the netlist: $warnings warnings, first: $first"
+  }
 }
 if {$top_spef ne ""} {
-  read_spef $top_spef
+  read_parasitics $top_spef
+}
+if {$macro_view eq ""} {
+  read_parasitics -path u_core $macro_spef
 }
 report_parasitic_annotation -report_unannotated > $output/parasitics.rpt
+
+# A driver with loads and no extracted wire is a net that the SPEF lacks.
+# Ports, pads and floating spare outputs carry none by design.
+if {$top_spef ne ""} {
+  set stream [open $output/parasitics.rpt]
+  set bare {}
+  foreach line [lrange [split [read $stream] \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string first / $name] < 0} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend bare $name
+    }
+  }
+  close $stream
+  if {[llength $bare] > 0} {
+    fault "[llength $bare] loaded drivers have no parasitics, first: [lindex $bare 0]"
+  }
+}
 
 # every endpoint that the sign-off times must be constrained
 check_setup -verbose > $output/check_setup.rpt
@@ -190,20 +232,15 @@ dict for {role slack} $worst {
 foreach {side file} {max setup min hold} {
   report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $output/$file.rpt
 }
-report_checks -path_delay max -group_path_count 3 -digits 4 -to [all_registers -async_pins] > $output/recovery.rpt
-report_checks -path_delay min -group_path_count 3 -digits 4 -to [all_registers -async_pins] > $output/removal.rpt
-
-# worst path from or to each signal port, for the comparison with the views
-proc worst_slack {side args} {
-  set found ""
-  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
-    set slack [expr {[$end slack] * 1e9}]
-    if {$found eq "" || $slack < $found} {
-      set found $slack
-    }
-  }
-  return [expr {$found eq "" ? "none" : [format %.4f $found]}]
+set async_pins [all_registers -async_pins]
+if {[llength $async_pins] > 0} {
+  report_checks -path_delay max -group_path_count 3 -digits 4 -to $async_pins > $output/recovery.rpt
+  report_checks -path_delay min -group_path_count 3 -digits 4 -to $async_pins > $output/removal.rpt
 }
+
+# worst path from or to each signal port by capture clock, for the
+# comparison with the macro's view
+file delete $output/failing_ports.rpt
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -217,7 +254,28 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
   set direction [get_property $port direction]
   set key [expr {$direction eq "input" ? "-from" : "-to"}]
-  emit port $name $direction [worst_slack max $key $port] [worst_slack min $key $port]
+  foreach side {max min} {
+    set worst_by_clock [dict create]
+    foreach end [sta::find_timing_paths -path_delay $side $key $port -group_path_count 10000000 -endpoint_path_count 1] {
+      set clock [$end target_clk]
+      set label [expr {$clock eq "NULL" ? "none" : [get_full_name $clock]}]
+      set slack [expr {[$end slack] * 1e9}]
+      if {![dict exists $worst_by_clock $label] || $slack < [lindex [dict get $worst_by_clock $label] 0]} {
+        dict set worst_by_clock $label [list $slack [string map {" " _} [$end check_role]]]
+      }
+    }
+    set failing 0
+    dict for {label found} $worst_by_clock {
+      lassign $found slack role
+      emit port $name $direction $side $label $role [format %.4f $slack]
+      if {$slack < 0} {
+        set failing 1
+      }
+    }
+    if {$failing} {
+      report_checks -path_delay $side $key $port -format full_clock_expanded -digits 4 >> $output/failing_ports.rpt
+    }
+  }
 }
 
 # clock arrival at each pin, the latest and earliest over the edges of one
