@@ -130,3 +130,11 @@ hier_clock_tree_fault: hier_flat_sessions hier_flat_sdc
 	  > $(HIER_FLAT_FAULT_DIR)/clock_tight_limits.log 2>&1 || status=$$?; \
 	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/clock_tight_limits.log; \
 	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/clock_tight_limits.log,$(HIER_FLAT_CASES)/clock_tight_limits.txt)
+
+# flat against hierarchical: worst slack by mode and corner, and the port
+# paths on which the macro's view is optimistic or over 20 ps pessimistic
+HIER_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/olr_chip_hier/report.json
+hier_flat_table: hier_flat_sessions hier_view_sessions
+	python3 scripts/hier_flat_table.py --flat $(HIER_FLAT_DIR) --view $(HIER_FLAT_DIR)/view \
+	  --report $(HIER_SIGNOFF_REPORT) --modes $(HIER_FLAT_MODES) --corners $(HIER_FLAT_CORNERS) \
+	  --output $(HIER_FLAT_DIR)/table.rst

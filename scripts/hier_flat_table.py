@@ -123,18 +123,35 @@ def main():
     lines = ["Worst slack (ns): flat, the top's sign-off with the macro's view, and the view timed here", ""]
     lines += rst_table(["mode", "corner", "setup flat", "setup sign-off", "setup view", "hold flat",
                         "hold sign-off", "hold view", "recovery flat", "removal flat"], slack_rows)
-    port_header = ["mode", "corner", "port", "direction", "check", "clock", "role", "flat", "view", "view - flat"]
-    lines += ["", f"Port paths on which the view is optimistic against flat (beyond {ROUNDING * 1000:.1f} ps): "
-              f"{len(optimistic)}", ""]
+    def condensed(rows):
+        """One row a port, check and clock: the largest difference, where it lies and in how many cases."""
+        groups = {}
+        for row in rows:
+            groups.setdefault((row[2], row[3], row[4], row[5]), []).append(row)
+        result = []
+        for (port, direction, kind, clock), members in sorted(groups.items()):
+            worst = max(members, key=lambda row: abs(float(row[9])))
+            result.append([port, direction, kind, clock, worst[6], worst[9], f"{worst[0]} {worst[1]}", worst[7],
+                           worst[8], str(len(members))])
+        return result
+
+    port_header = ["port", "direction", "check", "clock", "role", "view - flat", "at", "flat", "view", "cases"]
+    lines += ["", f"Port paths on which the view is optimistic against flat (beyond {ROUNDING * 1000:.1f} ps), "
+              f"{len(optimistic)} of them, the largest of each port:", ""]
     if optimistic:
-        lines += rst_table(port_header, optimistic)
-    lines += ["", f"Port paths on which the view is more than {args.pessimism * 1000:.0f} ps pessimistic: "
-              f"{len(pessimistic)}", ""]
+        lines += rst_table(port_header, condensed(optimistic))
+    lines += ["", f"Port paths on which the view is more than {args.pessimism * 1000:.0f} ps pessimistic, "
+              f"{len(pessimistic)} of them, the largest of each port:", ""]
     if pessimistic:
-        lines += rst_table(port_header, pessimistic)
+        lines += rst_table(port_header, condensed(pessimistic))
     if one_level:
         lines += ["", f"Port checks that one level times and the other does not: {len(one_level)}", ""]
         lines += rst_table(["mode", "corner", "port", "check", "clock", "role", "slack", "timed by"], one_level)
+    with open(args.output.with_suffix(".csv"), "w") as stream:
+        stream.write("kind,mode,corner,port,direction,check,clock,role,flat_ns,view_ns,view_minus_flat_ns\n")
+        for kind, rows in (("optimistic", optimistic), ("pessimistic", pessimistic)):
+            for row in rows:
+                stream.write(",".join([kind] + row) + "\n")
     for row in optimistic:
         faults.append(f"{row[0]} {row[1]}: the view is {row[9]} ns optimistic on {row[4]} of {row[2]} at {row[5]}")
 
