@@ -12,6 +12,9 @@ HIER_FLAT_CORNERS := slow typical fast
 HIER_FLAT_JOBS ?= 3
 # a run on the synthesized top, before its layout is extracted, sets this to 1
 HIER_FLAT_ALLOW_NO_TOP_SPEF ?= 0
+# OpenSTA's own timer: the script walks paths with its inner sta:: commands,
+# which the router lacks, and openroad links a flat database in which u_core
+# is no instance for read_spef -path
 HIER_FLAT_TIMER := sta -no_init -no_splash -threads 4 -exit
 
 hier_signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typical,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
@@ -23,7 +26,8 @@ HIER_FLAT_SESSIONS := $(foreach mode,$(HIER_FLAT_MODES),$(foreach corner,$(HIER_
 
 .PHONY: hier_flat_timing hier_flat_sessions hier_flat_sdc $(HIER_FLAT_SESSIONS) hier_clock_tree hier_flat_table \
   hier_view_sdc hier_view_sessions $(HIER_VIEW_SESSIONS) \
-  hier_flat_timing_fault hier_flat_spef_fault hier_clock_tree_fault hier_flat_faults
+  hier_flat_timing_fault hier_flat_spef_fault hier_clock_tree_fault hier_flat_faults \
+  hier_check_hold_buffers hier_check_hold_buffers_fault hier_flat_checks
 
 # the chip's constraints with the macro's inner names as the linked netlist holds them
 hier_flat_sdc:
@@ -138,3 +142,31 @@ hier_flat_table: hier_flat_sessions hier_view_sessions
 	python3 scripts/hier_flat_table.py --flat $(HIER_FLAT_DIR) --view $(HIER_FLAT_DIR)/view \
 	  --report $(HIER_SIGNOFF_REPORT) --modes $(HIER_FLAT_MODES) --corners $(HIER_FLAT_CORNERS) \
 	  --output $(HIER_FLAT_DIR)/table.rst
+
+# hold buffers of both levels, the top's pin delay cells counted
+HIER_MACRO_DEF ?= $(BUILD_DIR)/macro/flow/final.def
+HIER_TOP_DEF ?= $(BUILD_DIR)/hier/flow/final.def
+HIER_MACRO_LEF ?= $(BUILD_DIR)/macro/handoff/olr_core.lef
+hier_check_hold_buffers:
+	python3 scripts/check_hold_buffers.py --def $(HIER_MACRO_DEF) --top-def $(HIER_TOP_DEF) \
+	  --top-lef $(HIER_MACRO_LEF) --report $(HIER_FLAT_DIR)/hold_buffers.rpt
+
+hier_check_hold_buffers_fault:
+	mkdir -p $(HIER_FLAT_FAULT_DIR)
+	status=0; $(MAKE) --no-print-directory hier_check_hold_buffers HIER_FLAT_DIR=$(HIER_FLAT_FAULT_DIR)/hold_top_heavy \
+	  HIER_MACRO_DEF=$(HIER_FLAT_CASES)/hold_macro_light.def HIER_TOP_DEF=$(HIER_FLAT_CASES)/hold_top_heavy.def \
+	  > $(HIER_FLAT_FAULT_DIR)/hold_top_heavy.log 2>&1 || status=$$?; \
+	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/hold_top_heavy.log; \
+	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/hold_top_heavy.log,$(HIER_FLAT_CASES)/hold_top_heavy.def)
+
+hier_flat_faults: hier_flat_timing_fault hier_flat_spef_fault hier_clock_tree_fault hier_check_hold_buffers_fault
+
+# every check runs, so that one miss hides no other
+HIER_FLAT_CHECKS := hier_flat_timing hier_clock_tree hier_flat_table hier_check_hold_buffers
+hier_flat_checks:
+	status=0; missed=""; \
+	for check in $(HIER_FLAT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; missed="$$missed $$check"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "hier_flat_checks: missed:$$missed"; else echo "hier_flat_checks: pass"; fi; \
+	exit $$status
