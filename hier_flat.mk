@@ -27,7 +27,7 @@ HIER_FLAT_SESSIONS := $(foreach mode,$(HIER_FLAT_MODES),$(foreach corner,$(HIER_
 .PHONY: hier_flat_timing hier_flat_sessions hier_flat_sdc $(HIER_FLAT_SESSIONS) hier_clock_tree hier_flat_table \
   hier_view_sdc hier_view_sessions $(HIER_VIEW_SESSIONS) \
   hier_flat_timing_fault hier_flat_spef_fault hier_clock_tree_fault hier_flat_faults \
-  hier_check_hold_buffers hier_check_hold_buffers_fault hier_flat_checks
+  hier_check_hold_buffers hier_check_hold_buffers_fault hier_flat_checks hier_flat_table_fault
 
 # the chip's constraints with the macro's inner names as the linked netlist holds them
 hier_flat_sdc:
@@ -87,23 +87,20 @@ hier_flat_timing: hier_flat_sessions
 HIER_FLAT_CASES := tests/cases/hier_flat
 HIER_FLAT_FAULT_DIR := $(HIER_FLAT_DIR)/faults
 
-# an SDC whose name inside the macro was not moved under u_core/, against a
-# good session otherwise
-hier_flat_timing_fault:
-	rm -rf $(HIER_FLAT_FAULT_DIR)/unmatched_pin
-	$(call hier_flat_session,func,slow,$(HIER_FLAT_CASES)/unmatched_pin.sdc,$(HIER_FLAT_FAULT_DIR)/unmatched_pin/func_slow,$(call hier_flat_macro,slow))
-	status=0; python3 scripts/hier_flat_summary.py --folder $(HIER_FLAT_FAULT_DIR)/unmatched_pin --modes func \
-	  --corners slow --output $(HIER_FLAT_FAULT_DIR)/unmatched_pin/summary.txt --allow-no-top-spef \
-	  > $(HIER_FLAT_FAULT_DIR)/unmatched_pin.log 2>&1 || status=$$?; \
-	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/unmatched_pin.log; \
-	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/unmatched_pin.log,$(HIER_FLAT_CASES)/unmatched_pin.sdc)
-
-# insertion and skew from the clk port across both levels, the host's share,
-# and the two shift clocks at the macro's pins, on the flat sessions
-HIER_CLOCK_ARGS ?=
-hier_clock_tree: hier_flat_sessions
-	python3 scripts/hier_clock_tree.py --folder $(HIER_FLAT_DIR) --corners $(HIER_FLAT_CORNERS) \
-	  --report $(HIER_FLAT_DIR)/clock_tree.txt $(HIER_CLOCK_ARGS)
+# an SDC whose name inside the macro was not moved under u_core/, and one that
+# leaves the TAP's registers without their clock, each against a good session
+HIER_FLAT_SDC_CASES := $(HIER_FLAT_CASES)/unmatched_pin.sdc $(HIER_FLAT_CASES)/unclocked_tap.sdc
+hier_flat_timing_fault: hier_flat_sdc
+	for case in $(HIER_FLAT_SDC_CASES); do \
+	  name=$$(basename $$case .sdc); \
+	  rm -rf $(HIER_FLAT_FAULT_DIR)/$$name; \
+	  $(call hier_flat_session,func,slow,$$case,$(HIER_FLAT_FAULT_DIR)/$$name/func_slow,$(call hier_flat_macro,slow)); \
+	  status=0; python3 scripts/hier_flat_summary.py --folder $(HIER_FLAT_FAULT_DIR)/$$name --modes func \
+	    --corners slow --output $(HIER_FLAT_FAULT_DIR)/$$name/summary.txt --allow-no-top-spef \
+	    > $(HIER_FLAT_FAULT_DIR)/$$name.log 2>&1 || status=$$?; \
+	  grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/$$name.log | cut -c1-200; \
+	  ( $(call expect_failure,$(HIER_FLAT_FAULT_DIR)/$$name.log,$$case) ) || exit 1; \
+	done
 
 # the top's SPEF against its synthesis netlist, as a SPEF left from an older layout would be read
 HIER_SYNTH_NETLIST ?= $(BUILD_DIR)/hier/synth/olr_chip.v
@@ -159,7 +156,8 @@ hier_check_hold_buffers_fault:
 	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/hold_top_heavy.log; \
 	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/hold_top_heavy.log,$(HIER_FLAT_CASES)/hold_top_heavy.def)
 
-hier_flat_faults: hier_flat_timing_fault hier_flat_spef_fault hier_clock_tree_fault hier_check_hold_buffers_fault
+hier_flat_faults: hier_flat_timing_fault hier_flat_spef_fault hier_clock_tree_fault hier_flat_table_fault \
+  hier_check_hold_buffers_fault
 
 # every check runs, so that one miss hides no other
 HIER_FLAT_CHECKS := hier_flat_timing hier_clock_tree hier_flat_table hier_check_hold_buffers
@@ -170,3 +168,12 @@ hier_flat_checks:
 	done; \
 	if [ $$status -ne 0 ]; then echo "hier_flat_checks: missed:$$missed"; else echo "hier_flat_checks: pass"; fi; \
 	exit $$status
+
+# sessions written by hand in which the view is optimistic on one port
+hier_flat_table_fault:
+	mkdir -p $(HIER_FLAT_FAULT_DIR)
+	status=0; python3 scripts/hier_flat_table.py --flat $(HIER_FLAT_CASES)/table/flat --view $(HIER_FLAT_CASES)/table/view \
+	  --report $(HIER_FLAT_CASES)/table/report.json --modes func --corners slow \
+	  --output $(HIER_FLAT_FAULT_DIR)/table/table.rst > $(HIER_FLAT_FAULT_DIR)/table.log 2>&1 || status=$$?; \
+	grep -E '^FAIL|faults' $(HIER_FLAT_FAULT_DIR)/table.log; \
+	$(call expect_failure,$(HIER_FLAT_FAULT_DIR)/table.log,$(HIER_FLAT_CASES)/table/view/func_slow/result.tsv)

@@ -147,6 +147,7 @@ def main():
     if one_level:
         lines += ["", f"Port checks that one level times and the other does not: {len(one_level)}", ""]
         lines += rst_table(["mode", "corner", "port", "check", "clock", "role", "slack", "timed by"], one_level)
+    args.output.parent.mkdir(parents=True, exist_ok=True)
     with open(args.output.with_suffix(".csv"), "w") as stream:
         stream.write("kind,mode,corner,port,direction,check,clock,role,flat_ns,view_ns,view_minus_flat_ns\n")
         for kind, rows in (("optimistic", optimistic), ("pessimistic", pessimistic)):
@@ -157,7 +158,6 @@ def main():
 
     report = lines + [""] + [f"FAIL: {fault}" for fault in faults]
     report.append(f"hier_flat_table: {'pass' if not faults else f'{len(faults)} faults'}")
-    args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text("\n".join(lines) + "\n")
     print("\n".join(report))
     if faults:
