@@ -31,12 +31,10 @@ proc finish {} {
   exit [expr {$::faults > 0}]
 }
 
-# corners as the sign-off names them and its views of each
+# corners as the sign-off names them, which its cell views share
 set signoff_corner [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set roles [dict create slow slow typical typical fast fast]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
-set cell_suffix [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set pad_suffix [dict get {slow slow_1p08V_3p0V_125C typical typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
@@ -44,7 +42,7 @@ set sram_suffix [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_
 # the kit's, and the SRAMs with the kit's (its copy of the 1024x64 view mends
 # a unit and is then the kit's own).
 set libraries [list \
-  $platform/lib/sg13g2_stdcell_$cell_suffix.lib \
+  $platform/lib/sg13g2_stdcell_$signoff_corner.lib \
   $kit/sg13g2_io/lib/sg13g2_io_$pad_suffix.lib \
   flow/views/bondpad_70x70.lib]
 foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
@@ -102,15 +100,32 @@ if {$core_master ne "olr_core"} {
   fault "u_core is a $core_master, not olr_core"
 }
 
+# a cell without a view may only stand apart, like the pad ring's fillers
+set blind {}
+foreach instance [sta::network_leaf_instances] {
+  if {[$instance liberty_cell] ne "NULL"} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $instance] {
+    if {[llength [get_nets -quiet -of_objects $pin]]} {
+      lappend blind [get_full_name $instance]
+      break
+    }
+  }
+}
+if {[llength $blind] > 0} {
+  fault "[llength $blind] connected cells have no timing view, first: [lindex $blind 0]"
+}
+
 # constraints by mode, as the sign-off's timing session reads them: its
 # helper first, then the SDC from the project root with the mode's names
 source $helper
 set ::clock_tree_built 1
 set ::SIGNOFF_CORNER $signoff_corner
-set ::SIGNOFF_ROLE [dict get $roles $corner]
+set ::SIGNOFF_ROLE $corner
 set ::SIGNOFF_MODE $mode
 set env(SIGNOFF_CORNER) $signoff_corner
-set env(SIGNOFF_ROLE) [dict get $roles $corner]
+set env(SIGNOFF_ROLE) $corner
 set env(SIGNOFF_MODE) $mode
 
 # Every query must match, as in the flow's read_constraints. The wrapper
