@@ -82,6 +82,13 @@ hier_flat_timing: hier_flat_sessions
 	  --corners $(HIER_FLAT_CORNERS) --output $(HIER_FLAT_DIR)/summary.txt \
 	  $(if $(filter 1,$(HIER_FLAT_ALLOW_NO_TOP_SPEF)),--allow-no-top-spef)
 
+# insertion and skew from the clk port across both levels, the host's share,
+# and the two shift clocks at the macro's pins, on the flat sessions
+HIER_CLOCK_ARGS ?=
+hier_clock_tree: hier_flat_sessions
+	python3 scripts/hier_clock_tree.py --folder $(HIER_FLAT_DIR) --corners $(HIER_FLAT_CORNERS) \
+	  --report $(HIER_FLAT_DIR)/clock_tree.txt $(HIER_CLOCK_ARGS)
+
 # Bad cases: each check, run on its case, must fail with every message that
 # the case expects.
 HIER_FLAT_CASES := tests/cases/hier_flat
@@ -161,10 +168,11 @@ hier_flat_faults: hier_flat_timing_fault hier_flat_spef_fault hier_clock_tree_fa
 
 # every check runs, so that one miss hides no other
 HIER_FLAT_CHECKS := hier_flat_timing hier_clock_tree hier_flat_table hier_check_hold_buffers
-hier_flat_checks:
+hier_flat_checks: hier_flat_sessions hier_view_sessions
 	status=0; missed=""; \
 	for check in $(HIER_FLAT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { status=1; missed="$$missed $$check"; }; \
+	  $(MAKE) --no-print-directory -o hier_flat_sessions -o hier_view_sessions $$check || \
+	    { status=1; missed="$$missed $$check"; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "hier_flat_checks: missed:$$missed"; else echo "hier_flat_checks: pass"; fi; \
 	exit $$status
