@@ -8,7 +8,7 @@ set output $env(FLAT_OUT)
 set macro_netlist [expr {[info exists env(FLAT_MACRO_NETLIST)] ? $env(FLAT_MACRO_NETLIST) : ""}]
 set macro_spef [expr {[info exists env(FLAT_MACRO_SPEF)] ? $env(FLAT_MACRO_SPEF) : ""}]
 set macro_view [expr {[info exists env(FLAT_MACRO_VIEW)] ? $env(FLAT_MACRO_VIEW) : ""}]
-set helper /opt/signoff/sdc.tcl
+set signoff_procs /opt/signoff/sdc.tcl
 
 file mkdir $output
 set result [open $output/result.tsv w]
@@ -50,7 +50,7 @@ foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 }
 
 # inputs
-set inputs [concat $libraries [list $top_netlist $mode_sdc $helper]]
+set inputs [concat $libraries [list $top_netlist $mode_sdc $signoff_procs]]
 if {$macro_view eq ""} {
   lappend inputs $macro_netlist $macro_spef
 } else {
@@ -118,8 +118,8 @@ if {[llength $blind] > 0} {
 }
 
 # constraints by mode, as the sign-off's timing session reads them: its
-# helper first, then the SDC from the project root with the mode's names
-source $helper
+# own SDC procedures first, then the SDC from the project root with the mode's names
+source $signoff_procs
 set ::clock_tree_built 1
 set ::SIGNOFF_CORNER $signoff_corner
 set ::SIGNOFF_ROLE $corner
