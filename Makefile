@@ -163,3 +163,4 @@ include hier_sim.mk
 include hier_checks.mk
 include hier_ci.mk
 include hier_handoff.mk
+include hier_flat.mk
