@@ -83,9 +83,9 @@ hier_antenna_strict: $(HIER_FLOW)/final.gds
 # checks and their fault cases, each recorded in the summary that the
 # hand-off's manifest requires to pass, then the hand-off.
 HIER_OWN_CHECKS ?= check_macro_release check_hier_floorplan check_hier_top_metal hier_drop_sum \
-  hier_flat_timing hier_clock_tree hier_hold_buffers hier_sim_checks hier_antenna_strict
-HIER_OWN_FAULTS ?= hier_views_fault hier_check_cases check_hier_top_metal_fault hier_flat_timing_fault \
-  hier_clock_tree_fault hier_hold_buffers_fault hier_sim_check_faults
+  hier_flat_checks hier_sim_checks hier_antenna_strict
+HIER_OWN_FAULTS ?= hier_views_fault hier_check_cases check_hier_top_metal_fault hier_flat_faults \
+  hier_sim_check_faults
 HIER_CHECKS_DIR := $(HIER_DIR)/checks
 
 chip_hier_signoff:

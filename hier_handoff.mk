@@ -6,8 +6,6 @@ HIER_HANDOFF_DIR := $(HIER_DIR)/handoff
 HIER_SIGNOFF_DIR := $(BUILD_DIR)/signoff/olr_chip_hier
 HIER_OWN_SUMMARY := $(HIER_DIR)/checks/summary.rpt
 HIER_MODES := func shift capture mbist jtag
-HIER_SIGNOFF_CORNERS := slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
-hier_signoff_corner = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HIER_SIGNOFF_CORNERS)))
 HIER_HANDOFF_COPIES := \
   olr_chip_hier.gds=$(HIER_FLOW)/final.gds \
   olr_chip_hier.v=$(HIER_FLOW)/final.v \

@@ -19,7 +19,12 @@ hier_view_read = sta -no_splash -exit <(echo "read_liberty $(1)")
 HIER_VIEW_CLK_LATEST := slow=1.671 typical=1.096 fast=0.763
 HIER_VIEW_SPI_LATEST := slow=2.377 typical=1.494 fast=1.006
 hier_view_latest = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
-hier_view_crossings = --crossing spi_cs_n=clk=$(call hier_view_latest,$(1),$(HIER_VIEW_CLK_LATEST)) \
+# Against flat, the views read a few picoseconds optimistic on input setup
+# and hold (up to 17 ps at the host and DSP inputs) and on jtag_tdo, where
+# the top's wires load a pin that the views lump; every check and delay
+# takes a guard of 20 ps.
+HIER_VIEW_GUARD := 0.020
+hier_view_crossings = --guard $(HIER_VIEW_GUARD) --crossing spi_cs_n=clk=$(call hier_view_latest,$(1),$(HIER_VIEW_CLK_LATEST)) \
   --crossing host_data[0]=spi_sck=$(call hier_view_latest,$(1),$(HIER_VIEW_SPI_LATEST)) \
   --crossing rst_n=spi_sck=$(call hier_view_latest,$(1),$(HIER_VIEW_SPI_LATEST))
 

@@ -12,3 +12,7 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The macro's merged view holds its late clock-to-output delays, which its
+# early ones undercut by up to 3%, so the macro takes 10% early to keep the
+# top's output hold from reading better than flat.
+set_timing_derate -early -cell_delay 0.90 [get_cells u_core]
