@@ -83,9 +83,9 @@ hier_antenna_strict: $(HIER_FLOW)/final.gds
 # checks and their fault cases, each recorded in the summary that the
 # hand-off's manifest requires to pass, then the hand-off.
 HIER_OWN_CHECKS ?= check_macro_release check_hier_floorplan check_hier_top_metal hier_drop_sum \
-  hier_flat_checks hier_sim_checks hier_antenna_strict
+  hier_flat_checks hier_sim_checks hier_pin_loads hier_antenna_strict
 HIER_OWN_FAULTS ?= hier_views_fault hier_check_cases check_hier_top_metal_fault hier_flat_faults \
-  hier_sim_check_faults
+  hier_sim_check_faults hier_pin_loads_fault
 HIER_CHECKS_DIR := $(HIER_DIR)/checks
 
 chip_hier_signoff:
@@ -108,3 +108,28 @@ chip_hier_signoff:
 	$(MAKE) --no-print-directory hier_handoff || status=1; \
 	grep -h '^SIGNOFF ' $(BUILD_DIR)/signoff_hier.log || status=1; \
 	exit $$status
+
+# the macro's assumptions at its pins: at most 200 fF on each output, and a
+# pad or the views' sg13g2_buf_2 driving each input (design review 17)
+HIER_PIN_LOAD_LIMIT ?= 200
+HIER_PIN_DRIVERS ?= sg13g2_buf_2 sg13g2_IOPadIn
+HIER_PIN_LOAD_CASE := tests/cases/hier_pin_loads/tight_limits.txt
+hier_pin_load_libs = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(HIER_DIR)/views/olr_core_slow.lib
+hier_pin_loads = PIN_LOAD_CORNER=slow PIN_LOAD_LIBS="$(hier_pin_load_libs)" PIN_LOAD_NETLIST=$(HIER_FLOW)/final.v \
+  PIN_LOAD_SPEF=$(BUILD_DIR)/signoff/olr_chip_hier/parasitics/slow_1p08V_125C.spef PIN_LOAD_LIMIT_FF=$(1) \
+  PIN_LOAD_DRIVERS="$(2)" PIN_LOAD_REPORT=$(3) sta -no_splash -exit scripts/hier_pin_loads.tcl
+.PHONY: hier_pin_loads hier_pin_loads_fault
+
+hier_pin_loads:
+	mkdir -p $(HIER_CHECKS_DIR)
+	$(call hier_pin_loads,$(HIER_PIN_LOAD_LIMIT),$(HIER_PIN_DRIVERS),$(HIER_CHECKS_DIR)/pin_loads.rpt) \
+	  | grep -v '^Warning' | tee $(HIER_CHECKS_DIR)/pin_loads.log
+	grep -q '^hier_pin_loads: pass' $(HIER_CHECKS_DIR)/pin_loads.log
+
+hier_pin_loads_fault:
+	mkdir -p $(HIER_CHECKS_DIR)
+	log=$(HIER_CHECKS_DIR)/pin_loads_fault.log; \
+	$(call hier_pin_loads,$$(sed -n 's/^limit //p' $(HIER_PIN_LOAD_CASE)),$$(sed -n 's/^drivers //p' $(HIER_PIN_LOAD_CASE)),$(HIER_CHECKS_DIR)/pin_loads_fault.rpt) \
+	  > $$log 2>&1; status=$$?; \
+	$(call expect_failure,$$log,$(HIER_PIN_LOAD_CASE))
