@@ -860,6 +860,42 @@ Drop
 
 The requirements' 2% of static drop at 1.25 times the larger workload power is shared by the two levels, since their drops add. The macro keeps 0.8% at its workload's own power (its limit), and the top's grid from the supply pads to the straps over the macro keeps the other 0.8% (the specification's limit for this level). The top's sign-off takes the macro's power from the macro's own run (38.24 mW in MBIST) and draws it at the macro's supply pins. ``make hier_drop_sum`` adds the top's drop to the macro's at the strap offset that the top uses, which the macro's sign-off judged, and holds the sum to 1.6% on each rail.
 
+Macro assumptions
+~~~~~~~~~~~~~~~~~
+
+Each thing that the macro's integration notes ask of a host is checked at this top by a run of ``make chip_hier_signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the macro asks
+     - at this top
+     - shown by
+   * - ``clk`` and ``spi_sck`` within 0.2 ns of each other at its pins in ``shift``
+     - pads on the east and south sides, the same cell, wires of about 250 and 370 um
+     - ``make hier_clock_tree``, at every corner, from the flat run
+   * - TopMetal2 straps 10 um wide, ``VDD`` 30 um above its lower edge and every 120 um, ``VSS`` 60 um above each, within 5 um, with a TopVia2 array over each crossing
+     - drawn at the first offset from the macro's placed origin
+     - ``make check_hier_floorplan`` (positions, widths, every crossing's array)
+   * - nothing on TopMetal2 over it but the straps and fill no denser than its host-metal timing assumed
+     - the chip's fill raster
+     - ``make check_hier_top_metal`` on the GDS, in 100 um windows and over the whole macro
+   * - at most 1.0 ns of the 3.5 ns insertion for the host's pad and wiring
+     - the pad and about 250 um of wire
+     - ``make hier_clock_tree``, the host's share at the slow corner
+   * - a ``sg13g2_buf_2`` driving each input, at most 200 fF on each output
+     - an ``sg13g2_buf_2`` at each delay chain's end, the pad's ``p2c`` elsewhere; an ``sg13g2_buf_4`` at each output whose pad lies over 600 um away
+     - ``make hier_pin_loads`` (each output's load outside the macro, each input's driver) and the flat against hierarchical table
+   * - the board's budgets through the host's pads within its 60% (DSP, host) and 45% (reset, test) of the period
+     - the chip's budgets at the pins, through the chip's pads
+     - the top's sign-off with the merged views, five modes at three corners
+   * - no input change before the clock's mean arrival at its registers (design review 15)
+     - delay chains on ``spi_mosi``, ``spi_cs_n``, ``rst_n``, ``scan_en``, ``jtag_tms`` and ``jtag_tdi``
+     - ``make hier_flat_timing``, hold in five modes at three corners
+   * - its drop judged with the straps at one of its two offsets
+     - the first offset
+     - ``make hier_drop_sum`` on both sign-offs' drops
+
 Test
 ~~~~
 
