@@ -332,3 +332,10 @@ The top of the chip on the hard macro has layout checks of its own (``hier_check
      - a report without the VSS figure, a figure that its nodes contradict, and a sum of 1.6186% on VDD (``tests/cases/hier_drop``)
 
 CI lays the top out through placement (``hier_ci.mk``) without the macro's hand-off. It writes the macro's abstract from the placed macro, which CI builds anyway, and this abstract equals the hand-off's except in the pins' antenna figures, which only routing sets. The hand-off's timing views need the macro's own sign-off extraction, so the top's flow reads views that hold the macro's pins and no arcs, and the early sign-off of the placed top runs without any view of the macro.
+
+Flat timing of the chip on the hard macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off times the macro by its merged views, which hold no path inside the macro. ``make hier_flat_checks`` therefore times both levels linked (``hier_flat.mk``): the top's and the macro's final netlists, the top's sign-off extraction and the macro's own under ``u_core``, and the chip's SDCs of each mode, whose names inside the macro are moved under ``u_core/`` and must each match, in one session a mode and corner with the sign-off's libraries, propagated clocks, on-chip variation and recovery and removal checks. A session fails on negative slack, a missing input, an unmatched query, any output of ``check_setup``, a net with load and no parasitics, or a cell with no timing view. The SPEF of the top is read first, since otherwise the timer drops the top's half of each boundary net.
+
+The same make times the top with the merged views and its own SDCs and sets the two side by side for each port path (``scripts/hier_flat_table.py``). A path on which the views are optimistic against flat fails, and one more than 20 ps pessimistic is listed. The clock check (``scripts/hier_clock_tree.py``) reads the flat sessions for the insertion from the ``clk`` port to every register and SRAM clock pin, the host's share to the macro's pin, and ``clk`` against ``spi_sck`` at the macro's pins in ``shift``. The hold-buffer check counts the macro's hold buffers and the top's delay cells over both levels' cells. ``make hier_pin_loads`` measures the load outside the macro on each of its output pins and the driver of each input pin, from the top's extraction at the slow corner. ``make hier_flat_faults`` and ``make hier_pin_loads_fault`` run the bad cases (``tests/cases/hier_flat``, ``tests/cases/hier_pin_loads``): an inner name left unmoved, the TAP without its clock, the routed SPEF on the synthesized netlist, delay cells on the top's clock, limits under the good figures, a hand-made view 50 ps optimistic, a top whose delay cells take the hold-buffer share to 17%, and pin limits under the layout's figures. Each must fail with the messages that it names.
