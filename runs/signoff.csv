@@ -21,6 +21,28 @@ olr_chip,setup_slack_ns,0.934977
 olr_chip,synth_cells,17949
 olr_chip,timed_endpoints,76881
 olr_chip,wire_length_um,1.76234e+06
+olr_chip_hier,bench_cycles,134276
+olr_chip_hier,bench_first_tone_cycles,6
+olr_chip_hier,bench_line_kbps,245760
+olr_chip_hier,bench_load_from_ns,349854
+olr_chip_hier,bench_load_to_ns,965893
+olr_chip_hier,bench_mbist_from_ns,165256
+olr_chip_hier,bench_mbist_to_ns,357441
+olr_chip_hier,bench_tone_burst_cycles,12288
+olr_chip_hier,cell_area_um2,791.078
+olr_chip_hier,core_area_um2,4.54559e+06
+olr_chip_hier,die_area_um2,8.3838e+06
+olr_chip_hier,excepted_endpoints,404
+olr_chip_hier,exceptions,18
+olr_chip_hier,hold_slack_ns,0.089529
+olr_chip_hier,max_delays_ns,82.305
+olr_chip_hier,multicycles,5
+olr_chip_hier,period_ns,9.435
+olr_chip_hier,power_mw,43.8834
+olr_chip_hier,setup_slack_ns,0.765601
+olr_chip_hier,synth_cells,60
+olr_chip_hier,timed_endpoints,276
+olr_chip_hier,wire_length_um,35854.4
 olr_chip_rev2,bench_cycles,134276
 olr_chip_rev2,bench_first_tone_cycles,6
 olr_chip_rev2,bench_line_kbps,245760
