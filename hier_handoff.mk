@@ -6,15 +6,19 @@ HIER_HANDOFF_DIR := $(HIER_DIR)/handoff
 HIER_SIGNOFF_DIR := $(BUILD_DIR)/signoff/olr_chip_hier
 HIER_OWN_SUMMARY := $(HIER_DIR)/checks/summary.rpt
 HIER_MODES := func shift capture mbist jtag
+HIER_HANDOFF_CORNERS := slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
+hier_handoff_corner = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HIER_HANDOFF_CORNERS)))
 HIER_HANDOFF_COPIES := \
   olr_chip_hier.gds=$(HIER_FLOW)/final.gds \
   olr_chip_hier.v=$(HIER_FLOW)/final.v \
   olr_core.v=$(MACRO_HANDOFF_DIR)/olr_core.v \
-  $(foreach corner,slow typical fast,olr_chip_hier_$(corner).spef=$(HIER_SIGNOFF_DIR)/parasitics/$(call hier_signoff_corner,$(corner)).spef \
+  $(foreach corner,slow typical fast,olr_chip_hier_$(corner).spef=$(HIER_SIGNOFF_DIR)/parasitics/$(call hier_handoff_corner,$(corner)).spef \
     olr_core_$(corner).spef=$(MACRO_HANDOFF_DIR)/olr_core_$(corner).spef) \
   olr_chip_hier_signoff.json=$(HIER_SIGNOFF_DIR)/report.json
+# the SDCs are written with their sourced files in place, so the manifest
+# names the script that writes them rather than a file that the sign-off read
 HIER_HANDOFF_MADE := \
-  $(foreach mode,$(HIER_MODES),olr_chip_hier_$(mode).sdc=constraints/olr_chip_hier/$(mode).sdc) \
+  $(foreach mode,$(HIER_MODES),olr_chip_hier_$(mode).sdc=scripts/inline_sdc.py) \
   olr_chip_hier_scan_chains.txt=$(HIER_FLOW)/final.v \
   olr_chip_hier_mbist.txt=$(HIER_FLOW)/final.v
 HIER_HANDOFF_ENTRIES := $(HIER_HANDOFF_COPIES) $(HIER_HANDOFF_MADE)
