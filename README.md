@@ -81,8 +81,40 @@ The chip is one flat level, so the sign-off's levels check and a flat timing run
 
 The sign-off measures the core by the extent of the placement rows, which stop below the north row of SRAMs and its 40 um channel, so its `core_area_um2` (2,082 x 1,803 um) and `utilisation_pct` (61.4%) are not those of the square core that the target names; the own script measures that core. [runs/r019](runs/r019_macro_layouts.rst) follows the layouts from the first route to the release.
 
+## Chip on the hard macro olr_chip_hier
+
+<img src="runs/images/r023_hier_routed.png" width="320" alt="routed olr_chip_hier, release 1.6 (run r023)">
+
+`olr_chip_hier` is a second die of the chip: the hard macro of release 1.5, unchanged, inside the chip's pad ring, so that one signed-off core serves both the SoC and the chip and a later change to the core is laid out and signed off once ([doc/plan.rst](doc/plan.rst), Chip on the hard macro). The top adds only 81 cells between the pads and the macro's pins: 14 delay cells and 7 drivers on the inputs that change at their clock's edge, 19 buffers on the outputs whose pads lie far from their pins, and 41 antenna diodes. Its configuration is `signoff/olr_chip_hier.toml`, which includes the locked `signoff/olr_chip_hier.limits.toml`, with `u_core` a hardened block read through its hand-off (LEF, GDS, one timing view a corner merged from the macro's ten, and its final netlist in the gate-level runs). The flat chip of release 1.3 stays the product of record.
+
+It costs 3.7% more die than the flat chip (8,383,804 um2 against 8,084,061 um2), because the macro's own 15 um margins and the top's clearance replace the flat core's tighter fit, and a second run of the pad ring's layout and sign-off. It saves the core's own layout, timing closure and sign-off for every later change: a fix to the core is made once in the macro and reaches both products.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| levels | the macro of release 1.5 unchanged, its whole sign-off PASS in the same run; the top with `u_core` as a hardened block | the macro's `final.def` `6154525b…` and all 45 GDS items equal to release 1.5 (`make check_macro_release`); the macro's sign-off PASS; the top's levels check PASS | [r024](runs/r024_release.rst) |
+| function | every run of the revision 2 bench on the RTL and the top's netlists with the macro's final netlist in place; IDCODE 0x20D50001 | 12 runs pass on the RTL and 24 of 24 gate-level items; 245,760 kb/s, 6 cycles, 12,288 cycles; IDCODE 0x20D50001, all ten SRAMs pass in the final-netlist MBIST simulation | [r024](runs/r024_release.rst) |
+| pads | the chip's 96 pads in the same order on each side | 27, 27, 20 and 22 pads in the pad lists' order (own check) | [r024](runs/r024_release.rst) |
+| outline | the smallest square that the macro and the ring allow, at most 30 um of clearance a side, die at most 8,600,000 um2 | die 2,895.48 x 2,895.48 um, 8,383,804 um2; core 2,132.16 x 2,131.92 um; clearance 9.60 um east and west, 11.34 um north and south | [r024](runs/r024_release.rst) |
+| macro place | by query, R0, pins facing their pads | R0, centred to 0.000 um (own check) | [r024](runs/r024_release.rst) |
+| grid | the core ring; TopMetal2 straps at one of the macro's two offsets within 5 um, TopVia2 arrays on its stripes; nothing else on TopMetal2 over the macro but fill no denser than its host-metal raster | 35 straps at the first offset, 0.000 um off, each fed from both rings; 1,207 crossings with full arrays; TopMetal2 over the macro 43.9% with the straps against the raster's 61.4% (own checks) | [r024](runs/r024_release.rst) |
+| drop | the top's grid at most 0.8% at the larger workload; the two levels' sum at most 1.6% on each rail | top 0.197% (VDD) and 0.162% (VSS) at the MBIST workload (43.88 mW, the macro's 38.24 mW at its pins); with the macro's 0.039% and 0.030% at the same strap offset, 0.235% and 0.193% (own script) | [r024](runs/r024_release.rst) |
+| clock | insertion from the `clk` pad at most 3.5 ns, skew within 0.8 ns at every corner, across both levels; the host's share at most 1.0 ns | 2.207 / 0.501 ns slow, 1.433 / 0.347 ns typical, 0.978 / 0.254 ns fast; pad and wiring 0.470 ns at slow; `clk` and `spi_sck` 9 ps apart at the macro's pins in `shift` (own check on the flat run) | [r024](runs/r024_release.rst) |
+| hold at the pins | inputs may change at the clock's edge at the pins (DSP and host 2 ns after it) | delay chains of 4, 3, 3, 2, 1 and 1 cells on `spi_mosi`, `spi_cs_n`, `rst_n`, `scan_en`, `jtag_tms`, `jtag_tdi`; flat hold +0.106 ns or more | [r024](runs/r024_release.rst) |
+| timing, hierarchical | five modes, three corners, 0 or more, the chip's port budgets at its pins | setup +0.744 ns (`shift`, slow), hold +0.091 ns (`shift`, fast), with one merged view a corner in every mode | [r024](runs/r024_release.rst) |
+| timing, flat | both final netlists and both SPEFs, the chip's SDCs, five modes, three corners, 0 or more | setup +1.018 ns, hold +0.106 ns, recovery +1.064 ns (`rst_n`, `capture`, slow), removal +0.232 ns; no port path on which the views are optimistic | [r024](runs/r024_release.rst) |
+| macro's pin assumptions | at most 200 fF on each output, `sg13g2_buf_2` or stronger at each input | 106.1 fF at most (`dsp_data[11]`); 7 inputs by `sg13g2_buf_2`, 15 by their pad (own check) | [r024](runs/r024_release.rst) |
+| test | the macro's eight chains through the chip's scan pins, descriptions at the chip's pins, MBIST, shift and four-state simulations on the linked final netlists | 8 chains of 527 to 528 flops; all three simulations pass | [r024](runs/r024_release.rst) |
+| hold buffers | under 10% of the cell area of both levels | 4.72% (the macro's 1,645 and the top's 14 delay cells) | [r024](runs/r024_release.rst) |
+| decks | seal ring and fill; DRC of the whole GDS with the extra rules and the density deck; LVS; antenna and the stricter antenna deck | seal ring and fill on every layer; DRC with the extra rules and the density deck: no marker counted (the macro is judged inside by its own run, and the 1,446 recommended-rule markers where a bond pad meets its I/O cell lie inside the kit's cells, as on the flat chip); LVS 23 of 23 with the macro as a black box that its own LVS passed; antenna pass; stricter antenna deck STRICT | [r024](runs/r024_release.rst) |
+| verification | mutants and coverage no worse than the chip's | mutants 28 of 30 and 19 of 20, lines 99.10%, branches 98.75%, as the chip's | [r024](runs/r024_release.rst) |
+
+The sign-off reads a macro's Liberty by corner, before any mode's SDC, so the top reads one view a corner in every mode: `build/hier/views/olr_core_CORNER.lib`, merged from the hand-off's five modes (setup and recovery from the late views, hold and removal from the early, the largest of each), with the latest insertion of the capture clock added to the three arcs that the top bounds as crossings, 20 ps on every check and delay, and a 10% early derate on the macro in the top's SDC. Those three mends of the hand-off came from the flat run, which found the views 2.2 ns optimistic on the crossings and up to 70 ps on output hold before them; the gate-level runs take the macro's final netlist, because its RTL fails the locked bench's random starts (Open items). [runs/r023](runs/r023_hier_layouts.rst) follows the four layouts.
+
 ## Open items
 
+- Chip on the hard macro, bench: the revision 2 bench holds `jtag_trst_n` low from time 0 and gives `spi_sck` no edge before `rst_n` rises, so from a random start the RTL's edge-triggered resets of the TAP and the SPI transmitter never act. The sign-off's gate-level runs simulate a hardened block without a model as its RTL from random starts, and all 24 failed (wrong IDCODE, wrong `spi_miso` bytes); a netlist's flops get their reset level at power-on and pass. The top's gate-level runs therefore take the macro's final netlist as its model, and the RTL runs, mutants and coverage keep its RTL. Silicon does not show it, because a clear is level-sensitive. The fix belongs in the locked bench: one `jtag_tck` pulse while `jtag_trst_n` is low and one `spi_sck` pulse before `rst_n` rises, which made all 48 random-start RTL runs pass in a copy.
+- Chip on the hard macro, views: the top reads the hand-off's views merged into one a corner, with three crossing arcs, a 20 ps guard and a 10% early derate on the macro added, because the flat run found the hand-off's views optimistic there. A host that bounds a crossing with `-ignore_clock_latency` must do the same (integration notes). The whole chip's DRC and LVS judge the macro as a black box, passed by its own sign-off on the same GDS. The check that each pin cell stands within reach of its pin was not written (design review R54); the top's timing and its pin-load check cover the effect.
+- Chip on the hard macro, grid: 64 of the ring generator's 127 pad joins on the east and west sides were taken out where they met a strap of the other net, so that every strap reaches its ring; those pads feed the ring through the pads' rail and the remaining joins.
 - Hard macro, mutants: the macro's draw differs from the chip's, because its names lack the `u_core.` prefix, and it catches 26 of 30 and 18 of 20, which the sign-off passes, against the chip's 28 and 19. Five of the six survivors (9, 12, 23, 98 and 100) are proved to change no pin of the macro from reset in any mode (`make proof_mutants`, [proofs/README.rst](proofs/README.rst)). Mutant 6 (`tone_mapper.sv:350`) is proved equal only up to the first underrun, which the interface specification rules out, so it stays a survivor. The proofs of 12 and 23 hold for SRAMs whose output changes only with a read, as in the kit's model.
 - Hard macro, views: the early and late views are checked one-sided, with a 2 ps guard band and 0.5 ps of rounding; the pessimism bound of 65 ps was derived on release 1.4's layout and is loose for the release layout (at most 11.9 ps seen). Behind a driver much stronger than the constraints' `sg13g2_buf_2`, a late view's setup at a port with a long net could still read optimistic (7 ps at `dsp_strobe` on release 1.4's layout with an ideal driver); the release layout's DSP pins stand beside their logic. The hand-off SDCs need `olr_core_corner` set before they are read, because the sign-off takes another reference register at each corner for `clk` and `jtag_tck`. No host SDC in port terms alone was written (design review, R49).
 - Hard macro, TopMetal2: the host's straps and fill were timed with the flow's extraction, which gives 3.9% more capacitance than the sign-off's, and the kit's cell libraries; the sign-off's own extraction holds no TopMetal2. The fill is drawn grounded, the conservative case for setup; the extractor reduces fill without a net to ground as floating.
@@ -110,6 +142,7 @@ Release 1.3 leaves `rtl/`, `constraints/`, `flow/`'s release 1.2 scripts and the
 - `tb/`: the self-checking top-level testbench and the SRAM models that plant faults; `model/`: the Python reference model and the generator of `tests/cases/vectors/`.
 - `constraints/`: one SDC per mode (`func`, `shift`, `capture`, `mbist`, `jtag`) and `flow.sdc` for the layout.
 - `eco/`: revision 2's RTL and bench patches, its extra bench run, and the digests of release 1.2 that the base check compares; `flow/rev2_*.tcl`, `rev2.mk` and `eco.mk`: the change on the release 1.2 database.
+- `flow/hier/`, `constraints/olr_chip_hier/` and `hier*.mk`: the chip on the hard macro's layout stages and settings, its constraints by mode, and its make targets.
 - `flow/macro/`, `constraints/olr_core/`, `macro*.mk` and `proofs/`: the hard macro's floorplan, grid and pin placement with its settings (read after the chip's), its constraints by mode, its make targets, and the proof behind its reset-release exceptions.
 - `flow/`: one Tcl script per layout stage, the spare cells, the shift setup repair and the ECO of routed loads and timing among them; `flow/settings.tcl` holds the sizes and margins.
 - `scripts/` and `sim/`: the project's own checks, final-netlist simulations, sizing, fill, GDS merge and hand-off; `signoff/`: the sign-off configuration, the locked limits and the pending list.
@@ -120,10 +153,11 @@ Release 1.3 leaves `rtl/`, `constraints/`, `flow/`'s release 1.2 scripts and the
 
 The project needs the `signoff` command, the four tools named in `tools/README.rst`, OpenROAD, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, with `$FLOW_HOME` pointing at OpenROAD-flow-scripts for the LEF views that the sign-off reads. Make `build/` a link to a folder outside the checkout.
 
-- Test command: `make test` (run by `.ci/run`): model and check tests, the bench, mutants and coverage through `signoff`, synthesis and the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and for revision 2 the patched sources with the sign-off's lock, design and bench checks, the bench run with its controller checks, and three planted faults that the bench must catch; for the hard macro the sign-off's lock and design checks, its synthesis and flow through placement, the reset-release proof and the proofs of its surviving mutants with their fault cases, and the small cases of its new checks (the TopMetal1 corridor, the spare flops of other clocks, the SDC text rules, the TDO check).
+- Test command: `make test` (run by `.ci/run`): model and check tests, the bench, mutants and coverage through `signoff`, synthesis and the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and for revision 2 the patched sources with the sign-off's lock, design and bench checks, the bench run with its controller checks, and three planted faults that the bench must catch; for the hard macro the sign-off's lock and design checks, its synthesis and flow through placement, the reset-release proof and the proofs of its surviving mutants with their fault cases, and the small cases of its new checks (the TopMetal1 corridor, the spare flops of other clocks, the SDC text rules, the TDO check); for the chip on the hard macro the sign-off's lock and design checks, its floorplan and placement with the floorplan check on an abstract of the placed macro, its early sign-off, and the small cases of its own checks.
 - `make place`: synthesis through detailed placement; `make layout`: through the routed, filled and sealed GDS.
-- `make signoff`: release 1.5, the chip's part and the macro's (`make macro_signoff`, logged to `build/macro_signoff.log`) side by side, about 85 minutes on 15 cores, ending with both verdict lines. The chip's part (`make signoff_chip`) is release 1.3's: the base layout, its check against release 1.2 (`make check_base`), the patched sources and their synthesis, the change (`make rev2_layout`) and its check against release 1.3 (`make check_rev2`), the own checks of revision 2 (`make rev2_own_checks`) and the stricter antenna deck on its GDS, the whole `signoff run signoff/olr_chip_rev2.toml` with the kit's extra DRC rules, the second workload's power and the hand-off views of revision 2 in `build/rev2/handoff` (`make rev2_handoff`). Leave the checkout alone while it runs: a newer file date makes a later step rebuild the layout, and the manifest then refuses views of a layout that the sign-off did not judge.
+- `make signoff`: release 1.6, the chip's part and the macro's (`make macro_signoff`, logged to `build/macro_signoff.log`) side by side, then the chip on the hard macro (`make chip_hier_signoff`, logged to `build/chip_hier_signoff.log`), ending with the three verdict lines. The chip's part (`make signoff_chip`) is release 1.3's: the base layout, its check against release 1.2 (`make check_base`), the patched sources and their synthesis, the change (`make rev2_layout`) and its check against release 1.3 (`make check_rev2`), the own checks of revision 2 (`make rev2_own_checks`) and the stricter antenna deck on its GDS, the whole `signoff run signoff/olr_chip_rev2.toml` with the kit's extra DRC rules, the second workload's power and the hand-off views of revision 2 in `build/rev2/handoff` (`make rev2_handoff`). Leave the checkout alone while it runs: a newer file date makes a later step rebuild the layout, and the manifest then refuses views of a layout that the sign-off did not judge.
 - `make signoff_base`: release 1.2's own sign-off of the base: its layout, own checks, the proofs against release 1.0 and 1.1 (which need the repository's history), `signoff run signoff/olr_chip.toml`, both powers and its hand-off views in `build/handoff`.
+- `make chip_hier_signoff`: the chip on the hard macro alone, after the macro's sign-off: the macro held to release 1.5 (`make check_macro_release`), the merged views (`make hier_views`), the top's layout (`make hier_layout`), the whole `signoff run signoff/olr_chip_hier.toml`, the own checks (floorplan, TopMetal2, drop sum, flat timing with its table, clock and hold-buffer checks, pin loads, final-netlist simulations, the stricter antenna deck) and their fault cases, recorded in `build/hier/checks/summary.rpt`, and the hand-off in `build/hier/handoff` (`make hier_handoff`).
 - `make macro_signoff`: the hard macro alone: its synthesis, layout, GDS and feed points, its own checks beside the whole `signoff run signoff/olr_core.toml`, the own checks' fault cases, the functional workload's power, the drop with the host's straps half a pitch away (`make macro_ir_shifted`), the timing with the host's TopMetal2 over the macro (`make check_macro_host_metal`), the proofs of the surviving mutants (`make proof_mutants`) and the hand-off views and SDCs with their checks and bad cases (`make macro_handoff check_macro_views check_macro_view_faults check_macro_sdc_faults`). `make macro_place` and `make macro_route` stop after placement and routing; `make proof_reset_release` proves the reset releases that the macro's constraints time a period late.
 - `make power_breakdown`: the full-load power of the last functional power run by class, unit and register group, and the enable duty of each register group in the same window.
 - `make equiv_gating`: the controller and the interleaver proved equal to release 1.0 from reset.
