@@ -105,7 +105,7 @@ It costs 3.7% more die than the flat chip (8,383,804 um2 against 8,084,061 um2),
 | macro's pin assumptions | at most 200 fF on each output, `sg13g2_buf_2` or stronger at each input | 106.1 fF at most (`dsp_data[11]`); 7 inputs by `sg13g2_buf_2`, 15 by their pad (own check) | [r024](runs/r024_release.rst) |
 | test | the macro's eight chains through the chip's scan pins, descriptions at the chip's pins, MBIST, shift and four-state simulations on the linked final netlists | 8 chains of 527 to 528 flops; all three simulations pass | [r024](runs/r024_release.rst) |
 | hold buffers | under 10% of the cell area of both levels | 4.72% (the macro's 1,645 and the top's 14 delay cells) | [r024](runs/r024_release.rst) |
-| decks | seal ring and fill; DRC of the whole GDS with the extra rules and the density deck; LVS; antenna and the stricter antenna deck | seal ring and fill on every layer; DRC with the extra rules and the density deck: no marker counted (the macro is judged inside by its own run, and the 1,446 recommended-rule markers where a bond pad meets its I/O cell lie inside the kit's cells, as on the flat chip); LVS 23 of 23 with the macro as a black box that its own LVS passed; antenna pass; stricter antenna deck STRICT | [r024](runs/r024_release.rst) |
+| decks | seal ring and fill; DRC of the whole GDS with the extra rules and the density deck; LVS; antenna and the stricter antenna deck | seal ring and fill on every layer; DRC with the extra rules and the density deck: no marker counted (the macro is judged inside by its own run, and the 1,446 recommended-rule markers where a bond pad meets its I/O cell lie inside the kit's cells, as on the flat chip); LVS 23 of 23 with the macro as a black box that its own LVS passed; antenna pass; stricter antenna deck 0 markers | [r024](runs/r024_release.rst) |
 | verification | mutants and coverage no worse than the chip's | mutants 28 of 30 and 19 of 20, lines 99.10%, branches 98.75%, as the chip's | [r024](runs/r024_release.rst) |
 
 The sign-off reads a macro's Liberty by corner, before any mode's SDC, so the top reads one view a corner in every mode: `build/hier/views/olr_core_CORNER.lib`, merged from the hand-off's five modes (setup and recovery from the late views, hold and removal from the early, the largest of each), with the latest insertion of the capture clock added to the three arcs that the top bounds as crossings, 20 ps on every check and delay, and a 10% early derate on the macro in the top's SDC. Those three mends of the hand-off came from the flat run, which found the views 2.2 ns optimistic on the crossings and up to 70 ps on output hold before them; the gate-level runs take the macro's final netlist, because its RTL fails the locked bench's random starts (Open items). [runs/r023](runs/r023_hier_layouts.rst) follows the four layouts.
