@@ -801,7 +801,7 @@ The chip lets the SPI, JTAG, reset and test inputs change at their clock's edge 
      - over 20 ns
    * - ``spi_cs_n``
      - ``clk`` in ``shift``, where the two clocks run together and the select synchronizer's first stage is timed
-     - −1.28 / −0.67
+     - about −1.28 / −0.67
      - 3
      - over 20 ns
    * - ``rst_n``
@@ -830,7 +830,7 @@ The chip lets the SPI, JTAG, reset and test inputs change at their clock's edge 
      - none
      -
 
-``test_mode`` is held by case analysis in every mode and has no hold check. The flat run (see Timing) confirms each figure with the macro's netlist and parasitics.
+The figures without delay cells were timed on the first routed layout with only the drivers at the pins, each mode with its own early view. ``spi_cs_n``'s is the second layout's figure with one delay cell, less that cell's delay, since the per-mode views missed its ``shift`` check against ``clk``. The flat run on the synthesized top, with no delay cells and no top wiring, gave −1.55, −1.23, −0.97 and −0.74 ns at the slow corner for ``spi_mosi``, ``spi_cs_n``, ``rst_n`` and ``scan_en``; the views read ``scan_en`` 0.7 ns better than flat (design review R53), and its two cells cover the flat figure. ``test_mode`` is held by case analysis in every mode and has no hold check. On the release layout the flat run's worst hold is +0.106 ns at the fast corner, and its worst recovery +1.064 ns (``rst_n`` in ``capture`` at the slow corner).
 
 Constraints and views
 ~~~~~~~~~~~~~~~~~~~~~
