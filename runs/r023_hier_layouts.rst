@@ -65,11 +65,11 @@ The merged views now add the latest insertion of their clock at the macro's regi
    * - sign-off setup, worst (views)
      - +1.083 ns
      - +0.988 ns
-     - +0.744 ns (``rst_n`` recovery, ``capture``, slow)
+     - +0.766 ns (``shift``, slow)
    * - sign-off hold, worst (views)
      - −0.580 ns
      - +0.111 ns
-     - +0.091 ns (``shift``, fast)
+     - +0.090 ns (``shift``, fast)
    * - flat setup / hold / recovery / removal
      - not run
      - +1.018 / +0.106 / +1.064 / +0.232 ns

@@ -4,12 +4,13 @@
 
 <img src="runs/images/r018_routed.png" width="320" alt="routed olr_chip, release 1.3">
 
-**Release 1.5 is commit 8d0e14c.** It keeps the chip of release 1.3 as it is and lays the hard macro `olr_core` out anew, for a host SoC that puts the line DSP and the framer on one die (below, Hard macro olr_core). Its signal wire keeps off TopMetal1, under the host's TopMetal2, except in a corridor above the north pins (90.2 mm on 265 nets fell to 5.7 mm on 16), it has spare flops on `spi_sck` and `jtag_tck`, and its hand-off carries SDCs that a timer reads alone, early and late Liberty views that are never optimistic, and parasitics with and without the host's TopMetal2. `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2 and revision 2 equal to releases 1.2 and 1.3 and signed off both levels side by side (run [r022](runs/r022_release.rst), 78 min):
+**Release 1.6 is commit 3619373.** It adds a second die of the chip, `olr_chip_hier`, built around the hard macro of release 1.5 inside the same pad ring (below, Chip on the hard macro olr_chip_hier), and keeps the chip of release 1.3 and the macro of release 1.5 as they are. `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2, revision 2 and the macro equal to releases 1.2, 1.3 and 1.5 and signed off all three (run [r024](runs/r024_release.rst), 2 h 23 min):
 
     SIGNOFF PASS olr_chip_rev2: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS olr_core: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS olr_chip_hier: 31 passed; not applicable: frozen, rebuilt, faults
 
-`make` exited 0 with the lock checked in both configurations. Every own check of both levels passed and their fault cases failed as they should, and the hand-off views of revision 2 and of the macro were built and checked, each with a manifest that names the commit and the run. `signoff/pending` is empty. Later commits change only documents, run records and the layout picture. Release 1.4 was commit e15914c (run [r020](runs/r020_release.rst)).
+`make` exited 0 with the lock checked in all three configurations. Every own check of the three passed and their fault cases failed as they should, and the hand-off views of revision 2, of the macro and of the chip on the macro were built, each with a manifest that names the commit and the run. `signoff/pending` is empty. Later commits change only documents, run records and the generated bond pad table. Release 1.5 was commit 8d0e14c (run [r022](runs/r022_release.rst)): the macro laid out anew with its signal wire off TopMetal1 but above the north pins, spare flops on `spi_sck` and `jtag_tck`, and a hand-off that another team's tools take as it is.
 
 **Release 1.3 is revision 2 of the chip, commit 63950ab.** It changes the function in the metal layers alone, on the release 1.2 base: STATE bit 7 is a sticky swap-taken flag, CLEAR also clears REJECT, and IDCODE reads 0x20D50001 ([doc/interface.rst](doc/interface.rst)). Nine spare cells of release 1.2 are wired in, two revision tie cells swap nets, and no cell is added, removed, sized or moved. `make signoff` on a clean checkout of that commit, beside the locked files, rebuilt release 1.2, found it equal to release 1.2, made the change and ended **SIGNOFF PASS** for revision 2 with the lock checked (run [r018](runs/r018_release.rst), 67 min): `SIGNOFF PASS olr_chip_rev2: 31 passed; not applicable: rebuilt, levels, faults`. Every own check passed on revision 2, the own checks' fault cases failed as they should, both power runs passed, and the hand-off views of revision 2 were built with a manifest that names the commit and the run. `signoff/pending` is empty. Later commits change only documents, run records and the generator of the integration notes' tables (`scripts/integration_tables.py`), which no build step uses.
 
@@ -17,7 +18,7 @@
 - **Routing:** 30 nets rerouted on Metal1 to Metal5, every other net held as it was. Metal1 to Metal5 and Via1 to Via4 changed, and their fill was made again; TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are unchanged, as the sign-off's `[frozen]` check found (base layers, outline, pins, pin order, ports, clock tree and the four top layers, 0 changes).
 - **Base:** release 1.2 is commit 2459669 (tag `release-1.2`). `make signoff` rebuilds it from the locked files and checks it first (`make check_base`): `final.def` has SHA-256 `bac84a21…`, and the GDS equals release 1.2 item by item, every layer and datatype with its dates set aside, since the GDS records carry the date of writing. `make signoff_base` is the whole sign-off of the base alone.
 
-**Release 1.3 is the tag `release-1.3`** (commit 63950ab, run [r018](runs/r018_release.rst)), **release 1.2 the tag `release-1.2`** (commit 2459669, run [r017](runs/r017_release.rst)), **release 1.1 the tag `release-1.1`** (commit 96a6b19, runs [r015](runs/r015_release.rst) and [r016](runs/r016_release_bars.rst)), and **release 1.0 the tag `release-1.0`** (commit 682fa18, runs [r011](runs/r011_release.rst) and [r012](runs/r012_release_bars.rst)). A clone without the tags gets them with `git tag release-1.4 e15914c`, `git tag release-1.3 63950ab`, `git tag release-1.2 2459669`, `git tag release-1.1 96a6b19` and `git tag release-1.0 682fa18`.
+**Release 1.3 is the tag `release-1.3`** (commit 63950ab, run [r018](runs/r018_release.rst)), **release 1.2 the tag `release-1.2`** (commit 2459669, run [r017](runs/r017_release.rst)), **release 1.1 the tag `release-1.1`** (commit 96a6b19, runs [r015](runs/r015_release.rst) and [r016](runs/r016_release_bars.rst)), and **release 1.0 the tag `release-1.0`** (commit 682fa18, runs [r011](runs/r011_release.rst) and [r012](runs/r012_release_bars.rst)). A clone without the tags gets them with `git tag release-1.6 3619373`, `git tag release-1.5 8d0e14c`, `git tag release-1.4 e15914c`, `git tag release-1.3 63950ab`, `git tag release-1.2 2459669`, `git tag release-1.1 96a6b19` and `git tag release-1.0 682fa18`.
 
 ## Targets and results
 
@@ -98,17 +99,17 @@ It costs 3.7% more die than the flat chip (8,383,804 um2 against 8,084,061 um2),
 | macro place | by query, R0, pins facing their pads | R0, centred to 0.000 um (own check) | [r024](runs/r024_release.rst) |
 | grid | the core ring; TopMetal2 straps at one of the macro's two offsets within 5 um, TopVia2 arrays on its stripes; nothing else on TopMetal2 over the macro but fill no denser than its host-metal raster | 35 straps at the first offset, 0.000 um off, each fed from both rings; 1,207 crossings with full arrays; TopMetal2 over the macro 43.9% with the straps against the raster's 61.4% (own checks) | [r024](runs/r024_release.rst) |
 | drop | the top's grid at most 0.8% at the larger workload; the two levels' sum at most 1.6% on each rail | top 0.197% (VDD) and 0.162% (VSS) at the MBIST workload (43.88 mW, the macro's 38.24 mW at its pins); with the macro's 0.039% and 0.030% at the same strap offset, 0.235% and 0.193% (own script) | [r024](runs/r024_release.rst) |
-| clock | insertion from the `clk` pad at most 3.5 ns, skew within 0.8 ns at every corner, across both levels; the host's share at most 1.0 ns | 2.207 / 0.501 ns slow, 1.433 / 0.347 ns typical, 0.978 / 0.254 ns fast; pad and wiring 0.470 ns at slow; `clk` and `spi_sck` 9 ps apart at the macro's pins in `shift` (own check on the flat run) | [r024](runs/r024_release.rst) |
+| clock | insertion from the `clk` pad at most 3.5 ns, skew within 0.8 ns at every corner, across both levels; the host's share at most 1.0 ns | 2.207 / 0.501 ns slow, 1.433 / 0.347 ns typical, 0.978 / 0.254 ns fast; pad and wiring 0.470 ns at slow; `clk` and `spi_sck` 4 ps apart at the macro's pins in `shift` (own check on the flat run) | [r024](runs/r024_release.rst) |
 | hold at the pins | inputs may change at the clock's edge at the pins (DSP and host 2 ns after it) | delay chains of 4, 3, 3, 2, 1 and 1 cells on `spi_mosi`, `spi_cs_n`, `rst_n`, `scan_en`, `jtag_tms`, `jtag_tdi`; flat hold +0.106 ns or more | [r024](runs/r024_release.rst) |
-| timing, hierarchical | five modes, three corners, 0 or more, the chip's port budgets at its pins | setup +0.744 ns (`shift`, slow), hold +0.091 ns (`shift`, fast), with one merged view a corner in every mode | [r024](runs/r024_release.rst) |
+| timing, hierarchical | five modes, three corners, 0 or more, the chip's port budgets at its pins | setup +0.766 ns (`shift`, slow), hold +0.090 ns (`shift`, fast), with one merged view a corner in every mode | [r024](runs/r024_release.rst) |
 | timing, flat | both final netlists and both SPEFs, the chip's SDCs, five modes, three corners, 0 or more | setup +1.018 ns, hold +0.106 ns, recovery +1.064 ns (`rst_n`, `capture`, slow), removal +0.232 ns; no port path on which the views are optimistic | [r024](runs/r024_release.rst) |
-| macro's pin assumptions | at most 200 fF on each output, `sg13g2_buf_2` or stronger at each input | 106.1 fF at most (`dsp_data[11]`); 7 inputs by `sg13g2_buf_2`, 15 by their pad (own check) | [r024](runs/r024_release.rst) |
+| macro's pin assumptions | at most 200 fF on each output, `sg13g2_buf_2` or stronger at each input | 117.8 fF at most (`dsp_data[11]`); 7 inputs by `sg13g2_buf_2`, 15 by their pad (own check) | [r024](runs/r024_release.rst) |
 | test | the macro's eight chains through the chip's scan pins, descriptions at the chip's pins, MBIST, shift and four-state simulations on the linked final netlists | 8 chains of 527 to 528 flops; all three simulations pass | [r024](runs/r024_release.rst) |
 | hold buffers | under 10% of the cell area of both levels | 4.72% (the macro's 1,645 and the top's 14 delay cells) | [r024](runs/r024_release.rst) |
 | decks | seal ring and fill; DRC of the whole GDS with the extra rules and the density deck; LVS; antenna and the stricter antenna deck | seal ring and fill on every layer; DRC with the extra rules and the density deck: no marker counted (the macro is judged inside by its own run, and the 1,446 recommended-rule markers where a bond pad meets its I/O cell lie inside the kit's cells, as on the flat chip); LVS 23 of 23 with the macro as a black box that its own LVS passed; antenna pass; stricter antenna deck 0 markers | [r024](runs/r024_release.rst) |
 | verification | mutants and coverage no worse than the chip's | mutants 28 of 30 and 19 of 20, lines 99.10%, branches 98.75%, as the chip's | [r024](runs/r024_release.rst) |
 
-The sign-off reads a macro's Liberty by corner, before any mode's SDC, so the top reads one view a corner in every mode: `build/hier/views/olr_core_CORNER.lib`, merged from the hand-off's five modes (setup and recovery from the late views, hold and removal from the early, the largest of each), with the latest insertion of the capture clock added to the three arcs that the top bounds as crossings, 20 ps on every check and delay, and a 10% early derate on the macro in the top's SDC. Those three mends of the hand-off came from the flat run, which found the views 2.2 ns optimistic on the crossings and up to 70 ps on output hold before them; the gate-level runs take the macro's final netlist, because its RTL fails the locked bench's random starts (Open items). [runs/r023](runs/r023_hier_layouts.rst) follows the four layouts.
+The sign-off reads a macro's Liberty by corner, before any mode's SDC, so the top reads one view a corner in every mode: `build/hier/views/olr_core_CORNER.lib`, merged from the hand-off's five modes (setup and recovery from the late views, hold and removal from the early, the largest of each), with the latest insertion of the capture clock added to the three arcs that the top bounds as crossings, 20 ps on every check and delay, and a 10% early derate on the macro in the top's SDC. Those three mends of the hand-off came from the flat run, which found the views 2.2 ns optimistic on the crossings and up to 70 ps on output hold before them; the gate-level runs take the macro's final netlist, because its RTL fails the locked bench's random starts (Open items). [runs/r023](runs/r023_hier_layouts.rst) follows the four layouts, and [runs/r024](runs/r024_release.rst) sets the flat and the hierarchical worst slack side by side for each mode and corner.
 
 ## Open items
 
