@@ -54,7 +54,7 @@ Sign-off of the chip on the hard macro
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       24 of 24 items passed, 0 s
 
-Worst slack (ns) of the top by mode and corner: flat is ``make hier_flat_timing`` (both final netlists, both levels' SPEF, the chip's own SDCs), sign-off is the top's sign-off with the merged views, and view is the same timed by the flat run's own sessions. No port path is optimistic in the views (beyond 0.5 ps); 1,445 port checks are more than 20 ps pessimistic, the largest 2.71 ns (``rst_n`` setup against ``clk``), and 2.41 and 2.39 ns at two of the crossing arcs that carry the capture clock's insertion (``rst_n`` and ``host_data[0]`` against ``spi_sck``).
+Worst slack (ns) of the top by mode and corner: flat is ``make hier_flat_timing`` (both final netlists, both levels' SPEF, the chip's own SDCs), sign-off is the top's sign-off with the merged views, and view is the same timed by the flat run's own sessions. The flat worst hold of +0.106 ns lies inside the macro (its own sign-off had +0.105 ns), where the views time nothing, so the sign-off's worst hold outside ``shift`` reads higher. Port path by port path, none is optimistic in the views (beyond 0.5 ps); 1,445 port checks are more than 20 ps pessimistic, the largest 2.71 ns (``rst_n`` setup against ``clk``), and 2.41 and 2.39 ns at two of the crossing arcs that carry the capture clock's insertion (``rst_n`` and ``host_data[0]`` against ``spi_sck``).
 
 .. code-block:: text
 
