@@ -35,7 +35,7 @@ The plan was reviewed against the statement of work before design work started, 
    * - R5
      - ``rst_n`` pulses during a shadow-table write with ``spi_cs_n`` low; the SPI slave keeps shifting and the freshly reset parser reads a table byte as an opcode.
      - high
-     - The SPI reset is asserted by ``rst_n`` and released only once ``rst_n`` and ``spi_cs_n`` are high, so the cut transfer is dropped whole.
+     - The SPI reset is asserted by ``rst_n`` and released only once ``rst_n`` and ``spi_cs_n`` are high, so the rest of the cut transfer is ignored.
      - ``+test=reset`` (``rst_n`` in mid-transfer, then a full transfer)
    * - R6
      - Counted from the DSP's launch edge, the first tone word left nine cycles after the strobe.

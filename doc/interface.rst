@@ -137,9 +137,9 @@ Inputs of slot *k* (``dsp_strobe``, ``dsp_sync``, ``host_data``, ``host_valid``)
 Host port
 ---------
 
-A byte is sent by driving ``host_data`` with ``host_valid`` high for one slot. ``host_ready`` of slot *k* permits one byte in slot *k* + 1. A byte in a slot whose previous slot had ``host_ready`` low is dropped and sets ``host_overflow``. ``host_ready`` is low during reset and in the first two slots after it, and falls when the ingress FIFO could not take one more byte beside those already permitted. Inputs sampled at the first boundary after reset belong to no slot and are ignored. The FIFO holds 4,096 bytes in two banks that are used as one circular store.
+A byte is sent by driving ``host_data`` with ``host_valid`` high for one slot. ``host_ready`` of slot *k* permits one byte in slot *k* + 1. A byte in a slot whose previous slot had ``host_ready`` low is dropped and sets ``host_overflow``. ``host_ready`` is low during reset and in the first slot after it, and falls when the ingress FIFO could not take one more byte beside those already permitted. Inputs sampled at the first boundary after reset belong to no slot and are ignored. The FIFO holds 4,096 bytes in two banks that are used as one circular store.
 
-At 105.984 MHz the port carries up to 35.328 Mbyte/s (282.6 Mb/s), which covers the 245.76 Mb/s of a fully loaded symbol stream. At full load ``host_ready`` falls for a few slots in each symbol, so the host keeps a small buffer of its own.
+At 105.984 MHz the port carries up to 35.328 Mbyte/s (282.6 Mb/s), which covers the 245.76 Mb/s of a fully loaded symbol stream. ``host_ready`` falls whenever the host sends faster than the line takes payload. A fully loaded symbol carries 7,680 line bytes in its 8,832 slots, so a host that sends in every permitted slot finds ``host_ready`` low for at least 1,152 slots of each symbol.
 
 DSP port
 --------
@@ -226,7 +226,7 @@ Symbol *S* takes *B* = *L*/8 bytes from the line, where *L* is the sum of its ta
 SPI
 ---
 
-SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and ``spi_miso`` changes on the falling edge. Bytes are sent most significant bit first. A transfer starts when ``spi_cs_n`` falls and ends when it rises. ``spi_cs_n`` stays high at least 200 ns between transfers. A shorter gap, down to 10 ns, does no harm while the SPI logic is out of reset, and the next transfer is taken in full. After ``rst_n``, however, the SPI reset ends up to 4 ``clk`` cycles after ``spi_cs_n`` rises, and a transfer whose first ``spi_sck`` edge comes before that is ignored in full. The first byte of a transfer is the opcode.
+SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and ``spi_miso`` changes on the falling edge. Bytes are sent most significant bit first. A transfer starts when ``spi_cs_n`` falls and ends when it rises. ``spi_cs_n`` stays high at least 200 ns between transfers. A shorter gap, down to 10 ns, does no harm while the SPI logic is out of reset, and the next transfer is taken in full. After ``rst_n`` the SPI reset ends as given under Resets, and a transfer whose ``spi_cs_n`` falls before it ends is ignored in full or taken in full, never in part. The first byte of a transfer is the opcode.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ REQUEST is accepted only in the idle state with no fill and no framing transitio
 6. *I* = *N*, and *D* and *I* are coprime (reason 5).
 7. (*D* − 1)(*I* − 1) ≤ 16,256 (reason 6).
 
-The steps run in this order and the first failure gives the reason. A rejected table sets REJECT bit 7 and the reason, unlocks the shadow table and returns to idle, and the active table and set are unchanged. A passed table clears REJECT and enters the ready state with the table still locked. The check takes about 2,000 cycles.
+The steps run in this order and the first failure gives the reason. A rejected table sets REJECT bit 7 and the reason, unlocks the shadow table and returns to idle, and the active table and set are unchanged. A passed table clears REJECT and enters the ready state with the table still locked. The check takes at most 1,350 cycles, 1,024 of them to read the table.
 
 Swap
 ~~~~
@@ -382,11 +382,11 @@ Resets
    * - ``rst_n`` low
      - Resets the core through a two-flop synchronizer (bypassed when ``test_mode`` is 1): FIFO emptied, framing back to epoch 0 defaults, no active table, controller idle and unlocked, shadow parameters to their reset values, error flags, REJECT and the swap-taken flag cleared, MBIST stopped with BIST select low. Tone words stop at once; ``dsp_valid``, ``dsp_data``, ``host_ready`` and the slot outputs are 0. Memory contents are kept but no table is active. The SPI logic is held in reset as well. The TAP is not affected.
    * - SPI reset
-     - Asserted by ``rst_n`` at any time and by ``spi_cs_n`` high. After ``rst_n`` it is released only once ``rst_n`` is high and ``spi_cs_n`` is high, within 4 ``clk`` cycles, so a transfer that was cut by ``rst_n`` is dropped whole. ``spi_cs_n`` high in mid-transfer resets the SPI transfer state alone (bit and byte count, shift register) and aborts the transfer as described under SPI; the core and TAP are not affected.
+     - Asserted by ``rst_n`` at any time and by ``spi_cs_n`` high. After ``rst_n`` it is released only once ``rst_n`` and ``spi_cs_n`` are both high, within 6 ``clk`` cycles, so the rest of a transfer that was cut by ``rst_n`` is ignored, and entries written before it stay. ``spi_cs_n`` high in mid-transfer resets the SPI transfer state alone (bit and byte count, shift register) and aborts the transfer as described under SPI; the core and TAP are not affected.
    * - ``jtag_trst_n`` low
      - Resets the TAP alone, to Test-Logic-Reset with IDCODE selected. A running MBIST is aborted: the engines stop before BIST select falls, and done stays 0. Traffic is not affected.
 
-A transfer that begins while its port is in reset is ignored in full, never in part.
+A transfer that begins while its port is in reset is ignored in full or taken in full, never in part.
 
 TAP and memory self-test
 ------------------------
