@@ -262,9 +262,9 @@ SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, a
    * - 0x80
      - READ
      - address, one dummy byte, then one byte per register
-     - returns registers *address*, *address* + 1, … on ``spi_miso``
+     - returns registers *address*, *address* + 1, … on ``spi_miso``, wrapping from 0xFF to 0x00
 
-The upper four bits of a tone[11:8] byte are ignored. ``spi_miso`` is 0 during the opcode, address and dummy bytes of a READ and during every byte of the other commands. Bytes beyond a command's arguments are ignored, except for further entries of WRITE_SHADOW and further registers of READ. An unknown opcode ignores the rest of the transfer. A transfer that ends early drops a partly received entry or command; entries already written stay.
+The upper four bits of a tone[11:8] or (count − 1)[11:8] byte are ignored. ``spi_miso`` is 0 while ``spi_cs_n`` is high, during the opcode, address and dummy bytes of a READ and during every byte of the other commands. Bytes beyond a command's arguments are ignored, except for further entries of WRITE_SHADOW and further registers of READ. An unknown opcode ignores the rest of the transfer. A transfer that ends early drops a partly received entry or command; entries already written stay.
 
 Registers
 ~~~~~~~~~
@@ -289,7 +289,7 @@ Registers
      - strobes accepted since reset, modulo 256
    * - 0x04
      - SWAP_COUNT
-     - programmed swap count, 1 to 15 (reset 1)
+     - programmed swap count, 0 to 255, 0 taken as 1 (reset 1)
    * - 0x05
      - SHADOW_R
      - programmed *R* (reset 0)
@@ -304,9 +304,9 @@ Registers
      - *L*\ [15:8], *L*\ [7:0], *N*, *P*, *R*, *D*, *M*, tag in bit 0
    * - 0x10 to 0x17
      - checked set
-     - the same fields for the set that the last check derived
+     - the same fields for the set that the last passed check derived, with the tag it will carry. They hold the epoch 0 defaults after reset, as the active set does, and a rejected check leaves them as they were.
 
-Other addresses read 0. A swap count of 0 is taken as 1.
+Other addresses read 0.
 
 In revision 2 the swap-taken flag is sticky. It is set when a swap takes effect, at edge *E* + 2, where *E* is the capture edge of the strobe that starts the swap symbol. That is the edge after SWAPS counts the swap and two edges before the units change over. A READ of STATE returns the flag once the READ's address byte reaches the controller after that edge. CLEAR and ``rst_n`` clear it, and it reads 0 after reset. In revision 1, STATE bit 7 reads 0 and CLEAR leaves REJECT as it is.
 
@@ -380,7 +380,7 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` low
-     - Resets the core through a two-flop synchronizer (bypassed when ``test_mode`` is 1): FIFO emptied, framing back to epoch 0 defaults, no active table, controller idle and unlocked, shadow parameters to their reset values, error flags, REJECT and the swap-taken flag cleared, MBIST stopped with BIST select low. Tone words stop at once; ``dsp_valid``, ``dsp_data``, ``host_ready`` and the slot outputs are 0. Memory contents are kept but no table is active. The SPI logic is held in reset as well. The TAP is not affected.
+     - Resets the core through a two-flop synchronizer (bypassed when ``test_mode`` is 1): FIFO emptied, framing back to epoch 0 defaults, no active table, active bank 0 (bank 1 is the shadow table), controller idle and unlocked, shadow parameters to their reset values, error flags, REJECT and the swap-taken flag cleared, MBIST stopped with BIST select low. Tone words stop at once; ``dsp_valid``, ``dsp_data``, ``host_ready`` and the slot outputs are 0. Memory contents are kept but no table is active. The SPI logic is held in reset as well. The TAP is not affected.
    * - SPI reset
      - Asserted by ``rst_n`` at any time and by ``spi_cs_n`` high. After ``rst_n`` it is released only once ``rst_n`` and ``spi_cs_n`` are both high, within 6 ``clk`` cycles, so the rest of a transfer that was cut by ``rst_n`` is ignored, and entries written before it stay. ``spi_cs_n`` high in mid-transfer resets the SPI transfer state alone (bit and byte count, shift register) and aborts the transfer as described under SPI; the core and TAP are not affected.
    * - ``jtag_trst_n`` low
