@@ -308,7 +308,25 @@ Registers
 
 Other addresses read 0.
 
-In revision 2 the swap-taken flag is sticky. It is set when a swap takes effect, at edge *E* + 2, where *E* is the capture edge of the strobe that starts the swap symbol. That is the edge after SWAPS counts the swap and two edges before the units change over. A READ of STATE returns the flag once the READ's address byte reaches the controller after that edge. CLEAR and ``rst_n`` clear it, and it reads 0 after reset. In revision 1, STATE bit 7 reads 0 and CLEAR leaves REJECT as it is.
+At a swap the registers change at the edges below, where *E* is the capture edge of the strobe that starts the swap symbol. A READ of STATE shows a change once its address byte reaches the controller after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - change
+   * - *E* + 1
+     - STATE bits 2:0 go from 3 (armed) to 4 (copy), SWAPS counts the swap, and the active set (0x08 to 0x0F) takes the checked set
+   * - *E* + 2
+     - STATE bit 7 (swap taken) is set, in revision 2
+   * - *E* + 4
+     - STATE bit 6 toggles, bit 5 is set, and bit 4 is set if the framing changes
+   * - end of the copy-back
+     - STATE bits 2:0 go to 0 (idle) and bit 3 is cleared
+   * - end of the framing transition (Swap)
+     - STATE bit 4 is cleared
+
+In revision 2 the swap-taken flag is sticky. CLEAR and ``rst_n`` clear it, and it reads 0 after reset. In revision 1, STATE bit 7 reads 0 and CLEAR leaves REJECT as it is.
 
 Rate adaptation
 ---------------
@@ -331,7 +349,7 @@ The steps run in this order and the first failure gives the reason. A rejected t
 Swap
 ~~~~
 
-In the ready state, ``dsp_sync`` high in the strobe slot arms the swap with the programmed count *C*. The *C*-th strobe after the one that carried the flag starts the swap symbol *S*, and the swap takes effect at its capture edge. With *C* = 1 that is the next strobe. ``dsp_sync`` in any other state, or while armed, is ignored and sets ``sync_ignored``. ``dsp_sync`` high in a slot without ``dsp_strobe`` is ignored and sets ``sync_misplaced``. CANCEL in the ready or armed state returns to idle and unlocks the table.
+In the ready state, ``dsp_sync`` high in the strobe slot arms the swap with the programmed count *C*. The *C*-th accepted strobe after the one that carried the flag starts the swap symbol *S*, and the swap takes effect at its capture edge. With *C* = 1 that is the next accepted strobe. ``dsp_sync`` in any other state, while armed, or with a strobe that is ignored as early, is ignored and sets ``sync_ignored``. ``dsp_sync`` high in a slot without ``dsp_strobe`` is ignored and sets ``sync_misplaced``. CANCEL in the ready or armed state returns to idle and unlocks the table. In any other state, the check included, CANCEL has no effect.
 
 At the swap:
 
@@ -340,9 +358,9 @@ At the swap:
 - If *N* or *D* changes, the new epoch's offset is *o* + (*D*\ :sub:`old` − 1)(*I*\ :sub:`old` − 1). Every byte of the new epoch is then sent after every byte of the old one, and no two bytes share a slot. Otherwise the offset is unchanged and the interleaver runs on without a gap.
 - A bit-swap changes the table alone.
 
-The cut is 1,024 slots after the symbol start because the framer, encoder and interleaver run ahead of the line by less than that. Every byte is therefore framed with a set that is fixed before it is built, and a receiver that knows *S* finds the cut from the line alone.
+The cut is 1,024 slots after the symbol start because the framer, encoder and interleaver run ahead of the line by less than that, counted with the offset of the epoch that the line is sending. Every byte is therefore framed with a set that is fixed before it is built, and a receiver that knows *S* finds the cut from the line alone.
 
-After the swap the controller copies the new active bank into the new shadow bank (1,024 reads and 1,024 writes), yielding to the tone mapper's reads, and the shadow table stays locked until the copy ends. The framing transition lasts from the swap until the line reaches the new epoch's first slot. The next REQUEST is accepted once both are over, so swaps are at least two symbols apart, and further apart while a deep interleaver drains.
+After the swap the controller copies the new active bank into the new shadow bank (1,024 reads and 1,024 writes), yielding to the tone mapper's reads, and the shadow table stays locked until the copy ends. The copy's duration is free, and STATE shows its end (5,270 cycles after *E* with strobes 4,097 slots apart). The framing transition lasts from the swap until the interleaver hands the new epoch's first line slot to the tone mapper. The mapper takes a byte while up to 24 earlier bits are still unsent, so when tones of load 0 lie between, the transition can end several hundred cycles before the tone that carries that slot leaves. The next REQUEST is accepted once both are over, so swaps are at least two symbols apart, and further apart while a deep interleaver drains.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -362,6 +380,8 @@ Shared resources
      - refused, sets ``request_refused``
    * - SPI shadow write or FILL while a fill runs
      - refused, sets ``write_refused``
+   * - CANCEL and the end of a passing check, in one cycle
+     - CANCEL has no effect, and the controller enters the ready state
    * - CLEAR and a swap that sets the swap-taken flag, in one cycle (revision 2)
      - the flag is set, so that no swap goes unseen
    * - CLEAR and a rejected check, in one cycle (revision 2)

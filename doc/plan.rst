@@ -43,7 +43,7 @@ Payload bytes enter on the host port, wait in the ingress FIFO, and are framed i
      - two epochs of at most 16,256 bytes of delay each, plus 64 bytes of run-ahead
    * - cut horizon
      - 1,024 line slots
-     - the framer runs at most 829 slots ahead of the line: 64 in the interleaver, two staged codewords of 255 and one in the framer
+     - the framer runs at most 829 slots ahead of the line, counted with the offset of the epoch that the line is sending: 64 in the interleaver, two staged codewords of 255 and one in the framer
 
 Clocks and resets
 -----------------
