@@ -455,7 +455,26 @@ Registers shift least significant bit first.
 
 Each version bit comes from a tie cell of its own, so a revision of the metal layers alone can change the version. Revision 1 reads 0x10D50001 and revision 2 reads 0x20D50001.
 
-A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. The chip has five engines, which take the macros in the groups {4, 0}, {5, 1}, {6, 2, 3}, {7, 8} and {9}. A full test takes 20,480 cycles of March C- plus fewer than 16 cycles of start and finish, so done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
+A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. The number of engines is a build parameter, 2 to 5, and both revisions have five. The engines take the macros in the groups below, each group in the order given. A full test takes the March C- cycles of the table plus fewer than 16 cycles of start and finish, so with five engines done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engines
+     - groups
+     - March C- cycles
+   * - 2
+     - {4, 5, 6, 0, 2}, {7, 8, 9, 1, 3}
+     - 38,400
+   * - 3
+     - {4, 5, 2, 3}, {6, 7, 0}, {8, 9, 1}
+     - 25,600
+   * - 4
+     - {4, 5}, {6, 7}, {8, 0, 2}, {9, 1, 3}
+     - 20,480
+   * - 5
+     - {4, 0}, {5, 1}, {6, 2, 3}, {7, 8}, {9}
+     - 20,480
 
 .. list-table::
    :header-rows: 1
