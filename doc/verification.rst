@@ -135,7 +135,7 @@ The two checks added to runs of release 1.2 were written for mutants of the hard
      - After the stuck cells, a coupling fault is planted in the model of macro 2 (RS buffer 0). A write to word 5 sets bit 17 of word 200, which keeps that value until word 200 is written. A plain read of word 200 shows the bit, and a write that passes its data through to the output does not. The full test through the TAP must fail macro 2 and pass the other nine.
      - Each engine runs March C-, whose reads return the cells as they are, and each wrapper compares the read data of its macro (TAP and memory self-test).
    * - ``+test=reset``
-     - With ``test_mode`` high, ``rst_n`` is pulsed low for 2 ns between two ``clk`` edges, 0.5 ns after the first falling ``clk`` edge that follows the fall of ``spi_cs_n`` for a WRITE_PARAM of swap count 9. ``test_mode`` falls 1 ns after the second rising ``clk`` edge that follows, before the first ``spi_sck`` edge of the transfer. The transfer must be dropped whole, so SWAP_COUNT, SHADOW_R and SHADOW_D read their reset values 1, 0 and 1.
+     - With ``test_mode`` high, ``rst_n`` is pulsed low for 2 ns between two ``clk`` edges, 0.5 ns after the first falling ``clk`` edge that follows the fall of ``spi_cs_n`` for a WRITE_PARAM of swap count 9. ``test_mode`` falls 1 ns after the second rising ``clk`` edge that follows, before the first ``spi_sck`` edge of the transfer. The transfer must be ignored in full, so SWAP_COUNT, SHADOW_R and SHADOW_D read their reset values 1, 0 and 1.
      - ``rst_n`` acts directly while ``test_mode`` is high (Test mode). After ``rst_n`` the SPI reset is released only once ``spi_cs_n`` is high, so the rest of a transfer cut by ``rst_n`` is ignored (Resets).
 
 The coupling model follows the kit's behavioural core, whose read data register changes only with a read. A stuck cell cannot take its place, because the stuck value also shows through a write that passes its data through, and an engine that wrote with each read still found it.
