@@ -137,9 +137,9 @@ Inputs of slot *k* (``dsp_strobe``, ``dsp_sync``, ``host_data``, ``host_valid``)
 Host port
 ---------
 
-A byte is sent by driving ``host_data`` with ``host_valid`` high for one slot. ``host_ready`` of slot *k* permits one byte in slot *k* + 1. A byte in a slot whose previous slot had ``host_ready`` low is dropped and sets ``host_overflow``. ``host_ready`` is low during reset and in the first two slots after it, and falls when the ingress FIFO could not take one more byte beside those already permitted. Inputs sampled at the first boundary after reset belong to no slot and are ignored. The FIFO holds 4,096 bytes in two banks that are used as one circular store.
+A byte is sent by driving ``host_data`` with ``host_valid`` high for one slot. ``host_ready`` of slot *k* permits one byte in slot *k* + 1. A byte in a slot whose previous slot had ``host_ready`` low is dropped and sets ``host_overflow``. ``host_ready`` is low during reset and in the first slot after it, and falls when the ingress FIFO could not take one more byte beside those already permitted. Inputs sampled at the first boundary after reset belong to no slot and are ignored. The FIFO holds 4,096 bytes in two banks that are used as one circular store.
 
-At 105.984 MHz the port carries up to 35.328 Mbyte/s (282.6 Mb/s), which covers the 245.76 Mb/s of a fully loaded symbol stream. At full load ``host_ready`` falls for a few slots in each symbol, so the host keeps a small buffer of its own.
+At 105.984 MHz the port carries up to 35.328 Mbyte/s (282.6 Mb/s), which covers the 245.76 Mb/s of a fully loaded symbol stream. ``host_ready`` falls whenever the host sends faster than the line takes payload. A fully loaded symbol carries 7,680 line bytes in its 8,832 slots, so a host that sends in every permitted slot finds ``host_ready`` low for at least 1,152 slots of each symbol.
 
 DSP port
 --------
@@ -226,7 +226,7 @@ Symbol *S* takes *B* = *L*/8 bytes from the line, where *L* is the sum of its ta
 SPI
 ---
 
-SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and ``spi_miso`` changes on the falling edge. Bytes are sent most significant bit first. A transfer starts when ``spi_cs_n`` falls and ends when it rises. ``spi_cs_n`` stays high at least 200 ns between transfers. A shorter gap, down to 10 ns, does no harm while the SPI logic is out of reset, and the next transfer is taken in full. After ``rst_n``, however, the SPI reset ends up to 4 ``clk`` cycles after ``spi_cs_n`` rises, and a transfer whose first ``spi_sck`` edge comes before that is ignored in full. The first byte of a transfer is the opcode.
+SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and ``spi_miso`` changes on the falling edge. Bytes are sent most significant bit first. A transfer starts when ``spi_cs_n`` falls and ends when it rises. ``spi_cs_n`` stays high at least 200 ns between transfers. A shorter gap, down to 10 ns, does no harm while the SPI logic is out of reset, and the next transfer is taken in full. After ``rst_n`` the SPI reset ends as given under Resets, and a transfer whose ``spi_cs_n`` falls before it ends is ignored in full or taken in full, never in part. The first byte of a transfer is the opcode.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +262,9 @@ SPI runs in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, a
    * - 0x80
      - READ
      - address, one dummy byte, then one byte per register
-     - returns registers *address*, *address* + 1, … on ``spi_miso``
+     - returns registers *address*, *address* + 1, … on ``spi_miso``, wrapping from 0xFF to 0x00
 
-The upper four bits of a tone[11:8] byte are ignored. ``spi_miso`` is 0 during the opcode, address and dummy bytes of a READ and during every byte of the other commands. Bytes beyond a command's arguments are ignored, except for further entries of WRITE_SHADOW and further registers of READ. An unknown opcode ignores the rest of the transfer. A transfer that ends early drops a partly received entry or command; entries already written stay.
+The upper four bits of a tone[11:8] or (count − 1)[11:8] byte are ignored. ``spi_miso`` is 0 while ``spi_cs_n`` is high, during the opcode, address and dummy bytes of a READ and during every byte of the other commands. Bytes beyond a command's arguments are ignored, except for further entries of WRITE_SHADOW and further registers of READ. An unknown opcode ignores the rest of the transfer. A transfer that ends early drops a partly received entry or command; entries already written stay.
 
 Registers
 ~~~~~~~~~
@@ -289,7 +289,7 @@ Registers
      - strobes accepted since reset, modulo 256
    * - 0x04
      - SWAP_COUNT
-     - programmed swap count, 1 to 15 (reset 1)
+     - programmed swap count, 0 to 255, 0 taken as 1 (reset 1)
    * - 0x05
      - SHADOW_R
      - programmed *R* (reset 0)
@@ -304,11 +304,29 @@ Registers
      - *L*\ [15:8], *L*\ [7:0], *N*, *P*, *R*, *D*, *M*, tag in bit 0
    * - 0x10 to 0x17
      - checked set
-     - the same fields for the set that the last check derived
+     - the same fields for the set that the last passed check derived, with the tag it will carry. They hold the epoch 0 defaults after reset, as the active set does, and a rejected check leaves them as they were.
 
-Other addresses read 0. A swap count of 0 is taken as 1.
+Other addresses read 0.
 
-In revision 2 the swap-taken flag is sticky. It is set when a swap takes effect, at edge *E* + 2, where *E* is the capture edge of the strobe that starts the swap symbol. That is the edge after SWAPS counts the swap and two edges before the units change over. A READ of STATE returns the flag once the READ's address byte reaches the controller after that edge. CLEAR and ``rst_n`` clear it, and it reads 0 after reset. In revision 1, STATE bit 7 reads 0 and CLEAR leaves REJECT as it is.
+At a swap the registers change at the edges below, where *E* is the capture edge of the strobe that starts the swap symbol. A READ of STATE shows a change once its address byte reaches the controller after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - change
+   * - *E* + 1
+     - STATE bits 2:0 go from 3 (armed) to 4 (copy), SWAPS counts the swap, and the active set (0x08 to 0x0F) takes the checked set
+   * - *E* + 2
+     - STATE bit 7 (swap taken) is set, in revision 2
+   * - *E* + 4
+     - STATE bit 6 toggles, bit 5 is set, and bit 4 is set if the framing changes
+   * - end of the copy-back
+     - STATE bits 2:0 go to 0 (idle) and bit 3 is cleared
+   * - end of the framing transition (Swap)
+     - STATE bit 4 is cleared
+
+In revision 2 the swap-taken flag is sticky. CLEAR and ``rst_n`` clear it, and it reads 0 after reset. In revision 1, STATE bit 7 reads 0 and CLEAR leaves REJECT as it is.
 
 Rate adaptation
 ---------------
@@ -326,12 +344,12 @@ REQUEST is accepted only in the idle state with no fill and no framing transitio
 6. *I* = *N*, and *D* and *I* are coprime (reason 5).
 7. (*D* − 1)(*I* − 1) ≤ 16,256 (reason 6).
 
-The steps run in this order and the first failure gives the reason. A rejected table sets REJECT bit 7 and the reason, unlocks the shadow table and returns to idle, and the active table and set are unchanged. A passed table clears REJECT and enters the ready state with the table still locked. The check takes about 2,000 cycles.
+The steps run in this order and the first failure gives the reason. A rejected table sets REJECT bit 7 and the reason, unlocks the shadow table and returns to idle, and the active table and set are unchanged. A passed table clears REJECT and enters the ready state with the table still locked. The check takes at most 1,350 cycles, 1,024 of them to read the table.
 
 Swap
 ~~~~
 
-In the ready state, ``dsp_sync`` high in the strobe slot arms the swap with the programmed count *C*. The *C*-th strobe after the one that carried the flag starts the swap symbol *S*, and the swap takes effect at its capture edge. With *C* = 1 that is the next strobe. ``dsp_sync`` in any other state, or while armed, is ignored and sets ``sync_ignored``. ``dsp_sync`` high in a slot without ``dsp_strobe`` is ignored and sets ``sync_misplaced``. CANCEL in the ready or armed state returns to idle and unlocks the table.
+In the ready state, ``dsp_sync`` high in the strobe slot arms the swap with the programmed count *C*. The *C*-th accepted strobe after the one that carried the flag starts the swap symbol *S*, and the swap takes effect at its capture edge. With *C* = 1 that is the next accepted strobe. ``dsp_sync`` in any other state, while armed, or with a strobe that is ignored as early, is ignored and sets ``sync_ignored``. ``dsp_sync`` high in a slot without ``dsp_strobe`` is ignored and sets ``sync_misplaced``. CANCEL in the ready or armed state returns to idle and unlocks the table. In any other state, the check included, CANCEL has no effect.
 
 At the swap:
 
@@ -340,9 +358,9 @@ At the swap:
 - If *N* or *D* changes, the new epoch's offset is *o* + (*D*\ :sub:`old` − 1)(*I*\ :sub:`old` − 1). Every byte of the new epoch is then sent after every byte of the old one, and no two bytes share a slot. Otherwise the offset is unchanged and the interleaver runs on without a gap.
 - A bit-swap changes the table alone.
 
-The cut is 1,024 slots after the symbol start because the framer, encoder and interleaver run ahead of the line by less than that. Every byte is therefore framed with a set that is fixed before it is built, and a receiver that knows *S* finds the cut from the line alone.
+The cut is 1,024 slots after the symbol start because the framer, encoder and interleaver run ahead of the line by less than that, counted with the offset of the epoch that the line is sending. Every byte is therefore framed with a set that is fixed before it is built, and a receiver that knows *S* finds the cut from the line alone.
 
-After the swap the controller copies the new active bank into the new shadow bank (1,024 reads and 1,024 writes), yielding to the tone mapper's reads, and the shadow table stays locked until the copy ends. The framing transition lasts from the swap until the line reaches the new epoch's first slot. The next REQUEST is accepted once both are over, so swaps are at least two symbols apart, and further apart while a deep interleaver drains.
+After the swap the controller copies the new active bank into the new shadow bank (1,024 reads and 1,024 writes), yielding to the tone mapper's reads, and the shadow table stays locked until the copy ends. The copy's duration is free, and STATE shows its end (5,270 cycles after *E* with strobes 4,097 slots apart). The framing transition lasts from the swap until the interleaver hands the new epoch's first line slot to the tone mapper. The mapper takes a byte while up to 24 earlier bits are still unsent, so when tones of load 0 lie between, the transition can end several hundred cycles before the tone that carries that slot leaves. The next REQUEST is accepted once both are over, so swaps are at least two symbols apart, and further apart while a deep interleaver drains.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -362,6 +380,8 @@ Shared resources
      - refused, sets ``request_refused``
    * - SPI shadow write or FILL while a fill runs
      - refused, sets ``write_refused``
+   * - CANCEL and the end of a passing check, in one cycle
+     - CANCEL has no effect, and the controller enters the ready state
    * - CLEAR and a swap that sets the swap-taken flag, in one cycle (revision 2)
      - the flag is set, so that no swap goes unseen
    * - CLEAR and a rejected check, in one cycle (revision 2)
@@ -380,13 +400,13 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` low
-     - Resets the core through a two-flop synchronizer (bypassed when ``test_mode`` is 1): FIFO emptied, framing back to epoch 0 defaults, no active table, controller idle and unlocked, shadow parameters to their reset values, error flags, REJECT and the swap-taken flag cleared, MBIST stopped with BIST select low. Tone words stop at once; ``dsp_valid``, ``dsp_data``, ``host_ready`` and the slot outputs are 0. Memory contents are kept but no table is active. The SPI logic is held in reset as well. The TAP is not affected.
+     - Resets the core through a two-flop synchronizer (bypassed when ``test_mode`` is 1): FIFO emptied, framing back to epoch 0 defaults, no active table, active bank 0 (bank 1 is the shadow table), controller idle and unlocked, shadow parameters to their reset values, error flags, REJECT and the swap-taken flag cleared, MBIST stopped with BIST select low. Tone words stop at once; ``dsp_valid``, ``dsp_data``, ``host_ready`` and the slot outputs are 0. Memory contents are kept but no table is active. The SPI logic is held in reset as well. The TAP is not affected.
    * - SPI reset
-     - Asserted by ``rst_n`` at any time and by ``spi_cs_n`` high. After ``rst_n`` it is released only once ``rst_n`` is high and ``spi_cs_n`` is high, within 4 ``clk`` cycles, so a transfer that was cut by ``rst_n`` is dropped whole. ``spi_cs_n`` high in mid-transfer resets the SPI transfer state alone (bit and byte count, shift register) and aborts the transfer as described under SPI; the core and TAP are not affected.
+     - Asserted by ``rst_n`` at any time and by ``spi_cs_n`` high. After ``rst_n`` it is released only once ``rst_n`` and ``spi_cs_n`` are both high, within 6 ``clk`` cycles, so the rest of a transfer that was cut by ``rst_n`` is ignored, and entries written before it stay. ``spi_cs_n`` high in mid-transfer resets the SPI transfer state alone (bit and byte count, shift register) and aborts the transfer as described under SPI; the core and TAP are not affected.
    * - ``jtag_trst_n`` low
      - Resets the TAP alone, to Test-Logic-Reset with IDCODE selected. A running MBIST is aborted: the engines stop before BIST select falls, and done stays 0. Traffic is not affected.
 
-A transfer that begins while its port is in reset is ignored in full, never in part.
+A transfer that begins while its port is in reset is ignored in full or taken in full, never in part.
 
 TAP and memory self-test
 ------------------------
@@ -435,7 +455,26 @@ Registers shift least significant bit first.
 
 Each version bit comes from a tie cell of its own, so a revision of the metal layers alone can change the version. Revision 1 reads 0x10D50001 and revision 2 reads 0x20D50001.
 
-A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. The chip has five engines, which take the macros in the groups {4, 0}, {5, 1}, {6, 2, 3}, {7, 8} and {9}. A full test takes 20,480 cycles of March C- plus fewer than 16 cycles of start and finish, so done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
+A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. The number of engines is a build parameter, 2 to 5, and both revisions have five. The engines take the macros in the groups below, each group in the order given. A full test takes the March C- cycles of the table plus fewer than 16 cycles of start and finish, so with five engines done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engines
+     - groups
+     - March C- cycles
+   * - 2
+     - {4, 5, 6, 0, 2}, {7, 8, 9, 1, 3}
+     - 38,400
+   * - 3
+     - {4, 5, 2, 3}, {6, 7, 0}, {8, 9, 1}
+     - 25,600
+   * - 4
+     - {4, 5}, {6, 7}, {8, 0, 2}, {9, 1, 3}
+     - 20,480
+   * - 5
+     - {4, 0}, {5, 1}, {6, 2, 3}, {7, 8}, {9}
+     - 20,480
 
 .. list-table::
    :header-rows: 1
