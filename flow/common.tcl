@@ -65,6 +65,9 @@ proc load_stage {stage {sdc ""} {corners slow}} {
   read_libraries $corners
   read_db $::flow_build/$stage.odb
   read_constraints $sdc
+  foreach port $::repair_skip_outputs {
+    set_false_path -to [get_ports $port]
+  }
 }
 
 proc save_stage {stage} {

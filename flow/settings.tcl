@@ -198,6 +198,10 @@ set cts_sink_buffer sg13g2_buf_2
 set setup_margin 0.0
 # the srams' hold checks need the margin
 set hold_margin 0.1
+# jtag_tdo misses its budget by more than any repair can mend, since the
+# pads alone take more, and with it in view the repairs judged every other
+# path not worth its area; the flow leaves it out, the sign-off times it
+set repair_skip_outputs {jtag_tdo}
 
 # routing: global routes leave most of Metal2 to the pin access
 set routing_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal2 0.15}
