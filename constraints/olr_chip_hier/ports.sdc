@@ -49,10 +49,9 @@ set_output_delay -clock spi_sck -max $spi_miso_max [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # jtag_tck: tms, tdi and trst_n against the rising edge; tdo is launched on
-# the falling edge and held to the next falling edge, while the tester's
-# rising-edge sampling is held by its own 12 ns check
+# the falling edge and sampled on the next rising edge, as spi_miso is
 set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
 set_input_delay -clock jtag_tck -max [expr {0.4 * $jtag_period}] $jtag_inputs
 set_input_delay -clock jtag_tck -min 0.0 $jtag_inputs
-set_output_delay -clock jtag_tck -clock_fall -max [expr {0.4 * $jtag_period}] [get_ports jtag_tdo]
-set_output_delay -clock jtag_tck -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_output_delay -clock jtag_tck -max [expr {0.4 * $jtag_period}] [get_ports jtag_tdo]
+set_output_delay -clock jtag_tck -min 0.0 [get_ports jtag_tdo]

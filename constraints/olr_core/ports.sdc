@@ -55,13 +55,12 @@ set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
 set_input_delay {*}$jtag_outside -max [expr {0.5 * $jtag_period}] $jtag_inputs
 set_input_delay {*}$jtag_outside -min 0.0 $jtag_inputs
 
-# jtag_tdo changes on the falling edge, and a host that samples it on the next
-# rising edge has half a period. The macro takes a quarter period of that, so
-# tdo is valid 12.5 ns after the falling edge at the registers, and the host's
-# clock path to the macro, its wiring, pad and board keep the other 12.5 ns.
-# Against the next falling edge this is 75% of the period outside.
-set_output_delay {*}$jtag_outside -clock_fall -max [expr {0.75 * $jtag_period}] [get_ports jtag_tdo]
-set_output_delay {*}$jtag_outside -clock_fall -min 0.0 [get_ports jtag_tdo]
+# jtag_tdo changes on the falling edge and is sampled on the next rising one.
+# Its delay is taken against the rising edge, and the outside keeps half the
+# period, the board's 40% and the host's pads and wiring a tenth, as the limits
+# give it, so the macro's share of the half period is nothing.
+set_output_delay {*}$jtag_outside -max [expr {0.5 * $jtag_period}] [get_ports jtag_tdo]
+set_output_delay {*}$jtag_outside -min 0.0 [get_ports jtag_tdo]
 
 # jtag_trst_n low holds the TAP in test-logic-reset, where tdo_q loads 0 on
 # the falling edge, its reset value; the state can leave test-logic-reset
