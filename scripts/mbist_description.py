@@ -146,18 +146,36 @@ def tap_facts(tap_text):
             "lengths": lengths, "bypass": bypass, "ctrl_bits": ctrl_bits}
 
 
-def status_fields(ctrl_text):
-    """MBIST_STATUS from its least significant bit: name, first bit, width."""
+def status_fields(ctrl_text, tap_text):
+    """MBIST_STATUS from its least significant bit: name, first bit, width.
+
+    The controller's status register crosses to jtag_tck, and the TAP's
+    capture forms the word from the synchronized bits."""
     macros = int(find(r"localparam\s+int\s+MACRO_COUNT\s*=\s*(\d+);", ctrl_text, "MACRO_COUNT").group(1))
     fail_width = int(find(r"input\s+logic\s*\[(\d+):0\]\s*bist_fail", ctrl_text, "bist_fail").group(1)) + 1
-    terms = find(r"mbist_status\s*<=\s*\{(.*)\};", ctrl_text, "the status word").group(1)
+    crossing_width = int(find(r"output\s+logic\s*\[(\d+):0\]\s*mbist_status", ctrl_text,
+                              "the status register").group(1)) + 1
+    terms = find(r"MBIST_STATUS:\s*data_shift\s*<=\s*\{([^;\n]*)\};", tap_text, "the status capture").group(1)
     known = {
-        "bist_fail": ("fail", fail_width),
-        "{MACRO_COUNT{done}} & ~bist_fail": ("pass", macros),
-        "done": ("done", 1),
-        "bist_sel": ("running", 1),
+        "status_fail": ("fail", fail_width),
+        f"{{{macros}{{status_done}}}} & ~status_fail": ("pass", macros),
+        "status_done": ("done", 1),
+        "status_running": ("running", 1),
     }
     parts = [part.strip() for part in re.split(r",(?![^{]*\})", terms)]
+    if parts and re.fullmatch(r"\d+'d0", parts[0]):
+        parts = parts[1:]
+
+    # revision 1 captures the controller's word whole, pass bits included
+    if parts == ["status"]:
+        terms = find(r"mbist_status\s*<=\s*\{([^;\n]*)\};", ctrl_text, "the status word").group(1)
+        parts = [part.strip() for part in re.split(r",(?![^{]*\})", terms)]
+        known = {
+            "bist_fail": ("fail", fail_width),
+            "{MACRO_COUNT{done}} & ~bist_fail": ("pass", macros),
+            "done": ("done", 1),
+            "bist_sel": ("running", 1),
+        }
     fields = []
     position = 0
     for part in reversed(parts):
@@ -166,7 +184,10 @@ def status_fields(ctrl_text):
         name, width = known[part]
         fields.append((name, position, width))
         position += width
-    return macros, fields, position
+    carried = sum(width for name, _, width in fields if name != "pass" or "bist_fail" in terms)
+    if carried != crossing_width:
+        raise DescriptionError(f"the status register has {crossing_width} bits and the capture reads {carried}")
+    return macros, fields, position, crossing_width
 
 
 def netlist_registers(netlist_text, prefix):
@@ -201,7 +222,7 @@ def describe(args, design="olr_chip", prefix="u_core."):
 
     tap = tap_facts(tap_text)
     tap["idcode"] = revision_version(rtl / "revision_bits.sv", tap["idcode"])
-    macro_count, fields, status_width = status_fields(ctrl_text)
+    macro_count, fields, status_width, crossing_width = status_fields(ctrl_text, tap_text)
     engines = engine_count(core_text)
     groups = engine_groups(ctrl_text, engines)
     width = address_widths(ctrl_text)
@@ -216,7 +237,7 @@ def describe(args, design="olr_chip", prefix="u_core."):
     expected = [
         ("instruction register", tap_registers.get("instruction"), tap["width"]),
         ("data shift register", tap_registers.get("data_shift"), max(tap["lengths"].values())),
-        ("status register", ctrl_registers.get("mbist_status"), status_width),
+        ("status register", ctrl_registers.get("mbist_status"), crossing_width),
     ]
     for what, seen, wanted in expected:
         if seen != wanted:
