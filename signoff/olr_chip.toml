@@ -106,7 +106,7 @@ reason = "lockup latches hold a chain's bit for half a period where it passes be
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n", "u_core.u_jtag_tap.mbist_abort_toggle", "u_core.u_jtag_tap.mbist_start_toggle", "u_core.u_jtag_tap.tap_reset", "u_core.u_mbist_ctrl.mbist_status", "u_core.u_spi_slave.rx_toggle", "u_core.u_spi_slave.tx_toggle"]
-reason = "an outside pin into the SPI reset hold; request toggles and the TAP reset level into clk; quasi-static self-test status into jtag_tck; the SPI byte handshake toggles; each through sync_2ff"
+reason = "an outside pin into the SPI reset hold; request toggles and the TAP reset level into clk; self-test status into jtag_tck, which this release can capture torn while a test starts or ends (revision 2 orders it); the SPI byte handshake toggles; each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

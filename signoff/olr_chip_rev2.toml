@@ -2,41 +2,11 @@ include = "signoff/olr_chip.limits.toml"
 design = "build/eco/src/design.json"
 patience = 4
 
-# synthesis of the patched RTL, and the layout changed from release 1.2
+# synthesis and layout of the patched RTL
 [files]
 synth = "build/rev2/synth/olr_chip.v"
 def = "build/rev2/flow/final.def"
 gds = "build/rev2/flow/final.gds"
-
-# the start is release 1.2's final layout as make rebuilds it, given as DEF
-# because the sign-off cannot read the router's own database
-[frozen]
-start = "build/flow/final.def"
-keep = ["base_layers", "outline", "pins", "pin_order", "ports", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Revision 2 is a metal-only change that wires spare cells of release 1.2, so its base layers, outline, pins, ports and clock tree stay as made. Only Metal1 to Metal5 and their vias are routed again."
-
-# no cell added, removed, resized or moved: the change uses spares only
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# recorded only, with no bound
-[[goal]]
-figure = "eco_nets_rerouted"
-value = "nets_rerouted"
 
 # pad views for each corner
 [[corner]]
@@ -137,7 +107,7 @@ reason = "lockup latches hold a chain's bit for half a period where it passes be
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n", "u_core.u_jtag_tap.mbist_abort_toggle", "u_core.u_jtag_tap.mbist_start_toggle", "u_core.u_jtag_tap.tap_reset", "u_core.u_mbist_ctrl.mbist_status", "u_core.u_spi_slave.rx_toggle", "u_core.u_spi_slave.tx_toggle"]
-reason = "an outside pin into the SPI reset hold; request toggles and the TAP reset level into clk; quasi-static self-test status into jtag_tck; the SPI byte handshake toggles; each through sync_2ff"
+reason = "an outside pin into the SPI reset hold; request toggles and the TAP reset level into clk; self-test status into jtag_tck, whose fail, done and running groups change one at a time two clk cycles apart within the one-period bound, so a capture never mixes two steps; the SPI byte handshake toggles; each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

@@ -100,7 +100,7 @@ reason = "lockup latches hold a chain's bit for half a period where it passes be
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n", "u_jtag_tap.mbist_abort_toggle", "u_jtag_tap.mbist_start_toggle", "u_jtag_tap.tap_reset", "u_mbist_ctrl.mbist_status", "u_spi_slave.rx_toggle", "u_spi_slave.tx_toggle"]
-reason = "an outside pin into the SPI reset hold; request toggles and the TAP reset level into clk; quasi-static self-test status into jtag_tck; the SPI byte handshake toggles; each through sync_2ff"
+reason = "an outside pin into the SPI reset hold; request toggles and the TAP reset level into clk; self-test status into jtag_tck, whose fail, done and running groups change one at a time two clk cycles apart within the one-period bound, so a capture never mixes two steps; the SPI byte handshake toggles; each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
