@@ -16,11 +16,7 @@ ECO_CORE_FLOW ?= flow/macro/settings.tcl
 
 REV2_DIR := $(BUILD_DIR)/rev2
 
-BASE_EXPECTED ?= eco/base_release12.txt
-BASE_DEF ?= $(FLOW_DIR)/final.def
-BASE_GDS ?= $(FLOW_DIR)/final.gds
-
-.PHONY: eco_sources rev2_synth check_base FORCE
+.PHONY: eco_sources rev2_synth FORCE
 
 # the patch and run files are optional, and a file that comes or goes changes
 # the digest list, so the copy is made again only when some content changed
@@ -29,8 +25,8 @@ eco_inputs = $(sort $(shell find rtl tb -type f)) design.json scripts/eco_source
 
 $(ECO_DIR)/inputs.sha256: FORCE
 	mkdir -p $(ECO_DIR)
-	@sha256sum $(eco_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(eco_inputs) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_DESIGN) $(ECO_CORE_DESIGN) &: $(ECO_DIR)/inputs.sha256
 	rm -rf $(ECO_SOURCES)
@@ -48,18 +44,6 @@ eco_sources: $(ECO_DESIGN) $(ECO_CORE_DESIGN)
 # synthesis by the main rule, with the patched list in a build folder of its own
 rev2_synth: eco_sources
 	$(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) RTL_LIST=$(ECO_RTL_LIST) synth
-
-# revision 2 made again on the rebuilt base must equal release 1.3's
-REV2_EXPECTED ?= eco/rev2_release13.txt
-.PHONY: check_rev2
-check_rev2:
-	python3 scripts/check_base.py --def $(REV2_DIR)/flow/final.def --gds $(REV2_DIR)/flow/final.gds \
-	  --expected $(REV2_EXPECTED) --report $(ECO_DIR)/rev2_check.rpt
-
-# the base layout is read as it stands: make gds builds it first
-check_base:
-	python3 scripts/check_base.py --def $(BASE_DEF) --gds $(BASE_GDS) \
-	  --expected $(BASE_EXPECTED) --report $(ECO_DIR)/base_check.rpt
 
 # The revision 2 run of the patched bench, once with the controller checks
 # compiled in (they reach inside the design, so the sign-off's runs leave

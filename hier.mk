@@ -66,14 +66,7 @@ $(HIER_FLOW)/final.png: flow/image.tcl $(HIER_FLOW)/final.odb
 
 hier_layout: hier_gds hier_image
 
-# the macro of release 1.5, which the top takes as it is
-MACRO_EXPECTED ?= eco/macro_release15.txt
-.PHONY: check_macro_release hier_antenna_strict chip_hier_signoff
-
-check_macro_release:
-	mkdir -p $(HIER_DIR)
-	python3 scripts/check_base.py --def $(MACRO_FLOW)/final.def --gds $(MACRO_FLOW)/final.gds \
-	  --expected $(MACRO_EXPECTED) --report $(HIER_DIR)/macro_check.rpt
+.PHONY: hier_antenna_strict chip_hier_signoff
 
 hier_antenna_strict: $(HIER_FLOW)/final.gds
 	$(call antenna_strict,$(HIER_FLOW)/final.gds,$(HIER_DIR)/checks/antenna_strict)
@@ -82,14 +75,14 @@ hier_antenna_strict: $(HIER_FLOW)/final.gds
 # RTL its levels check reads: the layout, the sign-off, the project's own
 # checks and their fault cases, each recorded in the summary that the
 # hand-off's manifest requires to pass, then the hand-off.
-HIER_OWN_CHECKS ?= check_macro_release check_hier_floorplan check_hier_top_metal hier_drop_sum \
+HIER_OWN_CHECKS ?= check_hier_floorplan check_hier_top_metal hier_drop_sum \
   hier_flat_checks hier_sim_checks hier_pin_loads hier_antenna_strict
 HIER_OWN_FAULTS ?= hier_views_fault hier_check_cases check_hier_top_metal_fault hier_flat_faults \
   hier_sim_check_faults hier_pin_loads_fault
 HIER_CHECKS_DIR := $(HIER_DIR)/checks
 
 chip_hier_signoff:
-	$(MAKE) check_macro_release hier_views hier_design hier_layout
+	$(MAKE) hier_views hier_design hier_layout
 	mkdir -p $(HIER_CHECKS_DIR)
 	status=0; \
 	$(MAKE) --no-print-directory hier_antenna_strict > $(HIER_CHECKS_DIR)/hier_antenna_strict.log 2>&1 & antenna=$$!; \

@@ -1,26 +1,21 @@
-# The release's sign-off: the chip's revision 2 as in release 1.3, and the
-# hard macro beside it. Both start from the same patched sources.
+# The release's sign-off: revision 2 of the chip and the hard macro, both
+# laid out from the same patched sources, then the chip on the macro.
 #
-# The chip's part is revision 2, the metal-only change of release 1.2: the
-# base layout rebuilt and held against release 1.2, the change applied to it
-# and held against release 1.3, then its own checks, the command on the changed layout, the functional
-# workload's power and the hand-off views of revision 2. Every step runs, and
-# the target fails if any of them failed. The strict antenna deck takes longer
-# than the rest and runs beside them.
+# The chip's part lays revision 2 out, runs its own checks and their fault
+# cases, the command, the functional workload's power and its hand-off views.
+# Every step runs, and the target fails if any of them failed. The strict
+# antenna deck takes longer than the rest and runs beside them.
 #
-# signoff_base is release 1.2's own sign-off of the base layout.
+# signoff_base is release 1.2's own sign-off of the base layout of rtl/.
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_POWER_FUNC_DIR := $(BUILD_DIR)/signoff/power_func
 REV2_SIGNOFF_POWER_FUNC_DIR := $(BUILD_DIR)/signoff/power_func_rev2
 
-# the own checks and views of revision 2 run in its build folder; its
-# database is made by rev2.mk, never by the base flow's rules
+# the own checks and views of revision 2 run in its build folder
 REV2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) RTL_LIST=$(ECO_RTL_LIST) \
-  MBIST_RTL_DIR=$(ECO_SOURCES)/rtl SPARE_REFERENCE=$(FLOW_DIR)/final.def \
-  SPARE_USED=$(REV2_FLOW)/rev2_spares.txt SPARE_REVISION=2 \
-  HANDOFF_SIGNOFF_REPORT=$(BUILD_DIR)/signoff/olr_chip_rev2/report.json \
-  -o $(REV2_FLOW)/final.odb -o $(REV2_FLOW)/final.gds -o $(REV2_FLOW)/detail_place.odb
+  MBIST_RTL_DIR=$(ECO_SOURCES)/rtl SPARE_REVISION=2 \
+  HANDOFF_SIGNOFF_REPORT=$(BUILD_DIR)/signoff/olr_chip_rev2/report.json
 
 .PHONY: signoff signoff_chip signoff_base signoff_power_func signoff_rev2_power_func rev2_own_checks rev2_handoff
 
@@ -32,7 +27,7 @@ rev2_handoff:
 
 # the macro's part logs to its own file, the chip on the macro follows the
 # macro's sign-off, and the three verdict lines come last
-signoff: layout
+signoff:
 	$(MAKE) eco_sources
 	status=0; \
 	$(MAKE) macro_signoff > $(BUILD_DIR)/macro_signoff.log 2>&1 & macro=$$!; \
@@ -47,11 +42,9 @@ signoff: layout
 	  | wc -l) -eq 3 ] || status=1; \
 	exit $$status
 
-signoff_chip: layout
+signoff_chip:
 	status=0; \
-	$(MAKE) check_base || status=1; \
-	$(MAKE) eco_sources rev2_synth rev2_layout || exit 1; \
-	$(MAKE) check_rev2 || status=1; \
+	$(MAKE) eco_sources rev2_layout || exit 1; \
 	$(REV2_MAKE) check_antenna_strict > $(REV2_DIR)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) rev2_own_checks || status=1; \
 	$(MAKE) own_check_faults || status=1; \
@@ -64,7 +57,6 @@ signoff_chip: layout
 
 signoff_base: layout
 	status=0; \
-	$(MAKE) check_base || status=1; \
 	$(MAKE) own_checks own_check_faults check_macro_clocks equiv_gating equiv_gating_fault \
 	  equiv_revision equiv_revision_fault || status=1; \
 	signoff run signoff/olr_chip.toml $(SIGNOFF_FLAGS) || status=1; \

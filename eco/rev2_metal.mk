@@ -1,3 +1,13 @@
+# Release 1.3's metal-only change on the release 1.2 base, and the checks that
+# held the rebuilt base, revision 2 and the macro equal to releases 1.2, 1.3
+# and 1.5. None of it is part of the build now. It runs at release 1.6
+# (commit 3619373), where rev2.mk, eco.mk and hier.mk hold it and the flow
+# scripts are those that made those layouts.
+
+BASE_EXPECTED ?= eco/base_release12.txt
+BASE_DEF ?= $(FLOW_DIR)/final.def
+BASE_GDS ?= $(FLOW_DIR)/final.gds
+
 # revision 2: a metal-only change on the release 1.2 database; spares are
 # wired in, only the changed nets are routed again, and the metal fill is
 # made again on the layers whose wiring changed
@@ -75,3 +85,25 @@ $(REV2_FLOW)/final.png: flow/image.tcl $(REV2_FLOW)/final.odb
 
 rev2_gds: $(REV2_FLOW)/final.gds
 rev2_layout: rev2_gds $(REV2_FLOW)/final.png
+
+# revision 2 made again on the rebuilt base must equal release 1.3's
+REV2_EXPECTED ?= eco/rev2_release13.txt
+.PHONY: check_rev2
+check_rev2:
+	python3 scripts/check_base.py --def $(REV2_DIR)/flow/final.def --gds $(REV2_DIR)/flow/final.gds \
+	  --expected $(REV2_EXPECTED) --report $(ECO_DIR)/rev2_check.rpt
+
+# the base layout is read as it stands: make gds builds it first
+check_base:
+	python3 scripts/check_base.py --def $(BASE_DEF) --gds $(BASE_GDS) \
+	  --expected $(BASE_EXPECTED) --report $(ECO_DIR)/base_check.rpt
+
+# the macro of release 1.5, which the top takes as it is
+MACRO_EXPECTED ?= eco/macro_release15.txt
+.PHONY: check_macro_release
+
+check_macro_release:
+	mkdir -p $(HIER_DIR)
+	python3 scripts/check_base.py --def $(MACRO_FLOW)/final.def --gds $(MACRO_FLOW)/final.gds \
+	  --expected $(MACRO_EXPECTED) --report $(HIER_DIR)/macro_check.rpt
+
