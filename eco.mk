@@ -61,10 +61,13 @@ check_base:
 	python3 scripts/check_base.py --def $(BASE_DEF) --gds $(BASE_GDS) \
 	  --expected $(BASE_EXPECTED) --report $(ECO_DIR)/base_check.rpt
 
-# The revision 2 run of the patched bench, once with the controller checks
-# compiled in (they reach inside the design, so the sign-off's runs leave
-# them out), and once on each fault case of tests/cases/rev2_bench, where
-# the run must fail with the messages that the case names.
+# The patched bench with the controller checks compiled in (they reach inside
+# the design, so the sign-off's runs leave them out), once for each line of
+# ECO_CHECK_RUNS (a name, then its plusargs and defines), and the bench on
+# each fault case of tests/cases/rev2_bench, where the run must fail with the
+# messages that the case names. A case runs the revision 2 run unless a
+# "# run" line gives other plusargs and defines.
+ECO_CHECK_RUNS ?= eco/controller_runs.txt
 REV2_BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 REV2_BENCH_MODELS := sim/functional.vh $(REV2_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(REV2_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v sim/cell_models.sv sim/bondpad.v \
@@ -76,23 +79,27 @@ REV2_BENCH_CASES := $(basename $(notdir $(wildcard tests/cases/rev2_bench/*.sed)
 .PHONY: rev2_controller_checks rev2_bench_faults
 
 rev2_controller_checks: eco_sources
-	mkdir -p $(ECO_DIR)/controller_checks
-	printf '%s\n' +define+OLR_CONTROLLER_CHECKS +test=rev2 +window=narrow $(REV2_BENCH_MODELS) \
-	  $(call REV2_BENCH_FILES,$(ECO_SOURCES)) > $(ECO_DIR)/controller_checks/files.f
-	$(call simulate,$(ECO_DIR)/controller_checks/files.f,olr_tb,1) > $(ECO_DIR)/controller_checks/run.log 2>&1; \
-	  status=$$?; grep -E 'CLEAR met|ERROR|BENCH' $(ECO_DIR)/controller_checks/run.log; \
-	  grep -q 'BENCH PASS' $(ECO_DIR)/controller_checks/run.log && exit $$status
+	status=0; while read -r name plusargs; do \
+	  case "$$name" in ""|"#"*) continue ;; esac; \
+	  folder=$(ECO_DIR)/controller_checks/$$name; \
+	  mkdir -p $$folder; \
+	  printf '%s\n' +define+OLR_CONTROLLER_CHECKS $$plusargs $(REV2_BENCH_MODELS) \
+	    $(call REV2_BENCH_FILES,$(ECO_SOURCES)) > $$folder/files.f; \
+	  $(call simulate,$$folder/files.f,olr_tb,1) < /dev/null > $$folder/run.log 2>&1 || status=1; \
+	  grep -E 'CLEAR met|ERROR|BENCH' $$folder/run.log | sed "s/^/$$name: /"; \
+	  grep -q 'BENCH PASS' $$folder/run.log || status=1; \
+	done < $(ECO_CHECK_RUNS); exit $$status
 
 rev2_bench_faults: eco_sources
 	status=0; for case in $(REV2_BENCH_CASES); do \
 	  folder=$(ECO_DIR)/faults/$$case; \
 	  rm -rf $$folder; mkdir -p $$folder; cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $$folder/; \
 	  sed -i -f tests/cases/rev2_bench/$$case.sed $$folder/rtl/*.sv; \
-	  if cmp -s $$folder/rtl/ra_ctrl.sv $(ECO_SOURCES)/rtl/ra_ctrl.sv && \
-	     cmp -s $$folder/rtl/revision_bits.sv $(ECO_SOURCES)/rtl/revision_bits.sv; then \
+	  if diff -rq $$folder/rtl $(ECO_SOURCES)/rtl > /dev/null; then \
 	    echo "$$case changes nothing"; status=1; continue; \
 	  fi; \
-	  printf '%s\n' +test=rev2 +window=narrow $(REV2_BENCH_MODELS) > $$folder/files.f; \
+	  plusargs=$$(sed -n 's/^# run //p' tests/cases/rev2_bench/$$case.sed | head -n 1); \
+	  printf '%s\n' $${plusargs:-+test=rev2 +window=narrow} $(REV2_BENCH_MODELS) > $$folder/files.f; \
 	  for file in $(call REV2_BENCH_FILES,$(ECO_SOURCES)); do echo $$file; done | \
 	    sed 's|^$(ECO_SOURCES)/|'$$folder'/|' >> $$folder/files.f; \
 	  $(call simulate,$$folder/files.f,olr_tb,1) > $$folder/run.log 2>&1; \
