@@ -99,7 +99,7 @@ Revision 2
 
 The bench of release 1.2 is locked, so revision 2's bench is a patched copy of it. ``eco/tb.patch`` changes the IDCODE constant to 0x20D50001, lets the SPI master start a transfer on a chosen ``clk`` cycle, and adds the run ``+test=rev2 +window=narrow``, the twelfth and last run that the sign-off allows. The patch also mends the bench's model, which kept a ``host_ready`` sample from before an ``rst_n``, so that a run with traffic at the reset could send a byte in slot 0 and see ``host_overflow``. It also adds two checks to runs of release 1.2, described below. The eleven runs of release 1.2 pass on the patched RTL with the patched bench.
 
-``+test=rev2`` checks the new rules through the pins alone, as the sign-off requires.
+``+test=rev2`` checks the new rules through the pins alone, as the sign-off requires. The sign-off takes twelve runs at most, so the checks of boundary 0 open this run rather than add one, and ``+test=first_boundary`` runs them alone. The edge of boundary 0 is taken from a release with quiet inputs at the same phase of ``clk``, so that the held inputs fall exactly 2 ns after it.
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +118,49 @@ The bench of release 1.2 is locked, so revision 2's bench is a patched copy of i
      - the SPI reset (a CLEAR cut one ``spi_sck`` edge short, then a READ 10 ns later) and ``jtag_trst_n`` leave both; ``rst_n`` clears both, read by a READ that starts one cycle after the latest end of the SPI reset and spans SWAP_COUNT and SHADOW_D, which reset to 1
    * - IDCODE
      - 0x20D50001 after ``jtag_trst_n``, in the first TCK cycles after it, and after BYPASS and a TAP reset through TMS
+   * - inputs of boundary 0
+     - ``dsp_strobe``, ``dsp_sync`` and a host byte, alone and together, held from inside ``rst_n`` until 2 ns past boundary 0 and low from then on; registers 0x00 to 0x07 read their reset values eight slots later (SYMBOLS 0, ERRORS 0), ERRORS is still 0 some 8,850 slots after a held strobe, and a strobe in a later slot counts
 
-The exact cycle of the set and the same-cycle meetings of CLEAR cannot be placed through the SPI port with certainty, so the patched bench also holds checks on the controller's own signals, compiled only with ``OLR_CONTROLLER_CHECKS`` because the sign-off's runs must not reach inside the design. They check that the flag rises exactly at edge *E* + 2 and falls only after a CLEAR, and that a CLEAR in the cycle of the set, of a rejection or of a passed check gives the specified outcome. They count each meeting and fail the run if any count is 0, so they cannot pass without the meetings. ``make rev2_controller_checks`` runs ``+test=rev2`` with them, in CI. The seed-1 run counts two meetings with the set, two with a rejection and one with a passed check.
+The exact cycle of the set and the same-cycle meetings of CLEAR cannot be placed through the SPI port with certainty, so the patched bench also holds checks on the controller's own signals, compiled only with ``OLR_CONTROLLER_CHECKS`` because the sign-off's runs must not reach inside the design. They check that the flag rises exactly at edge *E* + 2 and falls only after a CLEAR, and that a CLEAR in the cycle of the set, of a rejection or of a passed check gives the specified outcome. They count each meeting and fail the run if any count is 0, so they cannot pass without the meetings. ``make rev2_controller_checks`` runs each line of ``eco/controller_runs.txt`` with them, in CI: ``+test=rev2``, ``+test=reset_write`` and ``+test=status_crossing`` for 2, 3, 4 and 5 engines, which the define ``OLR_MBIST_ENGINES`` sets on the core. The seed-1 run of ``+test=rev2`` counts two meetings with the set, two with a rejection and one with a passed check.
 
-``make rev2_bench_faults`` (in CI) plants three faults in a copy of the patched RTL, each a ``sed`` script in ``tests/cases/rev2_bench``, and requires ``+test=rev2`` to fail with the message that the case names: a CLEAR that wins over the set ("CLEAR in the cycle of the set left swap taken clear"), a CLEAR that clears REJECT bit 7 but not the reason ("REJECT 01, expected 00"), and the tie cells of revision 1 ("IDCODE 10d50001 after jtag_trst_n"). The patched bench run against the unpatched release 1.2 RTL also fails, with 12 errors.
+``+test=status_crossing`` gives every bit of the MBIST status synchronizer's input an arrival time of its own, drawn again for each self-test between 0 and one ``clk`` period, and forces the synchronizer's first flop to sample the delayed bits. A first test finds the ``clk`` edges at which the input changes at the end. Twenty-four tests, every second one with a stuck cell in another macro, then place one Capture-DR of MBIST_STATUS at steps of a quarter period across those edges, and every test also polls the status right after its start and until done. Every capture must hold pass equal to done and not fail, show done only with the fail bits of its test, and never show running fallen before done has risen. From the captures taken while the input had held for two cycles, the run learns which MBIST_STATUS bit each input bit carries, whatever the crossing's width, and then requires that done change two ``clk`` cycles or more away from every other bit, and pass bits away from fail bits. That order check also covers a restart, whose change comes sooner after Update-DR than an instruction scan can follow.
+
+``+test=reset_write`` asserts ``rst_n`` at 0.1, 0.3, 0.5, 0.7 and 0.9 of the ``clk`` period during a FILL, a WRITE_SHADOW, the copy-back and the self-test, and steps the reset on until the SRAM models count a cut write to a table bank (or a cut self-test access). With the reset checks on, the models report any address, data or mask pin, and any BIST address pin, that moves between ``clk`` edges while the macro is enabled. They then hand the cut access to the kit's core as a reset that reaches the wrapper's registers at different times would leave it: the enables as they were, each address, data and mask bit at random old or new. After that edge only the word of the cut write may differ, and only as that write meant it. The table holds set bits but for the gains of its lower half, which differ in every 256 tones, and the cut writes write the upper half again, so the check and the tone words of the following swap read it back exactly.
+
+``make rev2_bench_faults`` (in CI) plants eight faults in a copy of the patched RTL, each a ``sed`` script in ``tests/cases/rev2_bench``, and requires its run to fail with the messages that the case names. A case runs ``+test=rev2`` unless a ``# run`` line names other plusargs and defines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - run and message
+   * - ``flag_clear_wins``
+     - a CLEAR wins over the set of swap taken
+     - ``rev2``: "CLEAR in the cycle of the set left swap taken clear"
+   * - ``reject_reason_kept``
+     - a CLEAR clears REJECT bit 7 but not the reason
+     - ``rev2``: "REJECT 01, expected 00"
+   * - ``version_1``
+     - the tie cells of revision 1
+     - ``rev2``: "IDCODE 10d50001 after jtag_trst_n"
+   * - ``first_boundary_strobe``
+     - ``dsp_if`` acts on the inputs of boundary 0
+     - ``rev2``: "dsp_strobe held into boundary 0: SYMBOLS 1 ERRORS 00" and "dsp_sync held into boundary 0: SYMBOLS 0 ERRORS 10"
+   * - ``status_done_with_running``
+     - done rises in the cycle that running falls
+     - ``status_crossing``: "running fell before done rose" and the order check
+   * - ``status_no_settle``
+     - the status groups change in consecutive cycles
+     - ``status_crossing``: the order check ("status crossing: done rose at clk edge")
+   * - ``wrapper_address_reset``
+     - the wrappers clear the functional address in reset
+     - ``reset_write``: "A_ADDR, A_DIN or A_BM moved between clk edges with A_MEN high" and a changed word
+   * - ``wrapper_bist_address_reset``
+     - the wrappers clear the BIST address in reset
+     - ``reset_write``: "A_BIST_ADDR moved between clk edges with A_BIST_EN and A_BIST_MEN high"
+
+The patched bench run against the unpatched release 1.2 RTL also fails, with 12 errors.
 
 The two checks added to runs of release 1.2 were written for mutants of the hard macro that no run caught (Hard macro, below). Each rests on rules of the interface specification that no run had tested.
 
