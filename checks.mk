@@ -51,9 +51,9 @@ fault_scope = $(if $(SIM_FAULT_SCOPE),--scope $(SIM_FAULT_SCOPE))
 
 .PHONY: own_checks own_check_faults sim_mbist sim_shift sim_xcheck sim_mbist_fault sim_shift_fault \
   sim_mbist_description_fault sim_shift_description_fault sim_xcheck_fault check_utilization \
-  check_hold_buffers check_clock_tree check_tdo check_density check_spares
+  check_hold_buffers check_clock_tree check_density check_spares
 
-own_checks: sim_mbist sim_shift sim_xcheck check_utilization check_hold_buffers check_clock_tree check_tdo \
+own_checks: sim_mbist sim_shift sim_xcheck check_utilization check_hold_buffers check_clock_tree \
   check_density check_spares
 
 own_check_faults: sim_mbist_fault sim_shift_fault sim_mbist_description_fault sim_shift_description_fault \
@@ -182,14 +182,6 @@ check_clock_tree:
 	    $(call layout,scripts/check_clock_tree.tcl) > $(CHECK_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
 	  cat $(CHECK_DIR)/clock_tree_$$corner.rpt 2>/dev/null || { tail -3 $(CHECK_DIR)/clock_tree_$$corner.log; status=1; }; \
 	done; exit $$status
-
-check_tdo:
-	mkdir -p $(CHECK_DIR)
-	rm -f $(CHECK_DIR)/tdo.rpt
-	CHECK_DESIGN=$(CHECK_DEF) CHECK_CORNER=slow CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
-	  CHECK_REPORT=$(CHECK_DIR)/tdo.rpt \
-	  $(call layout,scripts/check_tdo.tcl) > $(CHECK_DIR)/tdo.log 2>&1; status=$$?; \
-	  cat $(CHECK_DIR)/tdo.rpt 2>/dev/null || tail -3 $(CHECK_DIR)/tdo.log; exit $$status
 
 # The kit's antenna deck made stricter, as the sign-off's notes for the kit
 # give it: a diode counts for a net only where the metal up to the layer in

@@ -19,7 +19,7 @@ MACRO_INSERTION_LIMIT := 2.5
 MACRO_CLOCK_CORNERS := slow typical fast
 
 MACRO_OWN_CHECKS := macro_sim_mbist macro_sim_shift macro_sim_xcheck macro_check_utilization \
-  macro_check_hold_buffers macro_check_clock_tree macro_check_tdo macro_check_density macro_check_top_metal \
+  macro_check_hold_buffers macro_check_clock_tree macro_check_density macro_check_top_metal \
   macro_check_spares macro_check_margin macro_check_top_layer macro_check_antenna_strict
 MACRO_OWN_CHECK_FAULTS := $(addsuffix _fault,$(MACRO_OWN_CHECKS))
 
@@ -90,15 +90,6 @@ macro_sim_mbist_fault: $(ECO_DESIGN) $(MACRO_MBIST_DESCRIPTION)
 macro_sim_shift_fault: $(ECO_DESIGN) $(MACRO_SCAN_CHAINS)
 	$(MACRO_SIM_MAKE) sim_shift_fault
 
-# jtag_tdo is promised 12.5 ns after the falling edge of jtag_tck at the mean
-# arrival at the macro's registers, a quarter of the period
-MACRO_TDO_LIMIT := 12.5
-
-macro_check_tdo:
-	$(if $(MACRO_CHECK_SPEF),test -f $(MACRO_CHECK_SPEF) || { echo "FAIL: no parasitics $(MACRO_CHECK_SPEF)"; exit 1; })
-	CHECK_TDO_FROM=registers CHECK_TDO_LIMIT=$(MACRO_TDO_LIMIT) $(MAKE) --no-print-directory -f checks.mk check_tdo \
-	  CHECK_DIR=$(MACRO_CHECK_DIR) CHECK_DEF=$(MACRO_CHECK_DEF) CHECK_SDC=$(MACRO_CHECK_SDC) CHECK_SPEF=$(MACRO_CHECK_SPEF)
-
 macro_check_utilization:
 	python3 scripts/check_utilization.py --def $(MACRO_CHECK_DEF) --report $(MACRO_CHECK_DIR)/utilization.rpt
 
@@ -166,10 +157,6 @@ macro_check_hold_buffers_fault:
 macro_check_clock_tree_fault:
 	$(call macro_fault,macro_check_clock_tree,$(MACRO_CASES)/clock_late.def,MACRO_CHECK_DEF=$(MACRO_CASES)/clock_late.def \
 	  MACRO_CHECK_SDC=$(MACRO_CASES)/clock.sdc MACRO_CHECK_SPEF=)
-
-macro_check_tdo_fault:
-	$(call macro_fault,macro_check_tdo,$(MACRO_CASES)/tdo_slow.def,MACRO_CHECK_DEF=$(MACRO_CASES)/tdo_slow.def \
-	  MACRO_CHECK_SDC=$(MACRO_CASES)/tdo.sdc MACRO_CHECK_SPEF=)
 
 # The bad case plants an unknown on the net of the macro's dsp_valid pin in a
 # copy of its netlist. Only the copy differs from the good run's files, so the

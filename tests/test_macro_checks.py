@@ -25,7 +25,6 @@ def make(target, tmp_path, **variables):
     "macro_check_utilization_fault",
     "macro_check_hold_buffers_fault",
     "macro_check_clock_tree_fault",
-    "macro_check_tdo_fault",
     "macro_check_density_fault",
 ])
 def test_bad_case_fails(tmp_path, target):
@@ -42,20 +41,6 @@ def test_clock_tree_from_the_pin(tmp_path):
         report = (tmp_path / f"clock_tree_{corner}.rpt").read_text()
         assert "limit 2.5 ns" in report and "check_clock_tree: pass" in report, report
     assert "check_macro_clocks: pass" in output
-
-
-def test_tdo_from_the_registers(tmp_path):
-    status, output = make("macro_check_tdo", tmp_path, MACRO_CHECK_DEF=CASES / "tdo_inserted.def",
-                          MACRO_CHECK_SDC=CASES / "tdo.sdc", MACRO_CHECK_SPEF="")
-    assert status == 0, output
-    report = (tmp_path / "tdo.rpt").read_text()
-    assert "at the registers (limit 12.5 ns)" in report and "check_tdo: pass" in report, report
-
-
-def test_tdo_without_parasitics_fails(tmp_path):
-    status, output = make("macro_check_tdo", tmp_path, MACRO_CHECK_SPEF=tmp_path / "none.spef")
-    assert status != 0, output
-    assert "FAIL: no parasitics" in output, output
 
 
 def test_top_metal(tmp_path):

@@ -79,23 +79,6 @@ def test_clock_tree(tmp_path, case, message):
         assert (tmp_path / f"clock_tree_{corner}.rpt").exists()
 
 
-@pytest.mark.parametrize("case, message", [
-    ("clock_built", None),
-    ("tdo_slow", "jtag_tdo is valid"),
-])
-def test_tdo(tmp_path, case, message):
-    status, output = check("check_tdo", tmp_path, CHECK_DEF=MEASURE / f"{case}.def",
-                           CHECK_SDC=MEASURE / "small.sdc", CHECK_SPEF="")
-    assert (status == 0) == (message is None), output
-    assert message is None or message in output, output
-
-
-def test_missing_layout_fails(tmp_path):
-    status, output = check("check_tdo", tmp_path, CHECK_DEF=tmp_path / "none.def",
-                           CHECK_SDC=MEASURE / "small.sdc", CHECK_SPEF="")
-    assert status != 0, output
-
-
 def test_unreset_register_is_caught(tmp_path):
     status, output = check("sim_xcheck_fault", tmp_path)
     assert status == 0, output

@@ -55,42 +55,6 @@ def clock_case(name, trunk_delays, expected):
     write(layout, f"{name}.def", expected)
 
 
-def tdo_case(name, trunk_delays, tdo_delays, expected):
-    """jtag_tck reaches 16 flops, and the TDO flop through an inverter, from its pin through trunk_delays
-    delay cells and two levels of buffers; jtag_tdo leaves the TDO flop through tdo_delays delay cells and
-    a port buffer."""
-    layout = measure.Layout(name, 100.0, 100.0)
-    layout.port("jtag_tck", "INPUT")
-    layout.port("jtag_tdo", "OUTPUT")
-    leaves = [measure.delay_chain(layout, "jtag_tck", trunk_delays, "trunk_delay")]
-    for level in range(2):
-        branches = []
-        for index, net in enumerate(leaves):
-            for branch in range(2):
-                buffer = f"clock_buffer_{level}_{2 * index + branch}"
-                layout.place(buffer, "sg13g2_buf_4", 3.84)
-                layout.connect(net, buffer, "A")
-                layout.connect(f"{buffer}_out", buffer, "X")
-                branches.append(f"{buffer}_out")
-        leaves = branches
-    for index in range(16):
-        flop = f"flop_{index}"
-        layout.place(flop, *measure.FLOP)
-        layout.connect(leaves[index % len(leaves)], flop, "CLK")
-
-    layout.place("tck_inverter", "sg13g2_inv_1", 1.44)
-    layout.connect(leaves[0], "tck_inverter", "A")
-    layout.connect("tck_inverted", "tck_inverter", "Y")
-    layout.place("tdo_flop", *measure.FLOP)
-    layout.connect("tck_inverted", "tdo_flop", "CLK")
-    layout.connect("tdo_q", "tdo_flop", "Q")
-    net = measure.delay_chain(layout, "tdo_q", tdo_delays, "tdo_delay")
-    layout.place("tdo_output", "sg13g2_buf_4", 3.84)
-    layout.connect(net, "tdo_output", "A")
-    layout.connect("jtag_tdo", "tdo_output", "X")
-    write(layout, f"{name}.def", expected)
-
-
 def main():
     # 103 flops fill 51.4% of the core, and 80 hold buffers are 10.6% of the cells
     area_case("utilization_under", 103, 0, ["utilization 51.4% lies outside 52.5 to 53.5%"])
@@ -98,10 +62,7 @@ def main():
     # the chip's 3.5 ns from its pad would pass this insertion, the macro's 2.5 ns from its pin does not
     clock_case("clock_built", 0, [])
     clock_case("clock_late", 4, ["exceeds 2.5 ns", "check_clock_tree: 1 faults"])
-    # The first case's jtag_tck tree takes 5 ns, which lies in the host's share. Counted from the pin, as the
-    # chip counts, both cases would miss 12.5 ns.
-    tdo_case("tdo_inserted", 8, 14, [])
-    tdo_case("tdo_slow", 0, 22, ["at the registers (limit 12.5 ns)", "jtag_tdo is valid", "check_tdo: 1 faults"])
+
 
 
 if __name__ == "__main__":

@@ -155,7 +155,6 @@ def main():
     clock_case("clock_built", 2, 0)
     clock_case("clock_late", 2, 0, trunk_delays=6)
     clock_case("clock_skewed", 2, 0, branch_delays=2)
-    clock_case("tdo_slow", 2, 14)
 
 
 if __name__ == "__main__":

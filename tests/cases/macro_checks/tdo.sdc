@@ -1,6 +1,0 @@
-create_clock -name jtag_tck -period 50.0 [get_ports jtag_tck]
-set_propagated_clock [all_clocks]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.2 [all_outputs]
-set_output_delay -clock jtag_tck -clock_fall -max 37.5 [get_ports jtag_tdo]
-set_output_delay -clock jtag_tck -clock_fall -min 0.0 [get_ports jtag_tdo]
