@@ -30,9 +30,10 @@ FLOW_VARIANT ?=
 export FLOW_VARIANT
 stage_tcl = $(or $(if $(FLOW_VARIANT),$(wildcard $(FLOW_VARIANT)/$(1).tcl)),flow/$(1).tcl)
 
-STAGES := floorplan scan_swap pdn global_place spare_cells scan_stitch detail_place cts shift_hold global_route shift_setup detail_route eco shift_eco final
-# the stage that the final one reads: the macro adds a round of repair in shift
-export FINAL_INPUT ?= eco
+STAGES := floorplan scan_swap pdn global_place spare_cells scan_stitch detail_place cts shift_hold global_route shift_setup detail_route eco tdo shift_eco final
+# the stage that the final one reads: the chip's TDO stage, or the macro's
+# round of repair in shift
+export FINAL_INPUT ?= tdo
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(if $(FLOW_VARIANT),$(FLOW_VARIANT)/settings.tcl)
 
 .PHONY: synth core_size $(STAGES) report image check_floorplan place
@@ -64,6 +65,7 @@ $(FLOW_DIR)/global_route.odb: $(call stage_tcl,global_route) $(FLOW_DIR)/shift_h
 $(FLOW_DIR)/shift_setup.odb: $(call stage_tcl,shift_setup) $(FLOW_DIR)/global_route.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/detail_route.odb: $(call stage_tcl,detail_route) $(FLOW_DIR)/shift_setup.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/eco.odb: $(call stage_tcl,eco) scripts/scale_spef.py $(FLOW_DIR)/detail_route.odb $(SDC_FILES) $(FLOW_COMMON)
+$(FLOW_DIR)/tdo.odb: $(call stage_tcl,tdo) $(FLOW_DIR)/eco.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/shift_eco.odb: $(call stage_tcl,shift_eco) scripts/scale_spef.py $(FLOW_DIR)/eco.odb $(SDC_FILES) $(FLOW_COMMON)
 $(FLOW_DIR)/final.odb: $(call stage_tcl,final) $(FLOW_DIR)/$(FINAL_INPUT).odb $(SDC_FILES) $(FLOW_COMMON)
 
