@@ -15,9 +15,9 @@ hier_view_read = sta -no_splash -exit <(echo "read_liberty $(1)")
 # registers), and a view's setup arc counts the macro's own insertion of the
 # capture clock in its favour. Those arcs take the latest insertion of their
 # clock at the macro's registers at each corner, from the macro's integration
-# notes (Hard macro olr_core, Clock, run r022), so that the bound holds flat.
-HIER_VIEW_CLK_LATEST := slow=1.671 typical=1.096 fast=0.763
-HIER_VIEW_SPI_LATEST := slow=2.377 typical=1.494 fast=1.006
+# notes (Hard macro olr_core, Clock, run r025), so that the bound holds flat.
+HIER_VIEW_CLK_LATEST := slow=1.993 typical=1.306 fast=0.901
+HIER_VIEW_SPI_LATEST := slow=2.363 typical=1.487 fast=1.002
 hier_view_latest = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
 # Against flat, the views read a few picoseconds optimistic on input setup
 # and hold (up to 17 ps at the host and DSP inputs) and on jtag_tdo, where

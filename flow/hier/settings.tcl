@@ -61,7 +61,7 @@ set pin_delay_cells {
   scan_en 2
   jtag_tms 1
   jtag_tdi 1
-  jtag_trst_n 0
+  jtag_trst_n 1
 }
 # outputs whose pad lies farther than this from the macro's pin get a
 # buffer at the pin, so that the macro drives no more than its views assume
