@@ -455,7 +455,7 @@ Registers shift least significant bit first.
 
 Each version bit comes from a tie cell of its own, so a revision of the metal layers alone can change the version. Revision 1 reads 0x10D50001 and revision 2 reads 0x20D50001.
 
-A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. The number of engines is a build parameter, 2 to 5, and both revisions have five. The engines take the macros in the groups below, each group in the order given. A full test takes the March C- cycles of the table plus fewer than 16 cycles of start and finish, so with five engines done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
+A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. In revision 2 the status changes one group at a time, two ``clk`` cycles apart, and the TAP forms the pass bits from done and the fail bits, so that every Capture-DR returns a value that the status held. At the end the fail bits settle, done rises and running falls, so running and done both read 1 for two cycles. At a start running rises, done falls and then the fail bits clear. Revision 1 changes running, done and the pass bits in one cycle, and a capture in that cycle can mix old and new bits. The number of engines is a build parameter, 2 to 5, and both revisions have five. The engines take the macros in the groups below, each group in the order given. A full test takes the March C- cycles of the table plus fewer than 16 cycles of start and finish, so with five engines done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
 
 .. list-table::
    :header-rows: 1
