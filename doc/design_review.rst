@@ -15,8 +15,8 @@ The plan was reviewed against the statement of work before design work started, 
    * - R1
      - ``jtag_tdo`` changed on the falling edge of ``jtag_tck`` and was sampled on the next rising edge. With 40% of 50 ns outside the chip and 0.3 ns uncertainty, 4.7 ns remain, while the TCK input pad (0.68 ns), a flop (0.44 ns) and the 30 mA output pad into 10 pF (4.08 ns) take 5.2 ns at the slow corner.
      - high
-     - The sign-off budget holds TDO to the next falling edge. The TDO register sits at its pad, and the 10 pF load stays. R18 adds the rising-edge bound.
-     - sign-off slack on ``jtag_tdo`` in mode ``jtag`` at the slow corner
+     - The constraints time TDO against the rising edge with 40% of the period outside, as ``spi_miso``. The TDO register is clocked from the ``jtag_tck`` pad and placed beside it (the flow's ``tdo`` stage), and the 10 pF load stays. The pads alone take 5.35 ns at the slow corner, so the bound is missed there.
+     - the sign-off's output slack on ``jtag_tdo``, missed at the slow corner (−1.279 ns for revision 2, −3.456 ns on the hard macro)
    * - R2
      - Two bit-swaps in a row: the second writes into the bank that still holds the table from before the first swap, so the first swap's changes are lost at the second flip.
      - high
@@ -100,8 +100,8 @@ The plan was reviewed against the statement of work before design work started, 
    * - R18
      - Test equipment that samples ``jtag_tdo`` on the rising edge, as IEEE 1149.1 intends, gets 25 ns after the falling edge, while the full-period budget allowed up to 29.7 ns.
      - medium
-     - The specification states rising-edge sampling, and TDO is bound to 12 ns after the falling edge at the pins, on top of the full-period budget.
-     - ``+test=mbist`` (TDO sampled on the rising edge), the TDO delay script on the routed database
+     - The specification states rising-edge sampling with 40% of the period outside, and TCK up to 15.9 MHz at the slow corner, where TDO is valid 5.98 ns after the tester's falling edge.
+     - ``+test=mbist`` (TDO sampled on the rising edge), and the sign-off's output slack on ``jtag_tdo``, missed at the slow corner
    * - R19
      - The BIST registers of each wrapper are gated by BIST select. If the register that drives A_BIST_EN is among them, it cannot follow BIST select back to 0 after MBIST, and every macro stays on its BIST port.
      - high
@@ -185,8 +185,8 @@ The plan was reviewed against the statement of work before design work started, 
    * - R35
      - The macro promises ``jtag_tdo`` 12.5 ns after the falling edge at the mean arrival of ``jtag_tck`` at its registers, which is 0.84 ns after the edge at its pin at the slow corner, so the host's other 12.5 ns also hold the macro's insertion. A host that gives the interface specification's bound at its own pins (TDO valid within 12 ns of the falling edge) adds its ``jtag_tck`` pad (0.68 ns), the macro's allowance from its pin (13.05 ns as constrained) and its output pad (4.08 ns), 17.8 ns in all. The routed layout takes 1.58 ns from pin to pin. The plan also says that the TDO register sits at its pin, but on the routed layout ``u_jtag_tap.tdo_q`` stands in the interleaver channel 665 um above the south edge, and its pin net is 807 um long, 653 um of it on TopMetal1 over the south row of macros.
      - low
-     - As for R34, the promise stays at 12.5 ns from the mean arrival, and the views carry the macro's 0.84 ns of insertion in their ``jtag_tck`` to ``jtag_tdo`` arcs, which the integration notes point the host to. The plan no longer says that the TDO register sits at its pin, and gives its place and the pin-to-pin time.
-     - the macro's sign-off slack on ``jtag_tdo`` in every mode, and the view check
+     - The macro's constraints give the outside the whole half period against the rising edge, so the macro's share after the falling edge is nothing, and the integration notes give its 1.73 ns from the mean arrival at the slow corner. The views carry the macro's insertion in their ``jtag_tck`` to ``jtag_tdo`` arcs, which the integration notes point the host to. The plan no longer says that the TDO register sits at its pin, and gives its place and the pin-to-pin time.
+     - the macro's sign-off output slack on ``jtag_tdo``, missed at every corner (−2.031 ns slow), and the view check
    * - R36
      - The input hold budget relies on the sign-off holding port registers within 0.3 ns of the mean arrival. That is its bar for a layout without macros. With SRAMs in the layout the bar is the larger of 3% of the period and 0.5 ns. The arithmetic also leaves out the derates. The input delay counts from the reference register's early arrival, 0.05 ns before the mean at the fast corner (0.651 against 0.702 ns on the routed layout), and the hold check takes the capturing register's late arrival, 0.05 ns after its own. ``u_dsp_if.sync_capture``, 0.02 ns after the mean, holds by 0.143 ns in mode ``func`` at the fast corner. The same register 0.5 ns after the mean passes the sign-off's clock check and misses hold by about 0.36 ns, more than one ``sg13g2_dlygate4sd3_1`` gives at its fastest (0.27 ns). The plan counts eleven inputs, but ``host_data[7:0]`` also reach the eight chain heads, four of them behind clock gates (the shift gate of ``u_rs_encoder``, the read and input gates of ``u_rs_buffer1`` and the input gate of ``u_fifo_bank1``), and the worst input hold at the fast corner is at ``u_rs_encoder.remainder[0][6]`` (SCD, 0.140 ns).
      - low
@@ -318,8 +318,8 @@ Read as a host team would take it into its own timer, extractor and router, the 
    * - V5
      - The chip's four-state simulation after reset and its TDO check were not repeated on the macro.
      - low
-     - Both run on the macro's final netlist inside the chip's revision 2 RTL and on its final DEF, inside ``make macro_signoff``. The TDO check counts from the mean arrival of ``jtag_tck`` at the macro's registers, where its promise of 12.5 ns stands.
-     - ``make macro_sim_xcheck`` and ``make macro_check_tdo`` with their bad cases (an unknown on the register behind ``dsp_valid`` in a copy of the netlist, and a DEF case whose TDO path is too slow)
+     - The four-state simulation runs on the macro's final netlist inside the chip's revision 2 RTL, inside ``make macro_signoff``. TDO is checked by the macro's sign-off output slack against the rising edge, which is missed.
+     - ``make macro_sim_xcheck`` with its bad case (an unknown on the register behind ``dsp_valid`` in a copy of the netlist), and the macro's sign-off output slack on ``jtag_tdo``
 
 Chip on the hard macro
 ----------------------

@@ -132,4 +132,11 @@ TAP
 
 ``revision_bits`` holds one tie cell for each version bit, ``u_bit_28`` to ``u_bit_31``. Bit 28 is driven by ``sg13g2_tiehi`` and bits 29 to 31 by ``sg13g2_tielo``, which gives version 0x1, the value of releases 1.0 and 1.1. Synthesis keeps the four cells and their nets, and each net feeds only the capture gate of its own bit, so the constant is never folded into the capture logic. The layout finds the cells by the pattern ``*u_revision*`` and places them side by side beside the TAP's registers.
 
-A later revision of the metal layers alone sets the version by moving the net of a bit from its own cell to a neighbouring cell of the other kind. Bit 28 is the only 1, so a cell of each kind is always among the four. A cell whose net has moved is left in place without a load.
+A revision sets the version by moving the net of a bit from its own cell to a cell of the other kind. Bit 28 is the only 1, so a cell of each kind is always among the four. Revision 2's patched sources drive bit 29 from ``u_bit_28`` and bit 28 from ``u_bit_29``, which gives version 0x2.
+
+In revision 2 the MBIST status crosses from ``mbist_ctrl`` to the TAP as 12 bits (fail per macro, done, running), one group at a time and two ``clk`` cycles apart, and the TAP forms the pass bits of MBIST_STATUS from done and fail.
+
+Revision 2
+----------
+
+Besides the TAP changes above, revision 2's patch mends two units. ``dsp_if`` ignores the inputs sampled at the first boundary after reset, by the slots-running qualifier that ``host_if`` has. The SRAM wrappers' address, data and mask registers and the BIST address register have no reset, and the input gate opens on the request alone, so a core reset never presents a stray word to a macro whose clock runs on.

@@ -124,7 +124,7 @@ Every flop outside the TAP is on one of eight scan chains of equal length within
 
 The spare flops (see Spare cells) are scan flops on ``clk`` like any other and are stitched into the eight chains by location, so manufacturing test reaches them and the chain lengths still match within one flop.
 
-The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. The IDCODE version field (bits 31:28) comes from four tie cells in the TAP's ``revision_bits`` wrapper, placed beside the TAP, so that a change in the metal layers alone can set it. It reads 0x1 in release 1.2. ``MBIST_ENGINES`` March C- engines, 2 to 5, run at once, each over its group of macros one after the other. With three engines the groups take 25,600 cycles each.
+The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. The IDCODE version field (bits 31:28) comes from four tie cells in the TAP's ``revision_bits`` wrapper, placed beside the TAP, so that a change in the metal layers alone can set it. It reads 0x1 in release 1.2 and 0x2 in revision 2, whose patched RTL sets it. ``MBIST_ENGINES`` March C- engines, 2 to 5, run at once, each over its group of macros one after the other. With three engines the groups take 25,600 cycles each.
 
 Floorplan
 ---------
@@ -331,7 +331,7 @@ Budgets
    * - DSP and host inputs
      - 14 ns input delay and 2 ns hold, captured at the third edge, multicycle 3 and 2
    * - SPI and JTAG
-     - 40% of the period outside the chip, 10 pF on outputs; ``spi_miso`` has half a period less 40%, 9.7 ns after uncertainty; ``jtag_tdo`` is held to the next falling edge, and to 12 ns after the falling edge for rising-edge sampling
+     - 40% of the period outside the chip, 10 pF on outputs; ``spi_miso`` has half a period less 40%, 9.7 ns after uncertainty; ``jtag_tdo``, launched on the falling edge and sampled on the next rising edge like ``spi_miso``, has a tenth of the period less 0.3 ns, 4.7 ns at 20 MHz, which the pads alone exceed at the slow corner (5.35 ns)
    * - scan shift at 40 ns
      - the DSP and host ports with the same delays in one cycle, since the chain heads and tails move every cycle; ``spi_miso``, masked by the tester, settles before the next rising edge of ``spi_sck`` (output delay 0)
    * - capture
@@ -399,46 +399,30 @@ A logic fix after the base layers are made is done in the metal layers on this b
 
 The RTL change and its test change are kept as a patch in ``eco/``, and the fix is a script on the release 1.2 final database. For each new gate or register the script takes the nearest unused spare of that kind, by the hand-off spare list, from the cluster nearest to the centre of the nets that it joins. A used spare's inputs are cut from its cluster's tie net and joined to the fix's nets, and its output gets a new net. The tie cell stays with its other loads. A spare flop keeps its clock, scan enable and place in its chain, so the chains and their description do not change, and its RESET_B moves from the tie-high net to the core reset net of a neighbouring register where the fix needs a reset. A buffer spare is used where a new net is too long for its driver. Only the changed nets are routed again, with an incremental global route and a detailed route of those nets.
 
-Each metal revision sets the IDCODE version field. Its four bits are rewired between the tie-high cell (bit 28 in release 1.2) and the tie-low cells beside the TAP, so that revision 2 reads 0x20D50001, and the patch in ``eco/`` changes ``revision_bits`` to match, so that the equivalence checks and the IDCODE simulation read the new value. The spare list of the hand-off marks no spare as used; each change's script starts from the release 1.2 database, applies every earlier fix of the same base first, and writes a spare list that marks the spares in use and the nets that they joined. The hand-off views are all made again from the changed database.
+Each metal revision sets the IDCODE version field. Its four bits are rewired between the tie-high cell (bit 28 in release 1.2) and the tie-low cells beside the TAP, and the patch in ``eco/`` changes ``revision_bits`` to match, so that the equivalence checks and the IDCODE simulation read the new value. Each change's script starts from its base database, applies every earlier fix of the same base first, and writes a spare list that marks the spares in use and the nets that they joined. The hand-off views are all made again from the changed database.
 
-The change has its own sign-off configuration with the same limits and a ``[frozen]`` table whose start is the release 1.2 final database. ``keep`` names ``base_layers`` (the same cells in the same places, fill too), ``outline``, ``pins``, ``pin_order`` and ``ports``, and ``layers`` names the layers whose wires, vias and fill the fix leaves as they are: TopVia1, TopMetal1, TopVia2 and TopMetal2 for a fix whose nets had no wire above Metal5, and also the lower layers that the fix does not touch. It adds ``clock_tree``, since every spare flop keeps its place on the tree: a fix that needs a register behind a clock gate uses a free spare flop with a mux2 spare as its hold path rather than moving the flop to a gated leaf, whose buffers already drive eight sinks. A spare flop's RESET_B moves to a reset net only where that net's driver has a free load. The change's own targets are ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``, all zero. Its timing is signed off in all five modes at every corner like the base. The equivalence checks compare the patched RTL with the changed netlist, and the unused spares, which nothing reads, are outside them as they are today.
-
+A metal change is held to its base by the sign-off's ``[frozen]`` table: the same cells in the same places, fill too, the outline, pins, pin order, ports and clock tree, and the layers that the fix leaves as they are, with no cell added, removed, resized or moved. The scripts of such a change (``eco/rev2_metal.mk``, ``flow/rev2_*.tcl``) stay outside the build and run at release 1.6 (commit 3619373).
 
 Revision 2
 ~~~~~~~~~~
 
-Revision 2 adds a sticky swap-taken flag in STATE bit 7, lets CLEAR clear REJECT, and sets the IDCODE version to 2 (see the interface specification, Registers). In the RTL the flag is ``swap_taken``, set while bit 0 of the SWAPS counter differs from a copy of it one cycle old (``swap_seen``). The flag is therefore taken from a register after the swap select ``swap_fire``, and neither that net nor the trigger register ``trigger_stage`` gains a load. ``trigger_stage`` fans the swap out to the framer's and interleaver's trigger registers 450 um away, and its net has wire on TopMetal1 and TopMetal2, so a new load on it would have changed those masks. SWAPS bit 0 toggles at every swap, so the flag is set at edge *E* + 2 like a set from ``trigger_stage``, and a CLEAR in the same cycle loses to it.
+Revision 2 adds a sticky swap-taken flag in STATE bit 7, lets CLEAR clear REJECT, and sets the IDCODE version to 2 (see the interface specification, Registers). In the RTL the flag is ``swap_taken``, set while bit 0 of the SWAPS counter differs from a copy of it one cycle old (``swap_seen``). The flag is therefore taken from a register after the swap select ``swap_fire``, and neither that net nor the trigger register ``trigger_stage`` gains a load. SWAPS bit 0 toggles at every swap, so the flag is set at edge *E* + 2 like a set from ``trigger_stage``, and a CLEAR in the same cycle loses to it.
 
-The netlist change uses nine spares and the two revision cells.
+The change is a patch of the sources (``eco/rtl.patch``), and revision 2 is a new layout of the patched sources by the chip's own flow and settings (``rev2.mk``), signed off like the base. The patch sets the version in ``revision_bits``, where the tie-high cell ``u_bit_28`` drives bit 29 and the tie-low cell ``u_bit_29`` drives bit 28, so IDCODE reads 0x20D50001. Release 1.3 made revision 2 as a metal-only change on the release 1.2 database, with nine spares and the two revision cells.
+
+The patch also mends three blocks:
 
 .. list-table::
    :header-rows: 1
 
-   * - function
-     - spare kind
-     - inputs
-   * - ``swap_seen``
-     - flop
-     - D from SWAPS bit 0
-   * - swap compare
-     - xnor2
-     - SWAPS bit 0, ``swap_seen``
-   * - ``swap_taken``
-     - flop
-     - D = compare | (``swap_taken`` & !CLEAR), by two nand2 spares
-   * - STATE bit 7 read
-     - aoi21 and inv
-     - the address-0 select of the read mux, ``swap_taken``, the read mux's bit 7
-   * - REJECT reason hold
-     - mux2
-     - the four reason bits' hold terms see no write and no CLEAR
-   * - REJECT bit 7 hold
-     - mux2
-     - the flag's hold term is cleared by CLEAR, its A0 on the cluster's tie-high net
-
-CLEAR reaches the change as the ERRORS register's existing clear term (a nand4 output that is 0 while the CLEAR opcode byte is taken), so no decode is added. Each spare flop's RESET_B moves to the reset net of the nearest register whose reset driver keeps a free load under the Liberty fanout limit of 8. Most reset nets of the controller already carry eight loads. A tie cell left without a load has its output opened, as an unused spare's is.
-
-The changed nets are routed on Metal1 to Metal5 in a scratch database read from the changed DEF, in which every other routed net is special, with its own wires and vias as special shapes. The router then cannot move them. Where such a held wire covers a used spare's pin, the router cannot reach the pin. That spare is listed as blocked, and the change is connected again with the next spare of its kind, so no held net is routed again. Only the changed nets' wiring is spliced back into the changed DEF. The metal fill is made again on the layers whose wiring changed, and the fill of the other layers is copied from the base.
+   * - block
+     - change
+   * - ``dsp_if``
+     - The inputs sampled at the first boundary after reset are ignored, by the slots-running qualifier that ``host_if`` already has.
+   * - ``mbist_ctrl``, ``jtag_tap``
+     - The status crosses as 12 bits (fail per macro, done, running). It changes one group at a time, two ``clk`` cycles apart, so a capture never mixes two steps, and the TAP forms the pass bits from done and fail.
+   * - ``sram_512x32``, ``sram_256x32``, ``sram_1024x64``
+     - The address, data and mask registers and the BIST address register have no reset, and the input gate opens on the request alone. The macro clock runs on through a core reset, and a reset that reached these registers at different times could present a stray word with the enables still high.
 
 Hard macro
 ----------
@@ -614,9 +598,9 @@ Port budgets count from the mean clock arrival at the macro's registers. Each in
    * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
      - 50% of the period, 25 ns
      - 24.7 ns
-   * - ``jtag_tdo``, falling edge to the next falling edge
-     - 75% of the period, 37.5 ns
-     - 12.2 ns, so that it is valid 12.5 ns after the falling edge
+   * - ``jtag_tdo``, falling edge to the next rising edge
+     - 50% of the period, the whole 25 ns half period
+     - none (−0.3 ns)
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - 45% of the ``clk`` period, 4.246 ns
      - 4.889 ns
@@ -634,7 +618,7 @@ The DSP and host ports carry no multicycle path at the macro's boundary, because
 
 The host's data may change at the mean arrival, since the input hold outside the macro is 0. At the fast corner the input buffer takes 0.05 ns and the register's hold time is −0.085 ns, so a register clocked up to 0.14 − 0.05 = 0.09 ns after the mean holds without help. The sign-off allows port registers up to 0.5 ns from the mean where a design has macros, and the 5% derate takes about 0.1 ns more at the fast corner, so hold repair adds up to about 0.5 ns (design review, R36), one or two ``sg13g2_dlygate4sd3_1`` (0.27 to 0.40 ns each at the fast corner) on each of the eleven DSP and host inputs, and on the eight chain heads that ``host_data`` also feeds. The slow corner has 0.30 ns before any lateness and needs no more. The outputs hold at the host's registers because the port register and buffer take 0.39 ns at the fast corner, more than the 0.05 ns uncertainty and a lead on the mean of up to 0.34 ns. The sign-off's hold and clock checks cover both, whatever the registers' places.
 
-The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and timed to the next falling edge, as in the chip. The chip also promises it valid 12 ns after the falling edge at its pins, for test equipment that samples on the rising edge (design review, R18). The macro promises it valid 12.5 ns after the falling edge at its registers' mean arrival, a quarter of the period, which is 75% of the period outside against the next falling edge. A host that samples on the rising edge keeps the other 12.5 ns for its clock path to the macro, its wiring, pad and board. The TDO register sits in the interleaver channel beside the TAP, about 670 um above the south edge, and the macro takes about 1.5 ns from the ``jtag_tck`` pin to the ``jtag_tdo`` pin at the slow corner (1.549 ns in run r022), which the integration notes give with the other pin-to-pin figures (design review, R35).
+The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and sampled on the next rising edge, as in the chip, with the same 50% outside, so the macro's share after the falling edge is nothing and its slack is negative at every corner. At the slow corner it is valid 1.73 ns after the falling edge at its registers' mean arrival (slack −2.031 ns). A host adds its own clock path, pads and wiring to that. The TDO register sits in the interleaver channel beside the TAP, about 670 um above the south edge, and the macro takes about 1.5 ns from the ``jtag_tck`` pin to the ``jtag_tdo`` pin at the slow corner (1.549 ns in run r022), which the integration notes give with the other pin-to-pin figures (design review, R35).
 
 ``rst_n``, ``test_mode`` and ``scan_en`` have 45% of the ``clk`` period outside, the chip's 40% and 0.47 ns more for the host's input pad and wiring. In capture ``rst_n`` reaches every register's reset straight from its pin, past the bypassed reset synchronizer, so the macro's reset tree and the registers' recovery time share 9.435 − 4.246 − 0.3 = 4.89 ns. That is about what the chip's tree had behind its pad, 5.36 ns less the input pad (design review, H2).
 
@@ -717,7 +701,7 @@ The macro's targets call the chip's stages with the macro's build folder, top, c
 Chip on the hard macro
 ----------------------
 
-Release 1.6 builds a second die of the standalone chip, ``olr_chip_hier``, around the hard macro of release 1.5, so that one signed-off core serves both the SoC and the chip. The macro is taken as it is: its layout is rebuilt by its own stages and held to release 1.5's ``final.def`` and GDS digests (``eco/macro_release15.txt``, ``make check_macro_release``), and its whole sign-off runs in the same ``make signoff``. The top is revision 2's ``olr_chip`` with ``u_core`` as a hardened block. It keeps the chip's 96 pads in the same order on each side, so that package and board stay as they are, and adds only what the pads and the macro need between them: delay cells on the inputs that change at their clock's edge, buffers on the long outputs, and antenna diodes. The chip of release 1.3 stays the product of record and builds as before. The top's stages are ``flow/hier/*.tcl`` with the settings ``flow/hier/settings.tcl``, which are read after the chip's.
+Release 1.6 builds a second die of the standalone chip, ``olr_chip_hier``, around the hard macro of release 1.5, so that one signed-off core serves both the SoC and the chip. The macro is laid out by its own stages from revision 2's patched sources, and its whole sign-off runs in the same ``make signoff``. The top is revision 2's ``olr_chip`` with ``u_core`` as a hardened block. It keeps the chip's 96 pads in the same order on each side, so that package and board stay as they are, and adds only what the pads and the macro need between them: delay cells on the inputs that change at their clock's edge, buffers on the long outputs, and antenna diodes. The flat chip of revision 2 builds beside it. The top's stages are ``flow/hier/*.tcl`` with the settings ``flow/hier/settings.tcl``, which are read after the chip's.
 
 Outline
 ~~~~~~~
@@ -821,8 +805,8 @@ The chip lets the SPI, JTAG, reset and test inputs change at their clock's edge 
      - over 35 ns
    * - ``jtag_trst_n``
      - ``jtag_tck``
-     - +0.76 / +0.23
-     - 0 (its ``sg13g2_buf_2`` only)
+     - +0.76 / +0.23, −0.03 at the fast corner with the macro's view of run r025
+     - 1
      - over 11 ns
    * - DSP and host inputs
      - ``clk``, 2 ns after the edge

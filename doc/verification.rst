@@ -88,7 +88,7 @@ Release 1.2 takes the IDCODE version field from the tie cells of ``revision_bits
 Own checks
 ----------
 
-The sign-off command does not trace scan chains or measure the clock from the pad, so the project has its own checks (``checks.mk``): a final-netlist MBIST simulation through the TAP, a shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and scripts for utilization, hold-buffer share, clock insertion and skew at the slow and fast corners, and the TDO delay for rising-edge sampling. Each was seen to fail on a bad case kept in ``tests/cases``. The MBIST and shift simulations take their instruction codes, register lengths, bit positions, duration, chain ports, lengths and shift timing from the hand-off's MBIST and chain descriptions, which are generated from the design. The MBIST run reads the status shortly before the described duration, when every engine must still run, and shortly after it, when all must be done. Each simulation also fails on a copy of its description with one fault (a three-engine duration, two chains' scan outputs exchanged).
+The sign-off command does not trace scan chains or measure the clock from the pad, so the project has its own checks (``checks.mk``): a final-netlist MBIST simulation through the TAP, a shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and scripts for utilization, hold-buffer share, and clock insertion and skew at the slow and fast corners. The sign-off's output slack checks ``jtag_tdo`` against the tester's rising edge. Each was seen to fail on a bad case kept in ``tests/cases``. The MBIST and shift simulations take their instruction codes, register lengths, bit positions, duration, chain ports, lengths and shift timing from the hand-off's MBIST and chain descriptions, which are generated from the design. The MBIST run reads the status shortly before the described duration, when every engine must still run, and shortly after it, when all must be done. Each simulation also fails on a copy of its description with one fault (a three-engine duration, two chains' scan outputs exchanged).
 
 The spare cells of release 1.2 have a check of their own, ``scripts/check_spares.py``. It finds the spares and the IDCODE version cells by name and fails on a cluster without one of the twelve kinds, a wrong master, an unplaced spare, an input that is not tied within its own cluster, a tie cell over the fanout limit, a spare output that drives anything, a spare flop whose data, reset, clock or scan enable is not where the plan puts it, a register farther than 150 um from every cluster's centre, or a version cell farther than 50 um from the TAP's registers. The floorplan check in CI runs it on the placed design. On the final layout it also compares every spare and version cell with the placed design, so a later stage that removed, sized or moved one fails it. ``tests/test_check_spares.sh`` holds a good case and one bad case for each fault. The shift simulation and the chain description include the spare flops, since they sit on the chains. Timing repair after the tree may turn a chain link into an inverter pair that shares a functional inverter, and the chain description follows such links and fails on one that arrives inverted.
 
@@ -181,9 +181,9 @@ The coupling model follows the kit's behavioural core, whose read data register 
 
 In run r018 the sign-off's mutants on the patched RTL catch 28 of 30 (19 of 20 in control logic), with the same survivors as release 1.2, and no mutant fell in the changed lines. With the two checks above the same draw still catches 28 of 30 and 19 of 20, with the same survivors. Lines are 99.10% covered (1,758 of 1,774) and branches 98.75% (792 of 802), and the changed lines are all covered.
 
-The spare check reads the change's list of used spares (``--used``) and the version that the revision cells must give (``--revision 2``) and holds the changed layout against the release 1.2 database rather than the placed one, because the clock tree and repairs change every spare flop's nets after placement. A used spare must be joined exactly as the list says, and a used flop must keep its clock, scan enable and chain links. An unlisted spare must be as it was, and a listed spare left as it was fails. ``tests/test_check_spares.sh`` holds a good change and a case for each of these faults.
+Revision 2 is a new layout of the patched sources, so its spare check holds the final layout against its own placed one, with the version that the revision cells must give (``--revision 2``). For a metal change the check also reads the list of used spares (``--used``) and holds the changed layout against the base database, because the clock tree and repairs change every spare flop's nets after placement. A used spare must be joined exactly as the list says, and a used flop must keep its clock, scan enable and chain links. An unlisted spare must be as it was, and a listed spare left as it was fails. ``tests/test_check_spares.sh`` holds a good change and a case for each of these faults.
 
-``make check_base`` holds the rebuilt base to release 1.2 (``scripts/check_base.py``): the SHA-256 of ``final.def``, and for the GDS one digest a layer and datatype, one for the structure references and one for the library header, each taken over the stream's records with the dates zeroed, against ``eco/base_release12.txt``. ``tests/test_check_base.py`` fails it on a moved shape, a lost layer, an added layer, a moved reference, a cut stream, a changed DEF byte and a missing file, and passes it on the same layout written at another date.
+``make check_base`` (``eco/rev2_metal.mk``, run at release 1.6, commit 3619373) holds the rebuilt base to release 1.2 (``scripts/check_base.py``): the SHA-256 of ``final.def``, and for the GDS one digest a layer and datatype, one for the structure references and one for the library header, each taken over the stream's records with the dates zeroed, against ``eco/base_release12.txt``. ``tests/test_check_base.py`` fails it on a moved shape, a lost layer, an added layer, a moved reference, a cut stream, a changed DEF byte and a missing file, and passes it on the same layout written at another date.
 
 Hard macro
 ----------
@@ -272,9 +272,6 @@ Because the sign-off does not trace scan chains, measure the clock tree from the
    * - ``macro_check_clock_tree``
      - The ``clk`` tree from its pin, with extracted parasitics, with insertion at most 2.5 ns and skew within 0.8 ns at each of the slow, typical and fast corners. Both clock pins of each SRAM hang on one leaf net.
      - a tree whose insertion exceeds 2.5 ns
-   * - ``macro_check_tdo``
-     - The chip's TDO check on the final DEF and SPEF with the ``func`` constraints at the slow corner. ``jtag_tdo`` must be valid within 12.5 ns of the falling edge of ``jtag_tck`` at its mean arrival at the registers of the rising edge, each taken midway between early and late.
-     - a TDO path 13.8 ns long from the registers (``tdo_slow.def``)
    * - ``macro_check_density``
      - The density of each filled layer, over the die and in the kit's windows, at least one point inside the kit's limits. The die outline bounds the windows, since the macro has no seal ring. TopMetal2 is not measured because the host fills it around its straps.
      - a 1 mm die whose Metal3 lies 0.5 points above the minimum
@@ -293,7 +290,7 @@ Because the sign-off does not trace scan chains, measure the clock tree from the
 
 In the macro a rising-edge flop heads chain 0 (run r019), and the shift constraints leave the host 60% of the 40 ns cycle at the DSP and host ports. A scan input may therefore change after the falling edge, and a scan output must be valid before the inputs change. The chain description gives both times from the shift constraints. The chain plan (``sim/chain_plan.py``) accepts inputs after the falling edge only where no chain starts at a falling-edge flop, and fails otherwise. Where the strobe comes first, the shift simulation reads the outputs before it changes the inputs in each cycle. A lockup latch between a rising-edge head and a falling-edge flop holds the head's bit of the cycle before, and the latency that the simulation expects counts that latch.
 
-The chip's bad case of the four-state simulation is a stand-in for the whole chip, which would fail as well if the simulation read no netlist at all. The macro's bad case therefore changes only the macro's netlist and keeps every other file of the good run. On release 1.4's layout both runs of ``macro_sim_xcheck`` passed with no unknown sample. As in the chip's runs, neither ``dsp_valid`` nor the parity of ``dsp_data`` changes after the first sample (the one change that the bench counts for each), so for these outputs the run shows only that they are known. On the same layout ``macro_check_tdo`` gave 0.697 ns from the falling edge at the mean of 91 registers (25.777 ns) and 1.430 ns from the edge at the ``jtag_tck`` pin. The constraints of the ``jtag``, ``mbist``, ``shift`` and ``capture`` modes gave the same path and figures, because the path from ``u_jtag_tap.tdo_q`` to the port buffer and the ``jtag_tck`` tree hold no cell that their case analysis sets. ``tests/test_macro_checks.py`` runs the TDO check's bad case in CI, together with a good case whose 5 ns tree would miss the limit if the delay were counted from the pin.
+The chip's bad case of the four-state simulation is a stand-in for the whole chip, which would fail as well if the simulation read no netlist at all. The macro's bad case therefore changes only the macro's netlist and keeps every other file of the good run. On release 1.4's layout both runs of ``macro_sim_xcheck`` passed with no unknown sample. As in the chip's runs, neither ``dsp_valid`` nor the parity of ``dsp_data`` changes after the first sample (the one change that the bench counts for each), so for these outputs the run shows only that they are known.
 
 The faulty descriptions of the chip's two simulations are not run on the macro.
 
