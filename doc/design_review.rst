@@ -15,8 +15,8 @@ The plan was reviewed against the statement of work before design work started, 
    * - R1
      - ``jtag_tdo`` changed on the falling edge of ``jtag_tck`` and was sampled on the next rising edge. With 40% of 50 ns outside the chip and 0.3 ns uncertainty, 4.7 ns remain, while the TCK input pad (0.68 ns), a flop (0.44 ns) and the 30 mA output pad into 10 pF (4.08 ns) take 5.2 ns at the slow corner.
      - high
-     - The constraints time TDO against the rising edge with 40% of the period outside, as ``spi_miso``. The TDO register is clocked from the ``jtag_tck`` pad and placed beside it (the flow's ``tdo`` stage), and the 10 pF load stays. The pads alone take 5.35 ns at the slow corner, so the bound is missed there.
-     - the sign-off's output slack on ``jtag_tdo``, missed at the slow corner (−1.279 ns for revision 2, −3.456 ns on the hard macro)
+     - The constraints time TDO against the rising edge with 40% of the period outside, as ``spi_miso``. The TDO register's clock inverter is fed straight from the ``jtag_tck`` pad over a branch of its own (the flow's ``tdo`` stage), and the 10 pF load stays. The pads alone take 5.35 ns at the slow corner, so the bound is missed there.
+     - the sign-off's output slack on ``jtag_tdo``, missed at the slow corner (−1.532 ns for revision 2, −3.456 ns on the hard macro)
    * - R2
      - Two bit-swaps in a row: the second writes into the bank that still holds the table from before the first swap, so the first swap's changes are lost at the second flip.
      - high
@@ -100,7 +100,7 @@ The plan was reviewed against the statement of work before design work started, 
    * - R18
      - Test equipment that samples ``jtag_tdo`` on the rising edge, as IEEE 1149.1 intends, gets 25 ns after the falling edge, while the full-period budget allowed up to 29.7 ns.
      - medium
-     - The specification states rising-edge sampling with 40% of the period outside, and TCK up to 15.9 MHz at the slow corner, where TDO is valid 5.98 ns after the tester's falling edge.
+     - The specification states rising-edge sampling with 40% of the period outside, and TCK up to 15.3 MHz at the slow corner, where TDO is valid 6.23 ns after the tester's falling edge.
      - ``+test=mbist`` (TDO sampled on the rising edge), and the sign-off's output slack on ``jtag_tdo``, missed at the slow corner
    * - R19
      - The BIST registers of each wrapper are gated by BIST select. If the register that drives A_BIST_EN is among them, it cannot follow BIST select back to 0 after MBIST, and every macro stays on its BIST port.

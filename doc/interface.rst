@@ -37,7 +37,7 @@ Clocks and domains
      - up to 10 MHz
      - SPI shift register
    * - ``jtag_tck``
-     - up to 20 MHz, 15.9 MHz at the slow corner (TAP and memory self-test)
+     - up to 20 MHz, 15.3 MHz at the slow corner (TAP and memory self-test)
      - TAP
 
 The three clocks are asynchronous to each other. ``clk`` is a board clock shared with the DSP.
@@ -411,7 +411,7 @@ A transfer that begins while its port is in reset is ignored in full or taken in
 TAP and memory self-test
 ------------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001. ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is 0 outside the shift states. Test equipment samples it on the next rising edge, as IEEE 1149.1 intends, and keeps 40% of the period. That leaves the chip a tenth of the period less 0.3 ns after the tester's falling edge, 4.7 ns at 20 MHz, which it meets at the typical and fast corners only. At the slow corner ``jtag_tdo`` is valid 5.98 ns after the tester's falling edge (5.73 ns after that edge reaches the ``jtag_tck`` pin), so such a tester works up to 15.9 MHz TCK there (a period of at least 10 x (5.98 + 0.3) = 62.8 ns). The chip has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not offered.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001. ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is 0 outside the shift states. Test equipment samples it on the next rising edge, as IEEE 1149.1 intends, and keeps 40% of the period. That leaves the chip a tenth of the period less 0.3 ns after the tester's falling edge, 4.7 ns at 20 MHz, which it meets at the typical and fast corners only. At the slow corner ``jtag_tdo`` is valid 6.23 ns after the tester's falling edge (5.99 ns after that edge reaches the ``jtag_tck`` pin), so such a tester works up to 15.3 MHz TCK there (a period of at least 10 x (5.98 + 0.3) = 65.3 ns). The chip has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not offered.
 
 .. list-table::
    :header-rows: 1

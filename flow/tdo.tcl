@@ -30,17 +30,23 @@ foreach inst [$block getInsts] {
 }
 set inverter_input [$inverter findITerm A]
 set old_leaf [$inverter_input getNet]
-set data_net [$tdo_pin getNet]
 
 global_route -start_incremental
 remove_fillers
 
 # jtag_tdo has a tenth of the TCK period after the falling edge, and the pads
-# alone take more. The register and its inverter are placed beside the
-# jtag_tck root buffer and clocked straight from the pad's p2c, so that the
-# way to the tdo pad lies on the data side, where a buffer drives it.
+# alone take more. The register's inverter leaves the tree and is placed
+# beside the root buffer, fed straight from the pad's p2c. The register stays
+# by the tdo pad, within reach of its spare cluster. Upsized, it drives the 600 um branch to the
+# register alone, so the branch adds no buffer stage. Of sizes 4, 8 and 16,
+# and of the root buffer's output as the source, this was the fastest.
 $inverter_input disconnect
 $inverter_input connect $root_net
+$inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_8]
+set root_box [$root_buffer getBBox]
+$inverter setOrient [$root_buffer getOrient]
+$inverter setLocation [expr {[$root_box xMax] + round(2 * $site_width * $dbu)}] [$root_box yMin]
+$inverter setPlacementStatus PLACED
 
 # tree buffers left with no sink go, up to the first that still drives one
 set touched {}
@@ -54,27 +60,6 @@ while {[llength [$net getITerms]] == 1} {
   set net $upper
 }
 dict set touched [$net getName] $net
-
-# data buffer between the register and the pad; sg13g2_buf_16 loaded the
-# register more than it gained on the wire, and sg13g2_buf_4 was slower
-set data_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] tdo_data_buffer]
-set pad_net [odb::dbNet_create $block tdo_pad_data]
-$pad_net setSigType SIGNAL
-$tdo_pin disconnect
-$tdo_pin connect $pad_net
-[$data_buffer findITerm X] connect $pad_net
-[$data_buffer findITerm A] connect $data_net
-
-# placed in a row beside the root buffer: inverter, register, data buffer
-set root_box [$root_buffer getBBox]
-set x [expr {[$root_box xMax] + round(2 * $site_width * $dbu)}]
-set y [$root_box yMin]
-foreach inst [list $inverter $register $data_buffer] {
-  $inst setOrient [$root_buffer getOrient]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set x [expr {$x + [[$inst getMaster] getWidth]}]
-}
 
 detailed_placement
 check_placement

@@ -155,6 +155,11 @@ With an ideal register and ideal wires, the path is the board driver and the two
 
 The falling output is faster (3.907 ns), so the rising one sets the bound. No placement, buffering or clocking of the register can meet the budget, because the pads and the board driver alone take 5.10 ns. Attempt 3 lies 0.63 ns above the derated bound, which is the inverter, the register, the buffer and the slower edge at c2p. Only a faster output pad, a smaller board load or a later sampling point can close the path.
 
+Choice for the layout
+---------------------
+
+Attempt 2 is the chip flow's ``tdo`` stage (``flow/tdo.tcl``), run on the routed ECO's database before the final stage, and revision 2's layout has its -1.532 ns. Attempt 3 gains 0.25 ns more but moves ``tdo_q`` 588 um from its nearest spare cluster, beyond the 150 um that every register must keep (``check_spares``), so it stays here.
+
 Running the scripts
 -------------------
 
