@@ -47,7 +47,7 @@ signoff_chip:
 	$(MAKE) eco_sources rev2_layout || exit 1; \
 	$(REV2_MAKE) check_antenna_strict > $(REV2_DIR)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) rev2_own_checks || status=1; \
-	$(MAKE) own_check_faults || status=1; \
+	$(REV2_MAKE) own_check_faults || status=1; \
 	signoff run signoff/olr_chip_rev2.toml $(SIGNOFF_FLAGS) | tee $(BUILD_DIR)/signoff_rev2.log || status=1; \
 	$(MAKE) signoff_rev2_power_func || status=1; \
 	$(MAKE) rev2_handoff || status=1; \
