@@ -54,7 +54,6 @@ olr_chip_rev2,bench_tone_burst_cycles,12288
 olr_chip_rev2,cell_area_um2,469013
 olr_chip_rev2,core_area_um2,4.33185e+06
 olr_chip_rev2,die_area_um2,8.08406e+06
-olr_chip_rev2,eco_nets_rerouted,30
 olr_chip_rev2,excepted_endpoints,1170
 olr_chip_rev2,exceptions,25
 olr_chip_rev2,hold_slack_ns,0.106623
