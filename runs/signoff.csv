@@ -38,7 +38,7 @@ olr_chip_hier,hold_slack_ns,0.162192
 olr_chip_hier,max_delays_ns,82.305
 olr_chip_hier,multicycles,5
 olr_chip_hier,period_ns,9.435
-olr_chip_hier,power_mw,5.64777
+olr_chip_hier,power_mw,43.9666
 olr_chip_hier,setup_slack_ns,-3.45574
 olr_chip_hier,synth_cells,60
 olr_chip_hier,timed_endpoints,276
