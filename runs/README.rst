@@ -214,3 +214,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 with the extra rules, both
      - macro die 4.457 mm2, utilization 53.2% of the square core
+   * - `r025 <r025_mends.rst>`_
+     - 979a859 and later
+     - revision 2, the hard macro and the chip on it laid out anew from revision 2's sources with four mends; SIGNOFF OPEN on all three, on ``jtag_tdo`` alone
+     - revision 2 +1.159, ``jtag_tdo`` −1.532; macro +0.965, ``jtag_tdo`` −2.031; chip on the macro ``jtag_tdo`` −3.456
+     - ``jtag_tdo`` only
+     - revision 2 +0.107; macro +0.095
+     - 0
+     - 0 with the extra rules, revision 2 and macro
+     - revision 2 die 8.084 mm2, 53.35% of the core; macro as r022
