@@ -23,6 +23,12 @@ Revision 2 is no longer the metal change of release 1.3: it is laid out by the c
 .. image:: images/r025_rev2_routed.png
    :width: 400
 
+.. image:: images/r025_macro_routed.png
+   :width: 300
+
+.. image:: images/r025_hier_routed.png
+   :width: 300
+
 Layouts
 -------
 
