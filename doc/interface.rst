@@ -3,7 +3,7 @@ Rourkela-OLR interface specification
 
 Rourkela-OLR takes payload bytes from a host port, frames them into Reed-Solomon codewords, interleaves the byte stream and maps it onto the 4,096 tones of each DMT symbol. Each tone leaves as one 32-bit word on the DSP port. A rate-adaptation controller loads a shadow tone table and shadow parameters over SPI and swaps them in at a symbol that the DSP selects. An IEEE 1149.1 TAP reads the identification code and runs the memory self-test.
 
-This document states what is seen at the pins and registers. Every rule that a testbench needs is given here once. It covers two revisions of the chip, which differ only in the metal layers. Revision 1 is release 1.2. Revision 2 (release 1.3) adds a swap-taken flag to STATE, lets CLEAR clear REJECT, and reads version 2 in the IDCODE. Where a rule differs, the revision is named.
+This document states what is seen at the pins and registers. Every rule that a testbench needs is given here once. It covers two revisions of the chip. Revision 2 adds a swap-taken flag to STATE, lets CLEAR clear REJECT, reads version 2 in the IDCODE and changes MBIST_STATUS one group at a time. Where a rule differs, the revision is named.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +411,7 @@ A transfer that begins while its port is in reset is ignored in full or taken in
 TAP and memory self-test
 ------------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001. ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is 0 outside the shift states. Test equipment samples it on the next rising edge, as IEEE 1149.1 intends, and keeps 40% of the period. That leaves the chip a tenth of the period less 0.3 ns after the tester's falling edge, 4.7 ns at 20 MHz, which it meets at the typical and fast corners only. At the slow corner ``jtag_tdo`` is valid 6.23 ns after the tester's falling edge (5.99 ns after that edge reaches the ``jtag_tck`` pin), so such a tester works up to 15.3 MHz TCK there (a period of at least 10 x (5.98 + 0.3) = 65.3 ns). The chip has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not offered.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001. ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is 0 outside the shift states. Test equipment samples it on the next rising edge, as IEEE 1149.1 intends, and keeps 40% of the period. That leaves the chip a tenth of the period less 0.3 ns after the tester's falling edge, 4.7 ns at 20 MHz, which it meets at the typical and fast corners only. At the slow corner ``jtag_tdo`` is valid 6.23 ns after the tester's falling edge (5.99 ns after that edge reaches the ``jtag_tck`` pin; run r025), so such a tester works up to 15.3 MHz TCK there (a period of at least 10 x (6.23 + 0.3) = 65.3 ns). The chip has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not offered.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +455,7 @@ Registers shift least significant bit first.
 
 Each version bit comes from a tie cell of its own, so a revision of the metal layers alone can change the version. Revision 1 reads 0x10D50001 and revision 2 reads 0x20D50001.
 
-A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. In revision 2 the status changes one group at a time, two ``clk`` cycles apart, and the TAP forms the pass bits from done and the fail bits, so that every Capture-DR returns a value that the status held. At the end the fail bits settle, done rises and running falls, so running and done both read 1 for two cycles. At a start running rises, done falls and then the fail bits clear. Revision 1 changes running, done and the pass bits in one cycle, and a capture in that cycle can mix old and new bits. The number of engines is a build parameter, 2 to 5, and both revisions have five. The engines take the macros in the groups below, each group in the order given. A full test takes the March C- cycles of the table plus fewer than 16 cycles of start and finish, so with five engines done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
+A start clears every fail bit, selects the macros' BIST ports and starts all engines at once. Each engine tests its macros one after the other with March C- (ten operations a word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with all-zero and all-one data. Each memory wrapper compares its own read data and holds a sticky fail bit. At the end the BIST select falls and done is set. Pass bit *i* is done and not fail *i*. In revision 2 the status changes one group at a time, two ``clk`` cycles apart, and the TAP forms the pass bits from done and the fail bits, so that no Capture-DR mixes two steps. At the end the fail bits settle, done rises and running falls, so running and done both read 1 for two cycles. At a start running rises, done falls and then the fail bits clear. Revision 1 changes running, done and the pass bits in one cycle, and a capture in that cycle can mix old and new bits. The number of engines is a build parameter, 2 to 5, and both revisions have five. The engines take the macros in the groups below, each group in the order given. A full test takes the March C- cycles of the table plus fewer than 16 cycles of start and finish, so with five engines done is set between 20,480 and 20,500 cycles after the start reaches the ``clk`` domain. An abort, by MBIST_CTRL or by ``jtag_trst_n``, stops the engines and then drops BIST select.
 
 .. list-table::
    :header-rows: 1

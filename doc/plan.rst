@@ -1,7 +1,7 @@
 Rourkela-OLR implementation plan
 ================================
 
-Rourkela-OLR is a single-line VDSL2 transmit framer with seamless rate adaptation, built as one flat chip ``olr_chip`` on IHP SG13G2 at 105.984 MHz. It pairs with a line DSP in industrial Ethernet extenders over copper. The pins and registers are specified in the interface specification, and the unit boundaries in the microarchitecture document. This plan gives the clocking, the memories, the test structures, the floorplan with its spare cells, the power grid, the budgets and the way a metal-only change is made, with the sizes and margins derived from the statement of work. Release 1.4 also delivers the core of revision 2 as a hard macro for a host SoC (see Hard macro).
+Rourkela-OLR is a single-line VDSL2 transmit framer with seamless rate adaptation, built as one flat chip ``olr_chip`` on IHP SG13G2 at 105.984 MHz. It pairs with a line DSP in industrial Ethernet extenders over copper. The pins and registers are specified in the interface specification, and the unit boundaries in the microarchitecture document. This plan gives the clocking, the memories, the test structures, the floorplan with its spare cells, the power grid, the budgets and the way a metal-only change is made, with the sizes and margins derived from the statement of work. The core of revision 2 is also delivered as a hard macro for a host SoC (see Hard macro), and a second die of the chip is built around that macro (see Chip on the hard macro).
 
 Data flow and rates
 -------------------
@@ -124,12 +124,12 @@ Every flop outside the TAP is on one of eight scan chains of equal length within
 
 The spare flops (see Spare cells) are scan flops on ``clk`` like any other and are stitched into the eight chains by location, so manufacturing test reaches them and the chain lengths still match within one flop.
 
-The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. The IDCODE version field (bits 31:28) comes from four tie cells in the TAP's ``revision_bits`` wrapper, placed beside the TAP, so that a change in the metal layers alone can set it. It reads 0x1 in release 1.2 and 0x2 in revision 2, whose patched RTL sets it. ``MBIST_ENGINES`` March C- engines, 2 to 5, run at once, each over its group of macros one after the other. With three engines the groups take 25,600 cycles each.
+The TAP offers IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. The IDCODE version field (bits 31:28) comes from four tie cells in the TAP's ``revision_bits`` wrapper, placed beside the TAP, so that a change in the metal layers alone can set it. It reads 0x1 in revision 1 and 0x2 in revision 2, whose patched RTL sets it. ``MBIST_ENGINES`` March C- engines, 2 to 5, run at once, each over its group of macros one after the other. With three engines the groups take 25,600 cycles each.
 
 Floorplan
 ---------
 
-The core is square and sized for 53% utilization from the synthesized netlist and the spare cells. ``scripts/size_core.py`` derives the side and writes it with its derivation into ``flow/core_size.tcl``. The growth from the netlist with its scan twins to the routed design, 14.2%, is the one measured on the first routed layout with the clock gates of release 1.1 (0.397 to 0.453 mm2), and the spare clusters are added to it as they are. The floorplan check holds the utilization of the placed design, and the utilization check that of the routed design, within 52.5% to 53.5%. The tree, the hold buffers and the repairs put the routed design 0.71 to 0.88 points above the placed one on the layouts of release 1.2, so the core is sized for 53.26% (routed 53.26% and placed 52.56% on the release layout). The rows come nearest the side and the width takes the area of the square, because one row more or less moves the utilization by 0.1 points, which the range cannot absorb. The core is therefore square within one row.
+The core is square and sized for 53% utilization from the synthesized netlist and the spare cells. ``scripts/size_core.py`` derives the side and writes it with its derivation into ``flow/core_size.tcl``. The growth from the netlist with its scan twins to the routed design, 14.2%, is the one measured on the first routed layout with the clock gates of release 1.1 (0.397 to 0.453 mm2), and the spare clusters are added to it as they are. The floorplan check holds the utilization of the placed design, and the utilization check that of the routed design, within 52.5% to 53.5%. The tree, the hold buffers and the repairs put the routed design 0.71 to 0.88 points above the placed one on the layouts of release 1.2, so the core is sized for 53.26% (revision 2 routed at 53.35% in run r025). The rows come nearest the side and the width takes the area of the square, because one row more or less moves the utilization by 0.1 points, which the range cannot absorb. The core is therefore square within one row.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +233,7 @@ Spare cells let a logic fix be made in the metal layers alone once the base laye
 
 Every cluster holds one of each, twelve spares in all. A cluster also has its own tie cells: three ``sg13g2_tielo``, which hold the 21 gate, diode and D inputs low at no more than eight pins each (the kit's fanout limit), and one ``sg13g2_tiehi`` on the flop's RESET_B. Outputs are left open. The spare flop's CLK is on the ``clk`` tree, and its SCE on the scan-enable tree.
 
-The clusters are spread so that every register (flops and lockup latches, the TAP's and the controller's included) lies within 150 um of a cluster's centre. A wire of that length adds about 30 fF, which costs an x1 spare 0.2 to 0.3 ns at the slow corner, and a fix has a wire out to its spare and one back. A fix through a cluster therefore costs about 0.5 ns, which paths with that much setup slack can take. A path with less needs the buf2 or buf8 spare as its driver, and a fix that needs a second gate of one kind takes it from the next cluster. ``scripts/spare_clusters.py`` chooses the centres after global placement, as a greedy cover of the placed registers with discs of 130 um, pruned of centres that the others make redundant. The 20 um between the two radii is left for legalization and the later placement steps, after which the farthest register of the release layout lies 145.5 um from its cluster's centre. On the placements of release 1.2 the cover gave 46 to 52 clusters, with as many flops. The final layout's figures are in the README.
+The clusters are spread so that every register (flops and lockup latches, the TAP's and the controller's included) lies within 150 um of a cluster's centre. A wire of that length adds about 30 fF, which costs an x1 spare 0.2 to 0.3 ns at the slow corner, and a fix has a wire out to its spare and one back. A fix through a cluster therefore costs about 0.5 ns, which paths with that much setup slack can take. A path with less needs the buf2 or buf8 spare as its driver, and a fix that needs a second gate of one kind takes it from the next cluster. ``scripts/spare_clusters.py`` chooses the centres after global placement, as a greedy cover of the placed registers with discs of 130 um, pruned of centres that the others make redundant. The 20 um between the two radii is left for legalization and the later placement steps, after which the farthest register of revision 2's layout lay 140.4 um from its cluster's centre in run r025. On the placements so far the cover gave 46 to 52 clusters, with as many flops; revision 2's layout of run r025 has 50.
 
 That is about 3% of the 20,200 logic cells at placement, 2.5% after the tree and repairs, and 1.1% to 1.2% of the 4,257 flops. A count of 1.5% of the cells would leave about six spares a cluster, fewer than the eleven gate kinds above, and a fix can only use what lies within its reach. Every cluster therefore keeps the whole set. A cluster takes 218 um2 with its tie cells, 49 clusters about 10,700 um2 or 0.25 points of utilization, and the core size counts them.
 
@@ -395,20 +395,20 @@ Every view is opened once after it is built (``make check_handoff``), and the re
 Engineering changes
 -------------------
 
-A logic fix after the base layers are made is done in the metal layers on this base. Every cell of release 1.2, filler cells included, keeps its master, place and orientation, so the wells, Activ, GatPoly, the implants, Cont and the Activ and GatPoly fill stay as they are. No cell is sized, since a larger cell is a base-layer change. The fix may change the metal and via layers, and the metal fill on a changed layer is made again. Changed nets are routed on Metal1 to Metal5 only, so that a fix whose nets had no wire above Metal5 leaves TopVia1, TopMetal1, TopVia2 and TopMetal2, with the power grid, the core ring and the pad connections, as they are. Release 1.2 routes some long signal nets on TopMetal1 and TopMetal2 (over the macros), and a fix that changes one of those changes those masks too. The router repairs antennas on the changed nets by layer changes up to Metal5, and where that is not enough a spare diode of the nearest cluster is connected.
+A logic fix after the base layers are made is done in the metal layers on this base. Every cell of the base, filler cells included, keeps its master, place and orientation, so the wells, Activ, GatPoly, the implants, Cont and the Activ and GatPoly fill stay as they are. No cell is sized, since a larger cell is a base-layer change. The fix may change the metal and via layers, and the metal fill on a changed layer is made again. Changed nets are routed on Metal1 to Metal5 only, so that a fix whose nets had no wire above Metal5 leaves TopVia1, TopMetal1, TopVia2 and TopMetal2, with the power grid, the core ring and the pad connections, as they are. The layout routes some long signal nets on TopMetal1 (over the macros), and a fix that changes one of those changes those masks too. The router repairs antennas on the changed nets by layer changes up to Metal5, and where that is not enough a spare diode of the nearest cluster is connected.
 
-The RTL change and its test change are kept as a patch in ``eco/``, and the fix is a script on the release 1.2 final database. For each new gate or register the script takes the nearest unused spare of that kind, by the hand-off spare list, from the cluster nearest to the centre of the nets that it joins. A used spare's inputs are cut from its cluster's tie net and joined to the fix's nets, and its output gets a new net. The tie cell stays with its other loads. A spare flop keeps its clock, scan enable and place in its chain, so the chains and their description do not change, and its RESET_B moves from the tie-high net to the core reset net of a neighbouring register where the fix needs a reset. A buffer spare is used where a new net is too long for its driver. Only the changed nets are routed again, with an incremental global route and a detailed route of those nets.
+The RTL change and its test change are kept as a patch in ``eco/``, and the fix is a script on the base's final database. For each new gate or register the script takes the nearest unused spare of that kind, by the hand-off spare list, from the cluster nearest to the centre of the nets that it joins. A used spare's inputs are cut from its cluster's tie net and joined to the fix's nets, and its output gets a new net. The tie cell stays with its other loads. A spare flop keeps its clock, scan enable and place in its chain, so the chains and their description do not change, and its RESET_B moves from the tie-high net to the core reset net of a neighbouring register where the fix needs a reset. A buffer spare is used where a new net is too long for its driver. Only the changed nets are routed again, with an incremental global route and a detailed route of those nets.
 
-Each metal revision sets the IDCODE version field. Its four bits are rewired between the tie-high cell (bit 28 in release 1.2) and the tie-low cells beside the TAP, and the patch in ``eco/`` changes ``revision_bits`` to match, so that the equivalence checks and the IDCODE simulation read the new value. Each change's script starts from its base database, applies every earlier fix of the same base first, and writes a spare list that marks the spares in use and the nets that they joined. The hand-off views are all made again from the changed database.
+Each metal revision sets the IDCODE version field. Its four bits are rewired between the tie-high cell (bit 28 in revision 1) and the tie-low cells beside the TAP, and the patch in ``eco/`` changes ``revision_bits`` to match, so that the equivalence checks and the IDCODE simulation read the new value. Each change's script starts from its base database, applies every earlier fix of the same base first, and writes a spare list that marks the spares in use and the nets that they joined. The hand-off views are all made again from the changed database.
 
-A metal change is held to its base by the sign-off's ``[frozen]`` table: the same cells in the same places, fill too, the outline, pins, pin order, ports and clock tree, and the layers that the fix leaves as they are, with no cell added, removed, resized or moved. The scripts of such a change (``eco/rev2_metal.mk``, ``flow/rev2_*.tcl``) stay outside the build and run at release 1.6 (commit 3619373).
+A metal change is held to its base by the sign-off's ``[frozen]`` table: the same cells in the same places, fill too, the outline, pins, pin order, ports and clock tree, and the layers that the fix leaves as they are, with no cell added, removed, resized or moved. The scripts of such a change (``eco/rev2_metal.mk``, ``flow/rev2_*.tcl``) stay outside the build; they take an older base layout than the one that ``make`` now builds (README).
 
 Revision 2
 ~~~~~~~~~~
 
 Revision 2 adds a sticky swap-taken flag in STATE bit 7, lets CLEAR clear REJECT, and sets the IDCODE version to 2 (see the interface specification, Registers). In the RTL the flag is ``swap_taken``, set while bit 0 of the SWAPS counter differs from a copy of it one cycle old (``swap_seen``). The flag is therefore taken from a register after the swap select ``swap_fire``, and neither that net nor the trigger register ``trigger_stage`` gains a load. SWAPS bit 0 toggles at every swap, so the flag is set at edge *E* + 2 like a set from ``trigger_stage``, and a CLEAR in the same cycle loses to it.
 
-The change is a patch of the sources (``eco/rtl.patch``), and revision 2 is a new layout of the patched sources by the chip's own flow and settings (``rev2.mk``), signed off like the base. The patch sets the version in ``revision_bits``, where the tie-high cell ``u_bit_28`` drives bit 29 and the tie-low cell ``u_bit_29`` drives bit 28, so IDCODE reads 0x20D50001. Release 1.3 made revision 2 as a metal-only change on the release 1.2 database, with nine spares and the two revision cells.
+The change is a patch of the sources (``eco/rtl.patch``), and revision 2 is a new layout of the patched sources by the chip's own flow and settings (``rev2.mk``), signed off like the base. The patch sets the version in ``revision_bits``, where the tie-high cell ``u_bit_28`` drives bit 29 and the tie-low cell ``u_bit_29`` drives bit 28, so IDCODE reads 0x20D50001.
 
 The patch also mends three blocks:
 
@@ -427,7 +427,7 @@ The patch also mends three blocks:
 Hard macro
 ----------
 
-Release 1.4 delivers the framer core of revision 2 as a hard macro, for a host SoC that puts the line DSP and the framer on one die. The macro is ``olr_core`` built from the RTL with revision 2's patch applied, without the pad ring, and laid out on every layer up to TopMetal1 in a square outline of its own. It is signed off at its own level against its own limits. Its ports are the chip's, its instance names are the chip's without the ``u_core.`` prefix, and its only supplies are ``VDD`` and ``VSS``. The chip's layout stages build it, with the floorplan, pins and grid below and with settings that are read after the chip's and replace them. TopMetal2 carries no shape of the macro, because the host runs its supply straps and its fill there. The macro has no seal ring, and its fill covers Metal1 to TopMetal1, Activ and GatPoly. It keeps the chip's eight scan chains on the same port pins, the lockup latches, the spare cells, the revision tie cells and the TAP. Release 1.5 lays it out anew with its signal wire off TopMetal1 but above the north pins, spare flops on ``spi_sck`` and ``jtag_tck``, and a hand-off that another team's timer, extractor and router can take as it is.
+The framer core of revision 2 is delivered as a hard macro, for a host SoC that puts the line DSP and the framer on one die. The macro is ``olr_core`` built from the RTL with revision 2's patch applied, without the pad ring, and laid out on every layer up to TopMetal1 in a square outline of its own. It is signed off at its own level against its own limits. Its ports are the chip's, its instance names are the chip's without the ``u_core.`` prefix, and its only supplies are ``VDD`` and ``VSS``. The chip's layout stages build it, with the floorplan, pins and grid below and with settings that are read after the chip's and replace them. TopMetal2 carries no shape of the macro, because the host runs its supply straps and its fill there. The macro has no seal ring, and its fill covers Metal1 to TopMetal1, Activ and GatPoly. It keeps the chip's eight scan chains on the same port pins, the lockup latches, the spare cells, the revision tie cells and the TAP, adds spare flops on ``spi_sck`` and ``jtag_tck``, keeps its signal wire off TopMetal1 but above the north pins, and has a hand-off that another team's timer, extractor and router can take as it is.
 
 Outline
 ~~~~~~~
@@ -471,7 +471,7 @@ The core is square and is sized as the chip's (see Floorplan). ``scripts/size_co
      - 2,112.96 x 2,109.24 um, 4,456,740 um2
      - the core with its margin on each side
 
-The cluster count is an estimate: the cover of the placed registers gave release 1.4's layout 55 clusters (run r020) and release 1.5's 51 (run r022), up to 6 more than assumed, or about 1,300 um2 and 0.03 points of utilization, and the own check measured 53.2% with them. The margin holds the pins with their entry into the first rows, and the ends of the TopMetal1 stripes, which run on to the die edge. The specification allows at most 20 um on each side. Its die area limit of 4,540,000 um2 is the square of 2,130 um rounded up, the chip's largest core of 2,090 um with 20 um on each side. For a core side *s* the die is about (*s* + 30.7) x (*s* + 30.2) um, so the limit holds up to a side of about 2,100 um. That leaves the standard cells about 9% of growth over the present synthesis before the outline must change. The sign-off takes the die area from the final DEF.
+The cluster count is an estimate: the cover of the placed registers gave the layout of run r025 49 clusters, as assumed, and the own check measured 53.3% with them; each cluster more costs 218 um2, about 0.005 points of utilization. The margin holds the pins with their entry into the first rows, and the ends of the TopMetal1 stripes, which run on to the die edge. The specification allows at most 20 um on each side. Its die area limit of 4,540,000 um2 is the square of 2,130 um rounded up, the chip's largest core of 2,090 um with 20 um on each side. For a core side *s* the die is about (*s* + 30.7) x (*s* + 30.2) um, so the limit holds up to a side of about 2,100 um. That leaves the standard cells about 9% of growth over the present synthesis before the outline must change. The sign-off takes the die area from the final DEF.
 
 Arrangement
 ~~~~~~~~~~~
@@ -482,33 +482,14 @@ The 1024 x 64 macros have no pins on their east edges, so they may stand flush w
 
 The grid has no ring, so a row's rails are joined only where a TopMetal1 stripe crosses them. A strip of rows narrower than the 60 um pitch of one net's stripes, between two halos or between a halo and the core's edge, can miss every stripe of one net and leave its rails floating. Such strips are removed before placement.
 
-The DSP pins stand only beside the tone channel, between the tone tables and the middle row on the east edge, where the DSP interface sits. In release 1.4 the pin placer put ``dsp_sync`` and ``dsp_strobe`` beside the interleaver channel, so that their nets crossed the middle row (design review, R45). ``clk`` may stand anywhere on the east side that the halo rule leaves.
+The DSP pins stand only beside the tone channel, between the tone tables and the middle row on the east edge, where the DSP interface sits, so that their nets need not cross the middle row (design review, R45). ``clk`` may stand anywhere on the east side that the halo rule leaves.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
 The host runs its supply straps and fill on TopMetal2, 3 um above TopMetal1, so every signal wire on TopMetal1 takes load from them that no extraction of the macro alone holds. Signals may use TopMetal1 only in a corridor above the north pins: the span of ``dsp_data[31:14]`` widened by 40 um on each side (980 to 1,352 um), from the halo below the tone tables (1,676 um) up to the north edge. Their nets must cross the tone tables, over which Metal5 runs east to west and the SRAMs block Metal1 to Metal4. Elsewhere routing blockages between the supply stripes close TopMetal1 in every stage that routes. Capacity adjustments alone did not, because the global router still overflowed onto the layer and the detailed router followed (design review, R43). The clocks keep to Metal1 to Metal5 as before.
 
-Every other net that crosses a row of SRAMs goes round it. The vertical traffic between the tone and interleaver channels takes the west channel between the west column and the 1024 x 64 macros, 91 um wide with the two halos, and the south band reaches the interleaver channel through the open south-west part of the core. The two columns of 1024 x 64 macros stand 5 um apart, which is a channel of about ten tracks on each vertical layer, and the router uses it (design review, R46). The cost is wire: the global routes grew from 2.29 to 2.45 m, and the paths from ``rst_n`` and ``scan_en`` to the SPI slave lost their slack in ``shift`` until the repair after routing (Test timing). The figures of the routed layout are in the table below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - quantity
-     - release 1.4 (r020)
-     - release 1.5
-   * - signal wire on TopMetal1
-     - 90.2 mm on 265 nets
-     - 5.7 mm on 16 nets, all in the corridor
-   * - nets across the middle row in the 5 um gap
-     - 13, three of them clock nets
-     - 17, the same three clock nets
-   * - nets across the south row in the 5 um gap
-     - 2
-     - 7
-   * - nets across the west channel at 1,170 um
-     - 34 (6 on Metal2, 28 on Metal4)
-     - 173 (82 on Metal2, 91 on Metal4)
+Every other net that crosses a row of SRAMs goes round it. The vertical traffic between the tone and interleaver channels takes the west channel between the west column and the 1024 x 64 macros, 91 um wide with the two halos, and the south band reaches the interleaver channel through the open south-west part of the core. The two columns of 1024 x 64 macros stand 5 um apart, which is a channel of about ten tracks on each vertical layer, and the router uses it (design review, R46). The cost is wire: the global routes grew from 2.29 to 2.45 m, and the paths from ``rst_n`` and ``scan_en`` to the SPI slave lost their slack in ``shift`` until the repair after routing (Test timing). In run r025 the macro had 6.0 mm of signal wire on TopMetal1, on 17 nets, all in the corridor; the nets across the rows of SRAMs and through the west channel were not counted in that run.
 
 Spare flops of the SPI and TAP clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,7 +551,7 @@ The requirements' static drop of 2% at 1.25 times the larger workload power is s
 Clock
 ~~~~~
 
-The ``clk`` tree starts at the ``clk`` pin on the east edge, where the chip's pad stood, and reaches every register and every macro's A_CLK and A_BIST_CLK as in the chip (see Clock tree). The requirements allow 3.5 ns of insertion from the clock pad, to match the DSP's own tree. In the SoC the host's pad and its wiring to the macro's pin take part of that. The chip's budget gave its input pad 0.9 ns (see Budgets), and the host keeps 1.0 ns for its pad and wiring, which leaves the macro's tree 2.5 ns from its pin at the slow corner. The chip's whole path from its pad, pad included, measured 2.301 ns at the slow corner in release 1.3, so the same tree fits. Skew stays within 0.8 ns at every corner. The macro clock pins are balanced with the registers at their pins, since the 1024 x 64 read leaves 1.26 ns for setup and skew (see Memories). The Liberty views carry the insertion inside their arcs. The port budgets below assume that the host's registers on the macro's ports see the clock at the macro's mean arrival.
+The ``clk`` tree starts at the ``clk`` pin on the east edge, where the chip's pad stood, and reaches every register and every macro's A_CLK and A_BIST_CLK as in the chip (see Clock tree). The requirements allow 3.5 ns of insertion from the clock pad, to match the DSP's own tree. In the SoC the host's pad and its wiring to the macro's pin take part of that. The chip's budget gave its input pad 0.9 ns (see Budgets), and the host keeps 1.0 ns for its pad and wiring, which leaves the macro's tree 2.5 ns from its pin at the slow corner. The chip's whole path from its pad, pad included, measured 2.052 ns at the slow corner on revision 2 (run r025), so the same tree fits. Skew stays within 0.8 ns at every corner. The macro clock pins are balanced with the registers at their pins, since the 1024 x 64 read leaves 1.26 ns for setup and skew (see Memories). The Liberty views carry the insertion inside their arcs. The port budgets below assume that the host's registers on the macro's ports see the clock at the macro's mean arrival.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -618,7 +599,7 @@ The DSP and host ports carry no multicycle path at the macro's boundary, because
 
 The host's data may change at the mean arrival, since the input hold outside the macro is 0. At the fast corner the input buffer takes 0.05 ns and the register's hold time is −0.085 ns, so a register clocked up to 0.14 − 0.05 = 0.09 ns after the mean holds without help. The sign-off allows port registers up to 0.5 ns from the mean where a design has macros, and the 5% derate takes about 0.1 ns more at the fast corner, so hold repair adds up to about 0.5 ns (design review, R36), one or two ``sg13g2_dlygate4sd3_1`` (0.27 to 0.40 ns each at the fast corner) on each of the eleven DSP and host inputs, and on the eight chain heads that ``host_data`` also feeds. The slow corner has 0.30 ns before any lateness and needs no more. The outputs hold at the host's registers because the port register and buffer take 0.39 ns at the fast corner, more than the 0.05 ns uncertainty and a lead on the mean of up to 0.34 ns. The sign-off's hold and clock checks cover both, whatever the registers' places.
 
-The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and sampled on the next rising edge, as in the chip, with the same 50% outside, so the macro's share after the falling edge is nothing and its slack is negative at every corner. At the slow corner it is valid 1.73 ns after the falling edge at its registers' mean arrival (slack −2.031 ns). A host adds its own clock path, pads and wiring to that. The TDO register sits in the interleaver channel beside the TAP, about 670 um above the south edge, and the macro takes about 1.5 ns from the ``jtag_tck`` pin to the ``jtag_tdo`` pin at the slow corner (1.549 ns in run r022), which the integration notes give with the other pin-to-pin figures (design review, R35).
+The board keeps the chip's 40% of the SPI and JTAG periods, and the host's pads and wiring take a tenth of the period more, so 50% of each period lies outside the macro. ``spi_miso`` changes on the falling edge of ``spi_sck`` and is sampled on the next rising edge, so only the 50 ns half period is shared. The board keeps its 40 ns. The host's ``spi_sck`` input pad (0.68 ns) and its 30 mA output pad into 10 pF (4.08 ns) take 4.76 ns at the slow corner, as for ``jtag_tdo`` in the design review (R1), and 1.24 ns remain for the host's wiring and its buffering of ``spi_sck``. That makes 46 ns outside and 50 − 46 − 0.3 = 3.7 ns for the macro, of which its register and port buffer take 1.01 ns. With 50% outside, the macro would have had −0.3 ns (design review, H1). ``jtag_tdo`` is launched on the falling edge and sampled on the next rising edge, as in the chip, with the same 50% outside, so the macro's share after the falling edge is nothing and its slack is negative at every corner; the integration notes give the figures (Hard macro olr_core, Port budgets). A host adds its own clock path, pads and wiring to that. The TDO register sits beside the TAP, about 620 um above the core's south edge, and the macro took 2.36 ns from the ``jtag_tck`` pin to the ``jtag_tdo`` pin at the slow corner in run r025 (design review, R35).
 
 ``rst_n``, ``test_mode`` and ``scan_en`` have 45% of the ``clk`` period outside, the chip's 40% and 0.47 ns more for the host's input pad and wiring. In capture ``rst_n`` reaches every register's reset straight from its pin, past the bypassed reset synchronizer, so the macro's reset tree and the registers' recovery time share 9.435 − 4.246 − 0.3 = 4.89 ns. That is about what the chip's tree had behind its pad, 5.36 ns less the input pad (design review, H2).
 
@@ -683,25 +664,25 @@ A view's pin is one lumped capacitance, which the host's driver charges more slo
      - derivation
    * - guard band
      - 2 ps
-     - every table of the arcs that a view answers for moves this far towards pessimism, which covers the interpolation between the tables' points: unguarded early views of the release layout came up to 0.7 ps optimistic at the 200 fF of the constraints
+     - every table of the arcs that a view answers for moves this far towards pessimism, which covers the interpolation between the tables' points: unguarded early views of an earlier layout of the macro came up to 0.7 ps optimistic at the 200 fF of the constraints
    * - rounding
      - 0.5 ps
      - figures are judged to the picosecond, and the tables hold 0.01 ps
    * - tolerance
      - 65 ps
-     - the late wire delays at the slow corner of the longest data and clock port nets of release 1.4's layout, 46 ps (``dsp_strobe``) and 6 ps (``clk``), 9 ps of table interpolation on the load axis and the 2 ps guard band, rounded up; the release layout puts the DSP pins beside their logic, so its port nets are shorter and the bound holds with room
+     - the late wire delays at the slow corner of the longest data and clock port nets of an earlier layout whose DSP pins stood far from their logic, 46 ps (``dsp_strobe``) and 6 ps (``clk``), 9 ps of table interpolation on the load axis and the 2 ps guard band, rounded up; the floorplan now puts the DSP pins beside their logic, so the port nets are shorter and the bound holds with room
 
 A view leaves out at most a port net's wire delay on the early side of an arc and counts at most that much in excess on the late side, and a figure has one port net on each side. Input buffers at their pins in a later layout would shrink the bound.
 
 Effect on the chip
 ~~~~~~~~~~~~~~~~~~
 
-The macro's targets call the chip's stages with the macro's build folder, top, constraints and settings. The chip's settings read the macro's only when the environment names the macro's variant, and synthesis takes its top from the environment. Nothing that the chip's targets do changes, so the base must still rebuild byte-identical to release 1.2 (``final.def`` SHA-256 ``bac84a21…``, which ``make check_base`` compares) and revision 2 to release 1.3 (``573752a3…``). ``olr_chip`` instantiates ``olr_core`` with no parameter override, so ``MBIST_ENGINES`` stays at the core's default of 5. The chip's synthesized netlist with that instantiation is byte-identical to release 1.3's. A netlist takes no parameter, so the macro's netlist can stand in for ``u_core``. The macro is tested where it stands, by the revision 2 bench on the chip's RTL with the macro's netlist in place of ``u_core``, and its power is that of the chip's workloads at that instance.
+The macro's targets call the chip's stages with the macro's build folder, top, constraints and settings. The chip's settings read the macro's only when the environment names the macro's variant, and synthesis takes its top from the environment. Nothing that the chip's targets do changes. ``olr_chip`` instantiates ``olr_core`` with no parameter override, so ``MBIST_ENGINES`` stays at the core's default of 5. A netlist takes no parameter, so the macro's netlist can stand in for ``u_core``. The macro is tested where it stands, by the revision 2 bench on the chip's RTL with the macro's netlist in place of ``u_core``, and its power is that of the chip's workloads at that instance.
 
 Chip on the hard macro
 ----------------------
 
-Release 1.6 builds a second die of the standalone chip, ``olr_chip_hier``, around the hard macro of release 1.5, so that one signed-off core serves both the SoC and the chip. The macro is laid out by its own stages from revision 2's patched sources, and its whole sign-off runs in the same ``make signoff``. The top is revision 2's ``olr_chip`` with ``u_core`` as a hardened block. It keeps the chip's 96 pads in the same order on each side, so that package and board stay as they are, and adds only what the pads and the macro need between them: delay cells on the inputs that change at their clock's edge, buffers on the long outputs, and antenna diodes. The flat chip of revision 2 builds beside it. The top's stages are ``flow/hier/*.tcl`` with the settings ``flow/hier/settings.tcl``, which are read after the chip's.
+A second die of the standalone chip, ``olr_chip_hier``, is built around the hard macro ``olr_core`` (see Hard macro), so that one signed-off core serves both the SoC and the chip. The macro is laid out by its own stages from revision 2's patched sources, and its whole sign-off runs in the same ``make signoff``. The top is revision 2's ``olr_chip`` with ``u_core`` as a hardened block. It keeps the chip's 96 pads in the same order on each side, so that package and board stay as they are, and adds only what the pads and the macro need between them: delay cells on the inputs that change at their clock's edge, buffers on the long outputs, and antenna diodes. The flat chip of revision 2 builds beside it. The top's stages are ``flow/hier/*.tcl`` with the settings ``flow/hier/settings.tcl``, which are read after the chip's.
 
 Outline
 ~~~~~~~
@@ -714,7 +695,7 @@ Outline
      - derivation
    * - macro
      - 2,112.96 x 2,109.24 um
-     - the hand-off LEF of release 1.5
+     - the macro's hand-off LEF
    * - clearance north and south
      - 3 rows, 11.34 um
      - a halo of 2 um, which keeps the top's cells clear of the macro's fill (it comes within 1 um of the macro's edge) and removes the row beside the macro, and two rows for the pin cells
@@ -731,16 +712,16 @@ Outline
      - 2,895.48 x 2,895.48 um, 8,383,804 um2
      - the specification's limit is 8,600,000 um2 (a clearance of 30 um a side)
 
-The die is 3.7% larger than the flat chip's 8,084,061 um2, because the macro's own margins and the clearance replace the flat core's tighter fit. The macro's utilization is its own (53.2%); the top adds about 1,400 um2 of cells. The east side's 27 pads need 2,160 um and the I/O row is about 2,252 um long, so every side keeps its pads at the flat chip's order with I/O fillers between them.
+The die is 3.7% larger than the flat chip's 8,084,061 um2, because the macro's own margins and the clearance replace the flat core's tighter fit. The macro's utilization is its own (53.3% in run r025); the top adds 858 um2 of cells. The east side's 27 pads need 2,160 um and the I/O row is about 2,252 um long, so every side keeps its pads at the flat chip's order with I/O fillers between them.
 
 Macro place and wiring
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The macro is placed by query: the floorplan reads its size from the LEF and centres it in the core, snapped to the site and row grid, in R0. Its pins then face their pads, ``clk`` and the DSP port east and north, the host port west, and SPI, JTAG, reset and test south (integration notes, Hard macro olr_core, Outline and pins). ``clk`` stands 106 um from its pad's row position, and ``spi_sck`` and ``jtag_tck`` lie within 300 um of theirs. The DSP outputs spread from their pins (east 1,367 to 1,676 um, north 1,020 to 1,312 um) to pads along the whole east and north sides, and the host port's pins to pads along the west.
+The macro is placed by query: the floorplan reads its size from the LEF and centres it in the core, snapped to the site and row grid, in R0. Its pins then face their pads, ``clk`` and the DSP port east and north, the host port west, and SPI, JTAG, reset and test south (integration notes, Hard macro olr_core, Outline and pins). ``clk`` stands 106 um from its pad's row position, and ``spi_sck`` and ``jtag_tck`` lie within 300 um of theirs. The DSP outputs spread from their pins (east 1,372 to 1,675 um, north 1,100 to 1,332 um in run r025) to pads along the whole east and north sides, and the host port's pins to pads along the west.
 
 Signals are routed on Metal2 to Metal5 only, so that TopMetal1 and TopMetal2 stay the grid's. The macro's abstract obstructs Metal1 to TopMetal1 over its whole area, so each net runs round it in the clearance and the 60 um ring gap, where the lower metals are free under the ring. Every cell that the top adds stands in the clearance row beside the edge that holds its pin, and the router's checker and the antenna check run on the routed top.
 
-An output whose pad lies more than 600 um from the macro's pin gets an ``sg13g2_buf_4`` beside the pin. The macro's views assume at most 200 fF on an output (design review 17). At about 0.2 fF a micron on Metal2 to Metal4, 600 um of wire and the pad's input stay near 160 fF, so the rule keeps every output under the views' load; 19 of the 38 outputs take a buffer. The inputs get no buffer of their own, because the pad's ``p2c`` drives them, except where a delay chain ends in one (see below).
+An output whose pad lies more than 600 um from the macro's pin gets an ``sg13g2_buf_4`` beside the pin. The macro's views assume at most 200 fF on an output (design review 17). At about 0.2 fF a micron on Metal2 to Metal4, 600 um of wire and the pad's input stay near 160 fF, so the rule keeps every output under the views' load; 21 of the 38 outputs took a buffer in run r025. The inputs get no buffer of their own, because the pad's ``p2c`` drives them, except where a delay chain ends in one (see below).
 
 The macro's abstract gives its input pins antenna areas, but not the gates that the top's wires reach through the pads, and the pads' own LEF gives none. An ``sg13g2_antennanp`` stands beside each macro input and beside each cell that the macro drives, and the router repairs the rest. The stricter antenna deck runs on the whole GDS.
 
@@ -768,7 +749,7 @@ Over the macro TopMetal2 holds only the straps and the fill. The top's fill is t
 Hold at the macro's pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chip lets the SPI, JTAG, reset and test inputs change at their clock's edge at its pins, and the DSP and host inputs 2 ns after it. The macro's hold repair assumed that no input changes before its clock's mean arrival at its registers: ``clk`` 1.544 ns after its pin at the slow corner and 0.683 ns at the fast, ``spi_sck`` 2.295 and 0.977 ns, ``jtag_tck`` 0.784 and 0.354 ns (design review 15). The data and clock pads are the same cell, so the pads cancel, and what is left is the macro's hold arc against the top's wiring. Each input that misses gets a chain of ``sg13g2_dlygate4sd3_1`` (about 0.70 ns at the slow corner and 0.32 ns at the fast, each) and then an ``sg13g2_buf_2`` beside the macro's pin, the driver that the macro's views assume. The chains were sized on the first routed layout, from the hold slack of each input without delay cells, with the macro's early view of every mode, and then from the top's sign-off timing with the merged views; each keeps at least 0.1 ns of hold at every corner and leaves its setup room.
+The chip lets the SPI, JTAG, reset and test inputs change at their clock's edge at its pins, and the DSP and host inputs 2 ns after it. The macro's hold repair assumed that no input changes before its clock's mean arrival at its registers: ``clk`` 1.887 ns after its pin at the slow corner and 0.791 ns at the fast, ``spi_sck`` 2.282 and 0.975 ns, ``jtag_tck`` 0.662 and 0.292 ns in run r025 (design review 15). The data and clock pads are the same cell, so the pads cancel, and what is left is the macro's hold arc against the top's wiring. Each input that misses gets a chain of ``sg13g2_dlygate4sd3_1`` (about 0.70 ns at the slow corner and 0.32 ns at the fast, each) and then an ``sg13g2_buf_2`` beside the macro's pin, the driver that the macro's views assume. The chains were sized on the first routed top of an earlier layout of the macro, from the hold slack of each input without delay cells, with the macro's early view of every mode, and then from the top's sign-off timing with the merged views; each keeps at least 0.1 ns of hold at every corner and leaves its setup room.
 
 .. list-table::
    :header-rows: 1
@@ -814,7 +795,7 @@ The chip lets the SPI, JTAG, reset and test inputs change at their clock's edge 
      - none
      -
 
-The figures without delay cells were timed on the first routed layout with only the drivers at the pins, each mode with its own early view. ``spi_cs_n``'s is the second layout's figure with one delay cell, less that cell's delay, since the per-mode views missed its ``shift`` check against ``clk``. The flat run on the synthesized top, with no delay cells and no top wiring, gave −1.55, −1.23, −0.97 and −0.74 ns at the slow corner for ``spi_mosi``, ``spi_cs_n``, ``rst_n`` and ``scan_en``; the views read ``scan_en`` 0.7 ns better than flat (design review R53), and its two cells cover the flat figure. ``test_mode`` is held by case analysis in every mode and has no hold check. On the release layout the flat run's worst hold is +0.106 ns at the fast corner, and its worst recovery +1.064 ns (``rst_n`` in ``capture`` at the slow corner).
+The figures without delay cells were timed on the first routed layout with only the drivers at the pins, each mode with its own early view. ``spi_cs_n``'s is the second layout's figure with one delay cell, less that cell's delay, since the per-mode views missed its ``shift`` check against ``clk``. The flat run on the synthesized top, with no delay cells and no top wiring, gave −1.55, −1.23, −0.97 and −0.74 ns at the slow corner for ``spi_mosi``, ``spi_cs_n``, ``rst_n`` and ``scan_en``; the views read ``scan_en`` 0.7 ns better than flat (design review R53), and its two cells cover the flat figure. ``test_mode`` is held by case analysis in every mode and has no hold check. In run r025 the flat run's worst hold was +0.106 ns at the fast corner, and its worst recovery +1.035 ns (``rst_n`` in ``capture`` at the slow corner).
 
 Constraints and views
 ~~~~~~~~~~~~~~~~~~~~~
@@ -835,14 +816,14 @@ The flat run (``make hier_flat_timing``) links the top's and the macro's final n
 Clock
 ~~~~~
 
-``clk`` runs from its pad on the east side over about 250 um of wire to the macro's pin, and the macro's tree takes it to every register and SRAM clock pin. The requirements allow 3.5 ns of insertion from the pad and 0.8 ns of skew. The macro's tree takes 1.725 ns from its pin at the slow corner, and its notes leave the host 1.0 ns for the pad and wiring. ``make hier_clock_tree`` measures both levels together on the flat timing, from the ``clk`` port to every register and SRAM clock pin at every corner, and the host's share from the port to the macro's pin.
+``clk`` runs from its pad on the east side over about 250 um of wire to the macro's pin, and the macro's tree takes it to every register and SRAM clock pin. The requirements allow 3.5 ns of insertion from the pad and 0.8 ns of skew. The macro's tree took 2.033 ns from its pin at the slow corner in run r025, and its notes leave the host 1.0 ns for the pad and wiring. ``make hier_clock_tree`` measures both levels together on the flat timing, from the ``clk`` port to every register and SRAM clock pin at every corner, and the host's share from the port to the macro's pin.
 
-In ``shift`` the tester drives ``clk`` and ``spi_sck`` together, and the macro asks that they reach its pins within 0.2 ns of each other. Their pads stand on different sides (east and south), but both are ``sg13g2_IOPadIn`` with wires of about 250 and 370 um to the pins, so they differ by a few picoseconds, which the clock check measures at each corner.
+In ``shift`` the tester drives ``clk`` and ``spi_sck`` together, and the macro asks that they reach its pins within 0.2 ns of each other. Their pads stand on different sides (east and south), but both are ``sg13g2_IOPadIn`` with wires of about 250 and 370 um to the pins, so they differ by tens of picoseconds (19 ps at the slow corner in run r025), which the clock check measures at each corner.
 
 Drop
 ~~~~
 
-The requirements' 2% of static drop at 1.25 times the larger workload power is shared by the two levels, since their drops add. The macro keeps 0.8% at its workload's own power (its limit), and the top's grid from the supply pads to the straps over the macro keeps the other 0.8% (the specification's limit for this level). The top's sign-off takes the macro's power from the macro's own run (38.24 mW in MBIST) and draws it at the macro's supply pins. ``make hier_drop_sum`` adds the top's drop to the macro's at the strap offset that the top uses, which the macro's sign-off judged, and holds the sum to 1.6% on each rail.
+The requirements' 2% of static drop at 1.25 times the larger workload power is shared by the two levels, since their drops add. The macro keeps 0.8% at its workload's own power (its limit), and the top's grid from the supply pads to the straps over the macro keeps the other 0.8% (the specification's limit for this level). The top's sign-off takes the macro's power from the macro's own run (38.32 mW in MBIST in run r025) and draws it at the macro's supply pins. ``make hier_drop_sum`` adds the top's drop to the macro's at the strap offset that the top uses, which the macro's sign-off judged, and holds the sum to 1.6% on each rail.
 
 Macro assumptions
 ~~~~~~~~~~~~~~~~~
@@ -874,7 +855,7 @@ Each thing that the macro's integration notes ask of a host is checked at this t
      - the chip's budgets at the pins, through the chip's pads
      - the top's sign-off with the merged views, five modes at three corners
    * - no input change before the clock's mean arrival at its registers (design review 15)
-     - delay chains on ``spi_mosi``, ``spi_cs_n``, ``rst_n``, ``scan_en``, ``jtag_tms`` and ``jtag_tdi``
+     - delay chains on ``spi_mosi``, ``spi_cs_n``, ``rst_n``, ``scan_en``, ``jtag_tms``, ``jtag_tdi`` and ``jtag_trst_n``
      - ``make hier_flat_timing``, hold in five modes at three corners
    * - its drop judged with the straps at one of its two offsets
      - the first offset

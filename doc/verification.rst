@@ -179,7 +179,7 @@ The two checks added to runs of release 1.2 were written for mutants of the hard
 
 The coupling model follows the kit's behavioural core, whose read data register changes only with a read. A stuck cell cannot take its place, because the stuck value also shows through a write that passes its data through, and an engine that wrote with each read still found it.
 
-In run r018 the sign-off's mutants on the patched RTL catch 28 of 30 (19 of 20 in control logic), with the same survivors as release 1.2, and no mutant fell in the changed lines. With the two checks above the same draw still catches 28 of 30 and 19 of 20, with the same survivors. Lines are 99.10% covered (1,758 of 1,774) and branches 98.75% (792 of 802), and the changed lines are all covered.
+In run r025 the sign-off's mutants on the patched RTL, with the four mends, caught 28 of 30 (19 of 20 in control logic). Lines were 99.10% covered (1,764 of 1,780) and branches 98.76% (796 of 806).
 
 Revision 2 is a new layout of the patched sources, so its spare check holds the final layout against its own placed one, with the version that the revision cells must give (``--revision 2``). For a metal change the check also reads the list of used spares (``--used``) and holds the changed layout against the base database, because the clock tree and repairs change every spare flop's nets after placement. A used spare must be joined exactly as the list says, and a used flop must keep its clock, scan enable and chain links. An unlisted spare must be as it was, and a listed spare left as it was fails. ``tests/test_check_spares.sh`` holds a good change and a case for each of these faults.
 
@@ -188,7 +188,7 @@ Revision 2 is a new layout of the patched sources, so its spare check holds the 
 Hard macro
 ----------
 
-The hard macro ``olr_core`` of release 1.4 is the framer core of revision 2 without the pad ring. It has no bench of its own and is tested where it stands, by revision 2's bench on the chip's patched RTL with the macro in place of ``u_core``. Its instance names are the chip's without the ``u_core.`` prefix.
+The hard macro ``olr_core`` is the framer core of revision 2 without the pad ring. It has no bench of its own and is tested where it stands, by revision 2's bench on the chip's patched RTL with the macro in place of ``u_core``. Its instance names are the chip's without the ``u_core.`` prefix.
 
 ``make eco_sources`` writes the design description of the macro, ``build/eco/src/olr_core.json``, beside that of revision 2, with ``scripts/eco_sources.py``. Its RTL is the patched file list less ``olr_chip.sv``. Its bench is the patched bench with the patched ``olr_chip.sv`` placed before the bench's files, and the macro stands at instance ``dut.u_core``. The sign-off (``signoff/olr_core.toml``) runs all bench runs on the RTL and on the synthesized and final netlists of the macro inside the chip's RTL, whose pads take their models from the pads' Liberty. A netlist takes no parameter, so ``olr_chip`` instantiates ``olr_core`` with no parameter override and ``MBIST_ENGINES`` keeps the core's default of 5. The SRAM models are the patched ones, with the stuck cell and the coupling fault. The bench, coverage and mutants of the macro run in its whole sign-off (``make macro_signoff``). CI checks the lock and the design description alone (``make signoff_core_design``), and runs the same bench on the chip's patched RTL (``make signoff_rev2_bench``).
 
